@@ -55,7 +55,7 @@ code    status      meaning
 3       LOST        ACTIVATE only: the ray's spill failed in L2 and its payload is gone
 ======  ==========  =================================================================================
 
-Every accepted request gets exactly one response. READ, WRITE, DEACTIVATE, RELEASE, CONFIG and reserved operations are answered in request order on their port. ACTIVATE is answered when the ray is resident and pinned, possibly out of order with respect to every other request, and its response carries ``rsp_op`` = ACTIVATE so that the requester can tell it from a READ that returns the same handle. The response of a READ, WRITE, DEACTIVATE or RELEASE carries the request's handle. The response of an ACTIVATE carries the new handle when the status is OK and zero otherwise, and carries the ray identifier in ``rsp_data[10:0]`` whatever the status.
+Every accepted request gets exactly one response. READ, WRITE, DEACTIVATE, RELEASE, CONFIG and reserved operations are answered in request order on their port. ACTIVATE is answered when the ray is resident and pinned, possibly out of order with respect to every other request, and its response carries ``rsp_op`` = ACTIVATE so that the requester can tell it from a READ that returns the same handle. Every in-order response carries the request's handle. The response of an ACTIVATE carries the new handle when the status is OK and zero otherwise. ``rsp_data`` is the word for a READ answered OK, the configuration for a CONFIG on the shader port whatever its status, the ray identifier in bits 10:0 for an ACTIVATE whatever its status, and zero otherwise. Requests whose responses were not taken before a core reset get none.
 
 Slot state and the checks of each operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,7 +72,7 @@ RELEASE         valid, not busy, count exactly 1            slot becomes free, t
 
 In every other case the response is ERROR and nothing changes. RELEASE with more than one holder is refused, so that the other holder's handle stays good. The words of a slot that was allocated for a new ray are undefined until written.
 
-Requests of one port to one bank take effect in request order. A WRITE followed by DEACTIVATE or RELEASE of the same slot on the same port therefore lands before the pin is removed. Requests of the two ports to one slot take effect in an order that is not specified, each as a whole. A READ and a WRITE of one word in one cycle from the two ports return either the old or the new word.
+Requests of one port to one bank take effect in request order. A WRITE followed by DEACTIVATE or RELEASE of the same slot on the same port therefore lands before the pin is removed. Requests of the two ports to one slot take effect in an order that is not specified, each as a whole. A READ and a WRITE of one word in one cycle from the two ports return either the old or the new word. An ACTIVATE and a RELEASE of one ray take effect in either order: if the ACTIVATE is first, the RELEASE is refused with ERROR and the ACTIVATE returns the old handle; if the RELEASE is first, the ACTIVATE gets a new slot whose words are undefined.
 
 ACTIVATE
 ~~~~~~~~
@@ -90,15 +90,15 @@ refilling       joins the refill in progress and is answered with it
 lost            LOST, and the ray becomes free
 ==============  ================================================================================================
 
-ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. Each of them gets its own pin before any of them is answered, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
+ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. Every waiter is pinned, the activation unit then removes the pin that it took with the claim, and only then are the waiters answered, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when no bank has a free slot waits in a refill-merge entry, and later ACTIVATEs of the ray join it. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
 
 An ACTIVATE is answered RETRY, with no change, when:
 
 * it needs a waiting entry and all 32 entries of the refill-merge table are in use;
 * it joins a waiting entry that already has 6 waiters;
-* it needs a slot, no bank offers one, and either spilling is disabled, or every bank reports that its sweep has passed every slot twice without finding a victim, or ``quiesce_req`` is high.
+* it needs a slot, no bank has a free slot, and either spilling is disabled, or every bank reports that its sweep has passed every slot twice without finding a victim, or ``quiesce_req`` is high.
 
-When L2 answers the refill's read with an error, every waiting ACTIVATE of that ray is answered ERROR, the claimed slot is returned, and the ray stays spilled. When a spill's write fails four times (the first attempt and three retries), the ray is lost. Every ACTIVATE waiting for it is then answered LOST and the ray becomes free. If none waits, the next ACTIVATE of the ray gets LOST.
+When L2 answers the refill's read with an error, every waiting ACTIVATE of that ray is answered ERROR, the claimed slot is returned, and the ray stays spilled. When a spill's write fails four times (the first attempt and three retries), the ray is lost. Every ACTIVATE waiting for it is then answered LOST and the ray becomes free. If none waits, the next ACTIVATE of the ray gets LOST. An ACTIVATE that arrives after the loss has been decided sees a free ray. A retried spill repeats the burst with the same ID, address and data. A victim chosen before spilling is disabled is still spilled.
 
 Spill and refill
 ~~~~~~~~~~~~~~~~
@@ -122,7 +122,7 @@ bits        field          reset        meaning
 69:64       mask           n/a          write mask: base, cache, prot, qos, low_water, enable
 ==========  =============  ===========  =========================================================
 
-A CONFIG is refused with ERROR, and changes no field, when it writes low_water with 0, or when it writes the base or writes enable with 0 while any ray is spilling, spilled or refilling. A CONFIG on the traversal port is answered ERROR.
+A field is written when its mask bit is set, even with its present value. A CONFIG is refused with ERROR, and changes no field, when it writes low_water with 0, or when it writes the base or writes enable with 0 while any ray is spilling, spilled or refilling. A CONFIG on the traversal port is answered ERROR.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -132,17 +132,17 @@ The master has the full AXI4 signal set with lower-case names and the prefix ``a
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, and no AXI transaction is outstanding. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. A requester must take all responses for ``quiesce_ack`` to rise.
+``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, and no AXI transaction is outstanding. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
 
 Resets
 ~~~~~~
 
-``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer inside the top, which drives the synchronous reset of every ``core_clk`` register in the top and the banks. During reset and until the ray table has been written free (128 cycles after the synchronized release), both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low, and every AXI valid low. A core reset ends an MBIST run in progress and clears its results. ``trst_n`` resets only the TAP. An MBIST run in progress continues, and its results can be read after the TAP leaves reset.
+``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer inside the top, which drives the synchronous reset of every ``core_clk`` register in the top and the banks. During reset and until the ray table has been written free (128 cycles after the synchronized release), both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low, and every AXI valid low. ``*_req_ready`` rises within 140 cycles after ``core_rst_n`` is released. A core reset ends an MBIST run in progress and clears its results. ``trst_n`` resets only the TAP. An MBIST run in progress continues, and its results can be read after the TAP leaves reset.
 
 TAP and scan
 ~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instruction codes, data registers and the MBIST procedure are in the test chapter of the specification. ``scan_en`` selects shift, ``scan_mode`` selects test mode (core clock and reset from the pins, clock gates open), and ``scan_in`` and ``scan_out`` carry one bit a chain. No port accepts a transfer while ``scan_mode`` is high or an MBIST run is in progress.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instruction codes, data registers and the MBIST procedure are in the test chapter of the specification. ``scan_en`` selects shift and opens every clock gate, ``scan_mode`` selects test mode (the reset synchronizer is bypassed, so ``core_rst_n`` acts directly), and ``scan_in`` and ``scan_out`` carry one bit a chain. No port accepts a transfer while ``scan_mode`` is high, and the ports stay closed from the start of an MBIST run until the next core reset, because a run overwrites every macro. A run must be started only while the design is idle, for example after ``quiesce_ack``.
 
 Bank partition ports
 --------------------
@@ -200,7 +200,8 @@ signal                               dir   bits   meaning
 ``mbist_done``                       out   1      the run has ended, held until the next start
 ``mbist_fail``                       out   4      one flag a macro, held until the next start
 ``scan_en``, ``scan_mode``           in    1      scan controls
-``scan_in``, ``scan_out``            in/out 16    one bit a chain (``BANK_SCAN_CHAINS``)
+``scan_in``                          in    16     one bit a chain (``BANK_SCAN_CHAINS``)
+``scan_out``                         out   16     one bit a chain
 ===================================  ====  =====  ================================================================
 
 Bank rules
@@ -210,7 +211,7 @@ Bank rules
 
 **Allocation.** The bank offers one free slot at a time. A claim takes the offered slot: the slot becomes valid with the claimed ray, a count of 1 and its reference bit set, and busy if ``alloc_refill`` is high. The offer is withdrawn in the cycle after the claim is registered, so ``alloc_valid`` is low for at least one cycle after every claim. The top claims a bank's offer only once until it has seen ``alloc_valid`` low.
 
-**Pins.** A PIN is granted only for a valid, not busy slot that holds ``pin_req_ray`` and has a count below 7, and raises the count. A PIN is answered FULL at a count of 7, SPILLING when the slot holds the ray and is busy with its spill, and GONE when the slot is not valid or holds another ray. UNPIN lowers the count of a valid slot that holds the ray. DROP frees a claimed slot whose refill failed. A pin and the sweep never both win a slot, and a pin, a DEACTIVATE and a RELEASE of one slot in one cycle take effect in the order PIN, DEACTIVATE, RELEASE.
+**Pins.** A PIN is granted only for a valid, not busy slot that holds ``pin_req_ray`` and has a count below 7, and raises the count. A PIN is answered FULL at a count of 7, SPILLING when the slot holds the ray and is busy with its spill, and GONE when the slot is not valid or holds another ray. UNPIN lowers the count of a valid slot that holds the ray, and changes nothing at a count of zero. DROP frees a claimed slot whose refill failed. A pin and the sweep never both win a slot, and a pin, a DEACTIVATE and a RELEASE of one slot in one cycle take effect in the order PIN, DEACTIVATE, RELEASE.
 
 **Spill.** The sweep's victim becomes busy at once. Its four words are read into the bank's staging register, using macro cycles that the ports leave free, and ``spill_valid`` rises. After a grant on ``spill_ready``, the bank sends the two beats in consecutive cycles with ``spill_beat`` high, the second with ``spill_last``, starting exactly two cycles after the grant. The slot becomes free after the second beat. The engine grants a bank again only after that bank's last beat.
 

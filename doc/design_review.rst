@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second review was made of the activation protocol as the Interface chapter first stated it. Each row is a fault that the reviewers showed with a concrete case. R1 to R14 come from the first review and S1 to S6 from the second. The test column names the testbench run (``tb_genista_rpc`` with ``+test=NAME``) or the layout run that covers the case. The rows say where a case has no covering test and which runs have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Bank responses had no ready. With ``rsp_ready`` held low for ten cycles, the five READs already past the bank queues had nowhere to go, and two banks answering one port in the same cycle lost one of the responses.
+     - serious
+     - Each port reserves an entry in an 8-entry response buffer before it sends a request to a bank, so banks answer without a ready. ACTIVATE responses have a queue of their own that is merged at the port output.
+     - ``random`` (seeds 1 and 2) with ``rsp_ready`` low 30% of the time in bursts of up to 20 cycles and both ports on shared banks, checking one response per request and their order.
+   * - R2
+     - A refused pin was never reported. The sweep took a parked ray's slot while its ACTIVATE was in flight, the ACTIVATE returned the old handle, and the slot was spilled and given to another ray, so two live handles named one slot.
+     - serious
+     - A pin request carries the slot and the ray, and the bank grants or refuses it exactly two cycles later. A refused ACTIVATE waits for the spill's write response and a refill (see also S3).
+     - ``review``, with a high low-water mark so that the sweep runs while parked rays are activated, checking a signature word through every returned handle. The ports cannot place an ACTIVATE at a chosen cycle around the victim choice, so the four cycles either side of it are covered only as far as random timing reaches them.
+   * - R3
+     - DEACTIVATE and RELEASE travelled beside the bank queues and overtook a queued WRITE of the hit record. The spill then sent the old word 3 to L2, and after a RELEASE the late WRITE landed in a new ray's slot.
+     - serious
+     - READ, WRITE, DEACTIVATE and RELEASE all pass through the port's bank queue in order, and the bank reports an unpin or free with its slot and ray in the response.
+     - ``review`` at ``QUEUE_DEPTH`` 8: WRITE word 3, DEACTIVATE with the sweep made to run, reactivate and compare word 3. Depths 4 and 12 have no covering run, because the testbench runs without parameter overrides.
+   * - R4
+     - Refill had no ready or done, and port accesses won every macro cycle. With a port reading word 0 of one bank every cycle, a refilled slot's word 0 was never written, the ACTIVATE was answered, and the READ returned the previous ray's word.
+     - serious
+     - The bank has ``refill_ready`` and ``refill_done``, an ACTIVATE is answered on ``refill_done``, and a spill or refill word that has waited 8 cycles takes its macro for one cycle. Allocation prefers banks that neither port is using.
+     - ``workload``, with the traversal port held on word 0 of the bank that refills target, checking refilled data and the three throughput figures.
+   * - R5
+     - Two ACTIVATEs of one ray, one on each port, merged, and one DEACTIVATE cleared the slot's single pinned bit while the other port still used the handle. Its READ then returned another ray's data.
+     - serious
+     - Each slot has a 3-bit pin count. ACTIVATE raises it, DEACTIVATE lowers it, and the sweep takes a slot only at zero.
+     - ``review``: ACTIVATE on both ports, DEACTIVATE on one, sweep made to run, then READ and WRITE from the other.
+   * - R6
+     - ``core_rst_n`` alone, asserted between the two W beats of a burst, left L2 (which is not reset) one beat out for every later burst, so refills returned wrong data with status OK.
+     - serious
+     - ``quiesce_req`` and ``quiesce_ack`` were added. The AXI interface is reset with ``core_rst_n``, so the integrator shares that reset with L2's port or resets only after ``quiesce_ack``, as the integration notes state.
+     - ``core_reset``: reset in mid-burst with the bench's L2 model reset with it, and reset after quiesce, both with an AXI protocol checker and checked round trips afterwards.
+   * - R7
+     - A CONFIG that moved the spill base stranded every spilled ray, and a low-water mark of 0 stopped the sweep, so an ACTIVATE waited for ever with 512 parked slots.
+     - serious
+     - A base change or spill disable is refused while any ray is spilling, spilled or refilling, and a low-water mark of 0 is refused. The sweep also runs whenever an allocation waits.
+     - ``config``: every field written in mid-traffic with rays spilled, with each refusal.
+   * - R8
+     - A BRESP or RRESP error left stale data that was later returned with status OK.
+     - serious
+     - A spill line stays in the buffer until its write response is OKAY and is retried up to three times, after which the ray is lost and ACTIVATE returns LOST. A read error answers every merged ACTIVATE with ERROR and returns the claimed slot.
+     - ``spill_errors``: SLVERR and DECERR on chosen B and R responses.
+   * - R9
+     - The bank's cell area was taken as 3,400 um2, but its own flops (about 7,700 at ``QUEUE_DEPTH`` 8) take 2,800 um2 as scan flops, so a 128 x 96 um bank was about 62% full before repair.
+     - serious
+     - The bank outline is sized from the flop count with scan flops and set again from the first synthesis. The specification's count of about 8,900 flops gives about 138 x 102 um.
+     - First synthesis with scan flops mapped, the utilization script on the placed and routed bank, and the CI floorplan check. Not yet run.
+   * - R10
+     - The spine could not carry its buses. The line-buffer macros block M1 to M4 over 46.8 um of a 56 um spine, and the nets across a cut through the east macro needed 142% of the tracks there.
+     - serious
+     - The spine height is set by counting the nets across each cut at no more than 70% of the tracks, with M2 at half and one broadcast refill bus, which gives about 86 um.
+     - Top-level global routing after macro placement with no overflow in the spine. Not yet run.
+   * - R11
+     - The port budgets were read from the clock pin, so 400 ps of insertion seemed to consume the AXI output budget. Counted from the mean arrival they do not, but port registers must lie within 45 ps of their level's mean arrival, and the north port wires run about 100 um over the banks on M7 with no buffer.
+     - serious
+     - The port registers sit at the spine's north edge under the north pins and beside the east AXI pins, balanced to the top's mean arrival, and the SDC counts budgets from the mean arrival.
+     - Placed timing at SS with ideal clocks to every ``trv_``, ``shd_`` and ``axi_`` port, then the sign-off's SDC and clock checks after the tree. Not yet run.
+   * - R12
+     - The latency count left out the bank input register, which made a READ 8 cycles with no reserve.
+     - minor
+     - The crossbar is logic between the port input register and the bank input register, giving 6 cycles with 2 in reserve.
+     - ``latency`` (``read_latency_cycles``) on RTL and on the final netlist.
+   * - R13
+     - At ``QUEUE_DEPTH`` 4 the credit loop closed in exactly 4 cycles, so one more register would cut each port to 0.8 accesses per cycle.
+     - minor
+     - The credit loop is at most 4 cycles and is counted stage by stage in the specification.
+     - ``workload`` at ``QUEUE_DEPTH`` 8. Depth 4 has no covering run, because the testbench runs without parameter overrides.
+   * - R14
+     - With 32 merge entries, refill falls below half the line rate once the L2 read latency passes 256 cycles.
+     - minor
+     - The specification states the bound, 256 cycles for an entry including its own cycles outside L2, and the same bound for the write response of a spill line.
+     - ``workload`` with the bench's L2 latency at the stated bound.
+   * - S1
+     - Several ACTIVATEs of one spilled ray merged on a refill and all received the handle, but the slot's pin count held one pin for all of them. One DEACTIVATE brought the count to zero, and the slot could be spilled while the other requesters still used the handle.
+     - serious
+     - The activation unit keeps its own pin on the claimed slot during the refill, sends one pin request per waiter, answers the waiters once they hold their pins, and then removes its own pin.
+     - ``review``: ACTIVATEs of one spilled ray from both ports, DEACTIVATE from one, sweep made to run, then READ and WRITE from the others. The reference model's tests show the count after each step.
+   * - S2
+     - A requester could not tell an ACTIVATE response, which may come out of order, from a READ response that carries the same handle. CONFIG was answered through the ACTIVATE queue and could overtake earlier READs.
+     - serious
+     - Both ports return ``rsp_op`` with every response, and CONFIG is answered in request order with READ, WRITE, DEACTIVATE and RELEASE.
+     - Every run checks ``rsp_op``. ``review`` READs a handle while a second ACTIVATE of its ray is outstanding, and ``config`` checks CONFIG's order among READs.
+   * - S3
+     - An ACTIVATE met a RELEASE of the same ray. Its pin found the slot freed and was treated as a refusal by the sweep, so the ACTIVATE waited for a spill that never came.
+     - serious
+     - The bank refuses a pin with SPILLING when the slot is busy with the ray's spill and with GONE when the slot is free or holds another ray. The activation unit replays the ACTIVATE from the ray table.
+     - ``review``: RELEASE and ACTIVATE of one ray on the two ports, in the same cycle and a few cycles apart. The cycle at which the pin meets the free notice cannot be placed from the ports.
+   * - S4
+     - With every slot pinned, ACTIVATEs waiting for a slot filled the port's ACTIVATE queue. The port stopped accepting requests, so the DEACTIVATE that would have freed a slot could not enter, and under quiesce the waiting ACTIVATEs never finished and ``quiesce_ack`` never rose.
+     - serious
+     - An ACTIVATE is answered RETRY when no merge entry is free, and a waiting allocation is answered RETRY when spilling is disabled, when ``quiesce_req`` is high, or when every bank's sweep is exhausted.
+     - ``review``: fill every slot with pinned rays, send more ACTIVATEs than the queue holds, then a DEACTIVATE, and the same with quiesce.
+   * - S5
+     - ``quiesce_ack`` could rise while a sweep was about to choose a victim. The spill started after the acknowledge, and the core reset that followed cut its AXI burst.
+     - serious
+     - Under quiesce the sweep chooses victims only for waiting allocations, and ``quiesce_ack`` waits until every bank's ``sweep_busy`` has fallen.
+     - ``review`` with a high low-water mark so that the sweep is running when ``quiesce_req`` rises, then a core reset after the acknowledge, with the AXI protocol checker. Also ``core_reset``.
+   * - S6
+     - The 3-bit pin count wrapped to zero at the eighth holder of a slot, which made the slot a spill victim while eight requesters held its handle.
+     - serious
+     - An ACTIVATE that would be the eighth holder is answered RETRY and changes nothing. A merge entry takes at most 6 waiters, which with the unit's own pin fills the count exactly.
+     - ``review``: eight ACTIVATEs of one resident ray, and seven of one spilled ray, checking the RETRY.
+
+Cases suspected and not shown
+-----------------------------
+
+The reviewers also named cases that they suspected but could not show. Each is now defined by the specification or left to a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - case
+     - where it is settled
+     - test or run
+   * - An MBIST run started or cut off by ``trst_n``
+     - The specification's resets section: a TAP reset neither starts nor stops a run.
+     - ``tap_reset`` and ``mbist``.
+   * - Paths between ``tck`` and ``core_clk``
+     - Asynchronous in every mode and bounded with ``set_max_delay``.
+     - The sign-off's clock-domain crossing check. Not yet run.
+   * - The clock trunk's unbuffered 100 um over ``u_bank2``
+     - Clocking section, insertion budget.
+     - Clock tree run at the top. Not yet run.
+   * - The ray-table read into the merge compare, timed on a typical-only SRAM view
+     - Timed with the sign-off's derate for typical-only views.
+     - Placed timing at the top. Not yet run.
+   * - The bank macros' address pins about 90 um from the bank's pin edge
+     - Every bank input is registered inside the bank before it reaches a macro.
+     - Placed timing of the bank. Not yet run.

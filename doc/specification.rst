@@ -1,0 +1,425 @@
+Specification
+=============
+
+Genista-RPC holds the payload and hit record of every ray that one GPU ray-tracing core has in flight. It has 1,024 resident slots of 64 bytes in four banks and keeps up to 2,048 rays in flight by spilling parked rays to L2 over AXI4 and refilling them when they are activated again. The traversal unit and the shader reach it through two request ports, and L2 through one AXI4 master. The design is built in ASAP7 for 1.1 GHz (``core_clk`` period 909 ps) at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports, every result and every order rule is defined in the Interface chapter, which is the contract for verification. This chapter gives the function behind it, the performance that follows from the pipeline, and the physical plan. Figures marked as estimates rest on counts made before synthesis or on the typical-only SRAM views, and are replaced by measured figures as runs produce them.
+
+Levels
+------
+
+The design has two levels. The bank partition is hardened once and placed four times in the top.
+
+============  ===============  ===========================================  ===================================
+level         module           instances                                    contents (estimate)
+============  ===============  ===========================================  ===================================
+partition     ``rpc_bank``     ``u_bank0`` (NW), ``u_bank1`` (NE),          24,000 cells, four
+                               ``u_bank2`` (SW), ``u_bank3`` (SE)           ``fakeram_256x128``
+top           ``genista_rpc``  one                                          16,000 cells of its own, four
+                                                                            ``fakeregfile_128x64`` and two
+                                                                            ``fakeram7_64x256``
+============  ===============  ===========================================  ===================================
+
+The top's other instances are ``u_trv_port`` and ``u_shd_port`` (port front ends), ``u_config`` (configuration decoder), ``u_control`` (activation unit and spill and refill engine), ``u_tap``, ``u_mbist``, ``u_reset_sync`` and ``u_quiesce_sync``. Sizes and codes are defined once in the package ``rpc_pkg``.
+
+Function
+--------
+
+Slots, words and handles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot holds four 128-bit words. Words 0 to 2 are the 384-bit payload and word 3 is the hit record (FP32 t, two UNORM16 barycentrics, and 32-bit primitive and instance indices). The cache stores and returns words without looking at them, so the layout within a word is a convention between the requesters.
+
+Each bank holds 256 slots in four ``fakeram_256x128`` macros, and macro k holds word k of every slot. An access to one word uses one macro and leaves the other three free in that cycle, which is where spill reads and refill writes find their macro cycles.
+
+A handle is 10 bits. Bits 9 and 8 select the bank and bits 7 to 0 the slot. A handle is usable while its slot holds a ray, is not busy with a spill or refill, and is pinned.
+
+Rays and their states
+~~~~~~~~~~~~~~~~~~~~~
+
+A ray identifier is 11 bits, so up to 2,048 rays can be in flight. The requesters choose the identifiers. The activation unit keeps one entry per ray in the ray table (2,048 entries of 16 bits in four ``fakeregfile_128x64`` register files), holding the ray's state and, while it is resident, its handle.
+
+==========  ========================================================  ================  ===============
+state       meaning                                                   slot              line in L2
+==========  ========================================================  ================  ===============
+free        not in flight, or finished by RELEASE                     none              none
+resident    held in a slot (active with a pin count above zero,       valid             none
+            parked at zero)
+spilling    the sweep chose its slot, and the line is on its way to   busy, then free   being written
+            L2
+spilled     the line is in L2                                         none              valid
+refilling   a slot is claimed and the line is on its way back         busy              valid
+lost        every write of its spill failed                           none              undefined
+==========  ========================================================  ================  ===============
+
+A ray moves from free to resident on its first ACTIVATE, from parked to spilling when the spill engine takes its line, from spilling to spilled on an OKAY write response, from spilled to refilling on the next ACTIVATE, and from refilling to resident when every word is back in the slot. RELEASE returns a resident ray to free. A failed spill makes the ray lost, and the ray becomes free again once an ACTIVATE has been answered LOST.
+
+Operations
+~~~~~~~~~~
+
+The requesters use six operations. Their conditions, results and order rules are those of the Interface chapter.
+
+==============  ==================================================================================
+operation       function
+==============  ==================================================================================
+READ            returns one word of a pinned slot
+WRITE           writes one word of a pinned slot
+ACTIVATE        makes a ray resident, pins its slot and returns its handle
+DEACTIVATE      removes one pin, after which the slot can be spilled once no pin is left
+RELEASE         ends a ray held by a single pin and frees its slot and ray table entry
+CONFIG          writes and reads the configuration (shader port only)
+==============  ==================================================================================
+
+READ, WRITE, DEACTIVATE and RELEASE go to the bank through the port's request queue for that bank, in port order, so a WRITE of the hit record always lands before a DEACTIVATE or RELEASE that follows it on the same port. The bank answers them in order and reports a freed slot with its ray in the response, from which the port tells the activation unit to free the ray. ACTIVATE goes to the activation unit and is answered when the ray is resident and pinned, through a queue of its own that is merged with the in-order responses at the port output. The response carries the operation code, so a requester can tell an ACTIVATE response from a READ response of the same handle.
+
+Pins
+~~~~
+
+Each slot has a pin count of 0 to 7. ACTIVATE raises it and DEACTIVATE lowers it, and the sweep takes a slot only at zero. Two ACTIVATEs of one ray, from either port, therefore hold the slot until both have deactivated it. An ACTIVATE that would be the eighth holder is answered RETRY, because the count cannot hold it.
+
+The activation unit pins a resident ray by a pin request to the bank, carrying the slot and the ray that it expects there. The bank answers exactly two cycles later with one of four codes.
+
+=========  =====================================================  ====================================
+code       condition in the bank                                  action of the activation unit
+=========  =====================================================  ====================================
+GRANT      the slot holds the ray, is valid and idle, count < 7   answers OK with the slot's handle
+FULL       the slot holds the ray with a count of 7               answers RETRY
+SPILLING   the slot holds the ray and is busy with its spill      replays the ACTIVATE from the ray table
+GONE       the slot is free or holds another ray                  replays the ACTIVATE from the ray table
+=========  =====================================================  ====================================
+
+A pin and the sweep never both win a slot. When a pin, a DEACTIVATE and a RELEASE meet on one slot in one cycle they take effect in that order, so a RELEASE that meets a pin is refused because the count is then above one. A replay reads the ray table again, so it sees the spill's or the free notice's update once that has arrived, and then waits for the write response or allocates a new slot.
+
+Allocation
+~~~~~~~~~~
+
+Each bank keeps a 256-bit free map and offers one free slot at a time to the activation unit. An ACTIVATE that needs a slot claims an offered slot, preferring a bank that neither port is using at the moment so that a refill does not compete with port traffic for the same macros. The claimed slot becomes valid with a count of one and its reference bit set. For a free ray the count is the requester's pin. For a refill it is the activation unit's own pin, and the slot stays busy until the refill is complete.
+
+While an allocation waits and no bank offers a slot, the activation unit tells every bank, and each sweep then runs whatever its free count. The waiting ACTIVATE is answered RETRY when spilling is disabled, when ``quiesce_req`` is high, or when every bank reports that its sweep has passed every slot twice without finding a victim, because in each of these cases a slot may never come. This keeps the waiting ACTIVATEs from blocking the DEACTIVATE that would free a slot.
+
+Sweep
+~~~~~
+
+Each bank has a clock sweep that approximates least-recent use. An 8-bit hand advances one slot a cycle while the sweep runs. It clears the reference bit of each valid slot with a count of zero that it passes, and chooses the first valid, idle slot with a count of zero and a clear reference bit as the victim. READ, WRITE and claims set the reference bit, so a parked slot that is still in use survives one pass of the hand.
+
+The sweep runs while the bank's free count is below the configured low-water mark or an allocation waits, and only while spilling is enabled. While ``quiesce_req`` is high it runs only for a waiting allocation, so that no new spill starts once the ports are closed. A bank reports its sweep as busy while it has chosen a victim or holds its line, and as exhausted once the hand has passed every slot twice without a victim. The exhausted flag clears when a slot becomes a candidate again.
+
+Spill and refill
+~~~~~~~~~~~~~~~~
+
+The victim becomes busy at once. The bank reads its four words into a staging register, using macro cycles that the ports leave free, and offers the line to the spill engine. On a grant it sends the line as two 256-bit beats with the ray identifier, and the slot becomes free after the second beat.
+
+The engine keeps a 64-line buffer in two ``fakeram7_64x256`` macros, the low half of each line in one and the high half in the other. A spill line is written to L2 at address base + 64 x ray as an INCR burst of two beats, with the line's buffer entry as its ID (32 to 63). The line stays in the buffer until the write response is OKAY. An SLVERR or DECERR response makes the engine write the line again, and after the first attempt and three retries have failed the ray is lost. The ray table marks the ray spilling when its line is taken and spilled on the OKAY response.
+
+A refill reads the same address with the refill-merge entry as its ID (0 to 31) and is issued only after the write response of the ray's own spill, so L2 never returns an older line. The two beats are sent to the bank on a refill bus that is shared by the four banks, while that bank's ``refill_ready`` is high and no earlier line to it waits for ``refill_done``. The bank writes the words with free macro cycles, and reports ``refill_done`` once every word is in its macros, which clears busy.
+
+Port accesses have priority at each macro. A spill read or refill write that has waited 8 cycles takes its macro for one cycle, so neither can starve. Traffic that spreads over the four words never meets such a cycle.
+
+An SLVERR or DECERR on either beat of a refill answers every waiting ACTIVATE of the ray with ERROR. The claimed slot is returned to the bank and the ray stays spilled, so a later ACTIVATE can try again.
+
+Refill-merge table
+~~~~~~~~~~~~~~~~~~
+
+The activation unit keeps a 32-entry refill-merge table of ACTIVATEs that wait. An entry holds the ray, its waiters (up to 6, from either port), the claimed slot and its progress. An activating ray is compared with every entry and, when it needs an entry and has none, given a new one in the same cycle, with a bypass so that back-to-back ACTIVATEs of one ray find the entry that the first of them has just made. However many requests name a ray, it gets one refill.
+
+When the refill is complete the unit sends one pin request for each waiter, and the waiters are answered once they hold their pins. The unit's own pin from the claim holds the slot until every waiter is pinned and is then removed. A DEACTIVATE from a waiter that has its answer therefore never leaves the slot at zero while another waiter is still to be answered. The entry is freed after the unit's own pin is removed.
+
+An ACTIVATE that needs an entry when all 32 are in use, or that would be the seventh waiter of an entry, is answered RETRY. With the unit's own pin, six waiters fill the 3-bit count exactly.
+
+Configuration
+~~~~~~~~~~~~~
+
+CONFIG packets on the shader port write and read the spill base address, the AXI cache, prot and qos fields, the low-water mark and the spill enable. Their layout and reset values are in the Interface chapter. A change of base address or a spill disable is refused while any ray is spilling, spilled or refilling, because it would strand the lines in L2. A low-water mark of zero is refused, because the sweep would then never run. Spilling is disabled after reset, so the base must be written and spilling enabled before more rays can be in flight than there are slots.
+
+Quiesce
+~~~~~~~
+
+``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, so no spill can start after it. The requesters must take every response for ``quiesce_ack`` to rise.
+
+Latency and throughput
+----------------------
+
+Read latency
+~~~~~~~~~~~~
+
+A READ without contention takes 6 cycles from its request handshake to ``rsp_valid``. Cycle 0 is the handshake.
+
+=====  ==============================================================================
+cycle  stage that holds the request or its data during the cycle
+=====  ==============================================================================
+1      port input register
+2      bank input register (the request crossbar is logic between the two)
+3      macro read (the SRAM sampled the address from the queue bypass and arbiter)
+4      bank output register, capturing the read data
+5      response crossbar register
+6      port output register, ``rsp_valid`` high
+=====  ==============================================================================
+
+The limit is 8 cycles, so two cycles are left for a pipeline register on the longest top-level wires if placement needs one. The bank adds exactly three register stages from its input pins to its response pins.
+
+Request credits
+~~~~~~~~~~~~~~~
+
+Each port keeps a credit counter for each bank, starting at ``QUEUE_DEPTH``, and sends a request only with a credit. A credit spent in cycle t is back in the counter for cycle t + 4 at the latest. The bank input register, the departure from the queue, the bank's credit register and the top's counter take one cycle each.
+
+With a loop of L cycles a port reaches min(1, ``QUEUE_DEPTH`` / L) requests per cycle into one bank, so the smallest accepted depth of 4 still sustains one request per cycle. Any further register in the loop would cut a depth of 4 to 0.8 requests per cycle. ``QUEUE_DEPTH`` is planned at 8, and 4 to 12 are accepted.
+
+Response buffer
+~~~~~~~~~~~~~~~
+
+Each port has an 8-entry response buffer. An entry is reserved before the request is sent to a bank, so bank responses need no ready, and it is released when the response is taken. Without contention an entry is held for about 5 cycles, so 8 entries carry one request per cycle with room to spare. When the requester holds ``rsp_ready`` low the buffer fills and the port stops accepting requests. ACTIVATE responses use a separate queue of 16 entries per port, reserved when the ACTIVATE is passed to the activation unit.
+
+Line rate
+~~~~~~~~~
+
+Spill and refill together move one 64-byte line every 4 cycles (0.25 lines a cycle, 17.6 GB/s at 1.1 GHz). In steady state every refill needs a slot that a spill has freed, so each direction takes half of this rate.
+
+A line passes through the line buffer once in and once out, which is one access to each of the two buffer macros in each direction. At the full line rate each single-ported buffer macro is therefore busy in half of its cycles. On AXI, spill uses a quarter of the write data channel and refill a quarter of the read data channel. In a bank a line is four word accesses, which take the macro cycles that port traffic leaves free.
+
+L2 latency bound
+~~~~~~~~~~~~~~~~
+
+A refill holds its merge entry from the claim until the last waiter is pinned. Half the line rate is one refill every 8 cycles, and with 32 entries each can then be held for 32 x 8 = 256 cycles. Refill keeps its half of the line rate while L2 answers a read burst within 256 cycles less the entry's own cycles outside L2 (AR issue, the two beats to the bank, ``refill_done`` and the pins, given in the microarchitecture).
+
+Spill lines obey the same count. A spill line is held from the bank's beats until its OKAY write response, so with 32 spill lines spill keeps its half of the line rate while L2's write response comes within 256 cycles less the line's own cycles. The bench's L2 model uses these bounds in the workload run.
+
+Figures
+~~~~~~~
+
+The testbench measures the performance that the limits hold.
+
+==============================  =========  ====================================================
+figure                          limit      run
+==============================  =========  ====================================================
+``trv_accesses_per_cycle``      >= 1.0     workload, READ and WRITE per cycle on the traversal port
+``shd_accesses_per_cycle``      >= 1.0     workload, on the shader port
+``lines_per_cycle``             >= 0.25    workload, spill plus refill lines
+``read_latency_cycles``         <= 8       latency, largest uncontended READ
+==============================  =========  ====================================================
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is a rectangle with the four banks in a 2x2 array. The top's logic lies in a horizontal spine between the two bank rows, and every bank's pin edge faces it. The top's cells and six macros cannot stand in a 12 um channel, and the spine is the one place that all four pin edges can face, so the rows are separated by the spine and the columns by a plain vertical channel of 12 um.
+
+::
+
+                    north edge: trv_* and shd_* pins
+    +------------------------------+--+------------------------------+
+    | u_bank0 (R0)                 |  | u_bank1 (R0)                 |
+    | macros at the north edge     |ch| macros at the north edge     |
+    | pins on the south edge       |  | pins on the south edge       |
+    +------------------------------+--+------------------------------+
+    | TAP, MBIST | ray table | ports, crossbars, config, activation  |
+    | line buffer | spill engine | AXI registers       -> east edge  |
+    +------------------------------+--+------------------------------+
+    | u_bank2 (MX)                 |ch| u_bank3 (MX)                 |
+    | pins on the north edge       |  | pins on the north edge       |
+    | macros at the south edge     |  | macros at the south edge     |
+    +------------------------------+--+------------------------------+
+     southwest corner: core_clk, core_rst_n, quiesce, TAP and scan pins
+
+The north row is placed as drawn and the south row mirrored about the horizontal axis. The port registers of ``trv_`` and ``shd_`` sit at the spine's north edge under their pins, because the wires from the north edge cross the banks on M7, where no buffer can stand. The AXI pins are on M4 and M6 at the east end of the spine with the AXI registers beside them. The bank's clock pin sits at the middle of its pin edge and its spill and refill pins near the middle, so that the four 256-bit buses converge on the line buffer at the centre of the spine.
+
+Bank
+~~~~
+
+The bank is a rectangle at 54% utilization, with its pins on the edge that faces the spine, on M5 and M3. The four macros stand at the opposite edge as two facing pairs (MY and R0), each pair around a logic column that meets both macros' pin edges, so that no macro's pins face another macro or the die edge. Utilization is the placed standard-cell area, taps included and fill excluded, over the core area less the macro area.
+
+The bank's flops at ``QUEUE_DEPTH`` 8 are counted from the Interface chapter's port widths.
+
+==================================================  ==============  =====
+item                                                bits            flops
+==================================================  ==============  =====
+slot state: ray, pin count, reference bit, busy     256 x 16        4,096
+free map                                            256             256
+request queues, two ports of 8 entries              2 x 8 x 141     2,256
+macro inputs: address, data, enables                4 x 138         552
+spill staging register and spill output             512 + 270       782
+refill buffer and its slot                          512 + 10        522
+response registers, two ports                       2 x 151         302
+sweep hand, pins, allocation offer, MBIST collar                    about 150
+==================================================  ==============  =====
+
+The total is about 8,900 flops (estimate). Taken as ``SDFHx1`` scan flops of 0.365 um2 and 16,300 other cells of about 0.08 um2, the standard cells need about 3,250 + 1,300 = 4,550 um2. The four macros take 4 x 16.72 x 84 = 5,618 um2. At 54% the core is 5,618 + 4,550 / 0.54 = about 14,050 um2, for example 138 x 102 um, where the height is the macro height of 84 um and an 18 um strip along the pin edge (estimate). The outline is set again from the first synthesis with scan flops mapped.
+
+The bank has about 1,240 signal pins (642 of its own and 595 on buses shared with the other banks), which take about a fifth of the M3 and M5 tracks along a 138 um edge.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the nets that cross each vertical cut through it, counted against the horizontal tracks there at no more than 70% use. M2 counts at half because of the standard cells' own wiring, and M4 and M6 in full. Over a macro only M6 is left, since the macros' obstructions cover M1 to M4.
+
+==========================  ==========================  =============  ========
+layer                       pitch                       tracks per um  at 70%
+==========================  ==========================  =============  ========
+M2, counted at half         7 tracks a 270 nm row       13.0           9.1
+M4                          48 nm                       20.8           14.6
+M6                          64 nm                       15.6           10.9
+open spine                                                             34.6
+over a macro, M6 alone                                                 10.9
+==========================  ==========================  =============  ========
+
+From west to east the spine holds the TAP and MBIST controller, the ray table, the port front ends with the crossbars, the configuration decoder beside the shader port and the activation unit, the two line-buffer macros with their pins facing east, the spill engine, and the AXI registers. One refill bus is broadcast to the four banks and each bank has its own spill bus. The nets crossing the three worst cuts are counted from the port widths.
+
+===================================  ===================================  ===================================  ===================================
+net group                            cut A: through the ray table         cut B: through the line buffer       cut C: east of the spill engine
+===================================  ===================================  ===================================  ===================================
+port traffic to two banks            960 (west banks)                     960 (east banks)                     960 (east banks)
+spill buses of two banks             542 (west)                           542 (west)                           542 (east)
+refill bus and its per-bank signals  287 (to the west banks)              287 (to the west banks)              287 (to the east banks)
+AXI                                                                                                            722
+scan, MBIST and configuration        130                                  86                                   86
+total                                1,919                                1,875                                2,597
+blocked height                       33.6 um                              46.8 um                              none
+height needed at 70%                 about 78 um                          about 86 um                          about 75 um
+===================================  ===================================  ===================================  ===================================
+
+Port traffic to two banks is the request buses of both ports (282), each bank's two response buses and request valids and credits (2 x 306), and the allocation, pin and sweep signals (66). The height for a cut is (nets + blocked height x (34.6 - 10.9)) / 34.6. Cut B governs, so the spine is about 86 um high (estimate). Top-level global routing after macro placement must show no overflow in the spine, and that run replaces this figure.
+
+Die
+~~~
+
+==================  ========================================================  ==================
+item                derivation                                                estimate
+==================  ========================================================  ==================
+width               2 x 138 um banks + 12 um channel + 2 x 4 um margin         296 um
+height              2 x 102 um banks + 86 um spine + 2 x 4 um margin           298 um
+area                                                                          0.088 mm2
+spine               288 x 86 um, with the ray table register files             24,770 um2
+                    (8.36 x 33.6 um) and the line-buffer macros
+                    (33.25 x 46.8 um)
+==================  ========================================================  ==================
+
+The spine's size is set by its wires, not its cells, so its standard-cell utilization stays low.
+
+Layers
+~~~~~~
+
+Signal layers are M1 to M6 in the bank and M1 to M7 at the top. M8 and M9 carry power. The top reaches the north ports and the southwest pins over the banks on M7.
+
+Clocking
+--------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 1.1 GHz and ``tck`` at 50 MHz, asynchronous to it. The SDC clock names equal the port names.
+
+=========  ========  =========  ======  ================================================================
+mode       level     core_clk   tck     held by case analysis
+=========  ========  =========  ======  ================================================================
+func       both      909 ps     20 ns   ``scan_mode`` = 0, ``scan_en`` = 0, MBIST select off
+mbist      both      909 ps     20 ns   ``scan_mode`` = 0, ``scan_en`` = 0, MBIST select on
+shift      both      10 ns      20 ns   ``scan_mode`` = 1, ``scan_en`` = 1
+capture    both      10 ns      20 ns   ``scan_mode`` = 1, ``scan_en`` = 0
+tap        top       909 ps     20 ns   ``scan_mode`` = 0, ``scan_en`` = 0, TAP paths and crossings
+=========  ========  =========  ======  ================================================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode, with 5% OCV on cells and nets at the slow and fast corners. Every crossing between ``tck`` and ``core_clk`` passes a synchronizer and is bounded with ``set_max_delay`` in every mode. ``quiesce_req`` and ``core_rst_n`` enter through synchronizers and ``quiesce_ack`` is read through the reset controller's own synchronizer, so the three are bounded with ``set_max_delay`` and have no port budget.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the southwest corner. The top runs a buffered trunk from the pin to the centre of the spine, about 300 um, of which the first 100 um is an unbuffered wide wire on M7 over ``u_bank2``. At the centre the trunk splits into four equal branches of about 120 um to the bank clock pins, and the tree for the top's own registers is built from the same centre and balanced to the banks' pin-to-register latency. SRAM clock pins hang on the register tree.
+
+=============================================  =============  ==========
+item                                           plan           limit
+=============================================  =============  ==========
+top trunk and branches                         about 250 ps
+bank, pin to register                          under 200 ps
+insertion delay from the corner pin            about 430 ps   595 ps
+skew over every register of both levels        70 ps          100 ps
+=============================================  =============  ==========
+
+Skew is measured flat over both levels. The trunk's length is why insertion, skew and hold in shift mode pull against each other, and why every scan chain that crosses between branches needs a lockup latch.
+
+Port budgets
+~~~~~~~~~~~~
+
+============================  ==================================  ================================
+ports                         input and output delay              reason
+============================  ==================================  ================================
+``trv_*``                     365 ps                              the neighbour abuts
+``shd_*``                     410 ps
+``axi_*``                     500 ps                              L2 is across the core
+TAP and scan                  40% of their periods
+============================  ==================================  ================================
+
+Budgets count from the mean clock arrival at the registers, so insertion delay does not consume them. The registers on port paths must lie within 5% of the period (45 ps) of their level's mean arrival, so the top's port registers are balanced to the top's mean and not skewed for timing. The bank's own port budgets are derived from the top's in the constraints document.
+
+Power
+-----
+
+Each rail may drop at most 3% statically at 1.25 times full-load power. Drop scales with current, so at full-load power the levels share 2.4%, as 0.6% in the bank and 1.8% at the top, because their drops add. At 0.63 V these are 3.8 mV and 11.3 mV. Full load is both ports saturated with continuous spill and refill, which is the testbench's workload run, and that run also gives the activity for power.
+
+=========================  =====  =============  ==========
+macro                      count  power for IR   total
+=========================  =====  =============  ==========
+``fakeram_256x128``        16     6 mW           96 mW
+``fakeram7_64x256``        2      5 mW           10 mW
+``fakeregfile_128x64``     4      3 mW           12 mW
+=========================  =====  =============  ==========
+
+The bank grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 and straps over the macros' M4 supply pins. The top adds M7, M8 and M9 straps over the whole die. Bumps lie on a 50 um grid over the block, VDD and VSS alternating, about 36 over the die, and each bump feeds the M9 straps under its pad.
+
+Test
+----
+
+Scan is mux-D. Chains stay inside one level, are ordered by placement, are equal in length within 5%, and have a lockup latch wherever they cross between clock branches. The reset synchronizer and the TAP are not on chains. The chain counts are ``BANK_SCAN_CHAINS`` per bank and ``TOP_SCAN_CHAINS`` at the top, set from the first synthesis. March C- runs on all 22 macros in parallel and is started and read back through the TAP. The TAP instructions, data registers, the MBIST procedure and its cycle counts are in the Test chapter.
+
+Reference model
+---------------
+
+``model/rpc_model.py`` models the function at transaction level: the ray table, the slots with their pin counts, busy flags and reference bits, the free slots of each bank, the sweep, spill and refill with the contents of L2, the refill-merge table and the configuration. A port request returns its response at once, except an ACTIVATE that has to wait, and the caller drives the internal events (sweep, spill grant, write and read responses) that complete it.
+
+``model/check_trace.py`` replays the requests of a testbench log in handshake order and checks every response's status, data, handle and operation. Where the specification leaves the outcome free, it accepts every allowed one.
+
+=======================================================  ======================================================================
+freedom                                                  what the checker accepts
+=======================================================  ======================================================================
+requests of the two ports on one slot or ray             any order in which each takes effect between its request and its
+                                                         response handshake
+a parked ray while spilling is enabled                   a spill at any time since it was parked, and a refill into any free
+                                                         slot
+the activation unit's own pin after a waiting            still held for up to 64 cycles after the answer
+allocation or a refill                                   (``--own-pin-window``)
+RETRY of an ACTIVATE                                     any cause that the log leaves room for: a count of 7, 32 rays with
+                                                         ACTIVATEs in flight, 6 other waiters, or no free slot
+LOST and ERROR of an ACTIVATE                            after four failed write responses of one spill ID, or a failed read
+                                                         burst
+=======================================================  ======================================================================
+
+The log carries no AXI addresses or data, so the checker leaves them to the testbench. It takes ``quiesce_req`` as low unless the log has ``QUIESCE`` lines or ``--quiesce unknown`` is given. Its last line is ``N passed, N failed``, and it exits with 1 on any failure or on a ``TRACE`` line that it cannot read. ``tests/test_model.py`` tests both.
+
+Resets
+------
+
+``core_rst_n`` and ``trst_n`` are independent, and either can be asserted alone.
+
+==============  ==============================================================================================
+reset           effect
+==============  ==============================================================================================
+``core_rst_n``  Every ``core_clk`` register in the top and the banks is reset through the top's synchronizer.
+                Accepted requests whose responses have not been taken get none. Every ray and slot becomes
+                free and the configuration returns to its reset values. An MBIST run in progress ends and its
+                results are cleared. Outstanding AXI transactions are abandoned. The TAP is not affected.
+``trst_n``      The TAP returns to Test-Logic-Reset with IDCODE selected. No ``core_clk`` register is affected,
+                the ports go on working, an MBIST run in progress continues and its results can be read once
+                the TAP has left reset. A TAP reset never starts a run.
+==============  ==============================================================================================
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After its release the ray table is written free in 128 cycles, and both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low and every AXI valid low until then. The first request accepted afterwards is served as in any other cycle. No port accepts a transfer while the logic behind it is in reset, while ``scan_mode`` is high, or after an MBIST run until the next core reset.
+
+Integration notes
+-----------------
+
+* The AXI interface is reset with ``core_rst_n``. The integrator must either share that reset with L2's port, as AXI requires, or assert ``core_rst_n`` only after ``quiesce_ack``. A core reset in the middle of a write burst otherwise leaves L2 out of step with every later burst.
+* ``quiesce_req`` is asynchronous and is held until ``quiesce_ack`` rises. ``quiesce_ack`` is a register, to be sampled through a synchronizer on the reset controller's clock.
+* MBIST writes every macro, so the ray payloads and the ray table are lost. After an MBIST run the ports stay closed until the next core reset. Quiesce before starting a run.
+* L2 must reserve 128 KiB at the spill base (2,048 rays of 64 bytes), aligned to 64 bytes. Spilling stays disabled until the base is written and spilling enabled by CONFIG.
+* The IDCODE is chosen by the integrator (Test chapter).
+* The bank's views (LEF, Liberty per corner, netlist) are handed off with the top, and the bank is placed as drawn in the north row and mirrored about the horizontal axis in the south row.
