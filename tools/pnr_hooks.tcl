@@ -1,0 +1,9 @@
+# register ends that miss, with where their time goes (logic, wire, skew)
+proc hook_failing_paths {file} {
+    report_failing_paths -format tsv -bits -max_count 200 -file $file
+}
+
+# crowded places that routing will meet, from a trial route of a copy
+proc hook_routability {file} {
+    check_routability -report_file $file
+}
