@@ -37,7 +37,7 @@ simulator:
 	@mkdir -p $(OUT)/simulator
 	@status=0; \
 	for seed in $(SEEDS); do \
-		(cd $(ROOT) && $(SIM) sim -f tests/unit/control/files.f --top tb_rpc_control --seed $$seed +steps=$(STEPS)) \
+		(cd $(ROOT) && $(call sim_run_seed,tests/unit/control/files.f,tb_rpc_control,$$seed,+steps=$(STEPS))) \
 			> $(OUT)/simulator/run_$$seed.log 2>&1 || status=1; \
 		grep -v 'no time unit' $(OUT)/simulator/run_$$seed.log; \
 		grep -q '^CONTROL UNIT PASS' $(OUT)/simulator/run_$$seed.log || status=1; \
