@@ -282,3 +282,197 @@ Choices left open by the interface
 * ``spill_active`` is also high from a spill grant to its write response, before the table shows the ray spilling.
 * The preferred bank for a claim is judged from the last OK answer on each port, because the unit does not see the ports' bank requests.
 * ``bank_sweep_busy`` and ``bank_refill_done_slot`` are not used. The engine knows the slot of the one line that each bank may hold.
+
+Bank partition
+--------------
+
+The bank ``rpc_bank`` holds 256 slots in the four word macros ``u_word0`` to ``u_word3`` (``rpc_sram_256x128``). Macro k holds word k of every slot. Its units are listed below, and every one of them runs on ``core_clk``.
+
+=========================  ==========================  ==============================================================
+unit                       instance                    function
+=========================  ==========================  ==============================================================
+``rpc_bank_queue``         ``u_trv_queue``,            request queue of one port, with the head register that is
+                           ``u_shd_queue``             also the bank input register
+``rpc_bank_pipeline``      ``u_pipeline``              arbitration of the two heads, spill and refill words and MBIST
+                                                       at each macro, macro inputs
+``rpc_bank_response``      ``u_trv_response``,         checks of one port, the access register and the response
+                           ``u_shd_response``          register (both in ``u_pipeline``)
+``rpc_bank_slots``         ``u_slots``                 slot state in registers, four read ports, per-slot update
+``rpc_bank_free_list``     ``u_free_list``             find-first of a free slot, the offer, the free count
+``rpc_bank_sweep``         ``u_sweep``                 hand, victim choice, exhaustion
+``rpc_bank_pins``          ``u_pins``                  pin arbiter
+``rpc_bank_spill``         ``u_spill``                 victim, staging register, spill beats
+``rpc_bank_refill``        ``u_refill``                refill buffer, word writes, ``refill_done``
+``rpc_bank_mbist``         ``u_mbist``                 MBIST collar around one ``rpc_march_engine`` with four lanes
+=========================  ==========================  ==============================================================
+
+Every input is captured by a register at the pins and every output leaves a register. The synchronized ``core_rst_n`` is registered once more in the bank before it fans out, so the bank leaves reset one cycle after ``core_rst_n`` rises at its pin and takes requests from the second cycle after it.
+
+Pipeline
+~~~~~~~~
+
+An uncontended READ passes three registers in the bank. Edges are counted from the cycle in which the request is at the bank's pins.
+
+====  ===============================================  ====================================================================
+edge  register                                         logic in front of it
+====  ===============================================  ====================================================================
+1     head register of the port's queue                a choice between the pins and the entry behind the head
+2     macro, and the access register of the response   arbiter, slot check of the write enable, macro input selection
+3     response register (``*_rsp_*``)                  word selection of the macro read data
+====  ===============================================  ====================================================================
+
+WRITE, DEACTIVATE, RELEASE and every other operation take the same three edges, so the responses of a port leave in request order. A request that waits in its queue adds one cycle for each cycle that it waits.
+
+Request queue
+~~~~~~~~~~~~~
+
+Each queue holds ``QUEUE_DEPTH`` requests: the head register and ``QUEUE_DEPTH`` - 1 entries behind it. A request at the pins goes into the head register when nothing waits behind the head and the head is empty or leaves in this cycle. Otherwise it goes into the first free entry. The entries shift towards the head, so the arbiter and the macro addresses always start at the head register. The free register that the next request would go to loads the pins in every cycle, and ``req_valid`` only counts the request. The top never sends more than ``QUEUE_DEPTH`` requests without a credit, so the queue cannot overflow.
+
+A request leaves the queue in the cycle in which it is issued, and ``req_credit`` is a register that pulses in the next cycle. A request at the pins in cycle c therefore returns its credit at the pins in cycle c + 2 when it does not wait.
+
+Arbitration and macro access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each head asks for at most one resource a cycle. A READ or WRITE asks for macro ``req_word``. A DEACTIVATE or RELEASE asks for no macro but waits for the conditions in the table below. Any other code leaves the queue at once and is answered ERROR.
+
+===============================================================  ==========================================================
+case                                                             outcome
+===============================================================  ==========================================================
+both heads on one macro                                          one goes, the other waits a cycle, the ports in turn
+a spill or refill word of the macro has waited 8 cycles          the word takes the macro and the port access waits a cycle
+DEACTIVATE or RELEASE of a slot under a pin request              the port operation waits until the pin's change is in
+DEACTIVATE and RELEASE of one slot from both heads               the DEACTIVATE goes first
+two DEACTIVATEs or two RELEASEs of one slot                      one goes, the other waits a cycle, the ports in turn
+MBIST run                                                        READ and WRITE wait in their queue
+===============================================================  ==========================================================
+
+A slot is under a pin request in the cycle in which the request is checked and in the cycle after, at the end of which its change reaches the slot.
+
+The turn is one register that changes after every contest that one port won, so neither port waits for more than one cycle at a time. A READ or WRITE is not held behind a pin: a READ in the cycle after a PIN of a slot with a count of zero is answered ERROR, which is the order READ, PIN.
+
+The macros take their inputs, in this order of priority, from the MBIST engine while it runs, from a port head, or from a refill or spill word. A spill read or refill write uses a macro that neither head uses in that cycle. Each of the four spill words and four refill words counts the cycles it has waited, and at 8 it reserves its macro for the next cycle. Where a refill word and a spill word of the same macro are both due, the refill word goes first and the spill word in the cycle after. A macro is enabled only in a cycle in which it is read or written.
+
+The access register holds the status, the word, the slot and the ray of each issued request during the macro cycle. The response register captures the read data from the macro selected by the word in the next cycle, or zero when the request is not a READ that succeeded. ``rsp_ray`` is zero unless ``rsp_freed`` is set.
+
+Slot state
+~~~~~~~~~~
+
+Each slot has the registers below. Valid, busy, reference bit and count are reset. The ray has no reset, because it is only read while the slot is valid.
+
+==========  ====  ===============================================================  ===================================
+field       bits  set by                                                           cleared or changed by
+==========  ====  ===============================================================  ===================================
+valid       1     claim                                                            RELEASE, DROP, end of spill
+busy        1     claim with ``alloc_refill``, victim choice                       ``refill_done``, DROP, end of spill
+reference   1     claim, READ or WRITE that succeeds                               the hand passing a candidate
+count       3     claim (1), PIN (+1)                                              DEACTIVATE, UNPIN (-1)
+ray         11    claim                                                            none
+==========  ====  ===============================================================  ===================================
+
+Four read ports select a slot with a 256-to-1 multiplexer: one for each port head (usable, count exactly 1, ray), one for the pin arbiter (valid, busy, count, ray) and one for the hand (candidate, reference bit, ray). Usable means valid, not busy and a count above zero, and a candidate is valid, not busy and at a count of zero.
+
+Changes do not pass through the read ports. Each slot decodes the slot of each head and the hand, and checks a port operation or a sweep step against its own state, so a change reaches the slot registers in the cycle of the operation without a long path through a multiplexer. The read ports serve only the responses, the macro write enable, the free count and the victim's ray. Both sides apply the same checks to the same registers, so the response always matches the change. The pin arbiter is the exception, described below. The units keep changes to one field of one slot apart: a claim meets only free slots, a port operation that changes the count waits behind a pin of its slot and behind the other port, and the hand waits at a slot that a pin is working on.
+
+Free list and offer
+~~~~~~~~~~~~~~~~~~~
+
+The free map is the inverse of the valid bits. A find-first over the 256 bits gives the lowest free slot in one cycle, and the offer register loads it whenever no offer is up. The offer is held until it is claimed, even when a lower slot becomes free meanwhile. A claim at the pins in cycle c is registered in cycle c + 1 and takes the offered slot at the end of that cycle. ``alloc_valid`` is low in cycle c + 2, and the next offer is up in cycle c + 3 when a slot is free. A claim without an offer is ignored. ``alloc_valid`` and ``alloc_slot`` are copies of the offer register that drive the pins alone.
+
+The free count is a register that is raised by RELEASE, DROP and the end of a spill, and lowered by a claim. The sweep compares it with the low-water mark.
+
+Pin arbiter
+~~~~~~~~~~~
+
+A pin request at the pins in cycle c is registered, checked in cycle c + 1 and answered from a register in cycle c + 2. The check reads the slot through its read port. Its change is registered and reaches the slot at the end of cycle c + 2, so that the read port and the 256 slots are not one path. A second request to the same slot in cycle c + 2 takes the pending change in place of the slot's registers. The ports and the sweep hand wait for a slot in both cycles, as listed above.
+
+==========  ===============================================================  ================================
+request     granted when the slot                                            otherwise
+==========  ===============================================================  ================================
+PIN         is valid, holds the ray, is not busy and has a count below 7     SPILLING when it holds the ray
+                                                                             and is busy, FULL at a count of
+                                                                             7, else GONE
+UNPIN       is valid, holds the ray and has a count above zero               GONE
+DROP        is valid, holds the ray, is busy and is not the spill victim     GONE
+code 3      never                                                            GONE
+==========  ===============================================================  ================================
+
+A granted PIN raises the count, UNPIN lowers it (busy or not), and DROP makes the slot free. SPILLING is also the answer for a slot that holds the ray and waits for its refill.
+
+Sweep
+~~~~~
+
+The sweep runs while spilling is enabled, no victim is held, MBIST does not run, and either ``alloc_wait`` is high or the free count is below the low-water mark with ``cfg_quiesce`` low. The comparison with the low-water mark is registered, so the sweep starts or stops up to two cycles after the free count crosses the mark. ``cfg_quiesce``, ``alloc_wait`` and ``cfg_spill_enable`` act one cycle after they reach the pins, so a victim can still be chosen in the cycle in which ``cfg_quiesce`` rises at the pins, and ``sweep_busy`` shows it in the cycle after.
+
+In each cycle the sweep runs and no pin works on the slot under it, the hand moves on by one slot. A candidate with its reference bit set has the bit cleared, and a candidate with the bit clear becomes the victim. It is busy from the next cycle on, and the hand stops until the spill ends.
+
+A 10-bit counter counts the hand's steps since the last victim and stops at 512. ``sweep_exhausted`` is its top bit, so it rises after two turns of the hand without a victim. The counter is cleared by a victim and by every change that can make a slot a candidate again: a DEACTIVATE or UNPIN to a count of zero, and the end of a refill. ``sweep_exhausted`` keeps its value while the sweep is stopped.
+
+Spill path
+~~~~~~~~~~
+
+The victim register holds the slot and ray, and ``spill_ray`` is this register. Its four words are read as described under arbitration, and each lands in its quarter of the 512-bit staging register in the cycle after its read. When the fourth word has landed, ``spill_valid`` rises. A grant on ``spill_ready`` in cycle g is registered, ``spill_valid`` falls in cycle g + 2, and the beats follow.
+
+=========  ==============================================  ======================================
+cycle      ``spill_beat``, ``spill_last``                  ``spill_data``
+=========  ==============================================  ======================================
+g + 2      1, 0                                            words 1 and 0 (word 0 in bits 127:0)
+g + 3      1, 1                                            words 3 and 2
+g + 4      0, 0                                            not defined
+=========  ==============================================  ======================================
+
+``spill_data`` is the low half of the staging register itself. At the end of beat 0 the high half moves down into it. The slot becomes free at the end of beat 1, so from cycle g + 4 it is free and ``sweep_busy`` is low. A grant while ``spill_valid`` is low is ignored.
+
+Refill path
+~~~~~~~~~~~
+
+The refill input register loads ``refill_slot``, ``refill_data`` and ``refill_last`` only on this bank's ``refill_valid``. Beat 0 is copied into a 256-bit buffer in the cycle after it is registered. Beat 1 stays in the input register, which holds it until ``refill_done`` because the spill engine sends nothing more to the bank before then. Words 0 and 1 can be written from the second cycle after beat 0 at the pins, and words 2 and 3 from the second cycle after beat 1.
+
+``refill_done`` pulses in the cycle after the last of the four words is written, with ``refill_done_slot``, and the slot's busy bit clears at the same edge. ``refill_ready`` is low from the second cycle after beat 0 at the pins until the cycle of the ``refill_done`` pulse, during reset and during an MBIST run. With beats in consecutive cycles a and a + 1 and the macros free, ``refill_done`` pulses in cycle a + 4.
+
+MBIST collar
+~~~~~~~~~~~~
+
+``mbist_start`` is registered and starts the engine, which makes its first access one cycle later. A registered flag in the collar marks the run from that access until after the last compare. While it is high the engine drives all four macros with one address, one write enable and one data word, and each macro's read data returns to its own lane. Port accesses and spill and refill words wait, ``refill_ready`` is low and the sweep stops. ``mbist_done`` and ``mbist_fail`` are the engine's registers and are held until the next start or a core reset. A run takes 2,563 cycles from ``mbist_start`` to ``mbist_done`` at the pins. It leaves every macro's contents undefined.
+
+Reset and registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Control registers have a synchronous reset from the bank's reset register. The following registers have none, because nothing reads them before they are written: the fields of the queue entries and heads, the pin request and its pending change apart from their valid bits, the access register fields, the staging register, the refill buffer and input register, and the slot rays. The response data register loads in every cycle and holds zero from the second reset cycle on.
+
+Size
+~~~~
+
+The flop count at ``QUEUE_DEPTH`` 8 is 8,237.
+
+==================================================  ==============================  ======
+unit                                                bits                            flops
+==================================================  ==============================  ======
+slot state                                          256 x 17                        4,352
+request queues                                      2 x (8 x 141 + 5)               2,266
+spill victim, staging register and spill control                                    568
+refill input register, buffer and control                                           565
+access and response registers                       2 x (25 + 151)                  352
+offer, claim, free count                                                            40
+pin arbiter                                                                         39
+sweep                                                                               30
+MBIST collar and engine                                                             23
+arbiter turn and reset register                                                     2
+==================================================  ==============================  ======
+
+Synthesis at the slow corner gives 45,500 cells with 6,140 um2 of standard cells before the scan flops, and 5,504 um2 of macros. The scan flops add about 600 um2. Synthesis meets 909 ps by its own layout estimate with 3 ps to spare (estimate, on the typical-only macro timing). The longest paths inside the bank run from a head register through a slot read port to a macro's write enable or to the access register, and from the hand through the ray read port to the victim register.
+
+Design choices
+~~~~~~~~~~~~~~
+
+The interface leaves the points below to the bank. Each is described in full above.
+
+* A pin's change reaches the slot one cycle after its answer is decided, and port DEACTIVATE and RELEASE of that slot wait for it. READ and WRITE do not wait.
+* UNPIN and DROP are answered GRANT or GONE. UNPIN is allowed on a busy slot, and DROP is refused for the spill victim.
+* PIN of a slot that holds the ray and waits for its refill is answered SPILLING.
+* Operation codes other than READ, WRITE, DEACTIVATE and RELEASE are answered ERROR in order.
+* The offer is the lowest free slot when it is made and is held until claimed.
+* ``rsp_data`` is zero except for a READ answered OK, and ``rsp_ray`` is zero unless ``rsp_freed`` is set.
+* The bank leaves reset one cycle after ``core_rst_n`` rises at its pin.
+* A victim can be chosen in the cycle in which ``cfg_quiesce`` rises at the pins, so ``sweep_busy`` must be judged from the cycle after that.
+* Each spill and refill word has its own count of waited cycles, and a refill word goes ahead of a spill word of the same macro.
+* ``sweep_exhausted`` counts 512 steps of the hand and is cleared by a victim, a count falling to zero or the end of a refill.
