@@ -12,7 +12,7 @@ package rpc_pkg;
   localparam int RAYS = 2048;
 
   // sizing parameter, request queue depth per port in each bank (4 to 12)
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
 
   localparam int RESPONSE_ENTRIES = 8;
   localparam int ACTIVATE_ENTRIES = 16;
