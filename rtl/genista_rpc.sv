@@ -93,6 +93,7 @@ module genista_rpc
   // reset and quiesce
   logic rst_n;
   logic quiesce;
+  logic [3:0] quiesce_age;
 
   rpc_reset_sync u_reset_sync (
     .clk         (core_clk),
@@ -737,11 +738,15 @@ module genista_rpc
 
   assign accept_enable = table_ready && !mbist_active && !mbist_seen && !scan_mode && !quiesce;
 
+  // A bank registers cfg_quiesce and may still choose a victim in that cycle, which
+  // its sweep_busy shows two cycles later, so the acknowledge waits four cycles.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      quiesce_age <= '0;
       quiesce_ack <= 1'b0;
     end else begin
-      quiesce_ack <= quiesce && trv_idle && shd_idle && control_idle && !(|bank_sweep_busy);
+      quiesce_age <= {quiesce_age[2:0], quiesce};
+      quiesce_ack <= &quiesce_age && quiesce && trv_idle && shd_idle && control_idle && !(|bank_sweep_busy);
     end
   end
 
