@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 1000.0 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_input_delay 100.0 -clock core_clk [get_ports data_in]
+set_output_delay 100.0 -clock core_clk [get_ports data_out]
