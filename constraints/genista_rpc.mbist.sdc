@@ -1,0 +1,2 @@
+set mode mbist
+source constraints/genista_rpc.sdc

@@ -1,0 +1,2 @@
+set mode shift
+source constraints/genista_rpc.sdc

@@ -1,0 +1,2 @@
+set mode tap
+source constraints/genista_rpc.sdc

@@ -1,0 +1,2 @@
+set mode layout
+source constraints/rpc_bank.sdc

@@ -1,0 +1,2 @@
+set mode mbist
+source constraints/rpc_bank.sdc

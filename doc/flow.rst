@@ -1,0 +1,243 @@
+Flow
+====
+
+Genista-RPC is built in two levels. The bank partition ``rpc_bank`` is placed first and
+handed to the top as a placed abstract, a LEF view and one timing view for each corner. The
+top ``genista_rpc`` places its four copies (``u_bank0`` to ``u_bank3``) with its own logic
+and macros. Both levels run the same make file, ``flow/flow.mk``, with their settings in
+``flow/rpc_bank.mk`` and ``flow/genista_rpc.mk``. The tools behind each step are named in
+``tools/``.
+
+::
+
+    make -f flow/flow.mk LEVEL=rpc_bank place abstract
+    make -f flow/flow.mk LEVEL=genista_rpc place
+    make -f flow/flow.mk LEVEL=genista_rpc check modes image
+
+The top's first step makes the bank's abstract if it is missing or out of date.
+
+Stages
+------
+
+Each stage reads the database of the one before it and writes its own into
+``build/<level>/``, with its log under ``logs/``.
+
+=====  ===================  ==============================================  ====================================================
+stage  name                 script                                          writes
+=====  ===================  ==============================================  ====================================================
+1      synthesis            ``tools/synth.tcl``                             ``1_synth.v``
+2      floorplan            ``flow/<level>_floorplan.tcl``                  ``2_floorplan.odb`` (outline, macros, pins, taps)
+3      power grid           ``flow/<level>_pdn.tcl``                        ``3_pdn.odb``
+4      scan flops           ``flow/scan_swap.tcl``                          ``4_scan.odb``
+5      global placement     ``flow/global_place.tcl``                       ``5_global_place.odb``, ``.def``, ``.v``
+6      scan chains          ``flow/scan_chains.tcl`` and ``.py``            ``6_chains.odb``, ``.def``, ``scan_chains.json``
+7      placement repair     ``flow/repair.tcl``                             ``7_place.odb``, ``.def``, ``.v``, ``reports/``
+8      abstract (bank)      ``flow/abstract.tcl``                           ``abstract/rpc_bank.lef``, ``rpc_bank_SS.lib`` and so on
+=====  ===================  ==============================================  ====================================================
+
+A stage runs again when the content of one of its inputs changes: its scripts, constraints,
+settings, the tools' versions, or the database of the stage before. Before each stage
+``flow/stamp.py`` writes a record of their SHA-256 sums, and touches it only when a sum
+differs, so a stage that writes the same database again leaves the later ones alone.
+
+Every layout stage fails where its constraints name an object that the design lacks. Global
+placement also stops on a macro outside the core, off the manufacturing grid or over another,
+on a supply pin that is on no net, and on a register end without a constraint (the scan inputs
+aside, which the chains join in stage 6). Stage 7 holds every end, the scan inputs too.
+
+The bank's abstract is written in sessions of their own: the LEF with every layer that the
+bank uses closed over its outline (M1 to M6), and each corner's Liberty view (SS, TT and FF)
+with only that corner's libraries loaded. The views are written from
+``constraints/rpc_bank.abstract.sdc``, which has neither drivers nor derates, because the top
+applies its own.
+
+``make modes`` reads every mode's constraints on the placed level and fails on an unconstrained
+or unclocked end. ``make check`` holds the placed level to the floorplan and scan targets
+below (``flow/check_floorplan.py``). ``tests/cases/check_floorplan`` holds a bank that breaks
+them, with a macro turned the wrong way and another off the edge, a pin on the north edge, chains
+of unequal length and a clock change without a lockup latch. The check reports twelve faults on
+it, and ``make check-fault`` fails unless it finds them.
+
+Bank floorplan
+--------------
+
+The bank's outline follows from its first synthesis with scan flops mapped, at the
+specification's utilization of 54%. Utilization is the placed standard-cell area, taps included
+and fill excluded, over the core less the macros.
+
+=============================================  ============
+item                                           area (um2)
+=============================================  ============
+standard cells after synthesis                 5,402
+scan flops in place of plain ones (7,107)      +518
+taps                                           +64
+port buffers and placement repair              +627
+placed standard cells                          6,612
+core less macros at 54%                        12,245
+four ``fakeram_256x128``                       5,618
+core                                           17,863
+=============================================  ============
+
+The figures are those of ``QUEUE_DEPTH`` = 4. The core is 150.17 by 118.80 um (17,841 um2),
+with 0.54 um to the die on every side, so the bank's outline is 151.25 by 119.88 um. The height
+is the macros' 84 um plus a strip of 34.8 um along the pin edge for the registers at the pins.
+The width leaves two logic columns of 41.6 um between the macro pairs.
+
+The four word macros stand against the north edge, away from the pins, in two facing pairs.
+``u_word0`` (MY) and ``u_word1`` (R0) face the west column, and ``u_word2`` (MY) and
+``u_word3`` (R0) the east one. The backs of ``u_word1`` and ``u_word2`` touch, and the backs of
+the outer two face the die edge. A halo of 2.16 um around each macro is free of rows.
+
+Top floorplan
+-------------
+
+The banks stand in a 2x2 array at the corners of the core: ``u_bank0`` and ``u_bank1`` as
+drawn in the north row, ``u_bank2`` and ``u_bank3`` mirrored about the horizontal axis in the
+south row, so that every bank's pin edge faces the spine. The columns are 11.99 um apart, and
+the channel between them has no rows. The die extends 4.05 um beyond the core on every side.
+
+The spine's height is set by the nets that cross each vertical cut of it. The banks close M1 to
+M6, so every net that runs east or west does so in the spine on M2, M4 and M6. Over a spine
+macro, whose obstructions cover M1 to M4, only M6 is left. M2 counts at half its tracks for the
+cells' own wiring, and M6 loses 14% to its supply straps. ``flow/spine_cuts.py`` counts the
+nets of a placed top that cross cuts 10 um apart, against the tracks there:
+
+=========================================  ======  =======  =====
+cut                                        nets    tracks   use
+=========================================  ======  =======  =====
+x = 85 um, ray table                       1,339   3,904    34%
+x = 140 um, western line buffer half       2,461   4,612    53%
+x = 165 um, between the halves             3,157   6,237    51%
+x = 170 um, eastern line buffer half       2,977   4,612    65%
+x = 250 um                                 1,763   6,237    28%
+=========================================  ======  =======  =====
+
+The first count was made on a top placed with a spine of 85 um, the estimate of the
+specification's floorplan, which counted one spill bus for each bank and the broadcast refill
+bus but not the crossbars. Its worst cut ran through the eastern half of the line buffer, where
+both ports' traffic to the far banks, the refill bus and the AXI data meet, with 3,149 nets on
+138% of the tracks, and it asked for 133.6 um of spine at 70%. The spine was set to 129.6 um
+(480 rows). Placed on it, the top's nets spread along the cut less, and the counts of later
+RTL asked for 113 to 123 um. The worst cut now uses 65% of its tracks and asks for 122.3 um.
+
+=========================  ============================
+item                       size (um)
+=========================  ============================
+bank                       151.25 x 119.88
+core                       314.50 x 369.36
+die                        322.60 x 377.46 (0.122 mm2)
+vertical channel           11.99
+spine                      314.50 x 129.60
+=========================  ============================
+
+The two halves of the line buffer (``fakeram7_64x256``, the low half holding beat 0) face each
+other across a 16.2 um column at the centre of the spine, where the four banks' spill and refill
+pins converge. The four ray table macros (``fakeregfile_128x64``) stand 30.2 um west of it in
+two columns of two that face a 10.8 um column for the activation unit.
+
+Pins
+----
+
+=======================================  =====================  ==========  ==========================================
+pins                                     edge                   layers      order
+=======================================  =====================  ==========  ==========================================
+bank: every signal                       south                  M3, M5      test, traversal, allocation and pins,
+                                                                            refill, ``core_clk``, spill, shader, sweep
+top: ``trv_*``                           north, over u_bank0    M7          request, then response
+top: ``shd_*``                           north, over u_bank1    M7          request, then response
+top: ``axi_*``                           east, spine only       M4, M6      write address, write, response, read
+top: clock, reset, TAP, scan, quiesce    south, west corner     M7          ``core_clk`` first
+=======================================  =====================  ==========  ==========================================
+
+The bank's pins are spread evenly over its south edge, alternating between M3 and M5, with
+``core_clk`` at the middle and the refill and spill buses on either side of it, so that the
+four banks' line buses converge on the line buffer. The test and configuration pins sit at the
+west end, toward the TAP, the MBIST controller and the configuration decoder in the west of the
+spine. At the top the north and southwest pins reach the spine over the banks on M7, where no
+buffer can stand, so the port registers of ``trv_`` and ``shd_`` belong at the spine's north
+edge under their pins.
+
+Power grid
+----------
+
+=======  ==========  ==============  ============  =============================================
+level    layers      width (um)      pitch (um)    use
+=======  ==========  ==============  ============  =============================================
+bank     M1, M2      0.018           0.54          rails at every row boundary
+bank     M5          0.12            2.7           straps, joined to the word macros' M4 bars
+bank     M6          0.288           2.7           straps, which are the bank's supply pins
+top      M1, M2      0.018           0.54          rails in the spine
+top      M5          0.12            2.7           straps in the spine, joined to the macros' M4
+top      M6          0.288           5.4           straps in the spine
+top      M7          0.544           5.4           straps over the whole die, joined to the banks
+top      M8, M9      1.6             10.8          straps over the whole die, fed by the bumps
+=======  ==========  ==============  ============  =============================================
+
+Each pitch holds one VDD and one VSS strap. The M6 to M7 and M8 to M9 vias are placed at the
+kit's cut spacing. The bumps stand on a 50 um grid over the die, VDD and VSS alternating, and
+each feeds the M9 straps of its net under its pad. ``flow/bumps.py`` gives these feed points
+from a placed top for the sign-off configuration's power sources.
+
+The bank's own drop was 0.43% on VDD and on VSS with 61 mW from the placement's power estimate
+(ideal clock, 20% input activity), against the specification's 0.6% for the bank. The
+figure is an estimate, since the macros count at their Liberty power and not at the
+specification's 6 mW.
+
+Clock
+-----
+
+``core_clk`` enters at the die's southwest corner. The top is to route a trunk from the pin to
+the centre of the spine, about 124 um of it on M7 over ``u_bank2`` with no buffer, and split it
+there into four branches to the banks' clock pins, which sit at the middle of each bank's pin
+edge, about 150 um from the centre. The top's own registers get a tree from the same centre,
+balanced to the banks' pin-to-register latency, and the SRAMs' clock pins hang on that register
+tree rather than on a macro tree of their own. Up to placement the flow times with ideal clocks,
+and it estimates clock wires on M5 and above.
+
+Scan
+----
+
+After the power grid every ``DFFHQNx1`` of any Vt is replaced by the ``SDFHx1`` of the same
+Vt under the same name, with SE on ``scan_en``. Synthesis maps every flop to ``DFFHQNx1`` for
+this. The reset synchronizer, the TAP and the other synchronizers (``u_tap.*``, ``*_sync.*``)
+stay off the chains, and any other flop without a scan twin stops the stage.
+
+After the first global placement ``flow/scan_chains.py`` orders the flops. The flops nearest the
+scan ports begin and end the chains, so that a scan output leaves its last flop next to its
+pin and a scan input reaches its first flop there, since both carry port budgets in the
+functional modes too. The rest are walked in bands of 2.16 um, left to right and back, one clock
+branch (the clock net at the flop) after another, and cut into chains that differ by one flop
+at most. Wherever a chain passes from one clock branch to another a ``DLLx1`` lockup latch,
+open while the clock of the flop before it is low, holds the bit for half a period. Neither
+level has clock gates today, so no lockup latch was needed.
+
+``SDFHx1`` has only QN, so every flop inverts the shifted value. The chain definition,
+``build/<level>/scan_chains.json``, lists for each chain its scan ports, its length and its
+cells in shift order (flops and lockup latches, with their clock nets), and states that the
+chains invert.
+
+Every chain of both levels must be within 5% of every other in length, so the chain counts
+follow the flop counts: ``TOP_SCAN_CHAINS`` = ``BANK_SCAN_CHAINS`` x top flops / bank flops,
+rounded.
+
+Results at placement
+--------------------
+
+Both levels were placed at SS with scan flops, 5% derates on cells and nets, 10% on the macros,
+27 ps of setup uncertainty and ideal clocks, on placement parasitics. The top reads the bank
+through its timing view, so its slack leaves out paths inside the banks. These figures are
+estimates.
+
+==================  ==========  ===========  =========  ===========  ==============
+level               cells       scan flops   WNS (ps)   TNS (ps)     utilization
+==================  ==========  ===========  =========  ===========  ==============
+``rpc_bank``        50,764      7,107        +21.0      0            54.1%
+``genista_rpc``     64,170      9,634        +19.1      0            24.3% (spine)
+==================  ==========  ===========  =========  ===========  ==============
+
+The cell counts hold taps, port buffers and, at the top, the four banks and six macros. The
+bank's worst path runs from ``refill_valid`` into the refill buffer (``u_refill.beat_data``),
+and the top's from ``axi_arready``, which arrives 500 ps into the period, through nine gates to
+``u_control.u_engine.refill_state`` about 170 um from the east edge. SLVT makes up 8% of the
+bank's cells and 7% of the top's. From run to run of the changing RTL the worst slack moved
+between -66 and +46 ps in the bank and between -5 and +35 ps at the top.

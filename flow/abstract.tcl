@@ -1,0 +1,12 @@
+source flow/open.tcl
+
+set out [file dirname $env(STAGE_IN)]/abstract
+estimate_parasitics -placement
+
+# only the routing layers of the block are closed, and the top crosses it above M6
+if {$env(VIEW) eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $out/$env(DESIGN).lef
+} else {
+    write_timing_model -library_name $env(DESIGN)_$env(VIEW) -cell_name $env(DESIGN) \
+        $out/$env(DESIGN)_$env(VIEW).lib
+}

@@ -1,0 +1,50 @@
+# genista_rpc, the top, with the four banks as placed blocks
+
+DESIGN = genista_rpc
+KIT_MACROS = fakeregfile_128x64 fakeram7_64x256
+
+# the bank, as its placed abstract
+BANK_OUT ?= build/rpc_bank
+BLOCK_LEFS = $(BANK_OUT)/abstract/rpc_bank.lef
+BLOCK_LIBS = $(BANK_OUT)/abstract/rpc_bank_SS.lib
+$(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=rpc_bank OUT=$(BANK_OUT) abstract
+
+# the floorplan check reads the bank's view, and holds every chain of both levels to one length
+CHECK_ARGS = --lef $(BLOCK_LEFS) --other-chains $(BANK_OUT)/scan_chains.json
+
+# constraints
+SDC_BODY = constraints/genista_rpc.sdc
+SDC_LAYOUT = constraints/genista_rpc.layout.sdc
+MODES = func mbist tap shift capture
+
+# signal layers M1 to M7; M8 and M9 carry the supplies
+ROUTING_LAYER_TOP = M7
+
+# floorplan
+CORE_MARGIN = 4.05
+CHANNEL = 12.0
+SPINE_HEIGHT = 129.6
+MACRO_HALO = 2.16
+LINE_BUFFER_COLUMN = 16.2
+RAY_TABLE_COLUMN = 10.8
+RAY_TABLE_GAP = 30.24
+FLOORPLAN_SCRIPTS = flow/genista_rpc_floorplan.tcl
+FLOORPLAN_SETTINGS = $(CORE_MARGIN) $(CHANNEL) $(SPINE_HEIGHT) $(MACRO_HALO) $(LINE_BUFFER_COLUMN) $(RAY_TABLE_COLUMN) $(RAY_TABLE_GAP)
+FLOORPLAN_ENV = CORE_MARGIN=$(CORE_MARGIN) CHANNEL=$(CHANNEL) SPINE_HEIGHT=$(SPINE_HEIGHT) \
+  LINE_BUFFER_COLUMN=$(LINE_BUFFER_COLUMN) RAY_TABLE_COLUMN=$(RAY_TABLE_COLUMN) RAY_TABLE_GAP=$(RAY_TABLE_GAP)
+
+# power grid
+PDN_SCRIPT = flow/genista_rpc_pdn.tcl
+
+# scan: the TAP and the synchronizers stay off the chains
+# the chain count is the package's, set from the flop counts so that every chain has one length
+SCAN_CHAINS := $(shell sed -nE 's/^ *localparam int TOP_SCAN_CHAINS = ([0-9]+);.*/\1/p' rtl/rpc_pkg.sv)
+SCAN_EXCLUDE = u_tap.* *_sync.*
+SCAN_SETTINGS = $(SCAN_CHAINS) $(SCAN_EXCLUDE)
+SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
+
+# placement
+PLACE_DENSITY = 0.62
+PLACE_SETTINGS = $(PLACE_DENSITY)
+PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)

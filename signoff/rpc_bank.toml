@@ -1,0 +1,65 @@
+include = "signoff/rpc_bank.limits.toml"
+design = "designs/rpc_bank.json"
+
+[files]
+synth = "build/rpc_bank/1_synth.v"
+def = "build/rpc_bank/final.def"
+gds = "build/rpc_bank/final.gds"
+
+# the first mode is the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/rpc_bank.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rpc_bank.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpc_bank.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rpc_bank.capture.sdc"]
+
+# the bank's own port budgets, a share of each period at its pins
+# The reset and the scan ports run to every register of the bank and, at the top, to and from
+# the southwest corner, so the two sides share their period equally.
+[[timing.port]]
+name = ["core_rst_n", "scan_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Every other input is registered at the pins and every output leaves a register, so the bank
+# keeps 30% of the period on each side and the top's crossbars get the other 70%.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+# the top's clock tree drives the clock pin
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+# as at the top's ports: a mid-size buffer drives each input, and each output sees 4 fF
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches the chains by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no clock gates and no reset bypass, so test mode changes nothing in it"
