@@ -136,7 +136,42 @@ The reviewers also named cases that they suspected but could not show. Each is n
      - Clock tree run at the top. Not yet run.
    * - The ray-table read into the merge compare, timed on a typical-only SRAM view
      - Timed with the sign-off's derate for typical-only views.
-     - Placed timing at the top. Not yet run.
+     - Placed timing at the top met at SS with that derate (+19 ps worst, ideal clocks). Routed timing not yet run.
    * - The bank macros' address pins about 90 um from the bank's pin edge
      - Every bank input is registered inside the bank before it reaches a macro.
-     - Placed timing of the bank. Not yet run.
+     - Placed timing of the bank met at SS (+21 ps worst, ideal clocks). Routed timing not yet run.
+
+Findings of later work
+----------------------
+
+Work after the review changed the architecture in two places and found two further hazards. They were checked in the same way, with a concrete case each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - With the spine 85 um high, the nets that cross the vertical cut through the line buffer, counted from the synthesized top, need 138% of the tracks there. The top would not route.
+     - serious
+     - The spine is 129.6 um high, where the worst cut uses 65% of its tracks (at most 70% is allowed). The die grows to 322.6 x 377.5 um.
+     - The flow's cut count at floorplan, and the top's global route (no overflow in the spine). The global route has not been run yet.
+   * - L2
+     - The bank synthesized to 45,500 cells and 8,235 flops at a queue depth of 8, not 24,000 and 7,700. The plan's outline of 130 x 102 um would have been about 90% full before repair. The extra cells are the four 256-to-1 read ports into the slot state, the enable logic of every slot register, and the spill and refill registers that the plan's count left out.
+     - serious
+     - The queue depth is 4, the value in the accepted range nearest to the estimate, and the bank outline is set from the synthesized area at 54% (151.25 x 119.88 um). The cell count stays above the estimate and is reported, not cut.
+     - The flow's floorplan check holds the placed bank to 54% utilization.
+   * - L3
+     - A bank registers ``cfg_quiesce`` and may still choose a victim in that cycle, and its ``sweep_busy`` shows the choice two cycles later. ``quiesce_ack`` could rise one cycle after the synchronized request, before the victim was visible, so a reset after the acknowledge could cut the spill's burst.
+     - serious
+     - ``quiesce_ack`` waits until the synchronized request has been high for four cycles.
+     - ``quiesce`` and ``review``, with the AXI protocol checker. The exact cycle is reached only as far as random timing reaches it.
+   * - L4
+     - The ports close one cycle after ``mbist_active`` rises, so a request presented in that cycle is accepted and meets a macro that the March engine owns.
+     - minor
+     - No logic change: an MBIST run must be started while the design is idle, for example after ``quiesce_ack``, as the interface states. A run overwrites every macro, and the ports stay closed until the next core reset.
+     - ``mbist`` starts the run on an idle design and checks that the ports stay closed afterwards.
