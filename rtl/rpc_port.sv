@@ -254,12 +254,13 @@ module rpc_port
     .empty       (activate_empty)
   );
 
-  // output register, alternating between the two sources when both wait
+  // output register
   // rsp_ready only enables the register, so the next response is chosen from registers alone
   logic load;
   logic source_valid;
   logic pick_activate;
   logic prefer_activate;
+  logic [3:0] activate_wait;
   logic [2:0] next_op;
   logic [1:0] next_status;
   logic [HANDLE_BITS-1:0] next_handle;
@@ -268,6 +269,21 @@ module rpc_port
   assign load = !rsp_valid || rsp_ready;
   assign source_valid = ordered_valid || activate_valid;
   assign pick_activate = activate_valid && (!ordered_valid || prefer_activate);
+
+  // In-order answers go first, so that a burst of ACTIVATE answers cannot fill the response
+  // buffer and stall a port that takes one request a cycle. An ACTIVATE answer that has
+  // waited 16 cycles is served next, so a port that only reads still returns it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activate_wait <= '0;
+    end else if (!activate_valid || activate_take) begin
+      activate_wait <= '0;
+    end else if (!prefer_activate) begin
+      activate_wait <= activate_wait + 1'b1;
+    end
+  end
+
+  assign prefer_activate = &activate_wait;
   assign ordered_take = load && ordered_valid && !pick_activate;
   assign activate_take = load && pick_activate;
 
@@ -283,7 +299,6 @@ module rpc_port
       rsp_status <= '0;
       rsp_handle <= '0;
       rsp_data <= '0;
-      prefer_activate <= 1'b0;
     end else begin
       if (load) begin
         rsp_valid <= source_valid;
@@ -293,11 +308,6 @@ module rpc_port
         rsp_status <= next_status;
         rsp_handle <= next_handle;
         rsp_data <= next_data;
-      end
-      if (ordered_take) begin
-        prefer_activate <= 1'b1;
-      end else if (activate_take) begin
-        prefer_activate <= 1'b0;
       end
     end
   end

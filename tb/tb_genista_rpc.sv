@@ -1,0 +1,2147 @@
+`timescale 1ns/1ps
+
+module tb_genista_rpc;
+
+  import tb_rpc_pkg::*;
+  import tb_rpc_traffic_pkg::*;
+
+  localparam int CHAINS = rpc_pkg::SCAN_CHAINS;
+
+  // TAP codes
+  localparam logic [3:0] TAP_IDCODE = 4'b0001;
+  localparam logic [3:0] TAP_MBIST_START = 4'b0100;
+  localparam logic [3:0] TAP_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] TAP_BYPASS = 4'b1111;
+  localparam logic [31:0] TAP_IDCODE_VALUE = {4'b0001, 16'h5250, 11'd0, 1'b1};
+
+  // clocks, resets and test pins
+  logic core_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  wire tdo_en;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+  logic quiesce_req = 1'b0;
+  wire quiesce_ack;
+
+  // request ports, 0 traversal and 1 shader
+  logic req_valid [PORTS] = '{default: 1'b0};
+  logic [2:0] req_op [PORTS] = '{default: '0};
+  logic [9:0] req_handle [PORTS] = '{default: '0};
+  logic [1:0] req_word [PORTS] = '{default: '0};
+  logic [127:0] req_data [PORTS] = '{default: '0};
+  logic rsp_ready [PORTS] = '{default: 1'b0};
+  wire req_ready [PORTS];
+  wire rsp_valid [PORTS];
+  wire [2:0] rsp_op [PORTS];
+  wire [1:0] rsp_status [PORTS];
+  wire [9:0] rsp_handle [PORTS];
+  wire [127:0] rsp_data [PORTS];
+
+  // AXI to L2
+  wire axi_awvalid;
+  logic axi_awready = 1'b0;
+  wire [5:0] axi_awid;
+  wire [39:0] axi_awaddr;
+  wire [7:0] axi_awlen;
+  wire [2:0] axi_awsize;
+  wire [1:0] axi_awburst;
+  wire axi_awlock;
+  wire [3:0] axi_awcache;
+  wire [2:0] axi_awprot;
+  wire [3:0] axi_awqos;
+  wire [3:0] axi_awregion;
+  wire axi_wvalid;
+  logic axi_wready = 1'b0;
+  wire [255:0] axi_wdata;
+  wire [31:0] axi_wstrb;
+  wire axi_wlast;
+  logic axi_bvalid = 1'b0;
+  wire axi_bready;
+  logic [5:0] axi_bid = '0;
+  logic [1:0] axi_bresp = '0;
+  wire axi_arvalid;
+  logic axi_arready = 1'b0;
+  wire [5:0] axi_arid;
+  wire [39:0] axi_araddr;
+  wire [7:0] axi_arlen;
+  wire [2:0] axi_arsize;
+  wire [1:0] axi_arburst;
+  wire axi_arlock;
+  wire [3:0] axi_arcache;
+  wire [2:0] axi_arprot;
+  wire [3:0] axi_arqos;
+  wire [3:0] axi_arregion;
+  logic axi_rvalid = 1'b0;
+  wire axi_rready;
+  logic [5:0] axi_rid = '0;
+  logic [255:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = '0;
+  logic axi_rlast = 1'b0;
+
+  genista_rpc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .trv_req_valid(req_valid[0]),
+    .trv_req_ready(req_ready[0]),
+    .trv_req_op(req_op[0]),
+    .trv_req_handle(req_handle[0]),
+    .trv_req_word(req_word[0]),
+    .trv_req_data(req_data[0]),
+    .trv_rsp_valid(rsp_valid[0]),
+    .trv_rsp_ready(rsp_ready[0]),
+    .trv_rsp_op(rsp_op[0]),
+    .trv_rsp_status(rsp_status[0]),
+    .trv_rsp_handle(rsp_handle[0]),
+    .trv_rsp_data(rsp_data[0]),
+    .shd_req_valid(req_valid[1]),
+    .shd_req_ready(req_ready[1]),
+    .shd_req_op(req_op[1]),
+    .shd_req_handle(req_handle[1]),
+    .shd_req_word(req_word[1]),
+    .shd_req_data(req_data[1]),
+    .shd_rsp_valid(rsp_valid[1]),
+    .shd_rsp_ready(rsp_ready[1]),
+    .shd_rsp_op(rsp_op[1]),
+    .shd_rsp_status(rsp_status[1]),
+    .shd_rsp_handle(rsp_handle[1]),
+    .shd_rsp_data(rsp_data[1]),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awlock(axi_awlock),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_awqos(axi_awqos),
+    .axi_awregion(axi_awregion),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arlock(axi_arlock),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arqos(axi_arqos),
+    .axi_arregion(axi_arregion),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .quiesce_req(quiesce_req),
+    .quiesce_ack(quiesce_ack),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_en(tdo_en),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 0.909;
+  int core_high_ps = 455;
+  int core_low_ps = 454;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ps = int'(period_ns * 500.0);
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    forever begin
+      #(core_low_ps * 1ps) core_clk = 1'b1;
+      #(core_high_ps * 1ps) core_clk = 1'b0;
+    end
+  end
+
+  initial
+    forever
+      #10ns tck = ~tck;
+
+  // bench state
+  bench_random rng = new(1);
+  rpc_model model = new();
+  l2_memory l2 = new(model, rng);
+  traffic_source traffic = null;
+  bench_request send_queue [PORTS][$];
+  bench_request presenting [PORTS] = '{default: null};
+  bit auto_traffic = 1'b0;
+  int rsp_mode [PORTS] = '{default: 0};
+  int rsp_low_left [PORTS] = '{default: 0};
+  int reset_edges = 0;
+  int since_release = 1000000;
+  bit reset_acted = 1'b0;
+  bit ports_opened = 1'b0;
+  int quiesce_edges = 0;
+  bit quiesce_acked = 1'b0;
+  bit closed_expected = 1'b0;
+  bit closed_ready = 1'b0;
+  longint last_progress = 0;
+  longint cycle_limit = 60000;
+  string test_name = "random";
+  int seed = 1;
+  event cycle_done;
+
+  bit port_open [PORTS] = '{default: 1'b0};
+  longint first_ready [PORTS] = '{default: 0};
+
+  // workload counters
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_accesses [PORTS] = '{default: 0};
+  longint window_read_write [PORTS] = '{default: 0};
+  longint window_spills = 0;
+  longint window_refills = 0;
+  longint rsp_rise [PORTS] = '{default: 0};
+  bit rsp_valid_last [PORTS] = '{default: 1'b0};
+
+  function automatic axi_master_t sample_axi();
+    axi_master_t m;
+    m.awvalid = axi_awvalid;
+    m.awid = axi_awid;
+    m.awaddr = axi_awaddr;
+    m.awlen = axi_awlen;
+    m.awsize = axi_awsize;
+    m.awburst = axi_awburst;
+    m.awlock = axi_awlock;
+    m.awcache = axi_awcache;
+    m.awprot = axi_awprot;
+    m.awqos = axi_awqos;
+    m.awregion = axi_awregion;
+    m.wvalid = axi_wvalid;
+    m.wdata = axi_wdata;
+    m.wstrb = axi_wstrb;
+    m.wlast = axi_wlast;
+    m.bready = axi_bready;
+    m.arvalid = axi_arvalid;
+    m.arid = axi_arid;
+    m.araddr = axi_araddr;
+    m.arlen = axi_arlen;
+    m.arsize = axi_arsize;
+    m.arburst = axi_arburst;
+    m.arlock = axi_arlock;
+    m.arcache = axi_arcache;
+    m.arprot = axi_arprot;
+    m.arqos = axi_arqos;
+    m.arregion = axi_arregion;
+    m.rready = axi_rready;
+    return m;
+  endfunction
+
+  function automatic void trace(string text);
+    $display("TRACE %0d %s", cycle, text);
+  endfunction
+
+  // closed ports
+  function automatic void check_closed(string why);
+    for (int p = 0; p < PORTS; p++) begin
+      if (req_ready[p] !== 1'b0)
+        fail($sformatf("%s_req_ready is %b %s", port_name(p), req_ready[p], why));
+      if (rsp_valid[p] !== 1'b0)
+        fail($sformatf("%s_rsp_valid is %b %s", port_name(p), rsp_valid[p], why));
+    end
+    if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0)
+      fail($sformatf("an AXI valid is high or unknown %s", why));
+  endfunction
+
+  function automatic void port_handshakes();
+    for (int p = 0; p < PORTS; p++) begin
+      if (req_valid[p] && req_ready[p] === 1'b1) begin
+        bench_request q;
+        q = presenting[p];
+        trace($sformatf("%s REQ op=%0d handle=%03h word=%0d data=%032h", port_name(p), q.op, q.handle, q.word, q.data));
+        model.accept(q);
+        if (traffic != null)
+          traffic.pending[p] = null;
+        presenting[p] = null;
+        last_progress = cycle;
+        if (window_on) begin
+          window_accesses[p]++;
+          if (q.op == OP_READ || q.op == OP_WRITE)
+            window_read_write[p]++;
+        end
+      end else if (req_ready[p] !== 1'b0 && req_ready[p] !== 1'b1) begin
+        fail($sformatf("%s_req_ready is unknown after reset", port_name(p)));
+      end
+
+      if (rsp_valid[p] === 1'b1 && !rsp_valid_last[p])
+        rsp_rise[p] = cycle;
+      rsp_valid_last[p] = rsp_valid[p] === 1'b1;
+      if (rsp_valid[p] === 1'b1 && rsp_ready[p]) begin
+        trace($sformatf("%s RSP op=%0d status=%0d handle=%03h data=%032h", port_name(p), rsp_op[p], rsp_status[p], rsp_handle[p], rsp_data[p]));
+        if ($isunknown({rsp_op[p], rsp_status[p], rsp_handle[p]}))
+          fail($sformatf("%s response has unknown op, status or handle bits", port_name(p)));
+        begin
+          bench_request q;
+          q = model.respond(p, rsp_op[p], rsp_status[p], rsp_handle[p], rsp_data[p]);
+          last_progress = cycle;
+          if (traffic != null && q != null) begin
+            if (q.op == OP_ACTIVATE && q.status == STATUS_OK)
+              traffic.granted(p, q.ray);
+            traffic.answered(q);
+          end
+        end
+      end else if (rsp_valid[p] !== 1'b0 && rsp_valid[p] !== 1'b1) begin
+        fail($sformatf("%s_rsp_valid is unknown after reset", port_name(p)));
+      end
+    end
+  endfunction
+
+  function automatic void axi_step();
+    string lines[$];
+    int spills_before;
+    int refills_before;
+    spills_before = int'(l2.write_lines);
+    refills_before = int'(l2.read_lines);
+    l2.step(sample_axi(), lines);
+    foreach (lines[i])
+      trace(lines[i]);
+    if (lines.size() > 0)
+      last_progress = cycle;
+    if (window_on) begin
+      window_spills += int'(l2.write_lines) - spills_before;
+      window_refills += int'(l2.read_lines) - refills_before;
+    end
+  endfunction
+
+  function automatic void quiesce_check();
+    if (quiesce_req)
+      quiesce_edges++;
+    else
+      quiesce_edges = 0;
+    if (quiesce_edges >= 4)
+      for (int p = 0; p < PORTS; p++)
+        if (req_ready[p] !== 1'b0)
+          fail($sformatf("%s_req_ready high while quiesce_req has been high for %0d cycles", port_name(p), quiesce_edges));
+    if (quiesce_ack === 1'b1 && quiesce_req && !quiesce_acked) begin
+      if (model.outstanding() != 0)
+        fail($sformatf("quiesce_ack rose with %0d requests unanswered", model.outstanding()));
+      if (!l2.idle() || l2.writes_outstanding != 0 || l2.reads_outstanding != 0)
+        fail("quiesce_ack rose with AXI transactions outstanding");
+      quiesce_acked = 1'b1;
+    end
+    if (!quiesce_req)
+      quiesce_acked = 1'b0;
+    l2.quiesced = quiesce_acked;
+    if (quiesce_ack !== 1'b0 && quiesce_ack !== 1'b1)
+      fail("quiesce_ack is unknown after reset");
+  endfunction
+
+  // port drivers
+  function automatic void drive_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      if (presenting[p] == null) begin
+        if (send_queue[p].size() > 0) begin
+          presenting[p] = send_queue[p].pop_front();
+        end else if (auto_traffic && traffic != null) begin
+          presenting[p] = traffic.next(p);
+          traffic.pending[p] = presenting[p];
+        end
+      end
+      if (presenting[p] != null) begin
+        req_valid[p] <= 1'b1;
+        req_op[p] <= presenting[p].op;
+        req_handle[p] <= presenting[p].handle;
+        req_word[p] <= presenting[p].word;
+        req_data[p] <= presenting[p].data;
+      end else begin
+        req_valid[p] <= 1'b0;
+        req_op[p] <= 3'(rng.below(8));
+        req_handle[p] <= 10'(rng.below(1024));
+        req_word[p] <= 2'(rng.below(4));
+        req_data[p] <= rng.word();
+      end
+
+      // Bursts of 1 to 20 cycles start with 4% chance, which keeps ready low about 30% of the time.
+      if (rsp_mode[p] == 0) begin
+        rsp_ready[p] <= 1'b1;
+      end else if (rsp_mode[p] == 2) begin
+        rsp_ready[p] <= 1'b0;
+      end else begin
+        if (rsp_low_left[p] > 0)
+          rsp_low_left[p]--;
+        else if (rng.chance(4))
+          rsp_low_left[p] = rng.range(1, 20);
+        rsp_ready[p] <= rsp_low_left[p] == 0;
+      end
+    end
+  endfunction
+
+  function automatic void drive_axi();
+    axi_awready <= l2.out.awready;
+    axi_wready <= l2.out.wready;
+    axi_bvalid <= l2.out.bvalid;
+    axi_bid <= l2.out.bid;
+    axi_bresp <= l2.out.bresp;
+    axi_arready <= l2.out.arready;
+    axi_rvalid <= l2.out.rvalid;
+    axi_rid <= l2.out.rid;
+    axi_rdata <= l2.out.rdata;
+    axi_rresp <= l2.out.rresp;
+    axi_rlast <= l2.out.rlast;
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      since_release = 0;
+      ports_opened = 1'b0;
+      port_open = '{default: 1'b0};
+      if (reset_edges >= 2) begin
+        reset_acted = 1'b1;
+        check_closed("in reset");
+      end
+    end else begin
+      reset_edges = 0;
+      if (since_release < 1000000)
+        since_release++;
+    end
+
+    if (core_rst_n && reset_acted) begin
+      if (!ports_opened && since_release <= 128)
+        check_closed($sformatf("%0d cycles after the reset release, before the ray table is free", since_release));
+      for (int p = 0; p < PORTS; p++)
+        if (req_ready[p] === 1'b1 && !port_open[p]) begin
+          port_open[p] = 1'b1;
+          first_ready[p] = cycle;
+        end
+      if (req_ready[0] === 1'b1 || req_ready[1] === 1'b1)
+        ports_opened = 1'b1;
+      if (closed_expected)
+        check_closed("while the ports must stay closed");
+      if (closed_ready)
+        for (int p = 0; p < PORTS; p++)
+          if (req_ready[p] !== 1'b0)
+            fail($sformatf("%s_req_ready is %b while scan_mode is high", port_name(p), req_ready[p]));
+      port_handshakes();
+      axi_step();
+      quiesce_check();
+      if (window_on)
+        window_cycles++;
+    end
+
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (model.oldest_age() > 3000) begin
+      fail($sformatf("a request has waited %0d cycles for its response: %s", model.oldest_age(), model.oldest().describe()));
+      finish_run();
+    end
+    if (model.outstanding() > 0 && cycle - last_progress > 4000) begin
+      fail($sformatf("watchdog: %0d requests outstanding and no transfer for 4000 cycles", model.outstanding()));
+      finish_run();
+    end
+    if (errors > error_limit) begin
+      $display("BENCH ERROR: more than %0d errors, stopping", error_limit);
+      finish_run();
+    end
+
+    drive_ports();
+    if (core_rst_n)
+      drive_axi();
+    -> cycle_done;
+  end
+
+  function automatic void finish_run();
+    $display("SUMMARY test=%s cycles=%0d requests=%0d/%0d responses=%0d/%0d ok=%0d retry=%0d error=%0d lost=%0d",
+             test_name, cycle, model.requests[0], model.requests[1], model.responses[0], model.responses[1],
+             model.status_count[0], model.status_count[1], model.status_count[2], model.status_count[3]);
+    $display("SUMMARY spills=%0d spill_retries=%0d refills=%0d lost_rays=%0d refill_errors=%0d injected_b=%0d injected_r=%0d max_writes=%0d max_reads=%0d",
+             model.spills, model.spill_retries, model.refills, model.lost_rays, model.refill_errors,
+             l2.injected_write_errors, l2.injected_read_errors, l2.max_writes, l2.max_reads);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic bench_request send(int port, logic [2:0] op, logic [9:0] handle, logic [1:0] word, logic [127:0] data);
+    bench_request q;
+    q = new(port, op, handle, word, data);
+    send_queue[port].push_back(q);
+    return q;
+  endfunction
+
+  task automatic wait_done(bench_request q, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!q.done && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!q.done)
+      fail($sformatf("no response within %0d cycles, %s", limit, q.describe()));
+  endtask
+
+  task automatic call(int port, logic [2:0] op, logic [9:0] handle, logic [1:0] word, logic [127:0] data, output bench_request q);
+    q = send(port, op, handle, word, data);
+    wait_done(q);
+  endtask
+
+  task automatic expect_status(bench_request q, logic [1:0] status, string what);
+    if (!q.done)
+      return;
+    if (q.status !== status)
+      fail($sformatf("%s: status %0d, expected %0d, %s", what, q.status, status, q.describe()));
+  endtask
+
+  // ACTIVATE until OK
+  task automatic activate_ray(int port, int ray, output logic [9:0] handle, input int tries = 20);
+    bench_request q;
+    handle = 'x;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      call(port, OP_ACTIVATE, '0, '0, 128'(ray), q);
+      if (!q.done)
+        return;
+      if (q.status == STATUS_OK) begin
+        handle = q.rsp_handle;
+        return;
+      end
+      if (q.status != STATUS_RETRY) begin
+        fail($sformatf("ACTIVATE of ray %0d answered %0d", ray, q.status));
+        return;
+      end
+      wait_cycles(20);
+    end
+    fail($sformatf("ACTIVATE of ray %0d still RETRY after %0d attempts", ray, tries));
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((model.outstanding() > 0 || send_queue[0].size() > 0 || send_queue[1].size() > 0 ||
+            presenting[0] != null || presenting[1] != null) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d requests still outstanding after %0d cycles", model.outstanding(), limit));
+  endtask
+
+  task automatic configure(config_t value, logic [5:0] mask, logic [1:0] status);
+    bench_request q;
+    call(1, OP_CONFIG, '0, '0, config_request(value, mask), q);
+    expect_status(q, status, "CONFIG");
+  endtask
+
+  task automatic enable_spilling(logic [39:0] base, logic [7:0] low_water);
+    config_t value;
+    value = model.cfg;
+    value.base = base;
+    value.low_water = low_water;
+    value.enable = 1'b1;
+    configure(value, 6'b110001, STATUS_OK);
+  endtask
+
+  task automatic set_low_water(logic [7:0] low_water);
+    config_t value;
+    value = model.cfg;
+    value.low_water = low_water;
+    configure(value, 6'b010000, STATUS_OK);
+  endtask
+
+  // core reset pulse
+  task automatic pulse_core_reset(int cycles_low, bit reset_l2);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    trace("RESET core");
+    model.core_reset();
+    if (traffic != null)
+      traffic.clear();
+    for (int p = 0; p < PORTS; p++) begin
+      send_queue[p].delete();
+      presenting[p] = null;
+    end
+    if (reset_l2) begin
+      l2.reset();
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_arready <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end
+    repeat (cycles_low) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_open(int limit = 400);
+    int waited;
+    waited = 0;
+    while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("the ports did not open within %0d cycles of the reset release", limit));
+  endtask
+
+  // TAP driver
+  task automatic tap_clock(bit tms_value, bit tdi_value, output bit tdo_value, input bit shifting = 1'b0);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    if (shifting && tdo_en !== 1'b1)
+      fail("tdo_en is not high while shifting");
+    if (!shifting && trst_n && tdo_en !== 1'b0)
+      fail($sformatf("tdo_en is %b outside Shift-IR and Shift-DR", tdo_en));
+  endtask
+
+  task automatic tap_idle(int count);
+    bit unused;
+    repeat (count) tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit unused;
+    repeat (5) tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // IR or DR scan from Run-Test/Idle
+  task automatic tap_scan(bit instruction, logic [63:0] bits_in, int length, output logic [63:0] bits_out);
+    bit unused;
+    bit out_bit;
+    bits_out = '0;
+    tap_clock(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_clock(i == length - 1, bits_in[i], out_bit, 1'b1);
+      bits_out[i] = out_bit;
+    end
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] out_bits;
+    tap_scan(1'b1, 64'(code), 4, out_bits);
+    captured = out_bits[3:0];
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("instruction register captured %04b, the two low bits must be 01", captured));
+  endtask
+
+  task automatic tap_data(logic [63:0] bits_in, int length, output logic [63:0] bits_out);
+    tap_scan(1'b0, bits_in, length, bits_out);
+  endtask
+
+  // shared set-ups
+
+  logic [39:0] spill_base = 40'h12_3450_0000;
+
+  task automatic start_random_traffic(int ray_count, int hold_limit, int ray_first = 0);
+    random_traffic source;
+    source = new(model, rng, ray_count);
+    source.ray_first = ray_first;
+    source.hold_limit = hold_limit;
+    traffic = source;
+    auto_traffic = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    auto_traffic = 1'b0;
+    drain();
+    if (traffic != null)
+      traffic.clear();
+  endtask
+
+  task automatic l2_fast();
+    l2.read_latency_min = 4;
+    l2.read_latency_max = 24;
+    l2.write_latency_min = 4;
+    l2.write_latency_max = 24;
+    l2.aw_ready_percent = 100;
+    l2.w_ready_percent = 100;
+    l2.ar_ready_percent = 100;
+    l2.beat_gap_percent = 0;
+  endtask
+
+  task automatic l2_random();
+    l2.read_latency_min = 1;
+    l2.read_latency_max = 256;
+    l2.write_latency_min = 1;
+    l2.write_latency_max = 200;
+    l2.aw_ready_percent = 70;
+    l2.w_ready_percent = 70;
+    l2.ar_ready_percent = 70;
+    l2.beat_gap_percent = 30;
+  endtask
+
+  // read back held rays
+  task automatic check_held_rays();
+    bench_request q;
+    int checked;
+    checked = 0;
+    for (int r = 0; r < RAYS; r++)
+      for (int p = 0; p < PORTS; p++)
+        if (model.port_pins[p][r] > 0 && !model.unchecked[r]) begin
+          for (int w = 0; w < 4; w++)
+            if (model.defined[r][w]) begin
+              q = send(p, OP_READ, model.handle_of[r], 2'(w), '0);
+              checked++;
+            end
+          break;
+        end
+    drain();
+    note($sformatf("read back %0d words of held rays", checked));
+  endtask
+
+  // A few pinned rays in every bank keep each free count below a low-water mark of 255, so that
+  // the sweep spills a single parked ray.
+  localparam int BALLAST_FIRST = 2024;
+
+  task automatic add_ballast();
+    int banks[4];
+    logic [9:0] handle;
+    logic [9:0] last;
+    bench_request q;
+    banks = '{default: 0};
+    last = 'x;
+    for (int r = BALLAST_FIRST; r < RAYS; r++) begin
+      activate_ray(r % 2, r, handle);
+      if ($isunknown(handle))
+        continue;
+      banks[handle[9:8]]++;
+      if (banks[0] >= 2 && banks[1] >= 2 && banks[2] >= 2 && banks[3] >= 2)
+        break;
+
+      // Allocation avoids the banks that the ports use, so both ports move to the bank just filled.
+      q = send(0, OP_READ, handle, '0, '0);
+      q = send(1, OP_READ, handle, '0, '0);
+      drain();
+    end
+    if (banks[0] < 2 || banks[1] < 2 || banks[2] < 2 || banks[3] < 2)
+      note($sformatf("ballast rays per bank: %0d %0d %0d %0d", banks[0], banks[1], banks[2], banks[3]));
+  endtask
+
+  // drop every pin
+  task automatic release_all_pins(bit keep_ballast = 1'b1);
+    bench_request q;
+    for (int r = 0; r < (keep_ballast ? BALLAST_FIRST : RAYS); r++)
+      for (int p = 0; p < PORTS; p++)
+        for (int n = model.port_pins[p][r]; n > 0; n--)
+          q = send(p, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+  endtask
+
+  // round trips
+  task automatic round_trips(int first_ray, int count);
+    logic [9:0] handle;
+    bench_request q;
+    for (int i = 0; i < count; i++) begin
+      int port;
+      int ray;
+      port = i % 2;
+      ray = first_ray + i;
+      activate_ray(port, ray, handle);
+      if ($isunknown(handle))
+        continue;
+      for (int w = 0; w < 4; w++)
+        q = send(port, OP_WRITE, handle, 2'(w), rng.word());
+      for (int w = 0; w < 4; w++)
+        q = send(port, OP_READ, handle, 2'(w), '0);
+      q = send(port, OP_DEACTIVATE, handle, '0, '0);
+    end
+    drain();
+  endtask
+
+  // many ACTIVATEs
+  task automatic activate_batch(int rays[$], int port = -1);
+    bench_request sent[$];
+    int rounds;
+    rounds = 0;
+    while (rays.size() > 0 && rounds < 20) begin
+      sent.delete();
+      foreach (rays[i]) begin
+        sent.push_back(send(port < 0 ? i % 2 : port, OP_ACTIVATE, '0, '0, 128'(rays[i])));
+        while (model.outstanding() + send_queue[0].size() + send_queue[1].size() > 28)
+          wait_cycles(1);
+      end
+      drain();
+      rays.delete();
+      foreach (sent[i])
+        if (sent[i].done && sent[i].status == STATUS_RETRY)
+          rays.push_back(sent[i].ray);
+      rounds++;
+      if (rays.size() > 0)
+        wait_cycles(50);
+    end
+    if (rays.size() > 0)
+      fail($sformatf("%0d ACTIVATEs still RETRY after %0d rounds", rays.size(), rounds));
+  endtask
+
+  // latency
+
+  task automatic test_latency();
+    int rays[$];
+    logic [9:0] handles[$];
+    int banks[4];
+    int worst;
+    int count;
+    logic [9:0] handle;
+    bench_request q;
+    model.expect_no_retry = 1'b1;
+    banks = '{default: 0};
+    for (int r = 0; r < 64; r++) begin
+      activate_ray(r % 2, r, handle);
+      if ($isunknown(handle))
+        continue;
+      if (banks[handle[9:8]] < 2) begin
+        rays.push_back(r);
+        handles.push_back(handle);
+      end
+      banks[handle[9:8]]++;
+      if (banks[0] >= 2 && banks[1] >= 2 && banks[2] >= 2 && banks[3] >= 2)
+        break;
+    end
+    foreach (banks[b])
+      if (banks[b] == 0)
+        note($sformatf("no ray was placed in bank %0d, so its latency is not measured", b));
+    foreach (handles[i])
+      for (int w = 0; w < 4; w++)
+        q = send(i % 2, OP_WRITE, handles[i], 2'(w), rng.word());
+    drain();
+
+    worst = 0;
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      foreach (handles[i])
+        for (int w = 0; w < 4; w++) begin
+          int latency;
+          wait_cycles(3);
+          call(p, OP_READ, handles[i], 2'(w), '0, q);
+          if (!q.done)
+            continue;
+          latency = int'(rsp_rise[p] - q.accepted);
+          if (q.status != STATUS_OK)
+            fail($sformatf("uncontended READ answered %0d", q.status));
+          if (latency > worst)
+            worst = latency;
+          count++;
+        end
+    note($sformatf("%0d uncontended READs, largest latency %0d cycles", count, worst));
+    $display("FIGURE read_latency_cycles %0d", worst);
+  endtask
+
+  // random traffic against the model
+
+  task automatic test_random();
+    int cycles;
+    config_t value;
+    cycles = 12000;
+    void'($value$plusargs("cycles=%d", cycles));
+    rsp_mode = '{1, 1};
+    l2_random();
+    value = model.cfg;
+    value.base = {20'(rng.next()), 14'(rng.next()), 6'b0};
+    value.cache = 4'(rng.next());
+    value.prot = 3'(rng.next());
+    value.qos = 4'(rng.next());
+    value.low_water = 8'(rng.range(16, 160));
+    value.enable = 1'b1;
+    configure(value, 6'b111111, STATUS_OK);
+    start_random_traffic(seed == 1 ? 1536 : 2048, seed == 1 ? 140 : 220);
+    wait_cycles(cycles);
+    stop_traffic();
+    check_held_rays();
+    note($sformatf("retries with no pinned ray: %0d", model.retry_unforced));
+    if (model.spills == 0 || model.refills == 0)
+      fail($sformatf("random traffic made %0d spills and %0d refills, both are needed", model.spills, model.refills));
+  endtask
+
+  // spill and refill with L2 errors
+
+  task automatic park_ray(int port, int ray, logic [127:0] first_word, output logic [9:0] handle);
+    bench_request q;
+    activate_ray(port, ray, handle);
+    if ($isunknown(handle))
+      return;
+    q = send(port, OP_WRITE, handle, 2'd0, first_word);
+    for (int w = 1; w < 4; w++)
+      q = send(port, OP_WRITE, handle, 2'(w), rng.word());
+    q = send(port, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+  endtask
+
+  task automatic wait_line(int ray, int state, int limit = 6000);
+    int waited;
+    waited = 0;
+    while (model.line_state[ray] != state && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (model.line_state[ray] != state)
+      fail($sformatf("ray %0d did not reach line state %0d within %0d cycles", ray, state, limit));
+  endtask
+
+  task automatic wait_lost(int ray, int limit = 8000);
+    int waited;
+    waited = 0;
+    while (model.drain_status[ray] != STATUS_LOST && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("ray %0d was not lost within %0d cycles", ray, limit));
+  endtask
+
+  task automatic read_words(int port, logic [9:0] handle);
+    bench_request q;
+    for (int w = 0; w < 4; w++)
+      q = send(port, OP_READ, handle, 2'(w), '0);
+    drain();
+  endtask
+
+  task automatic test_spill_errors();
+    logic [9:0] handle;
+    bench_request q;
+    bench_request waiters[$];
+    int retries_before;
+    l2_fast();
+    add_ballast();
+    enable_spilling(spill_base, 8'd255);
+
+    // two failed writes
+    l2.inject(1'b1, 100, 2, RESP_SLVERR, 1'b0);
+    retries_before = model.spill_retries;
+    park_ray(0, 100, 128'h100, handle);
+    wait_line(100, LINE_SPILLED);
+    if (model.spill_retries - retries_before != 2)
+      fail($sformatf("two failed writes gave %0d retries", model.spill_retries - retries_before));
+    activate_ray(1, 100, handle);
+    read_words(1, handle);
+
+    // lost with no waiter
+    l2.inject(1'b1, 101, 2, RESP_SLVERR, 1'b0);
+    l2.inject(1'b1, 101, 2, RESP_DECERR, 1'b0);
+    park_ray(1, 101, 128'h101, handle);
+    wait_lost(101);
+    call(0, OP_ACTIVATE, '0, '0, 128'd101, q);
+    expect_status(q, STATUS_LOST, "ACTIVATE of a ray whose spill failed four times");
+    if (q.done && q.rsp_handle !== '0)
+      fail("LOST answer carries a handle");
+    activate_ray(0, 101, handle);
+    q = send(0, OP_WRITE, handle, 2'd2, 128'h1012);
+    q = send(0, OP_READ, handle, 2'd2, '0);
+    q = send(0, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+
+    // lost with waiters
+    l2.write_latency_min = 150;
+    l2.write_latency_max = 150;
+    l2.inject(1'b1, 102, 4, RESP_DECERR, 1'b0);
+    park_ray(0, 102, 128'h102, handle);
+    wait_line(102, LINE_SPILLING);
+    waiters.delete();
+    waiters.push_back(send(0, OP_ACTIVATE, '0, '0, 128'd102));
+    waiters.push_back(send(1, OP_ACTIVATE, '0, '0, 128'd102));
+    waiters.push_back(send(1, OP_ACTIVATE, '0, '0, 128'd102));
+    foreach (waiters[i]) begin
+      wait_done(waiters[i], 8000);
+      expect_status(waiters[i], STATUS_LOST, "ACTIVATE waiting on a spill that failed four times");
+    end
+    l2_fast();
+
+    // read error, first beat
+    park_ray(1, 103, 128'h103, handle);
+    wait_line(103, LINE_SPILLED);
+    l2.read_latency_min = 120;
+    l2.read_latency_max = 120;
+    l2.inject(1'b0, 103, 1, RESP_SLVERR, 1'b0);
+    waiters.delete();
+    waiters.push_back(send(0, OP_ACTIVATE, '0, '0, 128'd103));
+    waiters.push_back(send(1, OP_ACTIVATE, '0, '0, 128'd103));
+    foreach (waiters[i]) begin
+      wait_done(waiters[i], 4000);
+      expect_status(waiters[i], STATUS_ERROR, "ACTIVATE whose refill read failed");
+    end
+    activate_ray(0, 103, handle);
+    read_words(0, handle);
+
+    // read error, second beat
+    q = send(0, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+    wait_line(103, LINE_SPILLED);
+    l2.inject(1'b0, 103, 1, RESP_DECERR, 1'b1);
+    call(1, OP_ACTIVATE, '0, '0, 128'd103, q);
+    expect_status(q, STATUS_ERROR, "ACTIVATE whose refill failed on the second beat");
+    activate_ray(1, 103, handle);
+    read_words(1, handle);
+    l2_fast();
+
+    // random errors
+    rsp_mode = '{1, 1};
+    l2_random();
+    l2.write_error_percent = 40;
+    l2.read_error_percent = 10;
+    start_random_traffic(1600, 120);
+    wait_cycles(9000);
+    stop_traffic();
+    l2.write_error_percent = 0;
+    l2.read_error_percent = 0;
+    check_held_rays();
+    if (model.lost_rays < 2 || model.refill_errors < 2 || model.spill_retries < 4)
+      fail($sformatf("too few error cases: %0d lost rays, %0d refill errors, %0d spill retries",
+                     model.lost_rays, model.refill_errors, model.spill_retries));
+  endtask
+
+  // configuration
+
+  task automatic test_config();
+    config_t value;
+    config_t reset_value;
+    bench_request q;
+    bench_request reads[$];
+    logic [9:0] handle;
+    logic [9:0] handles[$];
+    int spilled;
+    int writes_before;
+    reset_value = config_reset();
+
+    // reset values
+    configure(reset_value, 6'b000000, STATUS_OK);
+    call(0, OP_CONFIG, '0, '0, config_request(reset_value, 6'b111111), q);
+    expect_status(q, STATUS_ERROR, "CONFIG on the traversal port");
+
+    // each field alone
+    value = model.cfg;
+    value.cache = 4'b1011;
+    configure(value, 6'b000010, STATUS_OK);
+    value.prot = 3'b101;
+    configure(value, 6'b000100, STATUS_OK);
+    value.qos = 4'b1001;
+    configure(value, 6'b001000, STATUS_OK);
+    value.low_water = 8'd40;
+    configure(value, 6'b010000, STATUS_OK);
+    value.base = 40'h00_89ab_cdc0 | 40'h3f;
+    configure(value, 6'b000001, STATUS_OK);
+    value.enable = 1'b1;
+    configure(value, 6'b100000, STATUS_OK);
+    value.low_water = 8'd0;
+    configure(value, 6'b010000, STATUS_ERROR);
+    value = model.cfg;
+    value.low_water = 8'd0;
+    value.qos = 4'd3;
+    configure(value, 6'b011000, STATUS_ERROR);
+
+    // order among READs
+    activate_ray(1, 10, handle);
+    q = send(1, OP_WRITE, handle, 2'd1, 128'hc0ffee);
+    reads.push_back(send(1, OP_READ, handle, 2'd1, '0));
+    reads.push_back(send(1, OP_CONFIG, '0, '0, config_request(model.cfg, 6'b000000)));
+    reads.push_back(send(1, OP_READ, handle, 2'd1, '0));
+    reads.push_back(send(1, OP_CONFIG, '0, '0, config_request(model.cfg, 6'b000000)));
+    drain();
+    q = send(1, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+
+    // mid-traffic with rays spilled
+    l2_fast();
+    add_ballast();
+    value = model.cfg;
+    value.low_water = 8'd255;
+    configure(value, 6'b010000, STATUS_OK);
+    for (int r = 200; r < 240; r++) begin
+      park_ray(r % 2, r, 128'(r), handle);
+    end
+    wait_line(239, LINE_SPILLED);
+    rsp_mode = '{1, 1};
+    start_random_traffic(600, 80, 600);
+    wait_cycles(800);
+    value = model.cfg;
+    value.base = 40'h00_4000_0000;
+    configure(value, 6'b000001, STATUS_ERROR);
+    value = model.cfg;
+    value.enable = 1'b0;
+    configure(value, 6'b100000, STATUS_ERROR);
+    value = model.cfg;
+    value.enable = 1'b1;
+    configure(value, 6'b100000, STATUS_OK);
+    for (int i = 0; i < 6; i++) begin
+      value = model.cfg;
+      value.cache = 4'(rng.next());
+      value.prot = 3'(rng.next());
+      value.qos = 4'(rng.next());
+      value.low_water = 8'(rng.range(1, 255));
+      configure(value, 6'b011110, STATUS_OK);
+      wait_cycles(300);
+    end
+    stop_traffic();
+
+    // nothing in L2
+    value = model.cfg;
+    value.low_water = 8'd1;
+    configure(value, 6'b010000, STATUS_OK);
+    release_all_pins();
+    begin
+      int parked[$];
+      for (int r = 0; r < RAYS; r++)
+        if (model.live[r] && model.pins[r] == 0)
+          parked.push_back(r);
+      activate_batch(parked);
+    end
+    spilled = 0;
+    for (int r = 0; r < RAYS; r++)
+      if (model.line_state[r] != LINE_NONE)
+        spilled++;
+    if (spilled > 0)
+      fail($sformatf("%0d rays still in L2 after every parked ray was activated", spilled));
+    value = model.cfg;
+    value.base = 40'h00_7770_0000;
+    configure(value, 6'b000001, STATUS_OK);
+    value = model.cfg;
+    value.enable = 1'b0;
+    configure(value, 6'b100000, STATUS_OK);
+
+    // spilling disabled, every slot parked
+    release_all_pins();
+    writes_before = l2.write_count;
+    begin
+      int fresh[$];
+      int resident;
+      resident = 0;
+      for (int r = 0; r < RAYS; r++)
+        if (model.live[r])
+          resident++;
+      for (int r = 0; r < RAYS && resident < HANDLES; r++)
+        if (!model.live[r]) begin
+          fresh.push_back(r);
+          resident++;
+        end
+      activate_batch(fresh);
+      release_all_pins();
+      for (int r = RAYS - 1; r >= 0; r--)
+        if (!model.live[r]) begin
+          call(1, OP_ACTIVATE, '0, '0, 128'(r), q);
+          expect_status(q, STATUS_RETRY, "ACTIVATE needing a slot with every slot parked and spilling disabled");
+          break;
+        end
+    end
+    wait_cycles(500);
+    if (l2.write_count != writes_before)
+      fail("a spill started while spilling was disabled");
+
+    // low-water mark
+    value = model.cfg;
+    value.enable = 1'b1;
+    value.low_water = 8'd1;
+    configure(value, 6'b110000, STATUS_OK);
+    wait_cycles(1500);
+    note($sformatf("%0d spills at a low-water mark of 1 with every slot parked", l2.write_count - writes_before));
+    if (l2.write_count - writes_before < 4 || l2.write_count - writes_before > 8)
+      fail($sformatf("a low-water mark of 1 with no free slot gave %0d spills, expected one or two a bank", l2.write_count - writes_before));
+    writes_before = l2.write_count;
+    wait_cycles(500);
+    if (l2.write_count != writes_before)
+      fail("spills went on after every bank had a free slot at a low-water mark of 1");
+    value = model.cfg;
+    value.low_water = 8'd255;
+    configure(value, 6'b010000, STATUS_OK);
+    wait_cycles(2500);
+    if (l2.write_count - writes_before < 100)
+      fail($sformatf("a low-water mark of 255 spilled only %0d parked rays in 2500 cycles", l2.write_count - writes_before));
+    value = model.cfg;
+    value.low_water = 8'd4;
+    configure(value, 6'b010000, STATUS_OK);
+    round_trips(0, 16);
+  endtask
+
+  // review cases, through the ports only
+
+  task automatic signature_words(int ray, output logic [127:0] words[4]);
+    for (int w = 0; w < 4; w++)
+      words[w] = {32'h5167_0000 | 32'(ray), 32'(w), 64'(rng.next())};
+  endtask
+
+  task automatic write_signature(int port, int ray, logic [9:0] handle);
+    logic [127:0] words[4];
+    bench_request q;
+    signature_words(ray, words);
+    for (int w = 0; w < 4; w++)
+      q = send(port, OP_WRITE, handle, 2'(w), words[w]);
+  endtask
+
+  // R2: sweep against ACTIVATE
+  task automatic review_sweep_race();
+    logic [9:0] handle;
+    bench_request q;
+    int rays[$];
+    for (int r = 300; r < 364; r++) begin
+      activate_ray(r % 2, r, handle);
+      write_signature(r % 2, r, handle);
+      q = send(r % 2, OP_DEACTIVATE, handle, '0, '0);
+      rays.push_back(r);
+    end
+    drain();
+    for (int round = 0; round < 24; round++) begin
+      bench_request acts[$];
+      for (int i = 0; i < 6; i++) begin
+        int r;
+        int port;
+        r = rays[rng.below(rays.size())];
+        if (model.pins[r] > 0 || model.act_inflight[r] > 0)
+          continue;
+        port = rng.below(2);
+        acts.push_back(send(port, OP_ACTIVATE, '0, '0, 128'(r)));
+        wait_cycles(rng.range(0, 3));
+      end
+      drain();
+      foreach (acts[i])
+        if (acts[i].status == STATUS_OK) begin
+          int port;
+          port = acts[i].port;
+          for (int w = 0; w < 4; w++)
+            q = send(port, OP_READ, acts[i].rsp_handle, 2'(w), '0);
+          q = send(port, OP_DEACTIVATE, acts[i].rsp_handle, '0, '0);
+          if (rng.chance(50)) begin
+            wait_cycles(rng.range(0, 12));
+            q = send(1 - port, OP_ACTIVATE, '0, '0, 128'(acts[i].ray));
+          end
+        end
+      drain();
+      for (int r = 300; r < 364; r++)
+        for (int p = 0; p < PORTS; p++)
+          while (model.port_pins[p][r] > 0) begin
+            for (int w = 0; w < 4; w++)
+              q = send(p, OP_READ, model.handle_of[r], 2'(w), '0);
+            call(p, OP_DEACTIVATE, model.handle_of[r], '0, '0, q);
+          end
+    end
+  endtask
+
+  // R3: WRITE before DEACTIVATE
+  task automatic review_write_then_deactivate();
+    logic [9:0] handle;
+    bench_request q;
+    for (int r = 400; r < 416; r++) begin
+      int port;
+      port = r % 2;
+      activate_ray(port, r, handle);
+      for (int w = 0; w < 3; w++)
+        q = send(port, OP_WRITE, handle, 2'(w), rng.word());
+      q = send(port, OP_WRITE, handle, 2'd3, {32'(r), 96'(rng.word())});
+      q = send(port, OP_DEACTIVATE, handle, '0, '0);
+    end
+    drain();
+    for (int r = 400; r < 416; r++)
+      wait_line(r, LINE_SPILLED);
+    for (int r = 400; r < 416; r++) begin
+      activate_ray(1 - r % 2, r, handle);
+      q = send(1 - r % 2, OP_READ, handle, 2'd3, '0);
+      q = send(1 - r % 2, OP_DEACTIVATE, handle, '0, '0);
+    end
+    drain();
+  endtask
+
+  // R5 and S1: two holders
+  task automatic review_two_holders(bit spilled_first);
+    logic [9:0] handle;
+    bench_request q;
+    bench_request acts[$];
+    int r;
+    r = spilled_first ? 430 : 420;
+    activate_ray(0, r, handle);
+    write_signature(0, r, handle);
+    if (spilled_first) begin
+      q = send(0, OP_DEACTIVATE, handle, '0, '0);
+      drain();
+      wait_line(r, LINE_SPILLED);
+      l2.read_latency_min = 80;
+      l2.read_latency_max = 80;
+      acts.push_back(send(0, OP_ACTIVATE, '0, '0, 128'(r)));
+      acts.push_back(send(1, OP_ACTIVATE, '0, '0, 128'(r)));
+      acts.push_back(send(1, OP_ACTIVATE, '0, '0, 128'(r)));
+      drain();
+      l2_fast();
+      foreach (acts[i])
+        expect_status(acts[i], STATUS_OK, "merged ACTIVATE of a spilled ray");
+    end else begin
+      acts.push_back(send(1, OP_ACTIVATE, '0, '0, 128'(r)));
+      drain();
+    end
+    handle = model.handle_of[r];
+    call(0, OP_DEACTIVATE, handle, '0, '0, q);
+    expect_status(q, STATUS_OK, "DEACTIVATE of one holder");
+    wait_cycles(1500);
+    for (int w = 0; w < 4; w++)
+      q = send(1, OP_READ, handle, 2'(w), '0);
+    q = send(1, OP_WRITE, handle, 2'd2, rng.word());
+    q = send(1, OP_READ, handle, 2'd2, '0);
+    drain();
+    while (model.port_pins[1][r] > 0)
+      call(1, OP_DEACTIVATE, handle, '0, '0, q);
+    while (model.port_pins[0][r] > 0)
+      call(0, OP_DEACTIVATE, handle, '0, '0, q);
+  endtask
+
+  // S2: responses told apart
+  task automatic review_response_ops();
+    logic [9:0] handle;
+    bench_request act;
+    bench_request read;
+    bench_request q;
+    activate_ray(0, 440, handle);
+    q = send(0, OP_WRITE, handle, 2'd0, 128'h440);
+    act = send(0, OP_ACTIVATE, '0, '0, 128'd440);
+    read = send(0, OP_READ, handle, 2'd0, '0);
+    drain();
+    if (act.rsp_op !== OP_ACTIVATE || read.rsp_op !== OP_READ)
+      fail("ACTIVATE and READ of one handle not told apart by rsp_op");
+    if (act.rsp_handle !== read.rsp_handle)
+      fail("ACTIVATE of a pinned ray and READ of its handle answered different handles");
+    q = send(0, OP_DEACTIVATE, handle, '0, '0);
+    q = send(0, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+
+    // slow refill
+    activate_ray(1, 441, handle);
+    q = send(1, OP_WRITE, handle, 2'd1, 128'h441);
+    q = send(1, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+    wait_line(441, LINE_SPILLED);
+    activate_ray(1, 442, handle);
+    q = send(1, OP_WRITE, handle, 2'd1, 128'h442);
+    l2.read_latency_min = 60;
+    l2.read_latency_max = 60;
+    act = send(1, OP_ACTIVATE, '0, '0, 128'd441);
+    for (int i = 0; i < 6; i++)
+      read = send(1, OP_READ, handle, 2'd1, '0);
+    drain();
+    l2_fast();
+    if (act.answered <= read.answered)
+      note("the refilled ACTIVATE was answered before the later READs");
+    q = send(1, OP_DEACTIVATE, handle, '0, '0);
+    q = send(1, OP_DEACTIVATE, model.handle_of[441], '0, '0);
+    drain();
+  endtask
+
+  // S3: RELEASE meets ACTIVATE
+  task automatic review_release_meets_activate();
+    logic [9:0] handle;
+    bench_request release_q;
+    bench_request act;
+    bench_request q;
+    for (int offset = -10; offset <= 3; offset++) begin
+      int r;
+      r = 450 + offset + 10;
+      activate_ray(0, r, handle);
+      q = send(0, OP_WRITE, handle, 2'd0, 128'(r));
+      drain();
+      model.unchecked[r] = 1'b1;
+      if (offset < 0) begin
+        act = send(1, OP_ACTIVATE, '0, '0, 128'(r));
+        wait_cycles(-offset);
+        release_q = send(0, OP_RELEASE, handle, '0, '0);
+      end else begin
+        release_q = send(0, OP_RELEASE, handle, '0, '0);
+        wait_cycles(offset);
+        act = send(1, OP_ACTIVATE, '0, '0, 128'(r));
+      end
+      drain();
+      if (act.status != STATUS_OK) begin
+        fail($sformatf("ACTIVATE meeting a RELEASE at offset %0d answered %0d", offset, act.status));
+        model.adopt(r, 0, 0, '0);
+        continue;
+      end
+      if (release_q.status == STATUS_OK) begin
+        model.adopt(r, 1, 1, act.rsp_handle);
+      end else if (release_q.status == STATUS_ERROR) begin
+        if (act.rsp_handle !== handle)
+          fail($sformatf("RELEASE refused for a second holder, but the ACTIVATE moved the ray to %03h from %03h", act.rsp_handle, handle));
+        model.adopt(r, 1, 2, handle);
+      end else begin
+        fail($sformatf("RELEASE meeting an ACTIVATE answered %0d", release_q.status));
+        model.adopt(r, 1, 1, act.rsp_handle);
+      end
+      note($sformatf("offset %0d: RELEASE %0d, ACTIVATE handle %03h (was %03h)", offset, release_q.status, act.rsp_handle, handle));
+      q = send(1, OP_WRITE, act.rsp_handle, 2'd1, rng.word());
+      q = send(1, OP_READ, act.rsp_handle, 2'd1, '0);
+      drain();
+      while (model.port_pins[1][r] > 1)
+        call(1, OP_DEACTIVATE, act.rsp_handle, '0, '0, q);
+      call(1, OP_RELEASE, act.rsp_handle, '0, '0, q);
+      expect_status(q, STATUS_OK, "RELEASE by the last holder");
+    end
+  endtask
+
+  // S6: pin limits
+  task automatic review_pin_limits();
+    logic [9:0] handle;
+    bench_request acts[$];
+    bench_request q;
+    int ok;
+    int retry;
+    for (int i = 0; i < 8; i++) begin
+      call(i % 2, OP_ACTIVATE, '0, '0, 128'd460, q);
+      if (i < 7)
+        expect_status(q, STATUS_OK, "ACTIVATE of a resident ray up to the seventh holder");
+      else
+        expect_status(q, STATUS_RETRY, "ACTIVATE as the eighth holder");
+    end
+    handle = model.handle_of[460];
+    for (int p = 0; p < PORTS; p++)
+      while (model.port_pins[p][460] > 0)
+        call(p, OP_DEACTIVATE, handle, '0, '0, q);
+
+    activate_ray(0, 461, handle);
+    write_signature(0, 461, handle);
+    q = send(0, OP_DEACTIVATE, handle, '0, '0);
+    drain();
+    wait_line(461, LINE_SPILLED);
+    l2.read_latency_min = 150;
+    l2.read_latency_max = 150;
+    for (int i = 0; i < 7; i++)
+      acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'd461));
+    drain();
+    l2_fast();
+    ok = 0;
+    retry = 0;
+    foreach (acts[i]) begin
+      if (acts[i].status == STATUS_OK)
+        ok++;
+      if (acts[i].status == STATUS_RETRY)
+        retry++;
+    end
+    if (ok != 6 || retry != 1)
+      fail($sformatf("seven ACTIVATEs of one spilled ray gave %0d OK and %0d RETRY, expected 6 and 1", ok, retry));
+    call(1, OP_ACTIVATE, '0, '0, 128'd461, q);
+    expect_status(q, STATUS_OK, "seventh holder of a refilled ray");
+    call(0, OP_ACTIVATE, '0, '0, 128'd461, q);
+    expect_status(q, STATUS_RETRY, "eighth holder of a refilled ray");
+    handle = model.handle_of[461];
+    read_words(1, handle);
+    for (int p = 0; p < PORTS; p++)
+      while (model.port_pins[p][461] > 0)
+        call(p, OP_DEACTIVATE, handle, '0, '0, q);
+  endtask
+
+  // S4: every slot pinned
+  task automatic review_full_cache();
+    int fresh[$];
+    bench_request acts[$];
+    bench_request q;
+    int next_ray;
+    logic [9:0] freed;
+    pulse_core_reset(4, 1'b1);
+    wait_open();
+    l2_fast();
+    enable_spilling(spill_base, 8'd4);
+    for (int r = 0; r < HANDLES; r++)
+      fresh.push_back(r);
+    activate_batch(fresh);
+    next_ray = HANDLES;
+    for (int i = 0; i < 20; i++)
+      acts.push_back(send(1, OP_ACTIVATE, '0, '0, 128'(next_ray + i)));
+    wait_cycles(200);
+    freed = model.handle_of[5];
+    q = send(1, OP_DEACTIVATE, freed, '0, '0);
+    wait_done(q, 6000);
+    expect_status(q, STATUS_OK, "DEACTIVATE behind ACTIVATEs that wait for a slot");
+    drain();
+    foreach (acts[i])
+      if (acts[i].status != STATUS_RETRY && acts[i].status != STATUS_OK)
+        fail($sformatf("ACTIVATE with every slot pinned answered %0d", acts[i].status));
+
+    // the same under quiesce
+    begin
+      int more[$];
+      int resident;
+      resident = 0;
+      for (int r = 0; r < RAYS; r++)
+        if (model.pins[r] > 0)
+          resident++;
+      for (int r = HANDLES + 40; r < RAYS && resident < HANDLES; r++) begin
+        more.push_back(r);
+        resident++;
+      end
+      activate_batch(more);
+    end
+    acts.delete();
+    for (int i = 0; i < 24; i++)
+      acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(HANDLES + 20 + i)));
+    wait_cycles(100);
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(8000);
+    foreach (acts[i])
+      if (acts[i].done && acts[i].status != STATUS_RETRY && acts[i].status != STATUS_OK)
+        fail($sformatf("ACTIVATE waiting under quiesce answered %0d", acts[i].status));
+    @(negedge core_clk);
+    quiesce_req = 1'b0;
+    drain();
+  endtask
+
+  task automatic wait_quiesce_ack(int limit);
+    int waited;
+    waited = 0;
+    while (quiesce_ack !== 1'b1 && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (quiesce_ack !== 1'b1)
+      fail($sformatf("quiesce_ack did not rise within %0d cycles (%0d requests open)", limit, model.outstanding()));
+  endtask
+
+  // S4: full merge table and quiesce
+  task automatic review_merge_table_quiesce();
+    bench_request acts[$];
+    logic [9:0] handle;
+    bench_request q;
+    int rays[$];
+    l2_fast();
+    for (int r = 500; r < 534; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    for (int r = 500; r < 534; r++)
+      q = send(r % 2, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+    for (int r = 500; r < 534; r++)
+      wait_line(r, LINE_SPILLED);
+    l2.read_latency_min = 250;
+    l2.read_latency_max = 250;
+    for (int r = 500; r < 534; r++)
+      acts.push_back(send(r % 2, OP_ACTIVATE, '0, '0, 128'(r)));
+    wait_cycles(60);
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(8000);
+    @(negedge core_clk);
+    quiesce_req = 1'b0;
+    drain();
+    l2_fast();
+    foreach (acts[i])
+      if (acts[i].status != STATUS_OK && acts[i].status != STATUS_RETRY)
+        fail($sformatf("ACTIVATE of a spilled ray under quiesce answered %0d", acts[i].status));
+    release_all_pins();
+  endtask
+
+  // S5: quiesce against a busy sweep
+  task automatic review_quiesce_sweep();
+    int rays[$];
+    bench_request q;
+    int writes_before;
+    pulse_core_reset(4, 1'b1);
+    wait_open();
+    l2_fast();
+    enable_spilling(spill_base, 8'd4);
+    for (int r = 0; r < 600; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    release_all_pins();
+    set_low_water(8'd255);
+    writes_before = l2.write_count;
+    while (l2.write_count - writes_before < 20)
+      wait_cycles(1);
+
+    // repeated quiesce
+    for (int round = 0; round < 24; round++) begin
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      wait_quiesce_ack(6000);
+      wait_cycles(rng.range(20, 60));
+      if (!l2.idle())
+        fail("L2 transactions remain after quiesce_ack");
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+      wait_cycles(rng.range(2, 40));
+    end
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(6000);
+    wait_cycles(300);
+    pulse_core_reset(6, 1'b0);
+    quiesce_req = 1'b0;
+    wait_open();
+    add_ballast();
+    enable_spilling(spill_base + 40'h10_0000, 8'd255);
+    round_trips(700, 40);
+    for (int r = 700; r < 740; r++)
+      if (model.line_state[r] == LINE_NONE && model.live[r])
+        wait_line(r, LINE_SPILLED);
+    rays.delete();
+    for (int r = 700; r < 740; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    for (int r = 700; r < 740; r++)
+      read_words(r % 2, model.handle_of[r]);
+    release_all_pins();
+  endtask
+
+  task automatic test_review();
+    l2_fast();
+    add_ballast();
+    enable_spilling(spill_base, 8'd255);
+    review_sweep_race();
+    review_write_then_deactivate();
+    review_two_holders(1'b0);
+    review_two_holders(1'b1);
+    review_response_ops();
+    review_release_meets_activate();
+    review_pin_limits();
+    review_merge_table_quiesce();
+    review_full_cache();
+    review_quiesce_sweep();
+  endtask
+
+  // resets
+
+  task automatic first_access_after_reset();
+    bench_request act;
+    bench_request read_config;
+    bench_request q;
+    act = send(0, OP_ACTIVATE, '0, '0, 128'd77);
+    read_config = send(1, OP_CONFIG, '0, '0, config_request(config_reset(), 6'b0));
+    wait_open();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      bench_request first;
+      first = p == 0 ? act : read_config;
+      if (first.accepted != first_ready[p])
+        fail($sformatf("the first %s request after reset was taken at cycle %0d, its ready rose at %0d", port_name(p), first.accepted, first_ready[p]));
+    end
+    expect_status(act, STATUS_OK, "first ACTIVATE after reset");
+    expect_status(read_config, STATUS_OK, "first CONFIG after reset");
+    if (act.status == STATUS_OK) begin
+      q = send(0, OP_WRITE, act.rsp_handle, 2'd3, 128'h77);
+      q = send(0, OP_READ, act.rsp_handle, 2'd3, '0);
+      q = send(0, OP_DEACTIVATE, act.rsp_handle, '0, '0);
+      drain();
+    end
+  endtask
+
+  task automatic wait_mid_burst(int limit);
+    int waited;
+    waited = 0;
+    while (!(l2.write_address.size() > 0 && l2.write_address[0].beats == 1) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("no write burst was caught between its beats");
+  endtask
+
+  task automatic test_core_reset();
+    rsp_mode = '{1, 1};
+    l2_random();
+    l2.w_ready_percent = 40;
+    enable_spilling(spill_base, 8'd200);
+    start_random_traffic(1500, 150);
+    wait_cycles(2500);
+
+    // reset mid-burst, L2 port reset too
+    wait_mid_burst(6000);
+    auto_traffic = 1'b0;
+    pulse_core_reset(5, 1'b1);
+    first_access_after_reset();
+    enable_spilling(spill_base + 40'h20_0000, 8'd200);
+    start_random_traffic(1500, 150);
+    wait_cycles(3000);
+
+    // reset after quiesce
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(6000);
+    if (!l2.idle())
+      fail("L2 transactions remain after quiesce_ack");
+    auto_traffic = 1'b0;
+    pulse_core_reset(5, 1'b0);
+    quiesce_req = 1'b0;
+    first_access_after_reset();
+    enable_spilling(spill_base + 40'h40_0000, 8'd200);
+    start_random_traffic(1500, 150);
+    wait_cycles(3000);
+    stop_traffic();
+    check_held_rays();
+    if (model.refills == 0)
+      fail("no refill after the resets");
+  endtask
+
+  // quiesce
+
+  task automatic test_quiesce();
+    int writes_seen;
+    rsp_mode = '{1, 1};
+    l2_random();
+    enable_spilling(spill_base, 8'd180);
+    start_random_traffic(1500, 150);
+    wait_cycles(1500);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(rng.range(200, 900));
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      if (round == 1) begin
+        rsp_mode = '{2, 2};
+        wait_cycles(300);
+        if (quiesce_ack === 1'b1 && model.outstanding() > 0)
+          fail("quiesce_ack high while responses wait to be taken");
+        rsp_mode = '{1, 1};
+      end
+      wait_quiesce_ack(8000);
+      writes_seen = l2.write_count + l2.read_count;
+      wait_cycles(rng.range(50, 400));
+      if (l2.write_count + l2.read_count != writes_seen)
+        fail("an AXI transaction started after quiesce_ack");
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+    end
+    wait_cycles(1500);
+    stop_traffic();
+    check_held_rays();
+  endtask
+
+  // workload
+
+  task automatic measure(int cycles);
+    window_cycles = 0;
+    window_accesses = '{0, 0};
+    window_read_write = '{0, 0};
+    window_spills = 0;
+    window_refills = 0;
+    window_on = 1'b1;
+    wait_cycles(cycles);
+    window_on = 1'b0;
+  endtask
+
+  task automatic report_window(string what, output real trv_rate, output real shd_rate, output real line_rate);
+    trv_rate = real'(window_accesses[0]) / real'(window_cycles);
+    shd_rate = real'(window_accesses[1]) / real'(window_cycles);
+    line_rate = real'(window_spills + window_refills) / real'(window_cycles);
+    note($sformatf("%s, %0d cycles: requests %0d and %0d (READ and WRITE %0d and %0d), spill lines %0d, refill lines %0d",
+                   what, window_cycles, window_accesses[0], window_accesses[1], window_read_write[0], window_read_write[1],
+                   window_spills, window_refills));
+    note($sformatf("%s: %0.4f and %0.4f requests per cycle, %0.4f spill and %0.4f refill lines per cycle",
+                   what, trv_rate, shd_rate, real'(window_spills) / real'(window_cycles), real'(window_refills) / real'(window_cycles)));
+  endtask
+
+  task automatic test_workload();
+    workload_traffic load;
+    int fresh;
+    int window;
+    real trv_rate;
+    real shd_rate;
+    real line_rate;
+    int r4_cycles;
+    realtime window_start;
+    int fresh_share;
+    int read_bound;
+    int write_bound;
+    window = 4000;
+    r4_cycles = 2000;
+    fresh_share = 10;
+    read_bound = 198;
+    write_bound = 240;
+    void'($value$plusargs("window=%d", window));
+    load = new(model, rng);
+    void'($value$plusargs("act_limit=%d", load.activate_limit));
+    void'($value$plusargs("fresh=%d", fresh_share));
+    l2_fast();
+    enable_spilling(spill_base, 8'd16);
+
+    // Pinned rays fill banks 1 to 3, so that every allocation and refill lands in bank 0.
+    fresh = 0;
+    while ((load.other_rays.size() < 3 * 256 || load.churn.size() < 700) && fresh < RAYS - 400) begin
+      bench_request acts[$];
+      bench_request q;
+      for (int i = 0; i < 24 && fresh < RAYS - 400; i++) begin
+        acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(fresh)));
+        fresh++;
+      end
+      drain();
+      foreach (acts[i]) begin
+        int r;
+        r = acts[i].ray;
+        if (acts[i].status != STATUS_OK)
+          continue;
+        if (acts[i].rsp_handle[9:8] != 2'd0) begin
+          load.other_rays.push_back(r);
+        end else if (load.read_rays.size() < 16) begin
+          load.read_rays.push_back(r);
+          q = send(acts[i].port, OP_WRITE, acts[i].rsp_handle, 2'd0, rng.word());
+        end else begin
+          load.add_churn(r);
+          q = send(acts[i].port, OP_WRITE, acts[i].rsp_handle, 2'd0, rng.word());
+          q = send(acts[i].port, OP_DEACTIVATE, acts[i].rsp_handle, '0, '0);
+        end
+      end
+      drain();
+    end
+    note($sformatf("set-up: %0d rays in banks 1 to 3, %0d read in bank 0, %0d cycling through bank 0, %0d used",
+                   load.other_rays.size(), load.read_rays.size(), load.churn.size(), fresh));
+    if (load.other_rays.size() < 3 * 256 || load.read_rays.size() < 16)
+      fail("the set-up did not fill banks 1 to 3 with pinned rays");
+
+    // L2 latency at its bound, 256 cycles less the merge entry's own 58 for a read and less the
+    // spill line's own 16 for a write response.
+    l2.read_latency_min = read_bound;
+    l2.read_latency_max = read_bound;
+    l2.write_latency_min = write_bound;
+    l2.write_latency_max = write_bound;
+    load.fresh_next = fresh;
+    load.fresh_end = RAYS;
+    load.fresh_percent = fresh_share;
+    load.running = 1'b1;
+    traffic = load;
+    auto_traffic = 1'b1;
+
+    // R4: word 0 of the refill bank
+    wait_cycles(600);
+    measure(r4_cycles);
+    report_window("word 0 of the refill bank", trv_rate, shd_rate, line_rate);
+
+    // steady window, rays cycling through every bank
+    load.running = 1'b0;
+    auto_traffic = 1'b0;
+    drain();
+    begin
+      int kept[$];
+      bench_request q;
+      foreach (load.other_rays[i]) begin
+        int r;
+        r = load.other_rays[i];
+        if (model.handle_of[r][9:8] == 2'd1 && kept.size() < 32) begin
+          kept.push_back(r);
+        end else begin
+          q = send(i % 2, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+          load.add_churn(r);
+        end
+      end
+      drain();
+      load.other_rays = kept;
+    end
+    load.spread_words = 1'b1;
+    load.running = 1'b1;
+    auto_traffic = 1'b1;
+    wait_cycles(1500);
+    window_start = $realtime;
+    measure(window);
+    $display("FIGURE workload_window_start_ns %0.1f", window_start);
+    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+    report_window("steady window", trv_rate, shd_rate, line_rate);
+    $display("FIGURE trv_accesses_per_cycle %0.4f", trv_rate);
+    $display("FIGURE shd_accesses_per_cycle %0.4f", shd_rate);
+    $display("FIGURE lines_per_cycle %0.4f", line_rate);
+
+    load.running = 1'b0;
+    auto_traffic = 1'b0;
+    drain();
+    l2_fast();
+    check_held_rays();
+  endtask
+
+  // TAP
+
+  task automatic test_tap_basics();
+    logic [3:0] captured;
+    logic [63:0] bits_out;
+    tap_logic_reset();
+    tap_data('0, 32, bits_out);
+    check_idcode(bits_out[31:0], "IDCODE selected by the TAP reset");
+    tap_instruction(TAP_BYPASS, captured);
+    tap_data(64'h0000_0000_0000_b5a3, 17, bits_out);
+    if (bits_out[0] !== 1'b0 || bits_out[16:1] !== 16'hb5a3)
+      fail($sformatf("BYPASS shifted out %05h, expected a 0 then the input", bits_out[16:0]));
+    tap_instruction(TAP_IDCODE, captured);
+    tap_data('0, 32, bits_out);
+    check_idcode(bits_out[31:0], "IDCODE instruction");
+  endtask
+
+  task automatic test_tap_reset();
+    logic [63:0] bits_out;
+    logic [3:0] captured;
+    bit unused;
+    int answered_before;
+    rsp_mode = '{1, 1};
+    l2_random();
+    enable_spilling(spill_base, 8'd180);
+    start_random_traffic(1500, 150);
+    wait_cycles(1000);
+
+    // reset mid-scan
+    tap_logic_reset();
+    tap_instruction(TAP_BYPASS, captured);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    for (int i = 0; i < 5; i++)
+      tap_clock(1'b0, 1'(i), unused, 1'b1);
+    #7ns;
+    trst_n = 1'b0;
+    trace("RESET tap");
+    answered_before = model.responses[0] + model.responses[1];
+    repeat (4) @(posedge tck);
+    #3ns;
+    trst_n = 1'b1;
+    if (model.responses[0] + model.responses[1] == answered_before)
+      fail("the ports stopped answering while trst_n was low");
+
+    // first access after it
+    tap_clock(1'b0, 1'b0, unused);
+    tap_data('0, 32, bits_out);
+    check_idcode(bits_out[31:0], "IDCODE after a TAP reset in mid-scan");
+    wait_cycles(1500);
+    stop_traffic();
+    check_held_rays();
+
+    // reset during MBIST
+    begin
+      logic [23:0] status;
+      longint started;
+      longint used;
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      wait_quiesce_ack(4000);
+      started = cycle;
+      mbist_start();
+      wait_mbist_busy();
+      closed_expected = 1'b1;
+      #5ns;
+      trst_n = 1'b0;
+      trace("RESET tap");
+      repeat (3) @(posedge tck);
+      #9ns;
+      trst_n = 1'b1;
+      tap_clock(1'b0, 1'b0, unused);
+      tap_data('0, 32, bits_out);
+      check_idcode(bits_out[31:0], "IDCODE after a TAP reset during MBIST");
+      tap_instruction(TAP_MBIST_STATUS, captured);
+      mbist_finish(started, used, status);
+      check_mbist_pass(status, used, "MBIST run across a TAP reset");
+      closed_expected = 1'b0;
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+      pulse_core_reset(6, 1'b0);
+      first_access_after_reset();
+
+      // reset alone starts nothing
+      @(negedge tck);
+      trst_n = 1'b0;
+      trace("RESET tap");
+      repeat (2) @(posedge tck);
+      @(negedge tck);
+      trst_n = 1'b1;
+      tap_clock(1'b0, 1'b0, unused);
+      tap_instruction(TAP_MBIST_STATUS, captured);
+      mbist_status(status);
+      if (status !== '0)
+        fail($sformatf("MBIST status %06h after a TAP reset alone, expected 0", status));
+      round_trips(300, 8);
+    end
+  endtask
+
+  // MBIST
+  task automatic mbist_status(output logic [23:0] status);
+    logic [63:0] bits_out;
+    tap_data('0, 24, bits_out);
+    status = bits_out[23:0];
+  endtask
+
+  task automatic mbist_start();
+    logic [3:0] captured;
+    logic [63:0] bits_out;
+    tap_instruction(TAP_MBIST_START, captured);
+    tap_data(64'd1, 1, bits_out);
+    tap_instruction(TAP_MBIST_STATUS, captured);
+  endtask
+
+  // poll until done
+  task automatic mbist_finish(longint started, output longint used, output logic [23:0] status);
+    int reads;
+    tap_idle(119);
+    reads = 0;
+    mbist_status(status);
+    while (status[0] !== 1'b1 && reads < 200) begin
+      tap_idle(20);
+      mbist_status(status);
+      reads++;
+    end
+    used = cycle - started;
+    if (status[0] !== 1'b1)
+      fail($sformatf("MBIST did not finish, status %06h after %0d core cycles", status, used));
+  endtask
+
+  task automatic wait_mbist_busy();
+    logic [23:0] status;
+    int reads;
+    reads = 0;
+    mbist_status(status);
+    while (status[1] !== 1'b1 && status[0] !== 1'b1 && reads < 20) begin
+      mbist_status(status);
+      reads++;
+    end
+    if (status[1] !== 1'b1)
+      fail($sformatf("MBIST busy never read 1 (status %06h)", status));
+  endtask
+
+  task automatic check_mbist_pass(logic [23:0] status, longint used, string what);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[23:2] !== '0)
+      fail($sformatf("%s: status %06h, expected done with every fail flag clear", what, status));
+    if (used > 50000)
+      fail($sformatf("%s took %0d core cycles, over 50,000", what, used));
+    note($sformatf("%s: status %06h after %0d core cycles", what, status, used));
+  endtask
+
+  task automatic test_mbist();
+    logic [23:0] status;
+    longint started;
+    longint used;
+    bench_request blocked [PORTS];
+    logic [3:0] captured;
+    logic [63:0] bits_out;
+    test_tap_basics();
+    tap_instruction(4'b0110, captured);
+    tap_data(64'h5, 3, bits_out);
+    if (bits_out[2:0] !== 3'b010)
+      fail($sformatf("an unused instruction does not select BYPASS (shifted %03b)", bits_out[2:0]));
+
+    // scan mode
+    begin
+      bench_request held [PORTS];
+      @(negedge core_clk);
+      scan_mode = 1'b1;
+      wait_cycles(2);
+      closed_ready = 1'b1;
+      held[0] = send(0, OP_ACTIVATE, '0, '0, 128'd30);
+      held[1] = send(1, OP_ACTIVATE, '0, '0, 128'd31);
+      wait_cycles(60);
+      closed_ready = 1'b0;
+      @(negedge core_clk);
+      scan_mode = 1'b0;
+      pulse_core_reset(6, 1'b0);
+      first_access_after_reset();
+    end
+
+    // nothing has run since the core reset
+    tap_instruction(TAP_MBIST_STATUS, captured);
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %06h before any run, expected 0", status));
+    round_trips(0, 8);
+
+    // full run, requests waiting
+    started = cycle;
+    mbist_start();
+    wait_mbist_busy();
+    closed_expected = 1'b1;
+    blocked[0] = send(0, OP_ACTIVATE, '0, '0, 128'd20);
+    blocked[1] = send(1, OP_CONFIG, '0, '0, config_request(model.cfg, 6'b0));
+    mbist_finish(started, used, status);
+    check_mbist_pass(status, used, "MBIST run");
+    wait_cycles(200);
+
+    // core reset after the run
+    closed_expected = 1'b0;
+    pulse_core_reset(6, 1'b0);
+    first_access_after_reset();
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %06h after a core reset, expected 0", status));
+
+    // core reset cuts a run
+    started = cycle;
+    mbist_start();
+    wait_mbist_busy();
+    tap_idle(20);
+    pulse_core_reset(6, 1'b0);
+    wait_open();
+    mbist_status(status);
+    if (status !== '0)
+      fail($sformatf("MBIST status %06h after a core reset cut a run, expected 0", status));
+    round_trips(100, 8);
+
+    // a second full run still passes
+    started = cycle;
+    mbist_start();
+    wait_mbist_busy();
+    closed_expected = 1'b1;
+    mbist_finish(started, used, status);
+    check_mbist_pass(status, used, "MBIST run after a cut run");
+    closed_expected = 1'b0;
+    pulse_core_reset(6, 1'b0);
+    first_access_after_reset();
+  endtask
+
+  task automatic check_idcode(logic [31:0] value, string what);
+    if (value !== TAP_IDCODE_VALUE)
+      fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "spill_errors": test_spill_errors();
+      "config": test_config();
+      "mbist": test_mbist();
+      "core_reset": test_core_reset();
+      "tap_reset": test_tap_reset();
+      "review": test_review();
+      "quiesce": test_quiesce();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) * 7919 + 17);
+    l2.rng = rng;
+    $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+
+    // Both resets are asserted with an edge, and nothing is judged before they act.
+    #1ps;
+    core_rst_n = 1'b0;
+    trst_n = 1'b0;
+    trace("RESET core");
+    trace("RESET tap");
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_open();
+    run_test();
+    finish_run();
+  end
+
+endmodule
