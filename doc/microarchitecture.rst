@@ -75,7 +75,7 @@ A count of owed answers is raised when an ACTIVATE is handed to the control unit
 Output register
 ~~~~~~~~~~~~~~~
 
-The output register loads when it is empty or its response is taken, and ``rsp_ready`` only enables it: the next response is chosen from registers. With an in-order answer and an ACTIVATE answer both waiting, the source that was not served last goes first, so each waits for at most one response of the other. The output register is reset to zero.
+The output register loads when it is empty or its response is taken, and ``rsp_ready`` only enables it: the next response is chosen from registers. With an in-order answer and an ACTIVATE answer both waiting, the in-order answer goes first, because a port that takes one request a cycle fills its 8-entry response buffer when ACTIVATE answers come in a burst. An ACTIVATE answer that has waited 16 cycles goes next in any case, so a port that only reads still gets it. The output register is reset to zero.
 
 Closing and idle
 ~~~~~~~~~~~~~~~~

@@ -218,6 +218,9 @@ module tb_genista_rpc;
   longint window_read_write [PORTS] = '{default: 0};
   longint window_spills = 0;
   longint window_refills = 0;
+  longint window_activates [PORTS] = '{default: 0};
+  longint window_answers = 0;
+  longint window_answer_cycles = 0;
   longint rsp_rise [PORTS] = '{default: 0};
   bit rsp_valid_last [PORTS] = '{default: 1'b0};
 
@@ -301,6 +304,10 @@ module tb_genista_rpc;
           bench_request q;
           q = model.respond(p, rsp_op[p], rsp_status[p], rsp_handle[p], rsp_data[p]);
           last_progress = cycle;
+          if (window_on && q != null && q.op == OP_ACTIVATE) begin
+            window_answers++;
+            window_answer_cycles += cycle - q.accepted;
+          end
           if (traffic != null && q != null) begin
             if (q.op == OP_ACTIVATE && q.status == STATUS_OK)
               traffic.granted(p, q.ray);
@@ -444,8 +451,11 @@ module tb_genista_rpc;
       port_handshakes();
       axi_step();
       quiesce_check();
-      if (window_on)
+      if (window_on) begin
         window_cycles++;
+        for (int p = 0; p < PORTS; p++)
+          window_activates[p] += model.activates[p].size();
+      end
     end
 
     if (cycle > cycle_limit) begin
@@ -1737,6 +1747,9 @@ module tb_genista_rpc;
     window_read_write = '{0, 0};
     window_spills = 0;
     window_refills = 0;
+    window_activates = '{0, 0};
+    window_answers = 0;
+    window_answer_cycles = 0;
     window_on = 1'b1;
     wait_cycles(cycles);
     window_on = 1'b0;
@@ -1751,6 +1764,9 @@ module tb_genista_rpc;
                    window_spills, window_refills));
     note($sformatf("%s: %0.4f and %0.4f requests per cycle, %0.4f spill and %0.4f refill lines per cycle",
                    what, trv_rate, shd_rate, real'(window_spills) / real'(window_cycles), real'(window_refills) / real'(window_cycles)));
+    note($sformatf("%s: %0.2f and %0.2f ACTIVATEs outstanding on average, %0d answered after %0.1f cycles on average",
+                   what, real'(window_activates[0]) / real'(window_cycles), real'(window_activates[1]) / real'(window_cycles),
+                   window_answers, real'(window_answer_cycles) / real'(window_answers > 0 ? window_answers : 1)));
   endtask
 
   task automatic test_workload();
@@ -1768,8 +1784,15 @@ module tb_genista_rpc;
     window = 4000;
     r4_cycles = 2000;
     fresh_share = 10;
-    read_bound = 198;
-    write_bound = 240;
+
+    // The specification lets L2 answer within 256 cycles less the merge entry's or the spill
+    // line's own cycles, which the microarchitecture puts at 53 and 14 on average at the full
+    // line rate. A read burst therefore starts 203 cycles after its address, and a write
+    // response comes 242 cycles after the last beat.
+    read_bound = 256 - 53;
+    write_bound = 256 - 14;
+    void'($value$plusargs("read_latency=%d", read_bound));
+    void'($value$plusargs("write_latency=%d", write_bound));
     void'($value$plusargs("window=%d", window));
     load = new(model, rng);
     void'($value$plusargs("act_limit=%d", load.activate_limit));
@@ -1810,8 +1833,6 @@ module tb_genista_rpc;
     if (load.other_rays.size() < 3 * 256 || load.read_rays.size() < 16)
       fail("the set-up did not fill banks 1 to 3 with pinned rays");
 
-    // L2 latency at its bound, 256 cycles less the merge entry's own 58 for a read and less the
-    // spill line's own 16 for a write response.
     l2.read_latency_min = read_bound;
     l2.read_latency_max = read_bound;
     l2.write_latency_min = write_bound;
@@ -1828,35 +1849,59 @@ module tb_genista_rpc;
     measure(r4_cycles);
     report_window("word 0 of the refill bank", trv_rate, shd_rate, line_rate);
 
-    // steady window, rays cycling through every bank
+    // Each port keeps 8 pinned rays in every bank for its READs and WRITEs, and every other ray
+    // is parked, so that spills and refills reach all four banks.
     load.running = 1'b0;
     auto_traffic = 1'b0;
     drain();
     begin
-      int kept[$];
+      int candidates[$];
       bench_request q;
-      foreach (load.other_rays[i]) begin
+      candidates = load.read_rays;
+      foreach (load.other_rays[i])
+        candidates.push_back(load.other_rays[i]);
+      foreach (candidates[i]) begin
         int r;
-        r = load.other_rays[i];
-        if (model.handle_of[r][9:8] == 2'd1 && kept.size() < 32) begin
-          kept.push_back(r);
+        int b;
+        r = candidates[i];
+        b = int'(model.handle_of[r][9:8]);
+        if (load.bank_rays[i % 2][b].size() < 8) begin
+          load.bank_rays[i % 2][b].push_back(r);
+        end else if (load.bank_rays[1 - i % 2][b].size() < 8) begin
+          load.bank_rays[1 - i % 2][b].push_back(r);
         end else begin
           q = send(i % 2, OP_DEACTIVATE, model.handle_of[r], '0, '0);
           load.add_churn(r);
         end
       end
       drain();
-      load.other_rays = kept;
+      for (int p = 0; p < PORTS; p++)
+        for (int b = 0; b < 4; b++)
+          if (load.bank_rays[p][b].size() < 8)
+            fail($sformatf("%s port has %0d rays in bank %0d for the steady window, expected 8",
+                           port_name(p), load.bank_rays[p][b].size(), b));
     end
-    load.spread_words = 1'b1;
+
+    // Each port keeps as many ACTIVATEs outstanding as its answer queue holds.
+    load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
+    void'($value$plusargs("act_limit=%d", load.activate_limit));
+    load.spread_banks = 1'b1;
     load.running = 1'b1;
     auto_traffic = 1'b1;
     wait_cycles(1500);
     window_start = $realtime;
+    fresh = load.fresh_next;
+    for (int p = 0; p < PORTS; p++)
+      for (int b = 0; b < 4; b++)
+        load.bank_runs[p][b] = 0;
     measure(window);
     $display("FIGURE workload_window_start_ns %0.1f", window_start);
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
     report_window("steady window", trv_rate, shd_rate, line_rate);
+    note($sformatf("steady window: runs in banks 0 to 3 of %0d %0d %0d %0d on the traversal port and %0d %0d %0d %0d on the shader port, %0d fresh rays",
+                   load.bank_runs[0][0], load.bank_runs[0][1], load.bank_runs[0][2], load.bank_runs[0][3],
+                   load.bank_runs[1][0], load.bank_runs[1][1], load.bank_runs[1][2], load.bank_runs[1][3],
+                   load.fresh_next - fresh));
     $display("FIGURE trv_accesses_per_cycle %0.4f", trv_rate);
     $display("FIGURE shd_accesses_per_cycle %0.4f", shd_rate);
     $display("FIGURE lines_per_cycle %0.4f", line_rate);

@@ -284,8 +284,14 @@ package tb_rpc_traffic_pkg;
     int activate_percent;
     int fresh_percent;
     int read_index;
-    bit spread_words;
     bit running;
+
+    // steady window
+    bit spread_banks;
+    int bank_rays[PORTS][4][$];
+    int port_bank[PORTS];
+    int run_left[PORTS];
+    int bank_runs[PORTS][4];
 
     function new(rpc_model model, bench_random rng);
       this.model = model;
@@ -296,8 +302,13 @@ package tb_rpc_traffic_pkg;
       activate_percent = 100;
       fresh_percent = 0;
       read_index = 0;
-      spread_words = 1'b0;
       running = 1'b0;
+      spread_banks = 1'b0;
+      port_bank = '{0, 2};
+      run_left = '{0, 0};
+      for (int p = 0; p < PORTS; p++)
+        for (int b = 0; b < 4; b++)
+          bank_runs[p][b] = 0;
       for (int r = 0; r < RAYS; r++)
         is_churn[r] = 1'b0;
       pending[0] = null;
@@ -329,9 +340,28 @@ package tb_rpc_traffic_pkg;
       return -1;
     endfunction
 
+    // A port stays in one bank for a run of 16 to 64 requests and then moves to a bank that the
+    // other port is not using, so the two ports always address different banks.
+    function int steady_bank(int port);
+      int other;
+      int choices[$];
+      other = 1 - port;
+      if (run_left[port] == 0) begin
+        for (int b = 0; b < 4; b++)
+          if (b != port_bank[port] && b != port_bank[other])
+            choices.push_back(b);
+        port_bank[port] = choices[rng.below(choices.size())];
+        run_left[port] = rng.range(16, 64);
+        bank_runs[port][port_bank[port]]++;
+      end
+      run_left[port]--;
+      return port_bank[port];
+    endfunction
+
     virtual function bench_request next(int port);
       bench_request q;
       int r;
+      int b;
       if (!running)
         return null;
       if (follow[port].size() > 0)
@@ -349,13 +379,14 @@ package tb_rpc_traffic_pkg;
           return q;
         end
       end
-      if (port == 0 && !spread_words) begin
+      if (spread_banks) begin
+        b = steady_bank(port);
+        r = bank_rays[port][b][rng.below(bank_rays[port][b].size())];
+        q = new(port, rng.chance(port == 0 ? 70 : 50) ? OP_READ : OP_WRITE, model.handle_of[r], 2'(rng.below(4)), rng.word());
+      end else if (port == 0) begin
         r = read_rays[read_index % read_rays.size()];
         read_index++;
         q = new(port, OP_READ, model.handle_of[r], 2'd0, rng.word());
-      end else if (port == 0) begin
-        r = read_rays[rng.below(read_rays.size())];
-        q = new(port, rng.chance(70) ? OP_READ : OP_WRITE, model.handle_of[r], 2'(rng.below(4)), rng.word());
       end else begin
         r = other_rays[rng.below(other_rays.size())];
         q = new(port, rng.chance(50) ? OP_READ : OP_WRITE, model.handle_of[r], 2'(rng.below(4)), rng.word());
@@ -363,12 +394,17 @@ package tb_rpc_traffic_pkg;
       return q;
     endfunction
 
+    // A reactivated ray is read on the traversal port, or has its hit record written on the shader
+    // port in the steady window, and is then parked again.
     virtual function void granted(int port, int ray);
       bench_request q;
       if (!is_churn[ray] || !running)
         return;
       if (port == 0) begin
         q = new(port, OP_READ, model.handle_of[ray], 2'd0, '0);
+        follow[port].push_back(q);
+      end else if (spread_banks) begin
+        q = new(port, OP_WRITE, model.handle_of[ray], 2'd3, rng.word());
         follow[port].push_back(q);
       end
       q = new(port, OP_DEACTIVATE, model.handle_of[ray], 2'd0, '0);
