@@ -53,6 +53,15 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# the top's macros, which the top-level testbench that tests the bank in place also builds
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
