@@ -90,7 +90,7 @@ refilling       joins the refill in progress and is answered with it
 lost            LOST, and the ray becomes free
 ==============  ================================================================================================
 
-ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. Every waiter is pinned, the activation unit then removes the pin that it took with the claim, and only then are the waiters answered, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when no bank has a free slot waits in a refill-merge entry, and later ACTIVATEs of the ray join it. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
+ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. The pin that the activation unit took with the claim passes to one waiter, every other waiter gets a pin of its own, and each waiter is answered only once its pin is in the count, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when no bank has a free slot waits in a refill-merge entry, and later ACTIVATEs of the ray join it. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
 
 An ACTIVATE is answered RETRY, with no change, when:
 
@@ -98,7 +98,7 @@ An ACTIVATE is answered RETRY, with no change, when:
 * it joins a waiting entry that already has 6 waiters;
 * it needs a slot, no bank has a free slot, and either spilling is disabled, or every bank reports that its sweep has passed every slot twice without finding a victim, or ``quiesce_req`` is high.
 
-When L2 answers the refill's read with an error, every waiting ACTIVATE of that ray is answered ERROR, the claimed slot is returned, and the ray stays spilled. When a spill's write fails four times (the first attempt and three retries), the ray is lost. Every ACTIVATE waiting for it is then answered LOST and the ray becomes free. If none waits, the next ACTIVATE of the ray gets LOST. An ACTIVATE that arrives after the loss has been decided sees a free ray. A retried spill repeats the burst with the same ID, address and data. A victim chosen before spilling is disabled is still spilled.
+When L2 answers the refill's read with an error, every waiting ACTIVATE of that ray is answered ERROR, the claimed slot is returned, and the ray stays spilled. When a spill's write fails four times (the first attempt and three retries), the ray is lost. Every ACTIVATE waiting for it is then answered LOST and the ray becomes free. If none waits, the next ACTIVATE of the ray gets LOST. An ACTIVATE that joins the lost ray's waiters before the last of them is answered gets LOST too, and one that arrives after sees a free ray. A retried spill repeats the burst with the same ID, address and data. A victim chosen before spilling is disabled is still spilled.
 
 Spill and refill
 ~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ The master has the full AXI4 signal set with lower-case names and the prefix ``a
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, and no AXI transaction is outstanding. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
+``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, and no AXI transaction is outstanding. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. The two form a four-phase handshake: ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and low until ``quiesce_ack`` has fallen again. ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
 
 Resets
 ~~~~~~
@@ -211,7 +211,7 @@ Bank rules
 
 **Allocation.** The bank offers one free slot at a time. A claim takes the offered slot: the slot becomes valid with the claimed ray, a count of 1 and its reference bit set, and busy if ``alloc_refill`` is high. The offer is withdrawn in the cycle after the claim is registered, so ``alloc_valid`` is low for at least one cycle after every claim. The top claims a bank's offer only once until it has seen ``alloc_valid`` low.
 
-**Pins.** A PIN is granted only for a valid, not busy slot that holds ``pin_req_ray`` and has a count below 7, and raises the count. A PIN is answered FULL at a count of 7, SPILLING when the slot holds the ray and is busy with its spill, and GONE when the slot is not valid or holds another ray. UNPIN lowers the count of a valid slot that holds the ray, and changes nothing at a count of zero. DROP frees a claimed slot whose refill failed. A pin and the sweep never both win a slot, and a pin, a DEACTIVATE and a RELEASE of one slot in one cycle take effect in the order PIN, DEACTIVATE, RELEASE.
+**Pins.** A PIN is granted only for a valid, not busy slot that holds ``pin_req_ray`` and has a count below 7, and raises the count. A PIN is answered FULL at a count of 7, SPILLING when the slot holds the ray and is busy with its spill or its refill, and GONE when the slot is not valid or holds another ray. UNPIN lowers the count of a valid slot that holds the ray, and changes nothing at a count of zero. DROP frees a claimed slot whose refill failed. A pin and the sweep never both win a slot, and a pin, a DEACTIVATE and a RELEASE of one slot in one cycle take effect in the order PIN, DEACTIVATE, RELEASE.
 
 **Spill.** The sweep's victim becomes busy at once. Its four words are read into the bank's staging register, using macro cycles that the ports leave free, and ``spill_valid`` rises. After a grant on ``spill_ready``, the bank sends the two beats in consecutive cycles with ``spill_beat`` high, the second with ``spill_last``, starting exactly two cycles after the grant. The slot becomes free after the second beat. The engine grants a bank again only after that bank's last beat.
 

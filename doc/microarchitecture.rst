@@ -191,11 +191,11 @@ WAIT_SPILL  the ray's spill waits for its write response         SPILL_DONE (cla
                                                                  SPILL_LOST (DRAIN LOST)
 WAIT_SLOT   no bank offers a slot                                ENTRY: claim (REFILL or PIN), or DRAIN RETRY
 REFILL      claimed with ``alloc_refill``, the engine reads L2   REFILL_DONE (PIN), failed read (DRAIN ERROR)
-PIN         the unit holds its own pin, one PIN per waiter       UNPIN of its own pin after the last waiter
+PIN         the unit holds its own pin, one PIN per waiter       the last waiter takes over the own pin
 DRAIN       each waiter is answered the entry's status           release after the last, with DROP for ERROR
 ==========  ===================================================  ===============================================
 
-An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. The first PIN after a refill is issued by REFILL_DONE itself, and each PIN result of a waiter answers that waiter and issues the next PIN, or the UNPIN of the unit's own pin when no waiter is left. The own pin therefore holds the slot until every waiter's PIN has reached the bank.
+An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. The first PIN after a refill is issued by REFILL_DONE itself, and each PIN result of a waiter answers that waiter and issues the next PIN while more than one waiter is left. The last waiter takes over the unit's own pin: on the entry's next turn it is answered OK with no PIN of its own, and the entry closes. The own pin therefore holds the slot until every other waiter's PIN has reached the bank, and no UNPIN is in flight when any waiter is answered. An UNPIN is sent only by an entry that has no waiter left.
 
 ACTIVATE in P2
 ~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Spill lines 32 to 63 and refill lines 0 to 31 never share an entry. At the full 
 Occupancy and the L2 bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A merge entry with a refill is held from the claim to the UNPIN of its own pin. Outside L2 it spends about 3 cycles before its AR is issued and, with one waiter and no contention, about 26 cycles from the first read beat to its release, of which the bank's word writes and ``refill_done`` take part. Each further waiter adds about 6 cycles. At the full line rate in the unit bench the entry's own cycles averaged 53, at most 116. With 32 entries, refill keeps half the line rate (one line every 8 cycles) while L2 answers within 256 cycles less these own cycles, so about 200 cycles at the full line rate. A spill line is held from the grant to the write response taken from its queue and spends on average 14 cycles of its own.
+A merge entry with a refill is held from the claim to the answer of its last waiter. Outside L2 it spends about 3 cycles before its AR is issued and, with one waiter and no contention, about 26 cycles from the first read beat to its release, of which the bank's word writes and ``refill_done`` take part. Each further waiter adds about 6 cycles. At the full line rate in the unit bench the entry's own cycles averaged 53, at most 116. With 32 entries, refill keeps half the line rate (one line every 8 cycles) while L2 answers within 256 cycles less these own cycles, so about 200 cycles at the full line rate. A spill line is held from the grant to the write response taken from its queue and spends on average 14 cycles of its own.
 
 Quiesce and idle
 ~~~~~~~~~~~~~~~~
@@ -274,7 +274,7 @@ Choices left open by the interface
 * An ACTIVATE that arrives while an entry drains joins it and gets the drain's status. During a LOST drain the table already holds the ray free.
 * The ray table holds the handle only for resident rays and never the refilling state.
 * An ACTIVATE whose ray has an entry in the PIN phase while the table holds it free, spilling or spilled, and a waiter whose PIN is answered SPILLING or GONE, are answered RETRY. Both need a RELEASE through a handle that its holder no longer has.
-* The unit's own pin is dropped after the last waiter's PIN. A RELEASE that reaches the bank before that UNPIN counts the own pin as a holder and is refused.
+* The unit's own pin passes to the last waiter, so a RELEASE from any holder that follows its answer finds the count of the holders alone. An earlier version dropped the own pin by an UNPIN after the last waiter's PIN, and the Murphi model showed a RELEASE refused in that window.
 * After an RRESP error the claimed slot is dropped once every waiter has been answered ERROR.
 * A bank counts as offering a slot for three cycles after its last offer and while it is blocked after a claim. "No bank offers a slot" in the RETRY rules and in ``bank_alloc_wait`` means that no bank counts as offering.
 * A bank is granted a spill at most once in 8 cycles.

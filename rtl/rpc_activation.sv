@@ -886,8 +886,21 @@ module rpc_activation
       endcase
     end
 
-    // one pin for the next waiter, or the unit's own pin is dropped and the entry closes
-    if (pin_or_close) begin
+    // one pin for each waiter but the last, which takes over the unit's own pin from the
+    // claim, so that no UNPIN is left in flight when a waiter is answered; a pin result
+    // answers its own waiter, so the handover then waits for the entry's next turn
+    if (pin_or_close && selected_waiters == 3'd1 && answer_next) begin
+      busy_clear = 1'b1;
+    end
+    else if (pin_or_close && selected_waiters == 3'd1) begin
+      answer_next = 1'b1;
+      answer_port = next_port;
+      answer_status = STATUS_OK;
+      answer_handle = {selected_bank, selected_slot};
+      take_waiter = 1'b1;
+      release_entry = 1'b1;
+    end
+    else if (pin_or_close) begin
       pin_next = 1'b1;
       pin_handle = {selected_bank, selected_slot};
       if (selected_waiters != '0) begin

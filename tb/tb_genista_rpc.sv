@@ -1593,6 +1593,8 @@ module tb_genista_rpc;
         fail("L2 transactions remain after quiesce_ack");
       @(negedge core_clk);
       quiesce_req = 1'b0;
+      while (quiesce_ack !== 1'b0)
+        @(cycle_done);
       wait_cycles(rng.range(2, 40));
     end
     @(negedge core_clk);
