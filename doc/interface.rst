@@ -72,7 +72,7 @@ RELEASE         valid, not busy, count exactly 1            slot becomes free, t
 
 In every other case the response is ERROR and nothing changes. RELEASE with more than one holder is refused, so that the other holder's handle stays good. The words of a slot that was allocated for a new ray are undefined until written.
 
-Requests of one port to one bank take effect in request order. A WRITE followed by DEACTIVATE or RELEASE of the same slot on the same port therefore lands before the pin is removed. Requests of the two ports to one slot take effect in an order that is not specified, each as a whole. A READ and a WRITE of one word in one cycle from the two ports return either the old or the new word. An ACTIVATE and a RELEASE of one ray take effect in either order: if the ACTIVATE is first, the RELEASE is refused with ERROR and the ACTIVATE returns the old handle; if the RELEASE is first, the ACTIVATE gets a new slot whose words are undefined.
+Requests of one port to one bank take effect in request order. A WRITE followed by DEACTIVATE or RELEASE of the same slot on the same port therefore lands before the pin is removed. Requests of the two ports to one slot take effect in an order that is not specified, each as a whole. A READ and a WRITE of one word in one cycle from the two ports return either the old or the new word. An ACTIVATE is not ordered with the earlier requests of its own port. An ACTIVATE and a RELEASE of one ray take effect in either order: if the ACTIVATE is first, the RELEASE is refused with ERROR and the ACTIVATE returns the old handle; if the RELEASE is first, the ACTIVATE gets a new slot whose words are undefined.
 
 ACTIVATE
 ~~~~~~~~

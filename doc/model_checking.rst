@@ -1,0 +1,213 @@
+Model checking
+==============
+
+The protocol by which rays are activated, spilled and refilled is checked in two Murphi models under ``model/murphi``. ``protocol.m`` follows the messages between the two request ports, a bank, the activation unit, the spill and refill engine and L2, and one message takes effect in each step. ``activation.m`` follows the activation unit cycle by cycle: the command arbiter, the pipeline stages P0 to P2, the ray table with its write bypasses, the refill-merge table with its compare bypass, the pin tracking and credits, the answer registers and the offers of a bank, as the section "Activation unit and spill engine" of the Microarchitecture chapter describes them. Rumur enumerates every reachable state of each model.
+
+Each model is checked at the smallest size at which requests collide, in several configurations, and each run must end within 300 s. A Murphi constant ``FAULT`` injects one known fault into a model, and every fault must be found.
+
+Running
+-------
+
+The models need ``rumur`` (Debian package ``rumur``) and a C compiler. Rumur writes a checker in C, which is compiled with ``-O2 -mcx16`` and runs on 4 threads. The results go to ``build/murphi``, with the trace of any violation in ``NAME.log``.
+
+==================================  ======================================================================
+command                             result
+==================================  ======================================================================
+``make -C model/murphi check``      every run below; fails on a violation or on a run that does not end
+                                    within the time limit (``make model`` at the top runs the same)
+``make -C model/murphi check-bad``  every injected fault; fails unless the checker stops on the fault's
+                                    expected violation
+==================================  ======================================================================
+
+Neither target runs in CI. ``check`` takes about 11 minutes and ``check-bad`` about 3 on this machine.
+
+Properties
+----------
+
+=============  ======================================================================================
+property       how it is checked
+=============  ======================================================================================
+ownership      A live handle names a valid, idle slot that holds its ray, and no two live handles of
+               different rays share a slot (invariants). Every slot's pin count equals its holders,
+               the grants and OK answers on their way to requesters and the unit's own pins
+               (invariant), so no slot is spilled or freed while pinned. The spill and a DROP check
+               the count again when they take the slot.
+data           A slot's contents are modelled as a ray tag and a version that each WRITE advances.
+               A READ through a live handle must return the last data written to its ray, and a spill
+               and a refill must carry it. The cycle model checks the tag of every refill.
+order          A refill's read must follow the OKAY write response of the ray's spill. DEACTIVATE and
+               RELEASE must not take effect before an earlier WRITE of the same port. Once
+               ``quiesce_ack`` is high, no request, victim, spill line or refill may exist.
+deadlock       Every accepted request is answered: from every reachable state a state can be reached
+               in which the requester has nothing outstanding (Rumur ``liveness``). A state from which
+               no step leads elsewhere is an error.
+messages       A message that its receiver does not expect in its present state stops the check with
+               an error, for example a pin answer without a pin request, ``refill_done`` without a
+               refill in flight, a free notice for a ray that is not resident, an UNPIN of a slot that
+               is not pinned, a DROP of a slot that is not a claimed refill, or a claim of a slot that
+               is not on offer.
+=============  ======================================================================================
+
+A RELEASE that the bank refuses is also checked. It must be refused only when another requester holds the slot or has a pin granted on its way, or when a merge entry still owes its own pin to a waiter. A refusal for the only holder is an error.
+
+Message model
+-------------
+
+Requesters each hold at most one handle. A requester sends ACTIVATE of any ray, then WRITE, DEACTIVATE or RELEASE through its handle, and it may send DEACTIVATE or RELEASE before the answer to its WRITE. A READ is not sent on its own. Every WRITE is first checked as a READ of the word it replaces.
+
+Each port keeps one queue in request order. The bank takes the port's bank requests from the head, and the activation unit takes the first ACTIVATE once every request before it has been handed to the bank. An ACTIVATE can therefore take effect before an earlier DEACTIVATE or RELEASE of its own port, as it can in the port front end. A RELEASE waits for room in the port's response buffer, which also carries its free notice.
+
+The bank answers pin requests in order, with the codes of the Interface chapter, and chooses as victim any valid, idle slot with a count of zero while its free count is below the low-water mark of 1 or an allocation waits. Any candidate can be chosen, because the reference bits only delay a choice. The sweep counts as exhausted when no candidate exists and no victim is held.
+
+The activation unit acts on the ray table state as the Interface chapter states, with a merge entry for every ACTIVATE that waits, including one of a free ray that finds no slot. After a refill or a waiting allocation the entry sends one PIN for each waiter but the last, answers each on its grant, and then hands its own pin to the last waiter. L2 answers each write and read at any time with OKAY or an error. A write takes effect in L2 with its OKAY response.
+
+============================  ================================================================  ==========  =======
+run                           size                                                              states      time
+============================  ================================================================  ==========  =======
+``protocol_ports``            2 rays, 1 slot, 2 requesters (one on each port), 1 merge entry,   205,666     2 s
+                              1 spill line, pin limit 2, 1 retry of a failed spill, 2 versions
+``protocol_quiesce``          as ``protocol_ports``, with ``quiesce_req`` and CONFIG of the     455,382     9 s
+                              spill enable
+``protocol_shared``           3 rays, 3 requesters (two on the traversal port), 1 version, no   802,272     19 s
+                              WRITE, no retry of a failed spill
+``protocol_slots``            3 rays, 2 slots, 2 merge entries, 1 version, no retry             6,502,071   144 s
+============================  ================================================================  ==========  =======
+
+Cycle model
+-----------
+
+One step of ``activation.m`` is one cycle of the activation unit, the spill and refill engine, one bank and two requesters. The inputs of a cycle are one requester's action, one event of the engine or L2 (a spill grant, a write response or a read response, each OKAY or failed) and one step of the sweep (a victim, the exhausted flag or nothing). The registers of the unit follow the microarchitecture, and the fixed latencies around it are taken at their minimum.
+
+=============================================  =========================================================
+path                                           cycles in the model
+=============================================  =========================================================
+P2 to the requester's answer                   3 (answer register, ``act_rsp``, port output register)
+ACTIVATE handshake to the ACTIVATE queue       1 (port input register)
+DEACTIVATE or RELEASE handshake to its check   2
+bank check to the answer and the free notice   2
+P2 to the claim at the bank                    2, the slot is valid from the third cycle
+P2 to the pin check, and to the pin answer     2 and 3, the count changes at the check
+spill grant to the free slot                   4
+=============================================  =========================================================
+
+========================  ==========================================================  ==========  =======
+run                       size                                                        states      time
+========================  ==========================================================  ==========  =======
+``activation_trv``        2 rays, 1 slot, 1 merge entry, pin limit 2, 2 pin credits,  1,834,936   192 s
+                          ACTIVATE queues of 2, no retry of a failed spill; answers
+                          to the traversal requester proved
+``activation_shd``        as ``activation_trv``; answers to the shader requester      1,834,936   199 s
+                          proved
+``activation_entries``    2 merge entries; invariants only                            3,091,853   53 s
+========================  ==========================================================  ==========  =======
+
+The liveness proof of the cycle model takes about four times as long as its search. Each run therefore proves the answers of one requester, and the run with two merge entries checks the invariants alone.
+
+Findings
+--------
+
+The models found the points below in the protocol as first written. T and S stand for requests on the traversal and the shader port. Each model implements the rule in the third column, and an injected fault restores the text as written so that the counterexample can be shown again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - id
+     - counterexample
+     - rule in the models
+     - fault
+   * - M1
+     - The merge entry drops its own pin with an UNPIN after its last waiter. In the message model T activates ray B into the only slot and deactivates it, S activates the free ray A and waits in a merge entry, the sweep spills B, and the entry claims the slot, pins S and answers it. S's RELEASE then reaches the bank before the UNPIN and is refused, although S is the only holder. In the cycle model the UNPIN is early enough after a granted pin but not after a refused one. T pins A's slot directly while S waits, the entry's PIN for S is answered FULL, S gets RETRY, and T's RELEASE, sent as soon as T's answer arrives, is checked one cycle before the UNPIN. At full size this needs the own pin and 6 holders at S's PIN, 5 of which are gone before T's RELEASE.
+     - The entry hands its own pin to the last waiter, which is answered OK without a PIN, so no UNPIN is sent. A pin result that has just answered a waiter leaves the last one to the next ENTRY command. The other choice is a sentence in the Interface chapter that a RELEASE can be refused while the unit still holds its own pin.
+     - ``own_pin_kept``, ``pipeline_own_pin``
+   * - M2
+     - A CONFIG that disables spilling is checked against the ray table only. T activates and deactivates ray A, and the sweep chooses A's slot. CONFIG with enable 0 is accepted because the table still shows A resident, and the engine then takes the staged line. A is spilled while spilling is disabled, and an ACTIVATE of A is answered RETRY while no slot is free.
+     - A spill disable is also refused while a bank holds a chosen victim (``sweep_busy``). In the design the refusal must also cover a victim chosen in the cycles in which the new enable travels to the banks.
+     - ``disable_race``
+   * - M3
+     - A PIN of a slot that holds the ray and waits for its refill has no code in the Interface chapter, which names SPILLING only for a spill.
+     - SPILLING, as the bank answers. Both SPILLING and GONE replay the ACTIVATE, so either is safe.
+     - none
+   * - M4
+     - An ACTIVATE is handed to the activation unit while earlier requests of its port wait in a bank queue, so a PIN can reach the bank before an earlier RELEASE of the same ray from the same port. The RELEASE is then refused because of the new holder. The Interface chapter orders only the requests of one port to one bank.
+     - Allowed. The Interface chapter should state that an ACTIVATE is not ordered with the earlier requests of its port.
+     - none
+   * - M5
+     - After a spill is lost, the waiters are answered LOST one by one and the ray is already free in the table. An ACTIVATE that arrives meanwhile joins the drain and also gets LOST, where the Interface chapter would allocate a slot for a free ray.
+     - Allowed in the cycle model, as the design does it. The Interface chapter should say that an ACTIVATE arriving while the waiters of a lost ray are answered may also get LOST.
+     - none
+
+How the findings were settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M1 was fixed in the design as the models do it: the last waiter of a merge entry takes over the unit's own pin. M2 was settled in the Interface chapter, which now states that a victim chosen before spilling is disabled is still spilled, so the design accepts the disable and the models' refusal is stricter than the design. M3, M4 and M5 were settled by sentences in the Interface chapter (SPILLING for a slot that waits for its refill, no order between an ACTIVATE and the earlier requests of its port, LOST for an ACTIVATE that joins a lost ray's waiters).
+
+Injected faults
+---------------
+
+Every fault below is found by ``check-bad`` with the violation in the third column.
+
+=======================  ========================  ===============================================  ======
+fault                    run                       found as                                         case
+=======================  ========================  ===============================================  ======
+``pin_ignored``          ``protocol_ports``        a live handle names a free slot                  R2
+``early_refill``         ``protocol_ports``        refill read before the spill's write response    order
+``unpin_bypass``         ``protocol_ports``        RELEASE or DEACTIVATE before an earlier WRITE    R3
+``port_blocks``          ``protocol_shared``       deadlock                                         S4
+``quiesce_sweep``        ``protocol_quiesce``      a victim after ``quiesce_ack``                   S5
+``shared_pin``           ``protocol_ports``        pin count below the holders                      S1
+``gone_waits``           ``protocol_ports``        deadlock                                         S3
+``no_full``              ``protocol_shared``       pin count out of range                           S6
+``own_pin_kept``         ``protocol_ports``        RELEASE of the only holder refused               M1
+``disable_race``         ``protocol_quiesce``      a spilled ray while spilling is disabled         M2
+``table_bypass``         ``activation_trv``        deadlock                                         P1
+``merge_bypass``         ``activation_entries``    two merge entries for one ray                    P2
+``claim_block``          ``activation_trv``        one offer claimed twice                          P3
+``pipeline_own_pin``     ``activation_trv``        RELEASE of the only holder refused               M1
+=======================  ========================  ===============================================  ======
+
+Without the table bypass (P1), an ACTIVATE in P2 right behind the SPILL_DONE of its ray still sees the ray spilling and waits for a write response that has already come. Without the merge bypass (P2), two ACTIVATEs of a spilled ray in consecutive cycles, one from each port, each allocate an entry. Without the claim block (P3), two ACTIVATEs of free rays claim the same offer.
+
+Testbench cases
+---------------
+
+Each counterexample is a case of the ``review`` run of the testbench. The low-water mark is set high where a case needs the sweep to run.
+
+======  ==========================================================================================
+case    sequence at the ports and the expected result
+======  ==========================================================================================
+M1      With every slot of the banks parked, S activates a free ray A, which waits for a slot.
+        S sends RELEASE of A as soon as its OK arrives, and the RELEASE is answered OK. In a
+        second case at full size, six ACTIVATEs of A pin its slot directly after A's refill,
+        before the merge entry's PIN for S, which is answered FULL. Five holders deactivate and
+        the sixth sends RELEASE in each cycle of a window of 10 cycles after its OK. The RELEASE
+        is answered OK.
+M2      T activates and deactivates ray A with the low-water mark above the free count, and S
+        sends CONFIG with enable 0 in each cycle of a window of 10 cycles after the DEACTIVATE's
+        answer. The CONFIG is answered ERROR, or OK with no later spill of A.
+M4      T sends 8 READs to A's bank, then RELEASE of A, then ACTIVATE of A. Either the RELEASE is
+        OK and the ACTIVATE allocates A again, or the RELEASE is refused and the ACTIVATE is OK
+        with A's handle.
+M5      All four write attempts of A's spill fail while S waits for A, and T activates A in each
+        cycle of a window around S's LOST answer. T gets LOST, or OK with a new handle.
+P1      T activates ray A and deactivates it, A is spilled, and S activates A in each cycle of a
+        window around the OKAY write response. S gets OK after one refill.
+P2      T and S activate a spilled ray in the same cycle. One AR is issued, and both get OK with
+        one handle.
+P3      T and S activate two free rays in the same cycle with one slot on offer in each bank.
+        Both get OK with different handles.
+======  ==========================================================================================
+
+The faults of the second review are covered by the ``review`` cases of S1 to S6 in the review table.
+
+What the models leave out
+-------------------------
+
+* One bank, with one or two slots, and two or three rays. Allocation across banks, the preference for idle banks and the bank arbiter are not modelled.
+* Pin limits of 2 in place of 7, and one or two merge entries in place of 32. The limit of 6 waiters is reached only in the message model.
+* One word per slot. READ and WRITE are one access, and words 0 to 3, the macro arbitration and the 8-cycle rule are left out.
+* The AXI channels as one message each way, with no AW, W and ID order. One spill line.
+* At most one retry of a failed spill, and none in the cycle model and in the runs with three rays.
+* Of the configuration, only the spill enable in ``protocol_quiesce``. Base, cache, prot and qos have no effect on the protocol.
+* In the cycle model: one requester action, one engine or L2 event and one sweep step in each cycle; a spill grant in any cycle, not only in rotation cycle 1; the refill line written into the bank in one cycle; the bank's pin change applied at its check; no quiesce, no CONFIG, no response-buffer or credit stalls at the ports, and port latencies at their minimum.
+* Reset, MBIST, scan and the TAP.
