@@ -7,3 +7,8 @@ proc hook_failing_paths {file} {
 proc hook_routability {file} {
     check_routability -report_file $file
 }
+
+# estimates of unrouted wires that foretell the extraction of the routed ones, from its rules
+proc hook_estimates {rules} {
+    set_extraction_rules_file $rules
+}
