@@ -39,7 +39,7 @@ equiv:
 early:
 	$(FLOW) LEVEL=rpc_bank chains
 	signoff run signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
-	$(FLOW) LEVEL=genista_rpc synth
+	$(FLOW) LEVEL=genista_rpc BANK_SOURCE=7_place synth
 	signoff run signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
 
 # the checks that every landing runs
@@ -48,6 +48,36 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# both levels to their final database, GDS and views, the bank first
+.PHONY: final
+final:
+	$(FLOW) LEVEL=rpc_bank final abstract
+	$(FLOW) LEVEL=genista_rpc final
+
+# the hand-off views of both levels in build/handoff: GDS, LEF, Liberty of the bank, netlists,
+# parasitics, constraints and the scan-chain definitions, which are also kept in handoff/
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: final
+	$(FLOW) LEVEL=rpc_bank scan_def
+	$(FLOW) LEVEL=genista_rpc scan_def
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/ && \
+	  for suffix in gds v spef; do mv $(HANDOFF)/final.$$suffix $(HANDOFF)/$$level.$$suffix; done && \
+	  cp constraints/$$level.*.sdc handoff/$$level.scandef $(HANDOFF)/ || exit 1; \
+	done
+	cp build/rpc_bank/abstract/rpc_bank.lef build/rpc_bank/abstract/rpc_bank_*.lib $(HANDOFF)/
+
+# sign-off of every level, the bank before the top that places it, then the project's own checks
+# on the final netlists; every step runs, and the target fails if any of them did
+signoff: final
+	status=0; \
+	signoff run signoff/rpc_bank.toml || status=1; \
+	signoff run signoff/genista_rpc.toml || status=1; \
+	$(MAKE) checks STAGE=final || status=1; \
+	exit $$status
 
 # the project's own checks beside the sign-off command
 include checks/checks.mk

@@ -1,7 +1,9 @@
 source flow/open.tcl
 
-set out [file dirname $env(STAGE_IN)]/abstract
-estimate_parasitics -placement
+set out $env(ABSTRACT_DIR)
+if {[info exists env(PARASITICS)]} {
+    read_spef $env(PARASITICS)
+}
 
 # only the routing layers of the block are closed, and the top crosses it above M6
 if {$env(VIEW) eq "lef"} {

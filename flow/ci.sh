@@ -22,6 +22,31 @@ step() {
     fi
 }
 
+# a step in the background, whose outcome is collected by finish_steps
+pending_steps=()
+step_background() {
+    local name=$1
+    shift
+    ( step "$name" "$@" > "build/ci/$name.outcome" ) &
+    pending_steps+=("$name:$!")
+}
+
+finish_steps() {
+    local entry
+    for entry in "${pending_steps[@]}"; do
+        wait "${entry#*:}"
+        local name=${entry%%:*}
+        cat "build/ci/$name.outcome"
+        if grep -q "^ci: $name passed" "build/ci/$name.outcome"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done
+    pending_steps=()
+}
+
 # a signoff run passes only with the verdict that its kind of run can give
 signoff_step() {
     local log=$1
@@ -34,17 +59,19 @@ signoff_step() {
 
 step reference_model python3 -m pytest -q tests
 
-step bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,mutants --out build/signoff/rpc_bank.sources
-step top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,mutants --out build/signoff/genista_rpc.sources
+# the sources of both levels are judged beside the bank's layout
+step_background bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/rpc_bank.sources
+step_background top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
 
 step bank_layout make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 chains modes
 step bank_floorplan make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 check check-fault
 step bank_equivalence make -f flow/equiv.mk LEVEL=rpc_bank equiv equiv-fault
 
 step bank_early signoff_step build/ci/bank_early.signoff signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
-step top_synthesis make -f flow/flow.mk LEVEL=genista_rpc THREADS=8 synth
+step top_synthesis make -f flow/flow.mk LEVEL=genista_rpc BANK_SOURCE=7_place THREADS=8 synth
 step top_early signoff_step build/ci/top_early.signoff signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
 
+finish_steps
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

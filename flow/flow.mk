@@ -97,26 +97,107 @@ $(OUT)/7_place.inputs: $(OUT)/6_chains.odb FORCE
 $(OUT)/7_place.odb: $(OUT)/7_place.inputs
 	$(call layout,7_place,STAGE_IN=$(OUT)/6_chains.odb STAGE_OUT=$@ $(PLACE_ENV),flow/repair.tcl)
 
-# the placed level as a block: LEF and one timing view a corner, each corner in a session of its own
-ABSTRACT = $(OUT)/abstract
-abstract: $(ABSTRACT)/$(DESIGN).lef $(foreach corner,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(corner).lib)
-$(OUT)/8_abstract.inputs: $(OUT)/7_place.odb FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(LAYOUT_INPUTS) $(SDC_ABSTRACT) flow/abstract.tcl -- $(TOOL_SETTINGS)
-$(ABSTRACT)/$(DESIGN).lef: $(OUT)/8_abstract.inputs
-	mkdir -p $(ABSTRACT)
-	$(call layout,8_abstract_lef,STAGE_IN=$(OUT)/7_place.odb VIEW=lef SDC_LAYOUT=$(SDC_ABSTRACT),flow/abstract.tcl)
-$(ABSTRACT)/$(DESIGN)_%.lib: LIB_FILES = $(call corner_libs,$*)
-$(ABSTRACT)/$(DESIGN)_%.lib: $(OUT)/8_abstract.inputs
-	mkdir -p $(ABSTRACT)
-	$(call layout,8_abstract_$*,STAGE_IN=$(OUT)/7_place.odb VIEW=$* SDC_LAYOUT=$(SDC_ABSTRACT),flow/abstract.tcl)
+# behind the clock tree every step times the slow and the fast corner together, with the port
+# budgets counted from the tree's mean arrival
+LIB_FILES_SS = $(call corner_libs,SS)
+LIB_FILES_FF = $(call corner_libs,FF)
+corner_macro_libs = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(foreach view,$(BLOCK_VIEWS),$(view)_$(1).lib)
+MACRO_LIBS_SS = $(call corner_macro_libs,SS)
+MACRO_LIBS_FF = $(call corner_macro_libs,FF)
+export LIB_FILES_SS LIB_FILES_FF MACRO_LIBS_SS MACRO_LIBS_FF
+TREE_ENV = CORNERS="SS FF" CLOCK_TREE_BUILT=1 SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+TREE_INPUTS = $(LAYOUT_INPUTS) flow/report.tcl $(BLOCK_FAST_LIBS)
+TREE_SETTINGS = $(TOOL_SETTINGS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
-# picture of the placed level
-image: doc/images/$(LEVEL)_placed.png
+.PHONY: cts global_route route eco final
+cts: $(OUT)/8_cts.odb
+global_route: $(OUT)/9_global_route.odb
+route: $(OUT)/10_route.odb
+eco: $(OUT)/11_eco.odb
+final: $(OUT)/final.gds $(OUT)/final.v
+
+# clock tree, with the macros' clock pins on the register tree, then timing repair at both corners
+$(OUT)/8_cts.inputs: $(OUT)/7_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) $(CLOCK_SCRIPT) flow/clock_repair.tcl flow/scan_branches.tcl \
+	  -- $(TREE_SETTINGS) $(CLOCK_SETTINGS)
+$(OUT)/8_cts.odb: $(OUT)/8_cts.inputs
+	$(call layout,8_cts,STAGE_IN=$(OUT)/7_place.odb STAGE_OUT=$@ $(TREE_ENV) $(CLOCK_ENV),$(CLOCK_SCRIPT))
+
+# global routing, judged for overflow and timing, with a repair on its wires
+$(OUT)/9_global_route.inputs: $(OUT)/8_cts.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/global_route.tcl -- $(TREE_SETTINGS) $(ROUTE_SETTINGS)
+$(OUT)/9_global_route.odb: $(OUT)/9_global_route.inputs
+	$(call layout,9_global_route,STAGE_IN=$(OUT)/8_cts.odb STAGE_OUT=$@ $(TREE_ENV) $(ROUTE_ENV),flow/global_route.tcl)
+
+# detailed routing and extraction
+$(OUT)/10_route.inputs: $(OUT)/9_global_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/detailed_route.tcl -- $(TREE_SETTINGS)
+$(OUT)/10_route.odb: $(OUT)/10_route.inputs
+	$(call layout,10_route,STAGE_IN=$(OUT)/9_global_route.odb STAGE_OUT=$@ $(TREE_ENV),flow/detailed_route.tcl)
+
+# the last timing, limit and router faults, mended on the routed database
+$(OUT)/11_eco.inputs: $(OUT)/10_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/eco.tcl -- $(TREE_SETTINGS) $(ECO_SETTINGS)
+$(OUT)/11_eco.odb: $(OUT)/11_eco.inputs
+	$(call layout,11_eco,STAGE_IN=$(OUT)/10_route.odb STAGE_OUT=$@ $(TREE_ENV) $(ECO_ENV),flow/eco.tcl)
+
+# filler, supplies, the final database, DEF, netlist and parasitics, then the GDS with the cells'
+# and the blocks' layouts
+$(OUT)/final.inputs: $(OUT)/11_eco.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/final.tcl -- $(TREE_SETTINGS) $(FILL_CELLS)
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/final.inputs
+	$(call layout,final,STAGE_IN=$(OUT)/11_eco.odb STAGE_OUT=$(OUT)/final.odb $(TREE_ENV) FILL_CELLS="$(FILL_CELLS)",flow/final.tcl)
+
+# the GDS merge runs in KLayout; cells without a layout (GDS_ALLOW_EMPTY) stay empty there
+KLAYOUT ?= klayout
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(OUT)/gds.inputs: $(OUT)/final.def $(BLOCK_GDS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/gds.py $(GDS_CELLS) $(MACRO_LEFS) -- '$(GDS_ALLOW_EMPTY)'
+$(OUT)/final.gds: $(OUT)/gds.inputs
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$(OUT)/final.def \
+	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd layouts="$(GDS_CELLS) $(BLOCK_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ \
+	  > $(OUT)/logs/gds.log 2>&1 || (tail -20 $(OUT)/logs/gds.log; false)
+
+# the level as a block: LEF and one timing view a corner, each corner in a session of its own;
+# the views come from the final database, or from the placed one where a top is only synthesized
+# and checked early against the block, and a change of source rebuilds them
+ABSTRACT_SOURCE ?= final
+ABSTRACT = $(OUT)/abstract
+ifeq ($(ABSTRACT_SOURCE),final)
+ABSTRACT_ENV = PARASITICS=$(OUT)/final.spef CLOCK_TREE_BUILT=1
+ABSTRACT_INPUTS = $(OUT)/final.spef
+endif
+abstract: $(ABSTRACT)/$(DESIGN).lef $(foreach corner,SS TT FF,$(ABSTRACT)/$(DESIGN)_$(corner).lib)
+$(ABSTRACT)/inputs: $(OUT)/$(ABSTRACT_SOURCE).odb FORCE
+	mkdir -p $(ABSTRACT)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ABSTRACT_INPUTS) $(LAYOUT_INPUTS) $(SDC_ABSTRACT) flow/abstract.tcl -- $(TOOL_SETTINGS)
+$(ABSTRACT)/$(DESIGN).lef: $(ABSTRACT)/inputs
+	$(call layout,abstract_lef,STAGE_IN=$(OUT)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(ABSTRACT) VIEW=lef SDC_LAYOUT=$(SDC_ABSTRACT) $(ABSTRACT_ENV),flow/abstract.tcl)
+$(ABSTRACT)/$(DESIGN)_%.lib: LIB_FILES = $(call corner_libs,$*)
+$(ABSTRACT)/$(DESIGN)_%.lib: $(ABSTRACT)/inputs
+	$(call layout,abstract_$*,STAGE_IN=$(OUT)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(ABSTRACT) VIEW=$* SDC_LAYOUT=$(SDC_ABSTRACT) $(ABSTRACT_ENV),flow/abstract.tcl)
+
+# the scan-chain definition of the level, kept in the repository for hand-off
+.PHONY: scan_def
+scan_def: handoff/$(LEVEL).scandef
+handoff/$(LEVEL).scandef: $(OUT)/6_chains.odb flow/scan_def.py
+	mkdir -p handoff
+	$(PYTHON) flow/scan_def.py --chains $(OUT)/scan_chains.json --out $@
+
+# pictures of the placed and the routed level
+image: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 $(OUT)/image.inputs: $(OUT)/7_place.odb FORCE
 	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS)
 doc/images/$(LEVEL)_placed.png: $(OUT)/image.inputs
 	mkdir -p doc/images
 	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
+$(OUT)/image_routed.inputs: $(OUT)/final.def FORCE
+	@$(STAMP) $@ $(OUT)/final.def flow/image.tcl $(MACRO_LEFS)
+doc/images/$(LEVEL)_routed.png: $(OUT)/image_routed.inputs
+	mkdir -p doc/images
+	STAGE_IN=$(OUT)/final.def IMAGE=$@ $(IMAGE_RUN) $(OUT)/logs/image_routed.log flow/image.tcl
 
 # each mode's constraints on the placed level, with nothing unmatched and no end unconstrained
 modes: $(OUT)/7_place.odb

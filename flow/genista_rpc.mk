@@ -3,12 +3,19 @@
 DESIGN = genista_rpc
 KIT_MACROS = fakeregfile_128x64 fakeram7_64x256
 
-# the bank, as its placed abstract
+# the bank, as the abstract and layout of its final database; a synthesis alone may read the
+# views of the placed bank instead (BANK_SOURCE=7_place)
 BANK_OUT ?= build/rpc_bank
-BLOCK_LEFS = $(BANK_OUT)/abstract/rpc_bank.lef
-BLOCK_LIBS = $(BANK_OUT)/abstract/rpc_bank_SS.lib
-$(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=rpc_bank OUT=$(BANK_OUT) abstract
+BANK_SOURCE ?= final
+BLOCK_VIEWS = $(BANK_OUT)/abstract/rpc_bank
+BLOCK_LEFS = $(BLOCK_VIEWS).lef
+BLOCK_LIBS = $(BLOCK_VIEWS)_SS.lib
+BLOCK_FAST_LIBS = $(BLOCK_VIEWS)_FF.lib
+BLOCK_GDS = $(BANK_OUT)/final.gds
+$(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) &: FORCE
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=rpc_bank OUT=$(BANK_OUT) ABSTRACT_SOURCE=$(BANK_SOURCE) abstract
+$(BLOCK_GDS): FORCE
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=rpc_bank OUT=$(BANK_OUT) final
 
 # the floorplan check reads the bank's view, and holds every chain of both levels to one length
 CHECK_ARGS = --lef $(BLOCK_LEFS) --other-chains $(BANK_OUT)/scan_chains.json
@@ -48,3 +55,26 @@ SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
 PLACE_DENSITY = 0.62
 PLACE_SETTINGS = $(PLACE_DENSITY)
 PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)
+
+# clock: the trunk and branch buffers, their spacing in um, the skew bound of the register tree
+# and the tolerance to which its mean arrival meets the banks', both in ps
+CLOCK_SCRIPT = flow/genista_rpc_clock.tcl
+CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
+CLOCK_TRUNK_STEP = 50
+CLOCK_SKEW = 30
+CLOCK_BALANCE = 8
+CLOCK_SETTINGS = $(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_STEP) $(CLOCK_SKEW) $(CLOCK_BALANCE)
+CLOCK_ENV = CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TRUNK_STEP=$(CLOCK_TRUNK_STEP) \
+  CLOCK_SKEW=$(CLOCK_SKEW) CLOCK_BALANCE=$(CLOCK_BALANCE)
+
+# timing repair behind the tree, margins in ps
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+
+# routing: share of each layer that global routing leaves to the detailed router
+ROUTE_ADJUSTMENTS =
+ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS)
+ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)"
+
+# the ray table and line buffer macros have no layout of their own
+GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*

@@ -43,8 +43,11 @@ source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # banks
 # the north row is placed as drawn and the south row mirrored about the horizontal axis, so
 # that every bank's pin edge faces the spine
-set west $margin
-set east [expr {$margin + $core_width - $bank_width}]
+# a bank's pins lie on its own M3 and M5 tracks, so its origin keeps to the common pitch of the
+# two (0.144 um) and the pins meet the top's tracks
+set pin_pitch 0.144
+set west [on_grid $margin $pin_pitch]
+set east [on_grid [expr {$margin + $core_width - $bank_width}] $pin_pitch floor]
 set north [expr {$margin + $core_height - $bank_height}]
 set south $margin
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} x [list $west $east $west $east] y [list $north $north $south $south] \

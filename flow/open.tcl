@@ -1,6 +1,15 @@
-# libraries and the design
-foreach lib [concat $env(LIB_FILES) $env(MACRO_LIBS)] {
-    read_liberty $lib
+# libraries, of one corner or, behind the clock tree, of the slow and the fast corner together
+if {[info exists env(CORNERS)] && [llength $env(CORNERS)] > 1} {
+    define_corners {*}$env(CORNERS)
+    foreach corner $env(CORNERS) {
+        foreach lib [concat $env(LIB_FILES_$corner) $env(MACRO_LIBS_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $env(LIB_FILES) $env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 if {[file extension $env(STAGE_IN)] eq ".v"} {
@@ -14,6 +23,10 @@ if {[file extension $env(STAGE_IN)] eq ".v"} {
     read_db $env(STAGE_IN)
 }
 
+# once the tree stands, clocks are propagated and the port budgets count from its mean arrival
+if {[info exists env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $env(SDC_LAYOUT)
 source $env(PLATFORM_DIR)/setRC.tcl
 
@@ -31,4 +44,9 @@ set_wire_rc -clock -layer M5
 # the tool's own procedures, which the later steps call where they exist
 if {[file exists $env(PNR_HOOKS)]} {
     source $env(PNR_HOOKS)
+}
+
+# wire estimates from the extraction rules where the tool can make them so
+if {[info procs hook_estimates] ne ""} {
+    hook_estimates $env(PLATFORM_DIR)/rcx_patterns.rules
 }

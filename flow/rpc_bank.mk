@@ -37,3 +37,21 @@ SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
 PLACE_DENSITY = 0.62
 PLACE_SETTINGS = $(PLACE_DENSITY)
 PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)
+
+# clock tree, with its skew bounded in ps
+CLOCK_SCRIPT = flow/rpc_bank_clock.tcl
+CLOCK_SKEW = 30
+CLOCK_SETTINGS = $(CLOCK_SKEW)
+CLOCK_ENV = CLOCK_SKEW=$(CLOCK_SKEW)
+
+# timing repair behind the tree, margins in ps
+SETUP_MARGIN = 10
+HOLD_MARGIN = 10
+
+# the word macros have no layout of their own
+GDS_ALLOW_EMPTY = fakeram_.*
+
+# routing: share of each layer that global routing leaves to the detailed router
+ROUTE_ADJUSTMENTS =
+ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS)
+ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)"
