@@ -70,7 +70,7 @@ sim_check = $(call sim_run,$(2),$(3),$(5)) > $(4) 2>&1; \
 	$(CHECK_PYTHON) checks/sim_verdict.py --name "$(1)" --tag $(6) --log $(4) --status $$?
 
 RESET_OUT = $(CHECKS)/reset
-reset_top_netlist = $(SIM_CELLS) $(MACRO_MODELS) $(NETLIST_$(BANK_LEVEL)) $(NETLIST_$(TOP_LEVEL)) checks/sim/tb_reset_top.sv
+reset_top_netlist = rtl/rpc_pkg.sv $(SIM_CELLS) $(MACRO_MODELS) $(NETLIST_$(BANK_LEVEL)) $(NETLIST_$(TOP_LEVEL)) checks/sim/tb_reset_top.sv
 reset_bank_netlist = $(SIM_CELLS) models/fakeram_256x128.sv $(1) checks/sim/tb_reset_bank.sv
 
 reset-sim: $(SIM_CELLS)
@@ -95,7 +95,7 @@ reset-sim-fault: $(SIM_CELLS)
 MBIST_OUT = $(CHECKS)/mbist
 STUCK_MACRO = u_bank2.u_word1.u_macro
 STUCK_FLAGS = 000200
-mbist_netlist = $(SIM_CELLS) $(1) models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
+mbist_netlist = rtl/rpc_pkg.sv $(SIM_CELLS) $(1) models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
 	$(NETLIST_$(BANK_LEVEL)) $(NETLIST_$(TOP_LEVEL)) checks/sim/tb_mbist_chip.sv
 
 mbist-sim: $(SIM_CELLS)

@@ -94,8 +94,8 @@ module tb_mbist_chip;
   // scan off
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [79:0] scan_in = '0;
-  wire  [79:0] scan_out;
+  logic [rpc_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  wire  [rpc_pkg::SCAN_CHAINS-1:0] scan_out;
 
   genista_rpc dut (.*);
 

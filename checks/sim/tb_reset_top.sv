@@ -91,8 +91,8 @@ module tb_reset_top;
   // scan off, with the chain inputs unknown
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
-  logic [79:0] scan_in = 'x;
-  wire  [79:0] scan_out;
+  logic [rpc_pkg::SCAN_CHAINS-1:0] scan_in = 'x;
+  wire  [rpc_pkg::SCAN_CHAINS-1:0] scan_out;
 
   genista_rpc dut (.*);
 
