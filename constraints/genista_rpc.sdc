@@ -175,6 +175,12 @@ if {$mode in {shift capture}} {
     # core_rst_n is asserted asynchronously and released through the synchronizer, so it is
     # bounded by one core period to the synchronizer and has no hold check
     set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-    # core_rst_n has no hold check, as above
-    set_false_path -hold -from [get_ports core_rst_n]
+    if {$mode eq "layout"} {
+        # the layout holds the release to the clock as the test modes do, so that its hold repairs
+        # cover the synchronizer's removal and the bypass to every register
+        set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
+    } else {
+        # core_rst_n has no hold check, as above
+        set_false_path -hold -from [get_ports core_rst_n]
+    }
 }

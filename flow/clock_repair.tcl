@@ -30,7 +30,9 @@ foreach iterm $macro_clocks {
     if {$nearest eq ""} {
         error "no leaf of the register tree for [[$iterm getInst] getName]"
     }
-    set name [string map {. _ / _ \[ _ \] _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+    # the database escapes the brackets of an instance name, and a backslash in a net name breaks
+    # the parasitics' name map, so both go
+    set name [string map {\\ "" . _ / _ [ _ ] _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
     set copy [odb::dbInst_create $block [$nearest getMaster] clock_buffer_$name]
     $copy setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $copy setPlacementStatus PLACED
