@@ -208,6 +208,11 @@ module tb_genista_rpc;
   int seed = 1;
   event cycle_done;
 
+  // spill victims of each bank, in spill order
+  int bank_victims [4][$];
+  int bank_victim_rays [4][$];
+  longint bank_victim_cycles [4][$];
+
   bit port_open [PORTS] = '{default: 1'b0};
   longint first_ready [PORTS] = '{default: 0};
 
@@ -871,6 +876,73 @@ module tb_genista_rpc;
         end
     note($sformatf("%0d uncontended READs, largest latency %0d cycles", count, worst));
     $display("FIGURE read_latency_cycles %0d", worst);
+    begin
+      int kept[4];
+      kept = '{default: -1};
+      foreach (handles[i])
+        if (kept[handles[i][9:8]] < 0)
+          kept[handles[i][9:8]] = rays[i];
+      if (kept[0] >= 0 && kept[1] >= 0 && kept[2] >= 0 && kept[3] >= 0)
+        latency_while_spilling(kept, worst);
+      else
+        fail("a bank holds no written ray to read while it spills");
+    end
+  endtask
+
+  // Port accesses have priority at each macro, and a spill read takes its macro only after it has
+  // waited 8 cycles. READs that use one word for 7 cycles in a row and then the next word so keep
+  // their uncontended latency while their bank spills one parked slot after another. Both ports
+  // read, each in its own bank, two banks at a time.
+  task automatic latency_while_spilling(int kept[4], int uncontended);
+    int fresh[$];
+    int resident;
+    int slow;
+    int per_bank[4];
+    bench_request reads[$];
+    bench_request q;
+    resident = 0;
+    for (int r = 0; r < RAYS; r++)
+      if (model.live[r])
+        resident++;
+    for (int r = 0; r < RAYS && resident < HANDLES; r++)
+      if (!model.live[r]) begin
+        fresh.push_back(r);
+        resident++;
+      end
+    activate_batch(fresh);
+    expect_every_slot_pinned("before the spilling banks are read");
+    for (int r = 0; r < RAYS; r++)
+      if (model.live[r] && r != kept[0] && r != kept[1] && r != kept[2] && r != kept[3])
+        for (int p = 0; p < PORTS; p++)
+          for (int n = model.port_pins[p][r]; n > 0; n--)
+            q = send(p, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+    enable_spilling(spill_base, 8'd255);
+    slow = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      int mark;
+      mark = model.spill_order.size();
+      reads.delete();
+      for (int i = 0; i < 1400; i++)
+        for (int p = 0; p < PORTS; p++)
+          reads.push_back(send(p, OP_READ, model.handle_of[kept[2 * pair + p]], 2'(i / 7), '0));
+      drain();
+      foreach (reads[i])
+        if (reads[i].done && reads[i].answered - reads[i].accepted > uncontended) begin
+          if (slow < 5)
+            fail($sformatf("READ of bank %0d word %0d took %0d cycles while its bank spilled, %0d uncontended",
+                           bank_of(reads[i].handle), reads[i].word, reads[i].answered - reads[i].accepted, uncontended));
+          slow++;
+        end
+      collect_victims(mark);
+      for (int b = 2 * pair; b < 2 * pair + 2; b++) begin
+        per_bank[b] = bank_victims[b].size();
+        if (per_bank[b] < 30)
+          fail($sformatf("bank %0d spilled only %0d rays while it was read", b, per_bank[b]));
+      end
+    end
+    note($sformatf("%0d READs slower than uncontended while banks 0 to 3 spilled %0d, %0d, %0d and %0d rays",
+                   slow, per_bank[0], per_bank[1], per_bank[2], per_bank[3]));
   endtask
 
   // random traffic against the model
@@ -939,6 +1011,46 @@ module tb_genista_rpc;
     bench_request q;
     for (int w = 0; w < 4; w++)
       q = send(port, OP_READ, handle, 2'(w), '0);
+    drain();
+  endtask
+
+  // A refill error on one beat reaches the waiters of every merge entry. The 32 ACTIVATEs are
+  // sent together with L2 slow, so that each takes its own entry.
+  task automatic refill_errors_every_entry(bit second_beat);
+    int rays[$];
+    bench_request acts[$];
+    logic [9:0] handle;
+    int most_reads;
+    for (int r = 110; r < 142; r++) begin
+      park_ray(r % 2, r, 128'(r), handle);
+      rays.push_back(r);
+    end
+    foreach (rays[i])
+      wait_line(rays[i], LINE_SPILLED);
+    most_reads = l2.max_reads;
+    l2.max_reads = 0;
+    l2.read_latency_min = 150;
+    l2.read_latency_max = 150;
+    foreach (rays[i]) begin
+      l2.inject(1'b0, rays[i], 1, i % 2 ? RESP_DECERR : RESP_SLVERR, second_beat, 1'b1);
+      acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(rays[i])));
+    end
+    foreach (acts[i]) begin
+      wait_done(acts[i], 4000);
+      expect_status(acts[i], STATUS_ERROR, second_beat ? "ACTIVATE whose refill failed on the second beat alone"
+                                                       : "ACTIVATE whose refill failed on the first beat alone");
+    end
+    if (l2.max_reads < 32)
+      fail($sformatf("only %0d refills were outstanding at once, so some merge entries went untried", l2.max_reads));
+    if (most_reads > l2.max_reads)
+      l2.max_reads = most_reads;
+    l2_fast();
+    activate_batch(rays);
+    foreach (rays[i]) begin
+      bench_request q;
+      q = send(i % 2, OP_READ, model.handle_of[rays[i]], 2'd0, '0);
+      q = send(i % 2, OP_DEACTIVATE, model.handle_of[rays[i]], '0, '0);
+    end
     drain();
   endtask
 
@@ -1019,6 +1131,10 @@ module tb_genista_rpc;
     read_words(1, handle);
     l2_fast();
 
+    // one beat failed, in every merge entry
+    refill_errors_every_entry(1'b0);
+    refill_errors_every_entry(1'b1);
+
     // random errors
     rsp_mode = '{1, 1};
     l2_random();
@@ -1046,6 +1162,7 @@ module tb_genista_rpc;
     logic [9:0] handles[$];
     int spilled;
     int writes_before;
+    int mark;
     reset_value = config_reset();
 
     // reset values
@@ -1171,7 +1288,9 @@ module tb_genista_rpc;
     if (l2.write_count != writes_before)
       fail("a spill started while spilling was disabled");
 
-    // low-water mark
+    // low-water mark: each bank has no free slot, so each spills one ray, or two because the
+    // comparison with the mark lags the free count
+    mark = model.spill_order.size();
     value = model.cfg;
     value.enable = 1'b1;
     value.low_water = 8'd1;
@@ -1180,6 +1299,11 @@ module tb_genista_rpc;
     note($sformatf("%0d spills at a low-water mark of 1 with every slot parked", l2.write_count - writes_before));
     if (l2.write_count - writes_before < 4 || l2.write_count - writes_before > 8)
       fail($sformatf("a low-water mark of 1 with no free slot gave %0d spills, expected one or two a bank", l2.write_count - writes_before));
+    collect_victims(mark);
+    for (int b = 0; b < 4; b++)
+      if (bank_victims[b].size() < 1 || bank_victims[b].size() > 2)
+        fail($sformatf("bank %0d spilled %0d parked rays at a low-water mark of 1 with no free slot, expected one or two",
+                       b, bank_victims[b].size()));
     writes_before = l2.write_count;
     wait_cycles(500);
     if (l2.write_count != writes_before)
@@ -1917,6 +2041,111 @@ module tb_genista_rpc;
 
   // TAP
 
+  // TAP controller walk
+
+  typedef enum int {
+    TAP_TEST_LOGIC_RESET, TAP_RUN_TEST_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR,
+    TAP_PAUSE_DR, TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_TEST_LOGIC_RESET;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit tms_value);
+    case (state)
+      TAP_TEST_LOGIC_RESET: return tms_value ? TAP_TEST_LOGIC_RESET : TAP_RUN_TEST_IDLE;
+      TAP_RUN_TEST_IDLE: return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_TEST_LOGIC_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // one tck cycle, tracking the controller's state
+  task automatic tap_go(bit tms_value, bit tdi_value, output bit tdo_value);
+    tap_clock(tms_value, tdi_value, tdo_value, tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR);
+    tap_state = tap_next(tap_state, tms_value);
+  endtask
+
+  task automatic tap_path(string moves);
+    bit unused;
+    foreach (moves[i])
+      tap_go(moves[i] == "1", 1'b0, unused);
+  endtask
+
+  // shift from a Shift state, the last bit leaving it for Exit1
+  task automatic tap_shift(logic [63:0] bits_in, int length, output logic [63:0] bits_out);
+    bit out_bit;
+    bits_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_go(i == length - 1, bits_in[i], out_bit);
+      bits_out[i] = out_bit;
+    end
+  endtask
+
+  task automatic expect_tap_state(tap_state_t state, string where);
+    if (tap_state != state)
+      fail($sformatf("TAP walk out of step at %s", where));
+  endtask
+
+  // Every state and every transition of the controller, with the shifted data checked on the way.
+  task automatic test_tap_walk();
+    logic [63:0] low;
+    logic [63:0] high;
+    logic [63:0] bits_out;
+    tap_logic_reset();
+    tap_state = TAP_RUN_TEST_IDLE;
+
+    // idle, both select states and the reset loop
+    tap_path("00111100");
+    expect_tap_state(TAP_RUN_TEST_IDLE, "the reset loop");
+
+    // BYPASS in two halves across Pause-IR, then straight on to Select-DR
+    tap_path("1100");
+    tap_shift(64'b11, 2, low);
+    tap_path("0010");
+    tap_shift(64'b11, 2, high);
+    if ({high[1:0], low[1:0]} !== 4'b0001)
+      fail($sformatf("instruction register shifted out %04b across Pause-IR, expected 0001", {high[1:0], low[1:0]}));
+    tap_path("1100");
+    expect_tap_state(TAP_SHIFT_DR, "Update-IR to Select-DR");
+    tap_shift(64'h1a5, 9, bits_out);
+    if (bits_out[8:0] !== 9'h14a)
+      fail($sformatf("BYPASS entered from Update-IR shifted out %03h, expected 14a", bits_out[8:0]));
+
+    // Exit2-DR to Update-DR, Update-DR to Select-DR, Capture-IR to Exit1-IR and an IR update that
+    // loads the captured 0001, which is IDCODE
+    tap_path("001111010110");
+    expect_tap_state(TAP_RUN_TEST_IDLE, "the captured instruction");
+
+    // IDCODE in two halves across Pause-DR, then again from Update-DR
+    tap_path("100");
+    tap_shift('0, 16, low);
+    tap_path("010");
+    tap_shift('0, 16, high);
+    check_idcode({high[15:0], low[15:0]}, "IDCODE shifted across Pause-DR");
+    tap_path("1100");
+    tap_shift('0, 32, bits_out);
+    check_idcode(bits_out[31:0], "IDCODE from Update-DR to Select-DR");
+
+    // Capture-DR to Exit1-DR, and back to idle
+    tap_path("1101100");
+    expect_tap_state(TAP_RUN_TEST_IDLE, "the end of the walk");
+    tap_data('0, 32, bits_out);
+    check_idcode(bits_out[31:0], "IDCODE after the walk");
+  endtask
+
   task automatic test_tap_basics();
     logic [3:0] captured;
     logic [63:0] bits_out;
@@ -2075,6 +2304,7 @@ module tb_genista_rpc;
     logic [3:0] captured;
     logic [63:0] bits_out;
     test_tap_basics();
+    test_tap_walk();
     tap_instruction(4'b0110, captured);
     tap_data(64'h5, 3, bits_out);
     if (bits_out[2:0] !== 3'b010)
@@ -2147,6 +2377,495 @@ module tb_genista_rpc;
     first_access_after_reset();
   endtask
 
+  // every slot of every bank
+
+  function automatic int bank_of(logic [9:0] handle);
+    return int'(handle[9:8]);
+  endfunction
+
+  // victims of each bank in spill order, from an index of the spill log on
+  function automatic void collect_victims(int from);
+    for (int b = 0; b < 4; b++) begin
+      bank_victims[b].delete();
+      bank_victim_rays[b].delete();
+      bank_victim_cycles[b].delete();
+    end
+    for (int i = from; i < model.spill_order.size(); i++) begin
+      logic [9:0] h;
+      h = model.handle_of[model.spill_order[i]];
+      bank_victims[bank_of(h)].push_back(int'(h[7:0]));
+      bank_victim_rays[bank_of(h)].push_back(model.spill_order[i]);
+      bank_victim_cycles[bank_of(h)].push_back(model.spill_cycles[i]);
+    end
+  endfunction
+
+  task automatic expect_every_slot_pinned(string what);
+    int empty;
+    empty = 0;
+    for (int h = 0; h < HANDLES; h++)
+      if (model.slot_ray[h] < 0)
+        empty++;
+    if (empty > 0)
+      fail($sformatf("%s: %0d slots hold no pinned ray", what, empty));
+  endtask
+
+  task automatic read_every_handle();
+    bench_request q;
+    for (int h = 0; h < HANDLES; h++)
+      q = send(h % 2, OP_READ, 10'(h), 2'(h / 2), '0);
+    drain();
+  endtask
+
+  // Each slot gets a second holder, words written on one port and read on the other, one
+  // DEACTIVATE and a RELEASE. The variant swaps the ports, so that two walks give every slot
+  // both operations from both ports. The slot must then refuse READs from either port.
+  task automatic walk_slots(bit variant, int words);
+    bench_request q;
+    for (int first = 0; first < HANDLES; first += 64) begin
+      int rays[64];
+      int holder[64];
+      for (int i = 0; i < 64; i++) begin
+        rays[i] = model.slot_ray[first + i];
+        holder[i] = ((first + i) % 2) ^ variant;
+        if (rays[i] < 0)
+          fail($sformatf("slot %03h holds no pinned ray before the walk", first + i));
+      end
+
+      for (int i = 0; i < 64; i++)
+        if (rays[i] >= 0)
+          q = send(1 - holder[i], OP_ACTIVATE, '0, '0, 128'(rays[i]));
+      drain();
+      for (int i = 0; i < 64; i++)
+        if (rays[i] >= 0)
+          for (int w = 0; w < words; w++)
+            q = send(holder[i], OP_WRITE, 10'(first + i), 2'(w), {32'h5107_0000 | 32'(first + i), 32'(w), 64'(rng.next())});
+      drain();
+      // The first walk lowers the counts in ascending slot order and the second in descending
+      // order, so that every slot loses its pin once while a slot below it and once while a slot
+      // above it already holds one pin less than it does.
+      for (int n = 0; n < 64; n++) begin
+        int i;
+        i = variant ? 63 - n : n;
+        if (rays[i] >= 0) begin
+          for (int w = 0; w < words; w++)
+            q = send(1 - holder[i], OP_READ, 10'(first + i), 2'(w), '0);
+          q = send(holder[i], OP_DEACTIVATE, 10'(first + i), '0, '0);
+        end
+      end
+      drain();
+      for (int i = 0; i < 64; i++)
+        if (rays[i] >= 0)
+          q = send(1 - holder[i], OP_RELEASE, 10'(first + i), '0, '0);
+
+      // released slots
+      for (int i = 0; i < 64; i++)
+        for (int p = 0; p < PORTS; p++)
+          q = send(p, OP_READ, 10'(first + i), 2'(i), '0);
+      drain();
+    end
+  endtask
+
+  // fill every slot with a new ray and write its words
+  task automatic fill_slots(int first_ray, int words);
+    int rays[$];
+    bench_request q;
+    for (int r = first_ray; r < first_ray + HANDLES; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    expect_every_slot_pinned("after filling the cache");
+    for (int h = 0; h < HANDLES; h++)
+      for (int w = 0; w < words; w++)
+        q = send(h % 2, OP_WRITE, 10'(h), 2'(w), {32'h5107_0000 | 32'(h), 32'(w), 64'(rng.next())});
+    drain();
+  endtask
+
+  // With every slot parked after use, the hand clears each reference bit in its first turn, so
+  // no victim can be chosen before it has advanced 256 slots.
+  task automatic check_first_turn(longint start, string what);
+    for (int b = 0; b < 4; b++) begin
+      if (bank_victims[b].size() == 0)
+        fail($sformatf("%s: bank %0d spilled nothing", what, b));
+      else if (bank_victim_cycles[b][0] - start < 256)
+        fail($sformatf("%s: bank %0d spilled slot %02h %0d cycles after the sweep started, before its hand had passed every slot",
+                       what, b, bank_victims[b][0], bank_victim_cycles[b][0] - start));
+    end
+  endtask
+
+  // wait until the sweeps have stopped spilling
+  task automatic wait_sweeps(int limit);
+    int waited;
+    int quiet;
+    int seen;
+    waited = 0;
+    quiet = 0;
+    seen = model.spill_order.size();
+    while (quiet < 400 && waited < limit) begin
+      wait_cycles(20);
+      waited += 20;
+      quiet += 20;
+      if (model.spill_order.size() != seen || !l2.idle()) begin
+        seen = model.spill_order.size();
+        quiet = 0;
+      end
+    end
+    if (quiet < 400)
+      fail($sformatf("the sweeps were still spilling after %0d cycles", limit));
+  endtask
+
+  task automatic set_spilling(bit enable, logic [7:0] low_water, output longint accepted);
+    config_t value;
+    bench_request q;
+    value = model.cfg;
+    value.low_water = low_water;
+    value.enable = enable;
+    call(1, OP_CONFIG, '0, '0, config_request(value, enable ? 6'b110000 : 6'b100000), q);
+    expect_status(q, STATUS_OK, "CONFIG of the spill enable");
+    accepted = q.accepted;
+  endtask
+
+  // READs aimed at slots under refill must be refused until the refill is complete
+  task automatic refill_with_probes(int rays[$]);
+    int claimed[4];
+    bench_request probes[$];
+    int probed;
+    l2.read_latency_min = 100;
+    l2.read_latency_max = 100;
+    claimed = '{default: 0};
+    while (rays.size() > 0) begin
+      bench_request acts[$];
+      while (acts.size() < 32 && rays.size() > 0)
+        acts.push_back(send(acts.size() % 2, OP_ACTIVATE, '0, '0, 128'(rays.pop_front())));
+      wait_cycles(40);
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 12; k++)
+          if (claimed[b] + k < 256)
+            probes.push_back(send((b + k) % 2, OP_READ, {2'(b), 8'(claimed[b] + k)}, 2'(k), '0));
+      drain();
+      foreach (acts[i])
+        if (acts[i].status == STATUS_OK)
+          claimed[bank_of(acts[i].rsp_handle)]++;
+        else
+          rays.push_back(acts[i].ray);
+    end
+    l2_fast();
+    probed = 0;
+    foreach (probes[i])
+      if (probes[i].done && probes[i].status == STATUS_OK) begin
+        int r;
+        r = model.slot_ray[probes[i].handle];
+        probed++;
+        if (r < 0)
+          fail($sformatf("READ of slot %03h answered OK, but no refill ended there", probes[i].handle));
+        else if (probes[i].answered <= model.refill_end[r])
+          fail($sformatf("READ of slot %03h answered OK at cycle %0d, before the refill of ray %0d ended at cycle %0d",
+                         probes[i].handle, probes[i].answered, r, model.refill_end[r]));
+      end
+    note($sformatf("%0d READs probed slots under refill, %0d answered OK after their refill", probes.size(), probed));
+  endtask
+
+  // A slot returned after a failed refill counts as free again, so the bank does not sweep
+  // below its low-water mark.
+  task automatic check_returned_slots(int spilled[$]);
+    bench_request q;
+    longint unused;
+    set_spilling(1'b1, 8'd1, unused);
+    for (int b = 0; b < 4; b++) begin
+      int in_bank[$];
+      int released[$];
+      int parked[$];
+      int writes_before;
+      for (int r = 0; r < RAYS; r++)
+        if (model.live[r] && model.pins[r] == 1 && bank_of(model.handle_of[r]) == b)
+          in_bank.push_back(r);
+      if (in_bank.size() < 12) begin
+        fail($sformatf("bank %0d holds only %0d pinned rays", b, in_bank.size()));
+        continue;
+      end
+      for (int i = 0; i < 12; i++) begin
+        int r;
+        r = in_bank[i];
+        q = send(model.port_pins[0][r] > 0 ? 0 : 1, i < 4 ? OP_RELEASE : OP_DEACTIVATE, model.handle_of[r], '0, '0);
+        if (i < 4)
+          released.push_back(r);
+        else
+          parked.push_back(r);
+      end
+      drain();
+      wait_cycles(50);
+      writes_before = l2.write_count;
+      foreach (spilled[i]) begin
+        l2.inject(1'b0, spilled[i], 1, i % 2 ? RESP_DECERR : RESP_SLVERR, 1'(i / 2), 1'b1);
+        call(i % 2, OP_ACTIVATE, '0, '0, 128'(spilled[i]), q);
+        expect_status(q, STATUS_ERROR, "ACTIVATE whose refill failed into the only bank with free slots");
+      end
+      // a sweep that wrongly ran would find a victim within two turns of its hand
+      wait_cycles(1200);
+      if (l2.write_count != writes_before)
+        fail($sformatf("bank %0d spilled %0d rays with its free slots above the low-water mark after failed refills returned them",
+                       b, l2.write_count - writes_before));
+      foreach (released[i])
+        parked.push_back(released[i]);
+      activate_batch(parked);
+    end
+  endtask
+
+  // DEACTIVATE and RELEASE of one slot from both ports in one cycle
+  task automatic state_clashes();
+    int by_bank[4][$];
+    int rays[$];
+    bench_request q;
+    for (int r = 100; r < 164; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    foreach (rays[i])
+      if (model.pins[rays[i]] == 1)
+        by_bank[bank_of(model.handle_of[rays[i]])].push_back(rays[i]);
+    for (int b = 0; b < 4; b++)
+      for (int round = 0; round < 4 && round < by_bank[b].size(); round++) begin
+        int r;
+        logic [9:0] h;
+        bench_request first;
+        bench_request second;
+        logic [2:0] trv_op;
+        logic [2:0] shd_op;
+        r = by_bank[b][round];
+        h = model.handle_of[r];
+        call(model.port_pins[0][r] > 0 ? 1 : 0, OP_ACTIVATE, '0, '0, 128'(r), q);
+        expect_status(q, STATUS_OK, "second holder before a clash");
+        trv_op = round == 0 ? OP_RELEASE : OP_DEACTIVATE;
+        shd_op = round == 1 ? OP_RELEASE : OP_DEACTIVATE;
+        if (trv_op != shd_op)
+          model.unchecked[r] = 1'b1;
+        first = send(0, trv_op, h, '0, '0);
+        second = send(1, shd_op, h, '0, '0);
+        drain();
+        if (first.accepted != second.accepted)
+          note($sformatf("the clash on slot %03h was taken in cycles %0d and %0d, not in one", h, first.accepted, second.accepted));
+        // The two ports' requests take effect in either order, each as a whole. Two DEACTIVATEs
+        // both succeed. A RELEASE after the DEACTIVATE finds a single holder and frees the slot;
+        // one before it finds two and is refused, and the RELEASE's port keeps its pin.
+        if (trv_op == shd_op) begin
+          if (first.status != STATUS_OK || second.status != STATUS_OK)
+            fail($sformatf("DEACTIVATEs of slot %03h with two holders from both ports in one cycle answered %0d and %0d, expected both OK",
+                           h, first.status, second.status));
+        end else begin
+          bench_request released;
+          bench_request lowered;
+          released = trv_op == OP_RELEASE ? first : second;
+          lowered = trv_op == OP_RELEASE ? second : first;
+          if (lowered.status != STATUS_OK || (released.status != STATUS_OK && released.status != STATUS_ERROR))
+            fail($sformatf("%s on the traversal port and %s on the shader port of slot %03h with two holders in one cycle answered %0d and %0d, expected DEACTIVATE OK and RELEASE OK or ERROR",
+                           op_name(trv_op), op_name(shd_op), h, first.status, second.status));
+          if (released.status == STATUS_OK)
+            model.adopt(r, 0, 0, '0);
+          else
+            model.adopt(r, released.port, 1, h);
+        end
+        for (int p = 0; p < PORTS; p++)
+          q = send(p, OP_READ, h, 2'(p), '0);
+        drain();
+        while (model.pins[r] > 0)
+          call(model.port_pins[0][r] > 0 ? 0 : 1, OP_DEACTIVATE, h, '0, '0, q);
+      end
+  endtask
+
+  // ACTIVATE answers that the requester does not take fill the port's answer queue
+  task automatic answers_held(int port, int first_ray);
+    bench_request acts[$];
+    bench_request q;
+    rsp_mode[port] = 2;
+    for (int i = 0; i < 24; i++)
+      acts.push_back(send(port, OP_ACTIVATE, '0, '0, 128'(first_ray + i)));
+    wait_cycles(300);
+    rsp_mode[port] = 0;
+    drain();
+    foreach (acts[i]) begin
+      expect_status(acts[i], STATUS_OK, "ACTIVATE answered after its port held rsp_ready low");
+      if (acts[i].status == STATUS_OK)
+        q = send(port, OP_RELEASE, acts[i].rsp_handle, '0, '0);
+    end
+    drain();
+  endtask
+
+  // Victims of one turn of the hand leave in its order, so the slots of a bank rise from
+  // the first victim and wrap around at most once.
+  function automatic int travelled(int slots[$]);
+    int distance;
+    distance = 0;
+    for (int i = 1; i < slots.size(); i++)
+      distance += (slots[i] - slots[i - 1] + 256) % 256;
+    return distance;
+  endfunction
+
+  task automatic test_slots();
+    int rays[$];
+    int parked[$];
+    int spilled[$];
+    bit unused_since[RAYS];
+    longint start;
+    longint stop;
+    int mark;
+    int waited;
+    bench_request q;
+    config_t value;
+    l2_fast();
+    value = model.cfg;
+    value.base = spill_base;
+    configure(value, 6'b000001, STATUS_OK);
+
+    // walk with spilling off
+    fill_slots(0, 0);
+    walk_slots(1'b0, 4);
+
+    // first turn of the hand over parked slots
+    fill_slots(1024, 4);
+    for (int r = 1024; r < RAYS; r++)
+      q = send(model.port_pins[0][r] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+    read_every_handle();
+    mark = model.spill_order.size();
+    set_spilling(1'b1, 8'd255, start);
+    waited = 0;
+    collect_victims(mark);
+    while ((bank_victims[0].size() == 0 || bank_victims[1].size() == 0 || bank_victims[2].size() == 0 ||
+            bank_victims[3].size() == 0) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      collect_victims(mark);
+    end
+    set_spilling(1'b1, 8'd1, stop);
+    wait_cycles(200);
+    collect_victims(mark);
+    check_first_turn(start, "parked slots after use");
+
+    // Every reference bit that the hand passed is now clear, and pinning the rays again keeps it
+    // clear. The resident rays are pinned first, while every bank still has a free slot, so that
+    // no refill claims a slot and makes the sweep spill them. With no free slot left after the
+    // refills, the hand then runs over pinned slots whose reference bits are clear.
+    rays.delete();
+    for (int r = 1024; r < RAYS; r++)
+      if (model.line_state[r] == LINE_NONE)
+        rays.push_back(r);
+    activate_batch(rays);
+    rays.delete();
+    for (int r = 1024; r < RAYS; r++)
+      if (model.line_state[r] != LINE_NONE) begin
+        wait_line(r, LINE_SPILLED);
+        rays.push_back(r);
+      end
+    activate_batch(rays);
+    expect_every_slot_pinned("after pinning every parked ray");
+    wait_cycles(600);
+
+    // a refill claims its slot, which sets the reference bit
+    for (int r = 1024; r < RAYS; r++)
+      unused_since[r] = model.refill_end[r] < start;
+
+    // odd slots used, even slots not
+    for (int h = 1; h < HANDLES; h += 2) begin
+      q = send(0, OP_READ, 10'(h), 2'd0, '0);
+      q = send(1, OP_WRITE, 10'(h), 2'd1, rng.word());
+      unused_since[model.slot_ray[h]] = 1'b0;
+    end
+    drain();
+
+    // Unused slots leave in the first turn and used ones in the second, each in the order of the hand.
+    set_spilling(1'b0, 8'd1, start);
+    parked.delete();
+    for (int r = 1024; r < RAYS; r++) begin
+      q = send(model.port_pins[0][r] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+      parked.push_back(r);
+    end
+    drain();
+    mark = model.spill_order.size();
+    set_spilling(1'b1, 8'd255, start);
+    wait_sweeps(12000);
+    collect_victims(mark);
+
+    // The sweep stops at 255 free slots, so the last slot in the order of the hand may stay.
+    for (int b = 0; b < 4; b++) begin
+      int unused_slots[$];
+      int used_slots[$];
+      int left_rays[$];
+      int first_used;
+      first_used = -1;
+      foreach (parked[i])
+        if (model.line_state[parked[i]] != LINE_SPILLED && bank_of(model.handle_of[parked[i]]) == b)
+          left_rays.push_back(parked[i]);
+      foreach (bank_victims[b][i]) begin
+        if (unused_since[bank_victim_rays[b][i]]) begin
+          unused_slots.push_back(bank_victims[b][i]);
+          if (first_used >= 0)
+            fail($sformatf("bank %0d spilled unused slot %02h after used slot %02h", b, bank_victims[b][i], first_used));
+        end else begin
+          used_slots.push_back(bank_victims[b][i]);
+          if (first_used < 0)
+            first_used = bank_victims[b][i];
+        end
+      end
+      if (travelled(unused_slots) >= 256 || travelled(used_slots) >= 256)
+        fail($sformatf("the victims of bank %0d are not in the order of the hand", b));
+      if (left_rays.size() > 1) begin
+        fail($sformatf("bank %0d kept %0d parked slots with a low-water mark of 255", b, left_rays.size()));
+      end else if (left_rays.size() == 1) begin
+        int slot;
+        slot = int'(model.handle_of[left_rays[0]][7:0]);
+        if (unused_since[left_rays[0]])
+          fail($sformatf("bank %0d kept unused slot %02h through two turns of the hand", b, slot));
+        else if (used_slots.size() > 0 && (slot - used_slots[0] + 256) % 256 < travelled(used_slots))
+          fail($sformatf("bank %0d kept slot %02h, which its hand passes before its last victim %02h", b, slot,
+                         used_slots[used_slots.size() - 1]));
+      end
+      note($sformatf("bank %0d spilled %0d unused and %0d used slots", b, unused_slots.size(), used_slots.size()));
+      if (errors > 0) begin
+        string order;
+        order = "";
+        foreach (bank_victims[b][i])
+          order = {order, $sformatf(" %02h%s@%0d", bank_victims[b][i], unused_since[bank_victim_rays[b][i]] ? "u" : "", bank_victim_cycles[b][i])};
+        note($sformatf("bank %0d victims (u unused):%s", b, order));
+      end
+    end
+
+    // refill into every slot
+    spilled.delete();
+    rays.delete();
+    for (int r = 1024; r < RAYS; r++)
+      if (r < 1028)
+        spilled.push_back(r);
+      else
+        rays.push_back(r);
+    refill_with_probes(rays);
+    foreach (rays[i])
+      for (int w = 0; w < 4; w++)
+        q = send(i % 2, OP_READ, model.handle_of[rays[i]], 2'(w), '0);
+    drain();
+    rays.delete();
+    for (int r = 0; r < 4; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    expect_every_slot_pinned("after the refills");
+
+    check_returned_slots(spilled);
+
+    // walk with the ports swapped
+    walk_slots(1'b1, 1);
+
+    state_clashes();
+    answers_held(0, 200);
+    answers_held(1, 230);
+  endtask
+
+  // The slot walks need every slot free and spilling disabled, so they follow a core reset. The
+  // watchdog then counts again from the reset.
+  task automatic slots_after_reset();
+    stop_traffic();
+    rsp_mode = '{0, 0};
+    pulse_core_reset(6, 1'b1);
+    cycle_limit = cycle + 60000;
+    wait_open();
+    test_slots();
+  endtask
+
   task automatic check_idcode(logic [31:0] value, string what);
     if (value !== TAP_IDCODE_VALUE)
       fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
@@ -2158,12 +2877,16 @@ module tb_genista_rpc;
       "latency": test_latency();
       "random": test_random();
       "spill_errors": test_spill_errors();
-      "config": test_config();
+      "config": begin
+        test_config();
+        slots_after_reset();
+      end
       "mbist": test_mbist();
       "core_reset": test_core_reset();
       "tap_reset": test_tap_reset();
       "review": test_review();
       "quiesce": test_quiesce();
+      "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

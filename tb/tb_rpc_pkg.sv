@@ -280,6 +280,11 @@ package tb_rpc_pkg;
     int refill_errors;
     bit expect_no_retry;
 
+    // spill order and refill completion
+    int spill_order[$];
+    longint spill_cycles[$];
+    longint refill_end[RAYS];
+
     function new();
       next_id = 1;
       expect_no_retry = 1'b0;
@@ -312,7 +317,10 @@ package tb_rpc_pkg;
         drain_status[r] = STATUS_OK;
         drain_cycle[r] = 0;
         unchecked[r] = 1'b0;
+        refill_end[r] = 0;
       end
+      spill_order.delete();
+      spill_cycles.delete();
       for (int h = 0; h < HANDLES; h++) begin
         slot_ray[h] = -1;
         slot_pending[h] = 0;
@@ -519,12 +527,15 @@ package tb_rpc_pkg;
     endfunction
 
     // The other port's requests on a slot whose last pin is removed may take effect before or after it,
-    // so they may be refused.
+    // so they may be refused. A DEACTIVATE of the other port that was counted against the same
+    // holders is not in doubt: two DEACTIVATEs of two pins both succeed in either order.
     function void doubt_other_port(bench_request q);
       int other;
       other = 1 - q.port;
       for (int i = 0; i < inorder[other].size(); i++)
-        if (inorder[other][i].handle == q.handle && inorder[other][i].op <= OP_RELEASE) begin
+        if (inorder[other][i].handle == q.handle && inorder[other][i].op <= OP_RELEASE &&
+            !(inorder[other][i].op == OP_DEACTIVATE && inorder[other][i].ray == q.ray && q.ray >= 0 &&
+              inorder[other][i].allowed == ALLOW_OK)) begin
           inorder[other][i].allowed = inorder[other][i].allowed | ALLOW_ERROR;
           inorder[other][i].zero_data = 1'b0;
           if (inorder[other][i].op == OP_WRITE)
@@ -888,6 +899,8 @@ package tb_rpc_pkg;
       end else begin
         spill_failures[r] = 0;
         spills++;
+        spill_order.push_back(r);
+        spill_cycles.push_back(cycle);
       end
       writes_open[r]++;
       line_state[r] = LINE_SPILLING;
@@ -973,6 +986,7 @@ package tb_rpc_pkg;
       if (r < 0)
         return;
       reads_open[r]--;
+      refill_end[r] = cycle;
       if (failed) begin
         refill_errors++;
         line_state[r] = LINE_SPILLED;
@@ -1050,6 +1064,7 @@ package tb_rpc_pkg;
     int count;
     logic [1:0] resp;
     bit second_beat;
+    bit first_only;
   endclass
 
   // L2 model and AXI checker
@@ -1161,9 +1176,11 @@ package tb_rpc_pkg;
              !out.bvalid && !out.rvalid;
     endfunction
 
-    function void inject(bit write, int ray, int count, logic [1:0] resp, bit second_beat);
+    // A fault on the first beat also fails the second beat at random, unless first_only is set.
+    function void inject(bit write, int ray, int count, logic [1:0] resp, bit second_beat, bit first_only = 1'b0);
       axi_fault f;
       f = new();
+      f.first_only = first_only;
       f.write = write;
       f.ray = ray;
       f.count = count;
@@ -1172,12 +1189,14 @@ package tb_rpc_pkg;
       faults.push_back(f);
     endfunction
 
-    function logic [1:0] fault_for(bit write, int ray, output bit second_beat);
+    function logic [1:0] fault_for(bit write, int ray, output bit second_beat, output bit first_only);
       second_beat = 1'b0;
+      first_only = 1'b0;
       foreach (faults[i])
         if (faults[i].write == write && (faults[i].ray == ray || faults[i].ray < 0) && faults[i].count > 0) begin
           faults[i].count--;
           second_beat = faults[i].second_beat;
+          first_only = faults[i].first_only;
           return faults[i].resp;
         end
       if (write && write_error_percent > 0 && rng.chance(write_error_percent))
@@ -1285,10 +1304,11 @@ package tb_rpc_pkg;
           fail($sformatf("wlast %0d on beat %0d of the write to %010h", beat_last, t.beats, t.address));
         if (t.beats == 2) begin
           bit unused;
+          bit unused_first;
           void'(write_address.pop_front());
           if (t.ray >= 0)
             model.spill_data(t.ray, t.line);
-          t.resp = fault_for(1'b1, t.ray, unused);
+          t.resp = fault_for(1'b1, t.ray, unused, unused_first);
           if (t.resp != RESP_OKAY)
             injected_write_errors++;
           else
@@ -1326,14 +1346,15 @@ package tb_rpc_pkg;
           t.line = {rng.word(), rng.word(), rng.word(), rng.word()};
         begin
           bit second;
+          bit first_only;
           t.first_resp = RESP_OKAY;
-          t.resp = fault_for(1'b0, t.ray, second);
+          t.resp = fault_for(1'b0, t.ray, second, first_only);
           if (t.resp != RESP_OKAY) begin
             injected_read_errors++;
             if (!second) begin
               t.first_resp = t.resp;
               t.resp = RESP_OKAY;
-              if (rng.chance(50))
+              if (!first_only && rng.chance(50))
                 t.resp = t.first_resp;
             end
           end
