@@ -54,6 +54,16 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the top's own chains by placement"
 
 # asynchronous inputs and the TAP crossings
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_awburst", "axi_arlen", "axi_awlen", "axi_arsize", "axi_awsize", "axi_arlock", "axi_awlock", "axi_arregion", "axi_awregion", "axi_wstrb"]
+reason = "every burst moves one 64-byte line as two full 32-byte INCR beats, never locked and in region 0, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the master makes no exclusive access, and SLVERR and DECERR both count as a failure, so only bit 1 of a response is read"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["quiesce_req"]
