@@ -167,7 +167,15 @@ set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 # trst_n has no hold check, as above
 set_false_path -hold -from [get_ports trst_n]
 
-if {$mode in {shift capture}} {
+if {$mode eq "layout"} {
+    # the layout times core_rst_n as data of core_clk, arriving with the mean clock edge, because
+    # synthesis keeps the glitch-free shape of logic behind an asynchronous input, and a
+    # glitch-free bypass multiplexer leaves a path from the pin that scan_mode does not close;
+    # hold repair then also covers the synchronizer's removal check and the test modes' bypass
+    # to every register
+    set_input_delay {*}$outside -max 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
+} elseif {$mode in {shift capture}} {
     # in test mode the reset passes the synchronizer to every register, as data of the test clock
     set_input_delay {*}$outside -max $test_delay [get_ports core_rst_n]
     set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
@@ -175,12 +183,6 @@ if {$mode in {shift capture}} {
     # core_rst_n is asserted asynchronously and released through the synchronizer, so it is
     # bounded by one core period to the synchronizer and has no hold check
     set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-    if {$mode eq "layout"} {
-        # the layout holds the release to the clock as the test modes do, so that its hold repairs
-        # cover the synchronizer's removal and the bypass to every register
-        set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
-    } else {
-        # core_rst_n has no hold check, as above
-        set_false_path -hold -from [get_ports core_rst_n]
-    }
+    # core_rst_n has no hold check, as above
+    set_false_path -hold -from [get_ports core_rst_n]
 }

@@ -1,12 +1,14 @@
 """Stream the final DEF to GDS with the layouts of its cells and blocks, cells kept as instances."""
 
+import os
 import re
 
 import klayout.db as db
 
 names = globals()
 design = names["design"]
-lefs = names["lefs"].split()
+# the reader looks for relative LEF paths from the DEF's folder
+lefs = [os.path.abspath(path) for path in names["lefs"].split()]
 layouts = names["layouts"].split()
 allow_empty = re.compile(names.get("allow_empty") or "^$")
 
@@ -36,6 +38,16 @@ with open(names["def"]) as handle:
             break
         elif inside and line.lstrip().startswith("- "):
             used.add(line.split()[2])
+
+# a master that no LEF describes would get an empty stand-in, placed without its size, so that
+# a mirrored block lands beside its place
+described = set()
+for path in lefs:
+    with open(path) as handle:
+        described |= set(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.M))
+unsized = sorted(used - described)
+if unsized:
+    raise RuntimeError(f"no LEF view for {len(unsized)} masters: {', '.join(unsized[:10])}")
 
 # each layout replaces the LEF view of the cells it holds; a block's file brings its own cells too
 reading = db.LoadLayoutOptions()

@@ -16,6 +16,21 @@ if {[string trim $report] ne ""} {
 # buffers at the ports, then limits of slew, load and fanout, which give scan_en its tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# the ports' buffers stay, because a later timing repair may take one out, and every port that
+# switches must meet a buffer; they may still be moved, and the nets on either side repaired
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getName] in {core_clk tck}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 repair_design
 
 # setup at the slow corner with ideal clocks, while hold waits for the clock tree
