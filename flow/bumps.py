@@ -7,6 +7,7 @@ import re
 # bumps on a 50 um grid, VDD and VSS alternating like a chessboard, each over the straps under its pad
 PITCH_UM = 50.0
 PAD_UM = 16.0
+STEPS = 2
 
 
 def m9_straps(path):
@@ -41,7 +42,10 @@ def main():
             under = [strap for strap in straps[net] if abs(strap - x) <= PAD_UM / 2]
             if not under:
                 raise SystemExit(f"no {net} strap under the bump at ({x}, {y})")
-            sources[net].extend(["M9", round(strap, 3), round(y, 3)] for strap in under)
+            # the pad joins each strap under it along its whole height, not at one point
+            for strap in under:
+                for step in range(-STEPS, STEPS + 1):
+                    sources[net].append(["M9", round(strap, 3), round(y + step * PAD_UM / (2 * STEPS + 1), 3)])
     for net, points in sources.items():
         print(f"sources.{net} = [")
         for point in points:
