@@ -189,17 +189,17 @@ handoff/$(LEVEL).scandef: $(OUT)/6_chains.odb flow/scan_def.py
 # pictures of the placed and the routed level
 image: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
 $(OUT)/image.inputs: $(OUT)/7_place.odb FORCE
-	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS)
+	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION)
 doc/images/$(LEVEL)_placed.png: $(OUT)/image.inputs
 	mkdir -p doc/images
-	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=0.25 $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
-# the routed top is drawn coarser, to keep its picture small
-ROUTED_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)
+	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
+# the top is drawn coarser, to keep its pictures small
+IMAGE_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)
 $(OUT)/image_routed.inputs: $(OUT)/final.def FORCE
-	@$(STAMP) $@ $(OUT)/final.def flow/image.tcl $(MACRO_LEFS) -- $(ROUTED_RESOLUTION)
+	@$(STAMP) $@ $(OUT)/final.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION)
 doc/images/$(LEVEL)_routed.png: $(OUT)/image_routed.inputs
 	mkdir -p doc/images
-	STAGE_IN=$(OUT)/final.def IMAGE=$@ RESOLUTION=$(ROUTED_RESOLUTION) $(IMAGE_RUN) $(OUT)/logs/image_routed.log flow/image.tcl
+	STAGE_IN=$(OUT)/final.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_RUN) $(OUT)/logs/image_routed.log flow/image.tcl
 
 # each mode's constraints on the placed level, with nothing unmatched and no end unconstrained
 modes: $(OUT)/7_place.odb
