@@ -15,6 +15,13 @@ module rpc_reset_sync (
   end
 
   // the tester drives the reset straight from the pin in scan mode
-  assign sync_rst_n = scan_mode ? async_rst_n : stage[1];
+  // the two terms are kept apart, so that scan_mode low holds the pin's term at a constant; a
+  // glitch-free multiplexer would join them with a consensus term that lets the pin through
+  (* keep *) logic pin_term;
+  (* keep *) logic sync_term;
+
+  assign pin_term = scan_mode & async_rst_n;
+  assign sync_term = !scan_mode & stage[1];
+  assign sync_rst_n = pin_term | sync_term;
 
 endmodule
