@@ -22,29 +22,25 @@ step() {
     fi
 }
 
-# a step in the background, whose outcome is collected by finish_steps
-pending_steps=()
-step_background() {
-    local name=$1
-    shift
-    ( step "$name" "$@" > "build/ci/$name.outcome" ) &
-    pending_steps+=("$name:$!")
+# steps run in order in the background, whose outcomes finish_background collects
+background_log=build/ci/background.outcome
+background_pid=
+run_background() {
+    ( "$@" ) > "$background_log" 2>&1 &
+    background_pid=$!
 }
 
-finish_steps() {
-    local entry
-    for entry in "${pending_steps[@]}"; do
-        wait "${entry#*:}"
-        local name=${entry%%:*}
-        cat "build/ci/$name.outcome"
-        if grep -q "^ci: $name passed" "build/ci/$name.outcome"; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-        fi
+finish_background() {
+    wait "$background_pid"
+    cat "$background_log"
+    local name
+    for name in $(sed -n 's/^ci: \([^ ]*\) passed in .*/\1/p' "$background_log"); do
+        passed=$((passed + 1))
     done
-    pending_steps=()
+    for name in $(sed -n 's/^ci: \([^ ]*\) FAILED in .*/\1/p' "$background_log"); do
+        failed=$((failed + 1))
+        failures+=("$name")
+    done
 }
 
 # a signoff run passes only with the verdict that its kind of run can give
@@ -59,9 +55,13 @@ signoff_step() {
 
 step reference_model python3 -m pytest -q tests
 
-# the sources of both levels are judged beside the bank's layout
-step_background bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/rpc_bank.sources
-step_background top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
+# the sources of both levels are judged one after the other, beside the bank's layout, since
+# two sign-off runs at once can take more memory than the machine has
+sources() {
+    step bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/rpc_bank.sources
+    step top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
+}
+run_background sources
 
 step bank_layout make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 chains modes
 step bank_floorplan make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 check check-fault
@@ -71,7 +71,7 @@ step bank_early signoff_step build/ci/bank_early.signoff signoff/rpc_bank.toml -
 step top_synthesis make -f flow/flow.mk LEVEL=genista_rpc BANK_SOURCE=7_place THREADS=8 synth
 step top_early signoff_step build/ci/top_early.signoff signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
 
-finish_steps
+finish_background
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
