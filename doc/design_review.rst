@@ -56,17 +56,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The bank's cell area was taken as 3,400 um2, but its own flops (about 7,700 at ``QUEUE_DEPTH`` 8) take 2,800 um2 as scan flops, so a 128 x 96 um bank was about 62% full before repair.
      - serious
      - The bank outline is sized from the flop count with scan flops and set again from the first synthesis. The specification's count of about 8,900 flops gives about 138 x 102 um.
-     - First synthesis with scan flops mapped, the utilization script on the placed and routed bank, and the CI floorplan check. Not yet run.
+     - First synthesis with scan flops mapped, the utilization script on the placed and routed bank (55.2% on the final bank, in the run record "First routed pass of both levels"), and the CI floorplan check.
    * - R10
      - The spine could not carry its buses. The line-buffer macros block M1 to M4 over 46.8 um of a 56 um spine, and the nets across a cut through the east macro needed 142% of the tracks there.
      - serious
      - The spine height is set by counting the nets across each cut at no more than 70% of the tracks, with M2 at half and one broadcast refill bus, which gives about 86 um.
-     - Top-level global routing after macro placement with no overflow in the spine. Not yet run.
+     - Top-level global routing after macro placement with no overflow in the spine, which the routed top reached (run record "First routed pass of both levels").
    * - R11
      - The port budgets were read from the clock pin, so 400 ps of insertion seemed to consume the AXI output budget. Counted from the mean arrival they do not, but port registers must lie within 45 ps of their level's mean arrival, and the north port wires run about 100 um over the banks on M7 with no buffer.
      - serious
      - The port registers sit at the spine's north edge under the north pins and beside the east AXI pins, balanced to the top's mean arrival, and the SDC counts budgets from the mean arrival.
-     - Placed timing at SS with ideal clocks to every ``trv_``, ``shd_`` and ``axi_`` port, then the sign-off's SDC and clock checks after the tree. Not yet run.
+     - Placed timing at SS with ideal clocks to every ``trv_``, ``shd_`` and ``axi_`` port, then the sign-off's SDC and clock checks after the tree, which pass on the routed top (run record "First routed pass of both levels").
    * - R12
      - The latency count left out the bank input register, which made a READ 8 cycles with no reserve.
      - minor

@@ -1,20 +1,23 @@
 Flow
 ====
 
-Genista-RPC is built in two levels. The bank partition ``rpc_bank`` is placed first and
-handed to the top as a placed abstract, a LEF view and one timing view for each corner. The
+Genista-RPC is built in two levels. The bank partition ``rpc_bank`` is taken to its final
+database first and handed to the top as a LEF view and one timing view for each corner. The
 top ``genista_rpc`` places its four copies (``u_bank0`` to ``u_bank3``) with its own logic
-and macros. Both levels run the same make file, ``flow/flow.mk``, with their settings in
-``flow/rpc_bank.mk`` and ``flow/genista_rpc.mk``. The tools behind each step are named in
-``tools/``.
+and macros, and merges the bank's layout into its GDS. Both levels run the same make file,
+``flow/flow.mk``, with their settings in ``flow/rpc_bank.mk`` and ``flow/genista_rpc.mk``. The
+tools behind each step are named in ``tools/``.
 
 ::
 
-    make -f flow/flow.mk LEVEL=rpc_bank place abstract
-    make -f flow/flow.mk LEVEL=genista_rpc place
+    make final                  # both levels to GDS, the bank first
+    make handoff                # views of both levels in build/handoff
+    make signoff                # the above, then the sign-off of both levels and the own checks
     make -f flow/flow.mk LEVEL=genista_rpc check modes image
 
-The top's first step makes the bank's abstract if it is missing or out of date.
+The top's first step makes the bank's views if they are missing or out of date. A synthesis
+of the top alone may read the views of the placed bank instead (``BANK_SOURCE=7_place``),
+which CI does so that it needs no routed bank.
 
 Stages
 ------
@@ -32,7 +35,12 @@ stage  name                 script                                          writ
 5      global placement     ``flow/global_place.tcl``                       ``5_global_place.odb``, ``.def``, ``.v``
 6      scan chains          ``flow/scan_chains.tcl`` and ``.py``            ``6_chains.odb``, ``.def``, ``scan_chains.json``
 7      placement repair     ``flow/repair.tcl``                             ``7_place.odb``, ``.def``, ``.v``, ``reports/``
-8      abstract (bank)      ``flow/abstract.tcl``                           ``abstract/rpc_bank.lef``, ``rpc_bank_SS.lib`` and so on
+8      clock tree           ``flow/<level>_clock.tcl``                      ``8_cts.odb``, ``.def``, ``.v``
+9      global routing       ``flow/global_route.tcl``                       ``9_global_route.odb``, congestion report
+10     detailed routing     ``flow/detailed_route.tcl``                     ``10_route.odb``, ``.def``, ``.spef``
+11     ECO                  ``flow/eco.tcl``                                ``11_eco.odb``, ``.def``, ``.spef``
+12     final                ``flow/final.tcl``, ``flow/gds.py``             ``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+13     views (bank)         ``flow/abstract.tcl``                           ``abstract/rpc_bank.lef``, ``rpc_bank_SS.lib`` and so on
 =====  ===================  ==============================================  ====================================================
 
 A stage runs again when the content of one of its inputs changes: its scripts, constraints,
@@ -45,11 +53,24 @@ placement also stops on a macro outside the core, off the manufacturing grid or 
 on a supply pin that is on no net, and on a register end without a constraint (the scan inputs
 aside, which the chains join in stage 6). Stage 7 holds every end, the scan inputs too.
 
-The bank's abstract is written in sessions of their own: the LEF with every layer that the
-bank uses closed over its outline (M1 to M6), and each corner's Liberty view (SS, TT and FF)
-with only that corner's libraries loaded. The views are written from
-``constraints/rpc_bank.abstract.sdc``, which has neither drivers nor derates, because the top
-applies its own.
+``flow/clock_repair.tcl`` ends the clock tree stage of both levels. From the clock tree on, every stage loads the slow and the fast corner together, repairs
+setup and hold with margins of 10 ps, and counts the port budgets from the tree's mean arrival.
+Global routing stops on overflow. The ECO stage reads the routed parasitics, repairs what is
+left, legalizes only the new and resized cells and routes again; where the router leaves a
+marker, the wires of the nets at the markers are taken up and routed once more. The final stage
+adds filler and writes the database, DEF, netlist and parasitics, and ``flow/gds.py`` merges
+the cells' layouts (and, at the top, the bank's GDS) in KLayout. The word, ray table and line
+buffer macros have no layout in the kit and stay empty cells in the GDS.
+
+The bank's views are written in sessions of their own from its final database and parasitics:
+the LEF with every layer that the bank uses closed over its outline (M1 to M6), and each
+corner's Liberty view (SS, TT and FF) with only that corner's libraries loaded, because with
+several corners loaded the fast view takes the slow clock-to-output and hides hold misses at
+the top. The views are written from ``constraints/rpc_bank.abstract.sdc``, which has neither
+drivers nor derates, because the top applies its own.
+
+``make scan_def`` writes the chains of a level as a DEF ``SCANCHAINS`` section to
+``handoff/<level>.scandef``, which is kept in the repository for hand-off.
 
 ``make modes`` reads every mode's constraints on the placed level and fails on an unconstrained
 or unclocked end. ``make check`` holds the placed level to the floorplan and scan targets
@@ -164,35 +185,54 @@ Power grid
 level    layers      width (um)      pitch (um)    use
 =======  ==========  ==============  ============  =============================================
 bank     M1, M2      0.018           0.54          rails at every row boundary
-bank     M5          0.12            2.7           straps, joined to the word macros' M4 bars
-bank     M6          0.288           2.7           straps, which are the bank's supply pins
+bank     M5          0.216           2.7           straps, joined to the word macros' M4 bars
+bank     M6          0.288           5.4           straps, which are the bank's supply pins
 top      M1, M2      0.018           0.54          rails in the spine
 top      M5          0.12            2.7           straps in the spine, joined to the macros' M4
 top      M6          0.288           5.4           straps in the spine
-top      M7          0.544           5.4           straps over the whole die, joined to the banks
-top      M8, M9      1.6             10.8          straps over the whole die, fed by the bumps
+top      M7          0.544           2.7           straps over the whole die, joined to the banks
+top      M8, M9      1.6             5.4           straps over the whole die, fed by the bumps
 =======  ==========  ==============  ============  =============================================
 
-Each pitch holds one VDD and one VSS strap. The M6 to M7 and M8 to M9 vias are placed at the
-kit's cut spacing. The bumps stand on a 50 um grid over the die, VDD and VSS alternating, and
-each feeds the M9 straps of its net under its pad. ``flow/bumps.py`` gives these feed points
-from a placed top for the sign-off configuration's power sources.
+Each pitch holds one VDD and one VSS strap. M6 is the only horizontal layer over the bank's
+macros, where every bus between its two logic columns crosses, so the bank's M6 straps stand
+twice as far apart as its M5 straps, which are wider to keep the drop of the denser grid. The M6 to M7 and M8 to M9 vias are placed at the
+kit's cut spacing. The M7 straps stand at half the pitch of the banks' M6 straps, which they
+feed at every crossing. M8 and M9 carry nothing but the supplies, so their straps stand at
+5.4 um and take most of it. The bumps stand on a 50 um grid over the die, VDD and VSS alternating, and each joins
+the M9 straps of its net under its pad, taken as 16 um square, along the pad's whole height.
+``flow/bumps.py`` gives these feed points, five on each strap under a pad, from a routed top
+for the sign-off configuration's power sources.
 
-The bank's own drop was 0.43% on VDD and on VSS with 61 mW from the placement's power estimate
-(ideal clock, 20% input activity), against the specification's 0.6% for the bank. The
-figure is an estimate, since the macros count at their Liberty power and not at the
-specification's 6 mW.
+The bank's own drop, fed over its M6 straps, is 0.20% at the sign-off's workload power of
+52.5 mW (run ``bank.signoff-2``), against the specification's 0.6% for the bank. The top's is
+given with the sign-off results below. Both are estimates, since the macros count at their
+Liberty power and the specification's figures, not at a model of their own.
 
 Clock
 -----
 
-``core_clk`` enters at the die's southwest corner. The top is to route a trunk from the pin to
-the centre of the spine, about 124 um of it on M7 over ``u_bank2`` with no buffer, and split it
-there into four branches to the banks' clock pins, which sit at the middle of each bank's pin
-edge, about 150 um from the centre. The top's own registers get a tree from the same centre,
-balanced to the banks' pin-to-register latency, and the SRAMs' clock pins hang on that register
-tree rather than on a macro tree of their own. Up to placement the flow times with ideal clocks,
-and it estimates clock wires on M5 and above.
+``core_clk`` enters at the die's southwest corner. At the top its wire runs up over
+``u_bank2``, where no buffer can stand, to the second row of the spine, east along the spine's
+south edge and up its middle to the centre, with a ``BUFx16f`` every 50 um (345 um and six
+buffers). From the centre four branches of one length (144 um, four buffers each) run up or
+down the middle of the spine and along its edge to the banks' clock pins at the middle of each
+bank's pin edge. The top's own registers hang on a tree built from a root buffer at the same
+centre with a skew bound of 30 ps. The trunk and branch buffers are fixed, and their wires
+carry a rule of double width and spacing.
+
+The banks' registers lie behind their clock pins by the clock tree path of the bank's slow
+timing view (about 150 ps). The top measures the mean arrival at its registers against the
+banks' pins plus that path, and adds buffers ahead of its register tree's root, or ahead of
+each branch where the top is the later, until the two agree within 8 ps at SS. Five such
+buffers brought the gap from 102 ps to 6 ps.
+
+The tree builder would put the SRAMs on a tree of their own, clocked apart from the registers,
+so at both levels their clock pins leave the clock net while the tree is built. Each then gets
+a copy of the nearest leaf buffer of the register tree, fed from the same net. The bank's own
+tree runs from its clock pin with a skew bound of 30 ps. The TAP's ``tck`` gets a tree of its
+own. Until the tree is built the flow times with ideal clocks, and it estimates clock wires on
+M5.
 
 Scan
 ----
@@ -241,3 +281,24 @@ and the top's from ``axi_arready``, which arrives 500 ps into the period, throug
 ``u_control.u_engine.refill_state`` about 170 um from the east edge. SLVT makes up 8% of the
 bank's cells and 7% of the top's. From run to run of the changing RTL the worst slack moved
 between -66 and +46 ps in the bank and between -5 and +35 ps at the top.
+
+Results after routing
+---------------------
+
+Both levels route with no router violation and no global routing overflow. Slack is the
+sign-off's, at SS, TT and FF in every mode with extracted parasitics, or the flow's own report
+where no sign-off has run on the layout yet.
+
+==================  =========================  ==========  =========  ==========  =====================
+level               run                        setup (ps)  hold (ps)  IR drop     placed cells
+==================  =========================  ==========  =========  ==========  =====================
+``rpc_bank``        ``bank.signoff-2``         +8.8        +12.0      0.20%       50,317
+``genista_rpc``     ``top.signoff-2``          +16.7       +12.4      2.35%       see the run records
+``genista_rpc``     flow report, commit        +18.7       +12.9      not run     
+                    987bb65
+==================  =========================  ==========  =========  ==========  =====================
+
+Flat timing over both levels' netlists and parasitics gives +11.4 ps of setup and +12.2 ps of
+hold in the worst mode, and ``core_clk`` reaches the 38,096 flops of the design between 507
+and 529 ps after the corner pin, within 22.4 ps (run ``checks.final-1``). The macros' Liberty
+is one typical view, so paths that touch them are estimates.

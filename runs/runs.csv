@@ -1,3 +1,8 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
 place-1,273bec0,rpc_bank,placement,21.0,0,,,,12230,ideal clocks at SS with scan flops and 5% OCV; queue depth 4
 place-1,273bec0,genista_rpc,placement,19.1,0,,,,85311,ideal clocks at SS; area includes the four banks as blocks
+route-1,82e7259,rpc_bank,sign-off (bank.signoff-1),4.0,0,13.0,0,0,6681.5,whole sign-off; failed only record and a stale mutants row; area is standard cells only
+route-1,88ff9f8,genista_rpc,sign-off (top.signoff-1),11.8,0,12.4,0,2695,,flow's final report for slack; crossings electrical drc ir (6.53%) failed
+route-2,4e6392d,rpc_bank,sign-off (bank.signoff-2),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS; ir 0.20%; area is standard cells only
+route-2,629ddc8,genista_rpc,sign-off (top.signoff-2),16.7,0,12.4,0,882,9405.4,crossings and ir (2.35%) failed; M4.W.3 open; area is standard cells only
+route-3,987bb65,genista_rpc,final (flow report),18.7,0,12.9,0,,86272,RTL d00ce94; area includes the banks and macros; own checks pass (checks.final-1); flat setup +11.4 hold +12.2
