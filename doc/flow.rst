@@ -292,10 +292,9 @@ where no sign-off has run on the layout yet.
 ==================  =========================  ==========  =========  ==========  =====================
 level               run                        setup (ps)  hold (ps)  IR drop     placed cells
 ==================  =========================  ==========  =========  ==========  =====================
-``rpc_bank``        ``bank.signoff-2``         +8.8        +12.0      0.20%       50,317
+``rpc_bank``        ``bank.signoff-3``         +8.8        +12.0      0.20%       50,317
 ``genista_rpc``     ``top.signoff-2``          +16.7       +12.4      2.35%       see the run records
-``genista_rpc``     flow report, commit        +18.7       +12.9      not run     
-                    987bb65
+``genista_rpc``     ``top.signoff-3``          +27.4       +12.5      2.07%       see the run records
 ==================  =========================  ==========  =========  ==========  =====================
 
 Flat timing over both levels' netlists and parasitics gives +11.4 ps of setup and +12.2 ps of

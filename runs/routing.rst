@@ -104,6 +104,12 @@ straps, one crossing each 5.4 um, so the M7 straps now stand at 2.7 um.
 The sign-off process of the top ran out of memory once beside other runs (about 17 GB for the
 command and 16 GB for one of its proofs), so whole runs now go one at a time.
 
+The third sign-off of the top (run ``top.signoff-3``, layout of commit 987bb65 with the RTL of
+d00ce94) passed ``crossings`` and every timing check, and ``levels`` against the bank's run
+``bank.signoff-3`` on the same RTL. The drop on VSS passed; VDD dropped 2.07%, still over the
+top's 1.8%, with the worst points at the banks. ``M4.W.3`` stayed at 882 markers. Both stay open
+in the pending list.
+
 RTL freeze
 ----------
 

@@ -6,3 +6,5 @@ route-1,88ff9f8,genista_rpc,sign-off (top.signoff-1),11.8,0,12.4,0,2695,,flow's 
 route-2,4e6392d,rpc_bank,sign-off (bank.signoff-2),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS; ir 0.20%; area is standard cells only
 route-2,629ddc8,genista_rpc,sign-off (top.signoff-2),16.7,0,12.4,0,882,9405.4,crossings and ir (2.35%) failed; M4.W.3 open; area is standard cells only
 route-3,987bb65,genista_rpc,final (flow report),18.7,0,12.9,0,,86272,RTL d00ce94; area includes the banks and macros; own checks pass (checks.final-1); flat setup +11.4 hold +12.2
+route-3,987bb65,genista_rpc,sign-off (top.signoff-3),27.4,0,12.5,0,882,9358.9,RTL d00ce94; crossings and levels pass; ir VDD 2.07% open; area is standard cells only
+route-3,4e6392d,rpc_bank,sign-off (bank.signoff-3),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS on RTL d00ce94; area is standard cells only

@@ -5,19 +5,19 @@ genista_rpc,bench_shd_accesses_per_cycle,1
 genista_rpc,bench_trv_accesses_per_cycle,1
 genista_rpc,bench_workload_window_end_ns,16215.2
 genista_rpc,bench_workload_window_start_ns,12579.2
-genista_rpc,cell_area_um2,9405.37
+genista_rpc,cell_area_um2,9358.87
 genista_rpc,core_area_um2,39400.1
 genista_rpc,die_area_um2,121767
-genista_rpc,excepted_endpoints,10932
+genista_rpc,excepted_endpoints,316
 genista_rpc,exceptions,28
-genista_rpc,hold_slack_ns,0.012352
+genista_rpc,hold_slack_ns,0.012523
 genista_rpc,max_delays_ns,30.909
 genista_rpc,period_ns,0.909
-genista_rpc,power_mw,288.674
-genista_rpc,setup_slack_ns,0.016658
-genista_rpc,synth_cells,46044
-genista_rpc,timed_endpoints,118502
-genista_rpc,wire_length_um,1.14335e+06
+genista_rpc,power_mw,288.526
+genista_rpc,setup_slack_ns,0.027394
+genista_rpc,synth_cells,45986
+genista_rpc,timed_endpoints,118497
+genista_rpc,wire_length_um,1.14175e+06
 rpc_bank,bench_lines_per_cycle,0.2375
 rpc_bank,bench_read_latency_cycles,6
 rpc_bank,bench_shd_accesses_per_cycle,1
