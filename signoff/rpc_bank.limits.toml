@@ -7,8 +7,9 @@ cells = 48000
 
 [limits]
 # 3% per rail at 1.25 times full-load power is 2.4% at full-load power,
-# shared as 0.6% in the bank and 1.8% in the top, because the drops add
-ir_drop_pct = 0.6
+# shared as 0.25% in the bank and 2.15% in the top, because the drops add;
+# the shares follow the first routed levels, where the bank dropped 0.20%
+ir_drop_pct = 0.25
 
 [routing]
 top_layer = "M6"
@@ -30,3 +31,9 @@ name = "core_clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# the outline at 54% utilization, set at RTL freeze from the frozen RTL's
+# standard-cell area and the four word macros
+[[goal]]
+figure = "die_area_um2"
+max = 18500
