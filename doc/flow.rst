@@ -205,7 +205,7 @@ the M9 straps of its net under its pad, taken as 16 um square, along the pad's w
 for the sign-off configuration's power sources.
 
 The bank's own drop, fed over its M6 straps, is 0.20% at the sign-off's workload power of
-52.5 mW (run ``bank.signoff-2``), against the specification's 0.6% for the bank. The top's is
+52.5 mW (run ``bank.signoff-2``), against the specification's 0.25% for the bank (0.6% before RTL freeze). The top's is
 given with the sign-off results below. Both are estimates, since the macros count at their
 Liberty power and the specification's figures, not at a model of their own.
 

@@ -296,6 +296,8 @@ spine               288 x 86 um, with the ray table register files             2
 
 The spine's size is set by its wires, not its cells, so its standard-cell utilization stays low.
 
+The outline was set again at RTL freeze from the first routed levels. The bank is 150.2 x 118.8 um of core (die 18,132 um2) at 55.4% utilization, and the top is about 322.6 x 377.5 um (121,767 um2) with a 129.6 um spine, which the nets across the line-buffer cut set. The specification's outline goals hold the die at no more than 18,500 um2 for the bank (its outline at 54%) and 123,500 um2 for the top.
+
 Layers
 ~~~~~~
 
@@ -354,7 +356,7 @@ Budgets count from the mean clock arrival at the registers, so insertion delay d
 Power
 -----
 
-Each rail may drop at most 3% statically at 1.25 times full-load power. Drop scales with current, so at full-load power the levels share 2.4%, as 0.6% in the bank and 1.8% at the top, because their drops add. At 0.63 V these are 3.8 mV and 11.3 mV. Full load is both ports saturated with continuous spill and refill, which is the testbench's workload run, and that run also gives the activity for power.
+Each rail may drop at most 3% statically at 1.25 times full-load power. Drop scales with current, so at full-load power the levels share 2.4%, because their drops add. The share is 0.25% in the bank and 2.15% at the top (1.6 mV and 13.5 mV at 0.63 V). It was first set as 0.6% and 1.8%, and was moved at RTL freeze to follow the first routed levels, which dropped 0.20% in the bank and 2.07% at the top. Full load is both ports saturated with continuous spill and refill, which is the testbench's workload run, and that run also gives the activity for power.
 
 =========================  =====  =============  ==========
 macro                      count  power for IR   total
