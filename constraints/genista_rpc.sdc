@@ -1,3 +1,8 @@
+# the mode files set mode, and view for the timing views, which leave drivers and derates to the core
+if {![info exists view]} {
+    set view 0
+}
+
 # core_clk
 if {$mode in {shift capture}} {
     set core_period 10000.0
@@ -15,13 +20,15 @@ set_clock_uncertainty -setup 27 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # on-chip variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+if {!$view} {
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
 
-# the ray table and line buffer macros have one typical view for every corner, so their own
-# delays take 10%, while the banks' views are made for each corner and take the 5% above
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+    # the ray table and line buffer macros have one typical view for every corner, so their own
+    # delays take 10%, while the banks' views are made for each corner and take the 5% above
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+}
 
 # test controls
 switch $mode {
@@ -91,8 +98,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # outside loads and drivers
 set_load 4.0 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk tck}]
+if {!$view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk tck}]
+}
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

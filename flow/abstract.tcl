@@ -5,7 +5,7 @@ if {[info exists env(PARASITICS)]} {
     read_spef $env(PARASITICS)
 }
 
-# only the routing layers of the block are closed, and the top crosses it above M6
+# only the routing layers of the level are closed, so the parent can cross it above them
 if {$env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $out/$env(DESIGN).lef
 } else {

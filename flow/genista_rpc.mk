@@ -23,6 +23,7 @@ CHECK_ARGS = --lef $(BLOCK_LEFS) --other-chains $(BANK_OUT)/scan_chains.json
 # constraints
 SDC_BODY = constraints/genista_rpc.sdc
 SDC_LAYOUT = constraints/genista_rpc.layout.sdc
+SDC_ABSTRACT = constraints/genista_rpc.abstract.sdc
 MODES = func mbist tap shift capture
 
 # signal layers M1 to M7; M8 and M9 carry the supplies
