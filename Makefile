@@ -55,20 +55,12 @@ final:
 	$(FLOW) LEVEL=rpc_bank final abstract
 	$(FLOW) LEVEL=genista_rpc final
 
-# the hand-off views of both levels in build/handoff: GDS, LEF, Liberty of the bank, netlists,
-# parasitics, constraints and the scan-chain definitions, which are also kept in handoff/
-HANDOFF = build/handoff
+# the hand-off views of both levels in build/handoff: databases, GDS, netlists, parasitics,
+# constraints of every mode, LEF, Liberty and the scan-chain definitions
 .PHONY: handoff
-handoff: final
-	$(FLOW) LEVEL=rpc_bank scan_def
-	$(FLOW) LEVEL=genista_rpc scan_def
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/ && \
-	  for suffix in gds v spef; do mv $(HANDOFF)/final.$$suffix $(HANDOFF)/$$level.$$suffix; done && \
-	  cp constraints/$$level.*.sdc handoff/$$level.scandef $(HANDOFF)/ || exit 1; \
-	done
-	cp build/rpc_bank/abstract/rpc_bank.lef build/rpc_bank/abstract/rpc_bank_*.lib $(HANDOFF)/
+handoff:
+	$(FLOW) LEVEL=rpc_bank views
+	$(FLOW) LEVEL=genista_rpc views
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did

@@ -114,7 +114,7 @@ cts: $(OUT)/8_cts.odb
 global_route: $(OUT)/9_global_route.odb
 route: $(OUT)/10_route.odb
 eco: $(OUT)/11_eco.odb
-final: $(OUT)/final.gds $(OUT)/final.v
+final: $(OUT)/final.gds $(OUT)/final.v $(OUT)/$(DESIGN).scandef
 
 # clock tree, with the macros' clock pins on the register tree, then timing repair at both corners
 $(OUT)/8_cts.inputs: $(OUT)/7_place.odb FORCE
@@ -176,15 +176,37 @@ $(ABSTRACT)/inputs: $(OUT)/$(ABSTRACT_SOURCE).odb FORCE
 $(ABSTRACT)/$(DESIGN).lef: $(ABSTRACT)/inputs
 	$(call layout,abstract_lef,STAGE_IN=$(OUT)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(ABSTRACT) VIEW=lef SDC_LAYOUT=$(SDC_ABSTRACT) $(ABSTRACT_ENV),flow/abstract.tcl)
 $(ABSTRACT)/$(DESIGN)_%.lib: LIB_FILES = $(call corner_libs,$*)
+$(ABSTRACT)/$(DESIGN)_%.lib: MACRO_LIBS = $(call corner_macro_libs,$*)
 $(ABSTRACT)/$(DESIGN)_%.lib: $(ABSTRACT)/inputs
 	$(call layout,abstract_$*,STAGE_IN=$(OUT)/$(ABSTRACT_SOURCE).odb ABSTRACT_DIR=$(ABSTRACT) VIEW=$* SDC_LAYOUT=$(SDC_ABSTRACT) $(ABSTRACT_ENV),flow/abstract.tcl)
 
-# the scan-chain definition of the level, kept in the repository for hand-off
-.PHONY: scan_def
-scan_def: handoff/$(LEVEL).scandef
-handoff/$(LEVEL).scandef: $(OUT)/6_chains.odb flow/scan_def.py
-	mkdir -p handoff
+# the scan-chain definition of the level, as built and as kept in the repository for hand-off;
+# sign-off compares the two, and scan_def renews the kept one
+.PHONY: scan_def views
+$(OUT)/$(DESIGN).scandef: $(OUT)/6_chains.odb flow/scan_def.py
 	$(PYTHON) flow/scan_def.py --chains $(OUT)/scan_chains.json --out $@
+scan_def: $(OUT)/$(DESIGN).scandef
+	mkdir -p handoff
+	cp $< handoff/$(LEVEL).scandef
+
+# hand-off views of the level: database, GDS, netlist, parasitics, the constraints of every mode
+# as the layout tool resolves them, LEF, Liberty at the slow and the fast corner, scan chains
+HANDOFF = build/handoff
+MODE_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN).$(mode).sdc)
+views: final abstract $(MODE_SDCS)
+	mkdir -p $(HANDOFF)
+	cp $(OUT)/final.odb $(HANDOFF)/$(DESIGN).odb
+	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(OUT)/$(DESIGN).scandef $(HANDOFF)/$(DESIGN).scandef
+	cp $(ABSTRACT)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+	cp $(ABSTRACT)/$(DESIGN)_SS.lib $(ABSTRACT)/$(DESIGN)_FF.lib $(HANDOFF)/
+# the kit has one set of extraction rules, so the slow and the fast parasitics are one extraction
+	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN)_SS.spef
+	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN)_FF.spef
+$(HANDOFF)/$(DESIGN).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $(SDC_BODY) flow/mode_sdc.tcl
+	mkdir -p $(HANDOFF)
+	$(call layout,sdc_$*,STAGE_IN=$(OUT)/final.odb SDC_LAYOUT=constraints/$(DESIGN).$*.sdc SDC_OUT=$@ $(TREE_ENV),flow/mode_sdc.tcl)
 
 # pictures of the placed and the routed level
 image: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
