@@ -7,6 +7,8 @@ EQUIV ?= eqcheck
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_EFFORT ?= medium
+# the same with every module kept, for cell counts by unit
+UNITS_RUN = $(SYNTH) tools/synth_units.tcl
 
 # a layout script runs to its end in a fresh session; the first word after it is the log
 PNR_RUN = $(PNR) -no_splash -no_init -exit -threads $(THREADS) -log
