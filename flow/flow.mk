@@ -61,6 +61,14 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
 	mkdir -p $(OUT)/logs $(OUT)/stages
 	STAGE_DIR=$(OUT) SDC_FILE=$(SDC_LAYOUT) $(SYNTH_RUN) 2> $(OUT)/logs/1_synth.log || (tail -20 $(OUT)/logs/1_synth.log; false)
 
+# the cells of every unit, from a synthesis that keeps the hierarchy, for the size table of the
+# specification; the layout never reads it
+.PHONY: units
+units: $(OUT)/units/synth_units.txt
+$(OUT)/units/synth_units.txt: $(OUT)/1_synth.inputs
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) SDC_FILE=$(SDC_LAYOUT) $(UNITS_RUN) 2> $(@D)/synth.log || (tail -20 $(@D)/synth.log; false)
+
 # outline, macros, pins and taps
 $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS) -- $(TOOL_SETTINGS) $(FLOORPLAN_SETTINGS)
