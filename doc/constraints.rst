@@ -14,8 +14,9 @@ level              modes                                                   files
 
 Two more files serve the layout. ``*.layout.sdc`` is the functional mode with the scan
 controls left free, so that the placement and its repairs see the shift paths as well.
-``rpc_bank.abstract.sdc`` is the same without drivers and derates, for the bank's timing
-views, because the top applies its own drivers and derates to the bank as a cell.
+``*.abstract.sdc`` is the same without drivers and derates, for the timing views of each
+level, because the parent (the top for a bank, the ray-tracing core for the top) applies its
+own drivers and derates to the level as a cell.
 
 Clocks
 ------
