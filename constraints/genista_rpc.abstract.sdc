@@ -1,3 +1,3 @@
 set mode layout
-set view 1
+set timing_view 1
 source constraints/genista_rpc.sdc

@@ -1,6 +1,7 @@
-# the mode files set mode, and view for the timing views, which leave drivers and derates to the core
-if {![info exists view]} {
-    set view 0
+# the mode files set mode, and timing_view for the timing views, which leave drivers and derates
+# to the core; not view as in the bank, because the clock script sets a variable of that name
+if {![info exists timing_view]} {
+    set timing_view 0
 }
 
 # core_clk
@@ -20,7 +21,7 @@ set_clock_uncertainty -setup 27 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # on-chip variation
-if {!$view} {
+if {!$timing_view} {
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
 
@@ -98,7 +99,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # outside loads and drivers
 set_load 4.0 [all_outputs]
-if {!$view} {
+if {!$timing_view} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {core_clk tck}]
 }
