@@ -22,6 +22,55 @@ top           ``genista_rpc``  one                                          16,0
 
 The top's other instances are ``u_trv_port`` and ``u_shd_port`` (port front ends), ``u_config`` (configuration decoder), ``u_control`` (activation unit and spill and refill engine), ``u_tap``, ``u_mbist``, ``u_reset_sync`` and ``u_quiesce_sync``. Sizes and codes are defined once in the package ``rpc_pkg``.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The first synthesis gave 41,494 cells for the bank and 45,986 for the top's own logic, against the estimates of 24,000 and 16,000. The tables below split these counts by unit. They come from a synthesis with every module kept and logic optimised across the module borders (``make -f flow/flow.mk LEVEL=rpc_bank units``, and ``LEVEL=genista_rpc``, at commit 8a8b476 with the RTL of d00ce94), whose totals equal those of the flat synthesis that the layout reads. Cells that the optimisation moved out of a unit are counted at the level itself. Cell counts exclude the macros, and flops are the ``DFFHQNx1`` cells that become scan flops.
+
+The plan estimated the bank's flops by unit at ``QUEUE_DEPTH`` 8 (table under Floorplan) and its other cells only in total. The design is built at ``QUEUE_DEPTH`` 4.
+
+==================================================  =================================  ==============  ======  =======
+unit                                                instances                          flops (plan)    flops   cells
+==================================================  =================================  ==============  ======  =======
+slot state                                          ``u_slots``                        4,096           4,352   16,273
+free list (the free map is the slots' valid bits)   ``u_free_list``                    256             40      600
+request queues                                      ``u_trv_queue``, ``u_shd_queue``   2,256           1,136   3,938
+macro wrappers                                      ``u_word0`` to ``u_word3``         552             0       1,322
+spill path                                          ``u_spill``                        782             568     3,514
+refill path                                         ``u_refill``                       522             565     1,196
+read pipeline and response registers                ``u_pipeline``                     302             353     3,747
+sweep, pins and MBIST collar                        ``u_sweep``, ``u_pins``,           about 150       92      3,056
+                                                    ``u_mbist``
+arbitration and multiplexers at the bank level      ``rpc_bank``                                       1       7,848
+total                                                                                  about 8,900     7,107   41,494
+plan's estimate of all cells                                                                                   24,000
+==================================================  =================================  ==============  ======  =======
+
+The flops came out below the plan, mostly because the queues are half as deep and the macro wrappers hold no registers. The other cells came out at 34,387 against 16,300, about 4.8 for each flop instead of 2.1. Most of them lie in the slot state (11,921 beside its 4,352 flops), which several units read and write by slot number, and in the multiplexers at the bank level (7,848).
+
+The plan estimated the top's cells in total only.
+
+==================================================  ======================================  ======  =======
+unit                                                instances                               flops   cells
+==================================================  ======================================  ======  =======
+port front ends with response buffers and the       ``u_trv_port``, ``u_shd_port``          4,524   19,946
+response crossbar
+activation unit with the ray table's wrappers       ``u_control.u_activation``              2,107   9,525
+spill and refill engine, AXI master and line        ``u_control.u_engine``                  2,871   13,287
+buffer wrappers
+MBIST engines of the ray table and line buffer,     ``u_control``                           39      1,095
+and the control glue
+configuration decoder                               ``u_config``                            56      132
+TAP                                                 ``u_tap``                               98      253
+MBIST controller                                    ``u_mbist``                             39      96
+reset and quiesce synchronizers                     ``u_reset_sync``, ``u_quiesce_sync``    4       8
+request crossbar and glue at the top level          ``genista_rpc``                         6       1,644
+total                                                                                       9,744   45,986
+plan's estimate                                                                                     16,000
+==================================================  ======================================  ======  =======
+
+The port front ends take 43% of the top. Each holds an 8-entry response buffer of 128-bit words with its order queue and the queue of owed ACTIVATE answers, all in registers, and the merge of the two answer streams at the output. The spill and refill engine holds the state of the 64 buffer lines, the retry count of each spill, and the AXI request and data registers beside its 256-bit data paths. The top's cell setting in the specification's limits is 48,000, from the synthesized 45,986.
+
 Function
 --------
 
@@ -417,9 +466,4 @@ reset           effect
 Integration notes
 -----------------
 
-* The AXI interface is reset with ``core_rst_n``. The integrator must either share that reset with L2's port, as AXI requires, or assert ``core_rst_n`` only after ``quiesce_ack``. A core reset in the middle of a write burst otherwise leaves L2 out of step with every later burst.
-* ``quiesce_req`` is asynchronous and is held until ``quiesce_ack`` rises. ``quiesce_ack`` is a register, to be sampled through a synchronizer on the reset controller's clock.
-* MBIST writes every macro, so the ray payloads and the ray table are lost. After an MBIST run the ports stay closed until the next core reset. Quiesce before starting a run.
-* L2 must reserve 128 KiB at the spill base (2,048 rays of 64 bytes), aligned to 64 bytes. Spilling stays disabled until the base is written and spilling enabled by CONFIG.
-* The IDCODE is chosen by the integrator (Test chapter).
-* The bank's views (LEF, Liberty per corner, netlist) are handed off with the top, and the bank is placed as drawn in the north row and mirrored about the horizontal axis in the south row.
+What the ray-tracing core must provide and observe when it places the block (pins, clocks, reset and quiesce order, port budgets, supply, the timing views, and the scan and MBIST hookup) is given in the Integration chapter.
