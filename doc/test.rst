@@ -98,14 +98,36 @@ bits     status
 
 Busy is high while a start request is being passed to the controller and while a run is in progress. Done is high once a run has ended and its results are stored, and reads 0 while a start request is still in flight, so that a read just after MBIST_START never returns the previous run's result. The fail flags are valid when done is 1. A flag of 1 marks a failing macro.
 
-=============  ================================================
-fail flag      macro
-=============  ================================================
-4b + k         bank b (0 to 3), word k (0 to 3) macro
-16 + k         ray table macro k (0 to 3)
-20             line buffer, low half of each line
-21             line buffer, high half of each line
-=============  ================================================
+==========  =========  ========================================================================================
+status bit  fail flag  macro instance in the final netlists
+==========  =========  ========================================================================================
+0                      done
+1                      busy
+2           0          ``u_bank0`` / ``u_word0.u_macro`` (``fakeram_256x128``)
+3           1          ``u_bank0`` / ``u_word1.u_macro`` (``fakeram_256x128``)
+4           2          ``u_bank0`` / ``u_word2.u_macro`` (``fakeram_256x128``)
+5           3          ``u_bank0`` / ``u_word3.u_macro`` (``fakeram_256x128``)
+6           4          ``u_bank1`` / ``u_word0.u_macro`` (``fakeram_256x128``)
+7           5          ``u_bank1`` / ``u_word1.u_macro`` (``fakeram_256x128``)
+8           6          ``u_bank1`` / ``u_word2.u_macro`` (``fakeram_256x128``)
+9           7          ``u_bank1`` / ``u_word3.u_macro`` (``fakeram_256x128``)
+10          8          ``u_bank2`` / ``u_word0.u_macro`` (``fakeram_256x128``)
+11          9          ``u_bank2`` / ``u_word1.u_macro`` (``fakeram_256x128``)
+12          10         ``u_bank2`` / ``u_word2.u_macro`` (``fakeram_256x128``)
+13          11         ``u_bank2`` / ``u_word3.u_macro`` (``fakeram_256x128``)
+14          12         ``u_bank3`` / ``u_word0.u_macro`` (``fakeram_256x128``)
+15          13         ``u_bank3`` / ``u_word1.u_macro`` (``fakeram_256x128``)
+16          14         ``u_bank3`` / ``u_word2.u_macro`` (``fakeram_256x128``)
+17          15         ``u_bank3`` / ``u_word3.u_macro`` (``fakeram_256x128``)
+18          16         ``u_control.u_activation.u_table.gen_macro[0].u_macro.u_macro`` (``fakeregfile_128x64``)
+19          17         ``u_control.u_activation.u_table.gen_macro[1].u_macro.u_macro`` (``fakeregfile_128x64``)
+20          18         ``u_control.u_activation.u_table.gen_macro[2].u_macro.u_macro`` (``fakeregfile_128x64``)
+21          19         ``u_control.u_activation.u_table.gen_macro[3].u_macro.u_macro`` (``fakeregfile_128x64``)
+22          20         ``u_control.u_engine.u_lines.u_low.u_macro`` (``fakeram7_64x256``)
+23          21         ``u_control.u_engine.u_lines.u_high.u_macro`` (``fakeram7_64x256``)
+==========  =========  ========================================================================================
+
+A bank macro is named inside the bank's own netlist, under the bank instance of the top. The status register shifts out least significant bit first, so the first bit on ``tdo`` is done, the second busy, and the third the fail flag of ``u_bank0`` / ``u_word0.u_macro``.
 
 The start request is issued on the rising edge of ``tck`` that leaves Update-DR. A start while a run is in progress is ignored, and the run continues.
 
@@ -127,6 +149,19 @@ Step counts are ``tck`` cycles from Run-Test/Idle back to Run-Test/Idle. At 50 M
 7    DR scan of 24 bits, repeated until done reads 1                  29 each
 8    pass when every fail flag is 0
 ===  ===============================================================  ==========
+
+Each scan starts and ends in Run-Test/Idle. The ``tms`` values below are given one a ``tck`` cycle, and ``tdi`` is sampled on the rising edge of ``tck`` in Shift-IR and Shift-DR, least significant bit first.
+
+=================  ==========================  =================================================
+access             ``tms``                     ``tdi`` while shifting
+=================  ==========================  =================================================
+IR scan            1 1 0 0, then 0 0 0 1,      instruction bits 0 to 3 (MBIST_START: 0 0 1 0,
+                   then 1 0                    MBIST_STATUS: 1 0 1 0, IDCODE: 1 0 0 0)
+DR scan of n bits  1 0 0, then n - 1 zeros     the register's bits from bit 0 (the start
+                   and a 1, then 1 0           register: 1, status and identification: any)
+=================  ==========================  =================================================
+
+The last shifted bit goes with ``tms`` high, which leaves the shift state. An IR scan returns ``0001`` on ``tdo``, bit 0 first, and a DR scan returns the captured value, bit 0 first. The status register is 24 bits long between ``tdi`` and ``tdo``, so a longer scan returns ``tdi``'s own bits after bit 23.
 
 ``core_clk`` must run and ``core_rst_n`` must be released before step 4. Steps 3 to 7 take at least 174 ``tck`` cycles, which is 3,828 core cycles. With a wait of 20 ``tck`` cycles between status reads, the whole procedure from step 3 to the status read that shows done measured 4,444 core cycles in simulation, against the specification's limit of 50,000.
 
@@ -166,17 +201,67 @@ Every signal is sent from a register and is stable for many cycles of the receiv
 Scan
 ----
 
-Scan is mux-D with the kit's scan flops, which are swapped in after the floorplan and stitched by placement. Chains stay inside one level. The TAP and the reset synchronizer are not on chains. Shift and capture run on ``core_clk`` at 100 MHz.
+Scan is mux-D with the kit's ``SDFHx1`` scan flops, which are swapped in after the floorplan and stitched by placement. Chains stay inside one level. The TAP and the synchronizers are not on chains. Shift and capture run on ``core_clk`` at 100 MHz.
 
-=================  ====  ========================  =======================================================
-port               dir   bits                      function
-=================  ====  ========================  =======================================================
-``scan_en``        in    1                         shift when high, capture when low
-``scan_mode``      in    1                         test mode
-``scan_in``        in    ``SCAN_CHAINS`` (80)      one chain input each
-``scan_out``       out   ``SCAN_CHAINS`` (80)      one chain output each
-=================  ====  ========================  =======================================================
+=================  ====  ======  ==========================================================
+port               dir   bits    function
+=================  ====  ======  ==========================================================
+``scan_mode``      in    1       test mode, high for the whole test
+``scan_en``        in    1       shift when high, capture when low
+``scan_in``        in    86      one chain input each
+``scan_out``       out   86      one chain output each
+=================  ====  ======  ==========================================================
 
-``SCAN_CHAINS`` is ``TOP_SCAN_CHAINS`` (16) at the top plus ``BANK_SCAN_CHAINS`` (16) for each bank, and is fixed after the first synthesis. Chain lengths are within 5% of each other, and a lockup latch is placed wherever a chain crosses between clock branches.
+The width is ``SCAN_CHAINS`` of the package, ``TOP_SCAN_CHAINS`` (22) plus ``BANK_SCAN_CHAINS`` (16) for each bank. The chain definitions are ``handoff/rpc_bank.scandef`` and ``handoff/genista_rpc.scandef``, in the SCANCHAINS form of DEF. They list every chain's cells in shift order, from ``SI`` to ``QN``, and each is written from the layout that the hand-off views come from.
 
-With ``scan_mode`` high the reset synchronizer is bypassed, so that ``core_rst_n`` drives the core reset directly from the pin. Every clock gate has its test enable on ``scan_en`` and is open during shift. No port accepts a transfer while ``scan_mode`` is high. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
+=============  ======  ======================  ======================  ===========  ==================
+level          chains  pins at the top         pins at the level       flops        lengths
+=============  ======  ======================  ======================  ===========  ==================
+top            22      ``scan_in[k]``,         the same                9,640        438 to 439
+                       ``scan_out[k]``, k = 0
+                       to 21
+bank b         16      ``scan_in[22+16b+k]``,  ``scan_in[k]``,         7,107 each   444 to 445
+(0 to 3)               ``scan_out[22+16b+k]``  ``scan_out[k]``,
+                                               k = 0 to 15
+=============  ======  ======================  ======================  ===========  ==================
+
+All 86 chains hold 38,068 flops, and the longest takes 445 shift cycles. ``SDFHx1`` has only the inverting output ``QN``, so a value is inverted at every flop it passes. A bit shifted into a chain of n flops leaves ``scan_out`` inverted if n is odd, and a flop at position p (0 next to ``scan_in``) holds the shifted bit inverted p + 1 times.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock branch to another. Every flop of a chain hangs on one branch: in a bank all flops are under the bank's ``core_clk`` pin, and at the top all chained flops are under the register tree of ``core_clk`` (``clock_registers_root_1``), since the ``tck`` flops of the TAP are off the chains. No chain crosses a branch, so the present chains hold no lockup latch. The layout checks this after the clock tree is built (``branch crossings 0`` in the clock-tree log of each level) and stops if a crossing lacks its latch.
+
+Sequence
+~~~~~~~~
+
+The constraints give the tester 40% of the 10 ns period on each side. ``scan_in``, ``scan_en``, ``scan_mode`` and ``core_rst_n`` may change from the rising edge of ``core_clk`` on and must be stable 4 ns after it. ``scan_out`` changes no earlier than the rising edge and is valid from 6 ns after it, so it is read in the last 4 ns before the next rising edge. Every other input may hold any value, because no port accepts a transfer while ``scan_mode`` is high.
+
+#. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and hold ``trst_n`` at 0 for the whole test, which keeps the TAP in reset.
+#. Pulse ``core_rst_n`` low for at least two ``core_clk`` cycles and then hold it high. With ``scan_mode`` high the pin drives the synchronous reset of every register directly, without the synchronizer, so a pattern may also drive it low in capture.
+#. Shift: 445 cycles with ``scan_en`` at 1, one bit into each ``scan_in`` a cycle. On a chain shorter than 445 flops the first bits pass through and out during the load.
+#. Capture: set ``scan_en`` to 0, give one rising edge of ``core_clk``, and set ``scan_en`` back to 1 for the next cycle.
+#. Unload and load: 445 shift cycles, reading each ``scan_out`` while the next pattern goes in.
+
+The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (512 in the bank and 1,805 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
+
+Simulation on the final netlists
+--------------------------------
+
+The project's own checks ran on the final netlists of both levels (run ``checks.final-1``, layout of commit 987bb65 with the RTL of d00ce94), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 86 chains.
+
+=============================  =====================================================================
+check                          result
+=============================  =====================================================================
+scan, bank                     16 chains, 7,107 flops, 445 shifts, no mismatch in load, capture or
+                               unload (512 unknown captures)
+scan, top with the banks       86 chains, 38,068 flops, 445 shifts, no mismatch (1,805 unknown
+                               captures)
+MBIST through the TAP          3,828 core cycles from the start to done, fail flags ``000000``
+MBIST with one stuck bit       3,828 core cycles, fail flags ``000200`` (flag 9,
+in ``u_bank2`` word 1          ``u_bank2`` / ``u_word1.u_macro``), as expected
+four-state reset               no unknown control output at either level, from the third cycle of
+                               reset to 300 cycles after its release
+=============================  =====================================================================
+
+The MBIST run reads the status once, 174 ``tck`` cycles after step 3, and the procedure above takes the same count. The scan runs check every flop after each load, every clocked flop after the capture, and every ``scan_out`` bit in the unload.
