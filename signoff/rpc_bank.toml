@@ -72,3 +72,30 @@ reason = "the layout swaps every flop for a scan flop and stitches the chains by
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the bank has no clock gates and no reset bypass, so test mode changes nothing in it"
+
+# the committed scan-chain definition is the one that the layout just stitched
+[[rebuilt]]
+committed = "handoff/rpc_bank.scandef"
+built = "build/rpc_bank/rpc_bank.scandef"
+
+# the project's own checks of the bank, each on a bad input
+[[fault]]
+name = "floorplan_bad_bank"
+build = "cp tests/cases/check_floorplan/bad_bank.def build/rpc_bank/7_place.def && cp tests/cases/check_floorplan/bad_bank_chains.json build/rpc_bank/scan_chains.json"
+command = "python3 flow/check_floorplan.py --level rpc_bank --def build/rpc_bank/7_place.def --chains build/rpc_bank/scan_chains.json --settings flow/rpc_bank.mk"
+says = "FAIL  macro orientation: MY MY MY R0"
+needs = ["build/rpc_bank/7_place.def", "build/rpc_bank/scan_chains.json"]
+
+[[fault]]
+name = "utilization_thin_bank"
+build = "python3 tests/faults/thin_placement.py build/rpc_bank/final.def build/rpc_bank/final.def"
+command = "python3 -B checks/utilization.py --level rpc_bank -- flow/check_floorplan.py --level rpc_bank --def build/rpc_bank/final.def --chains build/rpc_bank/scan_chains.json --settings flow/rpc_bank.mk"
+says = "FAIL  utilization rpc_bank:"
+needs = ["build/rpc_bank/final.def", "build/rpc_bank/scan_chains.json"]
+
+[[fault]]
+name = "slvt_share_over_limit"
+build = "cp tests/cases/slvt_share/over_limit.v build/rpc_bank/final.v"
+command = "python3 -B checks/slvt_share.py build/rpc_bank/final.v"
+says = "FAIL  over_limit: 4 SLVT of 10 cells, 40.0%"
+needs = ["build/rpc_bank/final.v"]
