@@ -10,6 +10,7 @@ Genista-RPC is the ray payload and hit-attribute cache of a GPU ray-tracing core
    interface
    microarchitecture
    test
+   integration
    model_checking
    constraints
    flow
