@@ -62,15 +62,19 @@ adds filler and writes the database, DEF, netlist and parasitics, and ``flow/gds
 the cells' layouts (and, at the top, the bank's GDS) in KLayout. The word, ray table and line
 buffer macros have no layout in the kit and stay empty cells in the GDS.
 
-The bank's views are written in sessions of their own from its final database and parasitics:
-the LEF with every layer that the bank uses closed over its outline (M1 to M6), and each
-corner's Liberty view (SS, TT and FF) with only that corner's libraries loaded, because with
-several corners loaded the fast view takes the slow clock-to-output and hides hold misses at
-the top. The views are written from ``constraints/rpc_bank.abstract.sdc``, which has neither
-drivers nor derates, because the top applies its own.
+The views of each level are written in sessions of their own from its final database and
+parasitics: the LEF with every layer that the level uses closed over its outline (M1 to M6 in
+the bank, M1 to M9 at the top), and each corner's Liberty view (SS, TT and FF) with only that
+corner's libraries loaded, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the parent. The views are written from
+``constraints/<level>.abstract.sdc``, which has neither drivers nor derates, because the parent
+(the top for the bank, the ray-tracing core for the top) applies its own.
 
-``make scan_def`` writes the chains of a level as a DEF ``SCANCHAINS`` section to
-``handoff/<level>.scandef``, which is kept in the repository for hand-off.
+The final stage also writes the chains of the level as a DEF ``SCANCHAINS`` section to
+``build/<level>/<level>.scandef``. The sign-off compares it with ``handoff/<level>.scandef``,
+which is kept in the repository for hand-off, and ``make -f flow/flow.mk LEVEL=<level> scan_def``
+renews the kept copy. ``make handoff`` collects the views of both levels in ``build/handoff``,
+with the constraints of every mode as the layout tool resolves them on the final database.
 
 ``make modes`` reads every mode's constraints on the placed level and fails on an unconstrained
 or unclocked end. ``make check`` holds the placed level to the floorplan and scan targets
