@@ -1,6 +1,5 @@
 # Genista-RPC: models, tests, layout and sign-off of both levels
 
-LEVELS = rpc_bank genista_rpc
 THREADS ?= 8
 FLOW = $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
