@@ -63,10 +63,12 @@ handoff:
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
+# a release passes SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/rpc_bank.toml || status=1; \
-	signoff run signoff/genista_rpc.toml || status=1; \
+	signoff run signoff/rpc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/genista_rpc.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks STAGE=final || status=1; \
 	exit $$status
 
