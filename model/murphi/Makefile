@@ -6,9 +6,11 @@ TIME_LIMIT ?= 300
 OUT ?= $(abspath ../../build/murphi)
 
 # checks: model and the constants that differ from the model's own
-checks := protocol_ports protocol_quiesce protocol_shared protocol_slots activation_trv activation_shd activation_entries
+checks := protocol_ports protocol_lines protocol_quiesce protocol_shared protocol_slots activation_trv activation_shd activation_entries
 protocol_ports_model := protocol.m
 protocol_ports_set :=
+protocol_lines_model := protocol.m
+protocol_lines_set := LINES=2 RESERVE=1
 protocol_quiesce_model := protocol.m
 protocol_quiesce_set := QUIESCE=true CONFIG=true
 protocol_shared_model := protocol.m
@@ -24,7 +26,7 @@ activation_entries_set := ENTRIES=2 PROVE_ANSWERS=false
 
 # faults: check that shows each, and the message that it must fail with
 faults := pin_ignored early_refill unpin_bypass port_blocks quiesce_sweep shared_pin gone_waits no_full \
-          own_pin_kept disable_race table_bypass merge_bypass claim_block pipeline_own_pin
+          own_pin_kept disable_race early_handover no_reserve table_bypass merge_bypass claim_block pipeline_own_pin
 pin_ignored_check := protocol_ports
 pin_ignored_set := FAULT=1
 pin_ignored_message := a live handle names a valid, idle slot
@@ -55,6 +57,12 @@ own_pin_kept_message := RELEASE of the only holder refused
 disable_race_check := protocol_quiesce
 disable_race_set := FAULT=10
 disable_race_message := no ray is spilled while spilling is disabled
+early_handover_check := protocol_ports
+early_handover_set := FAULT=11
+early_handover_message := waiter pin refused after its entry handed over the own pin
+no_reserve_check := protocol_lines
+no_reserve_set := FAULT=12
+no_reserve_message := spill lines leave the reserve to refill data
 table_bypass_check := activation_trv
 table_bypass_set := FAULT=1
 table_bypass_message := deadlock

@@ -9,6 +9,7 @@ const
   PORTS: 2;
   ENTRIES: 1;
   LINES: 1;
+  RESERVE: 0;
   PIN_MAX: 2;
   WAITERS: 2;
   SPILL_TRIES: 2;
@@ -33,6 +34,8 @@ const
   FAULT_NO_FULL: 8;
   FAULT_OWN_PIN_KEPT: 9;
   FAULT_DISABLE_RACE: 10;
+  FAULT_EARLY_HANDOVER: 11;
+  FAULT_NO_RESERVE: 12;
 
 type
   ray_t: scalarset(RAYS);
@@ -57,7 +60,7 @@ type
   context_phase_t: enum { CONTEXT_NONE, CONTEXT_REPLAY, CONTEXT_PIN_WAIT, CONTEXT_WAITER, CONTEXT_WAITER_PIN };
   entry_phase_t: enum { ENTRY_IDLE, ENTRY_WAIT_SPILL, ENTRY_WAIT_SLOT, ENTRY_READ_PENDING, ENTRY_READ_OUT,
                         ENTRY_FILL_PENDING, ENTRY_FILL_OUT, ENTRY_PINNING };
-  line_phase_t: enum { LINE_IDLE, LINE_HELD, LINE_OUT };
+  line_phase_t: enum { LINE_IDLE, LINE_HELD, LINE_OUT, LINE_REFILL };
 
   -- data is a ray tag and a version, undefined where the contents are
   data_t: record
@@ -95,7 +98,7 @@ type
     ray: ray_t;
     slot: slot_t;
     refill: boolean;
-    data: data_t;
+    line: line_t;
   end;
 
   slot_r: record
@@ -318,7 +321,7 @@ var n: 0..AGENTS;
 begin
   n := 0;
   for a: agent_t do
-    if (context[a].phase = CONTEXT_WAITER | context[a].phase = CONTEXT_WAITER_PIN) & context[a].entry = e then
+    if context[a].phase = CONTEXT_WAITER & context[a].entry = e then
       n := n + 1;
     end;
   end;
@@ -413,6 +416,55 @@ begin
       if entry[e].slot = s & Waiters(e) > 0 then
         n := n + 1;
       end;
+    end;
+  end;
+  return n;
+end;
+
+-- a PIN of the slot still on its way to the bank
+function PinQueued(s: slot_t): boolean;
+begin
+  for i: 0..PIN_DEPTH-1 do
+    if i < pin_count then
+      if pin_queue[i].op = PIN_PIN & pin_queue[i].slot = s then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- line pool
+
+function FreeLines(): 0..LINES;
+var n: 0..LINES;
+begin
+  n := 0;
+  for l: line_t do
+    if line[l].phase = LINE_IDLE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function FreeLine(): 0..LINES;
+begin
+  for l: line_t do
+    if line[l].phase = LINE_IDLE then
+      return l;
+    end;
+  end;
+  return LINES;
+end;
+
+function RefillLines(): 0..LINES;
+var n: 0..LINES;
+begin
+  n := 0;
+  for l: line_t do
+    if line[l].phase = LINE_REFILL then
+      n := n + 1;
     end;
   end;
   return n;
@@ -798,16 +850,12 @@ begin
       context[a].phase := CONTEXT_REPLAY;
     end;
   case CONTEXT_WAITER_PIN:
-    e := context[a].entry;
-    if entry[e].phase != ENTRY_PINNING then
-      error "pin answer for a waiter of an entry that is not pinning";
-    end;
     if code = CODE_GRANT then
       Answer(a, STATUS_OK, context[a].slot);
     elsif code = CODE_FULL then
       Refuse(a, STATUS_RETRY);
     else
-      error "pin refused while the merge entry holds its own pin";
+      error "waiter pin refused after its entry handed over the own pin";
     end;
   else
     error "pin answer for no pin request";
@@ -878,7 +926,7 @@ ruleset e: entry_t do
     entry[e].phase = ENTRY_READ_PENDING
   ==>
     for l: line_t do
-      if line[l].phase != LINE_IDLE then
+      if line[l].phase = LINE_HELD | line[l].phase = LINE_OUT then
         if line[l].ray = entry[e].ray then
           error "refill read issued before the spill's write response";
         end;
@@ -887,10 +935,17 @@ ruleset e: entry_t do
     entry[e].phase := ENTRY_READ_OUT;
   end;
 
+  -- a refill takes a line only when its data arrives
   rule "L2 answers the read with OKAY"
-    entry[e].phase = ENTRY_READ_OUT
+    entry[e].phase = ENTRY_READ_OUT & FreeLine() < LINES
   ==>
-    entry[e].data := l2[entry[e].ray];
+  var l: line_t;
+  begin
+    l := FreeLine();
+    line[l].phase := LINE_REFILL;
+    line[l].ray := entry[e].ray;
+    line[l].data := l2[entry[e].ray];
+    entry[e].line := l;
     entry[e].phase := ENTRY_FILL_PENDING;
   end;
 
@@ -910,8 +965,10 @@ ruleset e: entry_t do
   ==>
     refill_buffer_valid := true;
     refill_buffer_slot := entry[e].slot;
-    refill_buffer_data := entry[e].data;
-    undefine entry[e].data;
+    refill_buffer_data := line[entry[e].line].data;
+    undefine line[entry[e].line];
+    line[entry[e].line].phase := LINE_IDLE;
+    undefine entry[e].line;
     entry[e].phase := ENTRY_FILL_OUT;
   end;
 
@@ -928,21 +985,25 @@ ruleset e: entry_t do
         SendPin(a, entry[e].slot, entry[e].ray);
         context[a].phase := CONTEXT_WAITER_PIN;
         context[a].slot := entry[e].slot;
+        undefine context[a].entry;
         done := true;
       end;
     end;
   end;
 
+  -- the entry is freed at once, with the other waiters' pins still to be answered, but only
+  -- after those pins have reached the bank, which its fixed latency gives in the design
   rule "merge entry hands its own pin to the last waiter"
     entry[e].phase = ENTRY_PINNING & FAULT != FAULT_SHARED_PIN & FAULT != FAULT_OWN_PIN_KEPT &
-    Unpinned(e) = 1 & Waiters(e) = 1
+    Unpinned(e) = 1 & (!PinQueued(entry[e].slot) | FAULT = FAULT_EARLY_HANDOVER)
   ==>
     AnswerWaiters(e, STATUS_OK);
     ClearEntry(e);
   end;
 
   rule "merge entry drops its own pin"
-    FAULT = FAULT_OWN_PIN_KEPT & entry[e].phase = ENTRY_PINNING & Waiters(e) = 0
+    FAULT = FAULT_OWN_PIN_KEPT & entry[e].phase = ENTRY_PINNING & Waiters(e) = 0 &
+    !PinQueued(entry[e].slot)
   ==>
     SendUnpin(PIN_UNPIN, entry[e].slot, entry[e].ray);
     ClearEntry(e);
@@ -1067,7 +1128,8 @@ end;
 
 ruleset l: line_t do
   rule "spill engine takes the victim's line"
-    !isundefined(victim) & line[l].phase = LINE_IDLE
+    !isundefined(victim) & line[l].phase = LINE_IDLE &
+    (FreeLines() > RESERVE | FAULT = FAULT_NO_RESERVE)
   ==>
   var r: ray_t;
   begin
@@ -1205,6 +1267,9 @@ invariant "every slot's pin count equals its holders and pins in flight"
   forall s: slot_t do
     slot[s].valid -> slot[s].count = Holders(s) + Granted(s) + OwnPins(s)
   end;
+
+invariant "spill lines leave the reserve to refill data"
+  LINES - FreeLines() - RefillLines() <= LINES - RESERVE;
 
 invariant "nothing moves after quiesce_ack"
   quiesce_ack -> Idle();
