@@ -70,7 +70,7 @@ The free pointer walks the filled entries in order, independent of ``rsp_ready``
 ACTIVATE responses
 ~~~~~~~~~~~~~~~~~~
 
-A count of owed answers is raised when an ACTIVATE is handed to the control unit and lowered when its answer moves to the output register. An ACTIVATE is handed over only while the count is below ``ACTIVATE_ENTRIES`` (16), so the control unit's answers are taken without a ready. The queue keeps the answers in the order the control unit gives them. The response carries ``rsp_op`` = ACTIVATE, the status and handle from the control unit and the ray in ``rsp_data[10:0]``.
+A count of owed answers is raised when an ACTIVATE is handed to the control unit and lowered when its answer moves to the output register. An ACTIVATE is handed over only while the count is below ``ACTIVATE_ENTRIES`` (32), so the control unit's answers are taken without a ready. The queue keeps the answers in the order the control unit gives them. The response carries ``rsp_op`` = ACTIVATE, the status and handle from the control unit and the ray in ``rsp_data[10:0]``.
 
 Output register
 ~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ The top's own scan outputs (``scan_out[TOP_SCAN_CHAINS-1:0]``) are tied low in t
 Activation unit and spill engine
 --------------------------------
 
-The control unit ``rpc_control`` (``u_control``) holds the activation unit ``rpc_activation`` and the spill and refill engine ``rpc_spill_engine``. The activation unit owns the ray table (``rpc_ray_table``, four ``rpc_regfile_128x64``), the 32-entry refill-merge table and a three-stage command pipeline. The engine owns the line buffer (``rpc_line_buffer``, two ``rpc_sram_64x256``), 32 spill lines, the AXI4 master and the refill bus. Every bank input, every answer to the ports and every AXI output comes from a register, except the AXI fields that are constant (``axlen``, ``axsize``, ``axburst``, ``axlock``, ``axregion`` and ``wstrb``). Two ``rpc_march_engine`` instances test the macros.
+The control unit ``rpc_control`` (``u_control``) holds the activation unit ``rpc_activation`` and the spill and refill engine ``rpc_spill_engine``. The activation unit owns the ray table (``rpc_ray_table``, four ``rpc_regfile_128x64``), the 32-entry refill-merge table and a three-stage command pipeline. The engine owns the line buffer (``rpc_line_buffer``, two ``rpc_sram_64x256``) with its pool of 64 lines, the AXI4 master and the refill bus. Every bank input, every answer to the ports and every AXI output comes from a register, except the AXI fields that are constant (``axlen``, ``axsize``, ``axburst``, ``axlock``, ``axregion`` and ``wstrb``). Two ``rpc_march_engine`` instances test the macros.
 
 Every change of a ray's state passes the command pipeline, one command a cycle, so the ray table and the merge table are only written in its last stage. The engine never writes either table. It offers its events to the pipeline and waits until they are taken.
 
@@ -223,16 +223,16 @@ After each claim a bank withdraws its offer for about four cycles, so a burst of
 Spill path
 ~~~~~~~~~~
 
-A spill is granted only in rotation cycle 1 (below), to a bank with ``spill_valid`` and while one of the 32 spill lines is free. The grant enters the pipeline as SPILL_TAKEN in the same cycle, so the ray is spilling before its beats arrive. The beats reach the bank pins three and four cycles after the grant decision and are written straight from the spill bus into the low and high macro, at the line buffer entry 32 + line. A bank is not granted again for 8 cycles, so that a ``spill_valid`` that still shows the granted line is not taken twice.
+A spill is granted only in rotation cycle 1 (below), to a bank with ``spill_valid`` and while more than 8 lines of the pool are free. The grant enters the pipeline as SPILL_TAKEN in the same cycle, so the ray is spilling before its beats arrive. The beats reach the bank pins three and four cycles after the grant decision and are written straight from the spill bus into the low and high macro, at the line that the grant took. A bank is not granted again for 8 cycles, so that a ``spill_valid`` that still shows the granted line is not taken twice.
 
 A complete line enters the write-address queue, which keeps the order of AW, and leaves it into a staging register that reads the line's ray. The AW register adds the base to 64 x ray and takes the cache, prot and qos fields. The line enters the W queue as it leaves the address queue, so W beats follow AW order, and its beats may be offered before its address is taken, which AXI allows. ``axi_awready`` then drives no queue pointer. The W reads use rotation cycles 1 and 2 when the W output register and its skid register are both empty.
 
-Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no line is dropped, so responses to a burst that was cut by a core reset do no harm.
+The AW ID is the line. Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no spill line is dropped, so responses to a burst that was cut by a core reset do no harm.
 
 Refill path
 ~~~~~~~~~~~
 
-A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready`` and are written to line buffer entry ID, beat 0 to the low macro and beat 1 to the high macro, in any cycle that the macro has free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and after the second beat the engine reports the failed refill instead of sending the line. Beats of IDs with no refill in flight are dropped.
+A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready``. Beat 0 takes a free line of the pool and writes the low macro, and the line is kept for the entry, so beat 1 writes the high macro of the same line, each in any cycle that its macro has free. Beat 0 waits at the head of the queue while no line is free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and after the second beat the engine reports the failed refill instead of sending the line. Beats of IDs with no refill in flight are dropped.
 
 A complete line is chosen in rotation cycle 1 among the lines whose bank has ``refill_ready`` high and no earlier line waiting for ``refill_done``. The choice is decoded in cycle 2, the two halves are read in cycles 3 and 0, and each beat is on the refill bus two cycles after its read. ``refill_done`` of a bank is held in a flag until REFILL_DONE has entered the pipeline, which also frees the bank for its next line.
 
@@ -250,7 +250,12 @@ rotation  low macro (beat 0)   high macro (beat 1)
 3         refill read          read-data write
 ========  ===================  ===================
 
-Spill lines 32 to 63 and refill lines 0 to 31 never share an entry. At the full line rate each macro is busy in half of its cycles. In the unit bench a refill of one half of 96 rays while the other half spilled gave 0.33 to 0.37 lines per cycle over the middle of the run, with spill at its full quarter and the bench's own request rate limiting refill.
+Line picks
+~~~~~~~~~~
+
+The pool is a 64-bit busy vector with a free count. Two registers hold the lowest and the highest free line, found from the busy vector of the cycle before, so no find-first lies between the busy vector and a take. Spill takes the lowest and refill the highest, and a take is allowed only in a cycle after one without a take, when both picks are current. Spill takes only while more than 8 lines are free, so the two picks are different lines whenever both are taken. A spill line is freed by its final write response, and a refill line once its high half has been read for the refill bus.
+
+At the full line rate each macro is busy in half of its cycles. In the unit bench a refill of one half of 96 rays while the other half spilled gave 0.33 to 0.37 lines per cycle over the middle of the run, with spill at its full quarter and the bench's own request rate limiting refill.
 
 Occupancy and the L2 bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +265,7 @@ A merge entry with a refill is held from the claim to the answer of its last wai
 Quiesce and idle
 ~~~~~~~~~~~~~~~~
 
-While ``quiesce`` is high every allocation without a slot is answered RETRY, and waiting entries in WAIT_SLOT drain with RETRY. Spills already chosen by a sweep are still granted, and refills already claimed complete. ``idle`` is a register, high when no merge entry is valid, the port queues, the pipeline, the pin tracking and the answer registers are empty, no spill line is held, no refill is in progress and no AXI valid is high, and ``bank_alloc_wait`` has been low for four cycles. The last condition covers a victim that a bank may still choose after the wait falls, so that ``quiesce_ack`` waits for that bank's ``sweep_busy``. No AW or AR can start once the unit is idle, because each belongs to a held spill line or a merge entry.
+While ``quiesce`` is high every allocation without a slot is answered RETRY, and waiting entries in WAIT_SLOT drain with RETRY. Spills already chosen by a sweep are still granted, and refills already claimed complete. ``idle`` is a register, high when no merge entry is valid, the port queues, the pipeline, the pin tracking and the answer registers are empty, no spill line is held, no refill is in progress and no AXI valid is high, and ``bank_alloc_wait`` has been low for four cycles. The last condition covers a victim that a bank may still choose after the wait falls, so that ``quiesce_ack`` waits for that bank's ``sweep_busy``. No AW or AR can start once the unit is idle, because each belongs to a held spill line or a merge entry, and a failed write keeps its line held until its retry has its final response.
 
 MBIST
 ~~~~~

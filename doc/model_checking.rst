@@ -19,7 +19,7 @@ command                             result
                                     expected violation
 ==================================  ======================================================================
 
-Neither target runs in CI. ``check`` takes about 11 minutes and ``check-bad`` about 3 on this machine.
+Neither target runs in CI. ``check`` takes about 12 minutes and ``check-bad`` about 3 on this machine.
 
 Properties
 ----------
@@ -59,18 +59,22 @@ Each port keeps one queue in request order. The bank takes the port's bank reque
 
 The bank answers pin requests in order, with the codes of the Interface chapter, and chooses as victim any valid, idle slot with a count of zero while its free count is below the low-water mark of 1 or an allocation waits. Any candidate can be chosen, because the reference bits only delay a choice. The sweep counts as exhausted when no candidate exists and no victim is held.
 
-The activation unit acts on the ray table state as the Interface chapter states, with a merge entry for every ACTIVATE that waits, including one of a free ray that finds no slot. After a refill or a waiting allocation the entry sends one PIN for each waiter but the last, answers each on its grant, and then hands its own pin to the last waiter. L2 answers each write and read at any time with OKAY or an error. A write takes effect in L2 with its OKAY response.
+The activation unit acts on the ray table state as the Interface chapter states, with a merge entry for every ACTIVATE that waits, including one of a free ray that finds no slot. After a refill or a waiting allocation the entry sends one PIN for each waiter but the last. Once those PINs have reached the bank, it hands its own pin to the last waiter and is freed, and the other waiters are answered on their grants afterwards. L2 answers each write and read at any time with OKAY or an error. A write takes effect in L2 with its OKAY response.
+
+Spill and refill share one pool of buffer lines. A spill takes a line only while more than ``RESERVE`` lines are free, and holds it until the final write response. A refill takes a line when L2 answers its read with OKAY, and frees it when the line goes to the bank. A read that finds no free line waits.
 
 ============================  ================================================================  ==========  =======
 run                           size                                                              states      time
 ============================  ================================================================  ==========  =======
-``protocol_ports``            2 rays, 1 slot, 2 requesters (one on each port), 1 merge entry,   205,666     2 s
-                              1 spill line, pin limit 2, 1 retry of a failed spill, 2 versions
-``protocol_quiesce``          as ``protocol_ports``, with ``quiesce_req`` and CONFIG of the     455,382     9 s
+``protocol_ports``            2 rays, 1 slot, 2 requesters (one on each port), 1 merge entry,   143,268     4 s
+                              1 line, pin limit 2, 1 retry of a failed spill, 2 versions
+``protocol_lines``            as ``protocol_ports``, with 2 lines of which 1 is kept for        352,233     9 s
+                              refill data
+``protocol_quiesce``          as ``protocol_ports``, with ``quiesce_req`` and CONFIG of the     331,854     10 s
                               spill enable
-``protocol_shared``           3 rays, 3 requesters (two on the traversal port), 1 version, no   802,272     19 s
+``protocol_shared``           3 rays, 3 requesters (two on the traversal port), 1 version, no   861,580     25 s
                               WRITE, no retry of a failed spill
-``protocol_slots``            3 rays, 2 slots, 2 merge entries, 1 version, no retry             6,502,071   144 s
+``protocol_slots``            3 rays, 2 slots, 2 merge entries, 1 version, no retry             5,333,600   132 s
 ============================  ================================================================  ==========  =======
 
 Cycle model
@@ -137,10 +141,19 @@ The models found the points below in the protocol as first written. T and S stan
      - Allowed in the cycle model, as the design does it. The Interface chapter should say that an ACTIVATE arriving while the waiters of a lost ray are answered may also get LOST.
      - none
 
+   * - M6
+     - The merge entry is freed as soon as it has sent its waiters' PINs. T and S activate the free ray A, which waits for the only slot, the entry claims it, sends a PIN for T and hands its own pin to S at once. S sends RELEASE, which reaches the bank before T's PIN, so the count is 1 and the slot is freed. T's PIN is then answered GONE, after T's entry is gone.
+     - The own pin passes to the last waiter only after every other waiter's PIN has reached the bank. In the design the PIN takes effect two cycles after it is issued, sooner than any answer can come back as a RELEASE, so the entry is freed in the cycle after its last PIN.
+     - ``early_handover``
+   * - M7
+     - With the line pool, a spill may take the last free line while the read data of a refill has arrived, so the refill waits a whole write round trip.
+     - A spill takes a line only while more than ``RESERVE`` lines are free (8 of 64 in the design). The invariant that spill lines leave the reserve is checked in ``protocol_lines``.
+     - ``no_reserve``
+
 How the findings were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-M1 was fixed in the design as the models do it: the last waiter of a merge entry takes over the unit's own pin. M2 was settled in the Interface chapter, which now states that a victim chosen before spilling is disabled is still spilled, so the design accepts the disable and the models' refusal is stricter than the design. M3, M4 and M5 were settled by sentences in the Interface chapter (SPILLING for a slot that waits for its refill, no order between an ACTIVATE and the earlier requests of its port, LOST for an ACTIVATE that joins a lost ray's waiters).
+M6 and M7 were fixed in the design as the models do it. M1 was fixed in the design as the models do it: the last waiter of a merge entry takes over the unit's own pin. M2 was settled in the Interface chapter, which now states that a victim chosen before spilling is disabled is still spilled, so the design accepts the disable and the models' refusal is stricter than the design. M3, M4 and M5 were settled by sentences in the Interface chapter (SPILLING for a slot that waits for its refill, no order between an ACTIVATE and the earlier requests of its port, LOST for an ACTIVATE that joins a lost ray's waiters).
 
 Injected faults
 ---------------
@@ -160,6 +173,8 @@ fault                    run                       found as                     
 ``no_full``              ``protocol_shared``       pin count out of range                           S6
 ``own_pin_kept``         ``protocol_ports``        RELEASE of the only holder refused               M1
 ``disable_race``         ``protocol_quiesce``      a spilled ray while spilling is disabled         M2
+``early_handover``       ``protocol_ports``        waiter PIN refused after the handover            M6
+``no_reserve``           ``protocol_lines``        a spill line in the reserve                      M7
 ``table_bypass``         ``activation_trv``        deadlock                                         P1
 ``merge_bypass``         ``activation_entries``    two merge entries for one ray                    P2
 ``claim_block``          ``activation_trv``        one offer claimed twice                          P3
@@ -206,7 +221,8 @@ What the models leave out
 * One bank, with one or two slots, and two or three rays. Allocation across banks, the preference for idle banks and the bank arbiter are not modelled.
 * Pin limits of 2 in place of 7, and one or two merge entries in place of 32. The limit of 6 waiters is reached only in the message model.
 * One word per slot. READ and WRITE are one access, and words 0 to 3, the macro arbitration and the 8-cycle rule are left out.
-* The AXI channels as one message each way, with no AW, W and ID order. One spill line.
+* The AXI channels as one message each way, with no AW, W and ID order. One line in the pool, and two in ``protocol_lines``. A refill whose read fails takes no line.
+* The cycle model still follows the activation unit with one PIN per waiter after the previous one's answer and with separate spill and refill lines. The pool and the release of an entry after its PINs are checked in the message model alone.
 * At most one retry of a failed spill, and none in the cycle model and in the runs with three rays.
 * Of the configuration, only the spill enable in ``protocol_quiesce``. Base, cache, prot and qos have no effect on the protocol.
 * In the cycle model: one requester action, one engine or L2 event and one sweep step in each cycle; a spill grant in any cycle, not only in rotation cycle 1; the refill line written into the bank in one cycle; the bank's pin change applied at its check; no quiesce, no CONFIG, no response-buffer or credit stalls at the ports, and port latencies at their minimum.

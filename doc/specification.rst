@@ -109,9 +109,9 @@ Spill and refill
 
 The victim becomes busy at once. The bank reads its four words into a staging register, using macro cycles that the ports leave free, and offers the line to the spill engine. On a grant it sends the line as two 256-bit beats with the ray identifier, and the slot becomes free after the second beat.
 
-The engine keeps a 64-line buffer in two ``fakeram7_64x256`` macros, the low half of each line in one and the high half in the other. A spill line is written to L2 at address base + 64 x ray as an INCR burst of two beats, with the line's buffer entry as its ID (32 to 63). The line stays in the buffer until the write response is OKAY. An SLVERR or DECERR response makes the engine write the line again, and after the first attempt and three retries have failed the ray is lost. The ray table marks the ray spilling when its line is taken and spilled on the OKAY response.
+The engine keeps a buffer of 64 lines in two ``fakeram7_64x256`` macros, the low half of each line in one and the high half in the other. The lines form one pool that spill and refill share. A spill takes a free line when it is granted, and only while more than 8 lines are free, so 8 lines are always left for refill data that L2 has started to return. A spill line is written to L2 at address base + 64 x ray as an INCR burst of two beats, with the line's index as its write ID (0 to 63). The line stays in the buffer until the final write response. An SLVERR or DECERR response makes the engine write the line again from the buffer, and after the first attempt and three retries have failed the ray is lost. A write ID is therefore never reused while a write with that ID is outstanding. The ray table marks the ray spilling when its line is taken and spilled on the OKAY response. The bank frees the victim's slot after the second spill beat, whatever the write's outcome.
 
-A refill reads the same address with the refill-merge entry as its ID (0 to 31) and is issued only after the write response of the ray's own spill, so L2 never returns an older line. The two beats are sent to the bank on a refill bus that is shared by the four banks, while that bank's ``refill_ready`` is high and no earlier line to it waits for ``refill_done``. The bank writes the words with free macro cycles, and reports ``refill_done`` once every word is in its macros, which clears busy.
+A refill reads the same address with the refill-merge entry as its read ID (0 to 31). Read and write IDs are separate spaces, so a read ID may equal the ID of an outstanding write. The read is issued as soon as the slot is claimed, but only after the OKAY write response of the ray's own spill, so L2 never returns an older line. The refill takes a free line of the pool when its first read beat arrives, and frees it once both halves have been read out to the bank. The two beats are sent to the bank on a refill bus that is shared by the four banks, while that bank's ``refill_ready`` is high. The bank writes each word into its macro in the first cycle that the macro is free, so words in different macros go in together, and reports ``refill_done`` once every word is in its macros, which clears busy.
 
 Port accesses have priority at each macro. A spill read or refill write that has waited 8 cycles takes its macro for one cycle, so neither can starve. Traffic that spreads over the four words never meets such a cycle.
 
@@ -122,7 +122,7 @@ Refill-merge table
 
 The activation unit keeps a 32-entry refill-merge table of ACTIVATEs that wait. An entry holds the ray, its waiters (up to 6, from either port), the claimed slot and its progress. An activating ray is compared with every entry and, when it needs an entry and has none, given a new one in the same cycle, with a bypass so that back-to-back ACTIVATEs of one ray find the entry that the first of them has just made. However many requests name a ray, it gets one refill.
 
-When the refill is complete the unit sends one pin request for each waiter, and the waiters are answered once they hold their pins. The unit's own pin from the claim holds the slot until every waiter is pinned and is then removed. A DEACTIVATE from a waiter that has its answer therefore never leaves the slot at zero while another waiter is still to be answered. The entry is freed after the unit's own pin is removed.
+When the refill is complete the unit sends one pin request a cycle, one for each waiter but the last, and each of those waiters is answered on its grant. The last waiter takes over the unit's own pin from the claim in the cycle after the last pin request, is answered OK without a pin request of its own, and the entry is freed in that cycle. A pin request takes effect in the bank two cycles after it is issued, which is sooner than an answer can reach a requester and a DEACTIVATE or RELEASE come back to the bank. Every waiter's pin is therefore counted before the holder of the own pin can lower the count, and the slot never reaches zero while a waiter is still to be answered.
 
 An ACTIVATE that needs an entry when all 32 are in use, or that would be the seventh waiter of an entry, is answered RETRY. With the unit's own pin, six waiters fill the 3-bit count exactly.
 
@@ -134,7 +134,7 @@ CONFIG packets on the shader port write and read the spill base address, the AXI
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, so no spill can start after it. The requesters must take every response for ``quiesce_ack`` to rise.
+``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. While ``quiesce_req`` is high the sweep runs only for a waiting allocation, even when a bank is below its low-water mark. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, no line of the buffer is held and no write retry is pending, so no AW can follow it, including the retry of a write whose response failed just before. The requesters must take every response for ``quiesce_ack`` to rise.
 
 Latency and throughput
 ----------------------
@@ -167,7 +167,7 @@ With a loop of L cycles a port reaches min(1, ``QUEUE_DEPTH`` / L) requests per 
 Response buffer
 ~~~~~~~~~~~~~~~
 
-Each port has an 8-entry response buffer. An entry is reserved before the request is sent to a bank, so bank responses need no ready, and it is released when the response is taken. Without contention an entry is held for about 5 cycles, so 8 entries carry one request per cycle with room to spare. When the requester holds ``rsp_ready`` low the buffer fills and the port stops accepting requests. ACTIVATE responses use a separate queue of 16 entries per port, reserved when the ACTIVATE is passed to the activation unit.
+Each port has an 8-entry response buffer. An entry is reserved before the request is sent to a bank, so bank responses need no ready, and it is released when the response is taken. Without contention an entry is held for about 5 cycles, so 8 entries carry one request per cycle with room to spare. When the requester holds ``rsp_ready`` low the buffer fills and the port stops accepting requests. ACTIVATE responses use a separate queue of 32 entries per port, reserved when the ACTIVATE is passed to the activation unit. 32 owed answers cover every refill in flight even when one port sends every ACTIVATE.
 
 Line rate
 ~~~~~~~~~
@@ -179,9 +179,15 @@ A line passes through the line buffer once in and once out, which is one access 
 L2 latency bound
 ~~~~~~~~~~~~~~~~
 
-A refill holds its merge entry from the claim until the last waiter is pinned. Half the line rate is one refill every 8 cycles, and with 32 entries each can then be held for 32 x 8 = 256 cycles. Refill keeps its half of the line rate while L2 answers a read burst within 256 cycles less the entry's own cycles outside L2 (AR issue, the two beats to the bank, ``refill_done`` and the pins, given in the microarchitecture).
+The line rate is specified for an L2 that answers a read burst within 203 cycles of its AR handshake and a write burst within 242 cycles of its last W handshake. These two figures are fixed. Each direction must carry half the line rate, one line every 8 cycles, and by Little's law the lines it holds are that rate times the time it holds each one.
 
-Spill lines obey the same count. A spill line is held from the bank's beats until its OKAY write response, so with 32 spill lines spill keeps its half of the line rate while L2's write response comes within 256 cycles less the line's own cycles. The bench's L2 model uses these bounds in the workload run.
+A spill line is held from the grant to its final write response, about 242 cycles in L2 and 13 of its own. The pool leaves spill 56 lines, which carry 56 / 255 = 0.22 lines a cycle.
+
+A refill holds its merge entry from the claim until the entry is freed, 203 cycles in L2 and about 28 of its own: AR issue, the beats into the buffer and out on the refill bus, the word writes, ``refill_done`` and the pins. 32 entries carry 32 / 231 = 0.138 lines a cycle. With no own cycles at all the ceiling would be 2 x 32 / 203 = 0.315 in both directions.
+
+An owed ACTIVATE answer is held from the hand-over to the activation unit until the answer is taken, about 235 cycles for a refill. At one refill every 8 cycles on one port that is 29 answers, within the 32 of a port.
+
+In steady state every refill needs a slot that a spill has freed, so spill follows refill, and the two together reach about 0.27 lines a cycle at these latencies. The workload run of the testbench uses them for its L2 model.
 
 Figures
 ~~~~~~~
