@@ -15,7 +15,7 @@ package rpc_pkg;
   localparam int QUEUE_DEPTH = 4;
 
   localparam int RESPONSE_ENTRIES = 8;
-  localparam int ACTIVATE_ENTRIES = 16;
+  localparam int ACTIVATE_ENTRIES = 32;
   localparam int MERGE_ENTRIES = 32;
   localparam int PIN_MAX = 7;
 

@@ -109,9 +109,13 @@ module rpc_spill_engine
   output logic [2*BEAT_BITS-1:0]                    mbist_rdata
 );
 
-  localparam int LINES = 32;
-  localparam int LINE_BITS = 5;
+  localparam int LINES = 64;
+  localparam int LINE_BITS = 6;
+  localparam int COUNT_BITS = LINE_BITS + 1;
   localparam int ENTRIES = MERGE_ENTRIES;
+
+  // lines that a spill leaves free for refill data already on its way
+  localparam int REFILL_RESERVE = 8;
 
   // refill progress of a merge entry
   localparam logic [2:0] REFILL_IDLE = 3'd0;
@@ -174,19 +178,62 @@ module rpc_spill_engine
     .mbist_rdata  (mbist_rdata)
   );
 
-  // spill lines 32 to 63
+  // line pool, shared by spill and refill
   logic [LINES-1:0]                 line_busy;
+  logic [LINES-1:0]                 line_spill;
   logic [LINES-1:0][RAY_BITS-1:0]   line_ray;
   logic [LINES-1:0][1:0]            line_tries;
-  logic [LINES-1:0]                 line_free;
-  logic [LINE_BITS-1:0]             free_line;
+  logic [COUNT_BITS-1:0]            free_count;
+  logic [COUNT_BITS-1:0]            free_count_next;
+  logic [LINE_BITS-1:0]             low_pick;
+  logic [LINE_BITS-1:0]             high_pick;
+  logic [LINE_BITS-1:0]             low_pick_next;
+  logic [LINE_BITS-1:0]             high_pick_next;
+  logic                             pick_any;
+  logic                             pick_fresh;
+  logic                             spill_room;
+  logic                             spill_take;
+  logic                             refill_take;
+  logic                             spill_free;
+  logic                             refill_free;
+  logic                             failed_free;
+  logic [LINE_BITS-1:0]             refill_free_line;
+  logic [LINE_BITS-1:0]             failed_free_line;
 
-  assign line_free = ~line_busy & (line_busy + 1'b1);
-
+  // The picks are registered from the busy vector, so no find-first lies between it and a
+  // take. They are current only in a cycle after one without a take.
   always_comb begin
-    free_line = '0;
+    low_pick_next = '0;
+    high_pick_next = '0;
+    for (int l = LINES - 1; l >= 0; l--)
+      if (!line_busy[l])
+        low_pick_next = LINE_BITS'(l);
     for (int l = 0; l < LINES; l++)
-      free_line = free_line | ({LINE_BITS{line_free[l]}} & LINE_BITS'(l));
+      if (!line_busy[l])
+        high_pick_next = LINE_BITS'(l);
+  end
+
+  assign free_count_next = free_count - COUNT_BITS'(spill_take) - COUNT_BITS'(refill_take) +
+                           COUNT_BITS'(spill_free) + COUNT_BITS'(refill_free) + COUNT_BITS'(failed_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= COUNT_BITS'(LINES);
+      pick_any <= 1'b0;
+      pick_fresh <= 1'b0;
+      spill_room <= 1'b0;
+    end
+    else begin
+      free_count <= free_count_next;
+      pick_any <= !(&line_busy);
+      pick_fresh <= !spill_take && !refill_take;
+      spill_room <= free_count_next > COUNT_BITS'(REFILL_RESERVE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_pick <= low_pick_next;
+    high_pick <= high_pick_next;
   end
 
   // spill grant, only in the rotation cycle that lines the beats up with their write cycles
@@ -229,7 +276,10 @@ module rpc_spill_engine
         take_bank = 2'(b);
   end
 
-  assign take_valid = rotation == 2'd1 && |eligible && !(&line_busy) && !mbist_active;
+  // spill room counts more than the reserve, so the spill's low pick and a refill's high pick
+  // are different lines when both are taken in one cycle
+  assign take_valid = rotation == 2'd1 && |eligible && spill_room && pick_fresh && !mbist_active;
+  assign spill_take = take_accept;
   assign take_ray = spill_ray_q[take_bank];
 
   // A bank's spill_valid may still show the granted line for a few cycles, so the bank
@@ -265,7 +315,7 @@ module rpc_spill_engine
 
   always_ff @(posedge clk) begin
     beat_stage[1].bank <= take_bank;
-    beat_stage[1].line <= free_line;
+    beat_stage[1].line <= low_pick;
     beat_stage[4:2] <= beat_stage[3:1];
   end
 
@@ -279,6 +329,8 @@ module rpc_spill_engine
   logic                      b_empty;
   logic [1:0]                b_count;
   logic [7:0]                b_head;
+  logic [5:0]                b_id;
+  logic [1:0]                b_resp;
   logic [LINE_BITS-1:0]      b_line;
   logic                      b_known;
   logic                      b_final;
@@ -308,27 +360,40 @@ module rpc_spill_engine
   end
 
   // a failed write is sent again up to three times, then the ray is lost
-  assign b_line = b_head[6:2];
-  assign b_known = !b_empty && b_head[7] && line_busy[b_line];
-  assign b_final = !b_head[1] || line_tries[b_line] == 2'd3;
+  // the write ID is the line, which stays held until its final response
+  assign {b_id, b_resp} = b_head;
+  assign b_line = b_id;
+  assign b_known = !b_empty && line_spill[b_line];
+  assign b_final = !b_resp[1] || line_tries[b_line] == 2'd3;
   assign b_retry = b_known && !b_final && !beat_valid[4];
   assign result_valid = b_known && b_final;
   assign result_ray = line_ray[b_line];
-  assign result_lost = b_head[1];
+  assign result_lost = b_resp[1];
   assign b_pop = !b_empty && (!b_known || (b_final && result_accept) || b_retry);
+  assign spill_free = result_valid && result_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_busy <= '0;
+      line_spill <= '0;
       line_tries <= '0;
     end
     else begin
       for (int l = 0; l < LINES; l++) begin
-        if (take_accept && line_free[l]) begin
+        if (spill_take && low_pick == LINE_BITS'(l)) begin
           line_busy[l] <= 1'b1;
+          line_spill[l] <= 1'b1;
           line_tries[l] <= '0;
         end
-        else if (result_valid && result_accept && b_line == LINE_BITS'(l)) begin
+        else if (refill_take && high_pick == LINE_BITS'(l)) begin
+          line_busy[l] <= 1'b1;
+        end
+        else if (spill_free && b_line == LINE_BITS'(l)) begin
+          line_busy[l] <= 1'b0;
+          line_spill[l] <= 1'b0;
+        end
+        else if ((refill_free && refill_free_line == LINE_BITS'(l)) ||
+                 (failed_free && failed_free_line == LINE_BITS'(l))) begin
           line_busy[l] <= 1'b0;
         end
         else if (b_retry && b_line == LINE_BITS'(l)) begin
@@ -340,11 +405,11 @@ module rpc_spill_engine
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++)
-      if (take_accept && line_free[l])
+      if (spill_take && low_pick == LINE_BITS'(l))
         line_ray[l] <= take_ray;
   end
 
-  assign lines_held = |line_busy;
+  assign lines_held = |line_spill;
 
   // write address, in the order of the lines in the queue
   logic                      aw_push;
@@ -412,7 +477,7 @@ module rpc_spill_engine
       axi_awqos <= '0;
     end
     else if (aw_load) begin
-      axi_awid <= {1'b1, aw_next_line};
+      axi_awid <= aw_next_line;
       axi_awaddr <= {cfg_base[39:6] + 34'(aw_next_ray), 6'b000000};
       axi_awcache <= cfg_cache;
       axi_awprot <= cfg_prot;
@@ -609,6 +674,9 @@ module rpc_spill_engine
   logic                      r_last;
   logic [ENTRY_BITS-1:0]     r_entry;
   logic                      r_known;
+  logic                      r_line_ready;
+  logic [LINE_BITS-1:0]      r_line;
+  logic [ENTRIES-1:0][LINE_BITS-1:0] refill_line;
   logic                      low_busy;
   logic                      high_busy;
   logic                      r_low_write;
@@ -641,6 +709,16 @@ module rpc_spill_engine
   assign r_entry = r_id[ENTRY_BITS-1:0];
   assign r_known = !r_empty && !r_id[5] && refill_state[r_entry] == REFILL_READ;
 
+  // beat 0 takes the high pick, and beat 1 follows into the line kept for its entry
+  assign r_line_ready = r_last || (pick_any && pick_fresh);
+  assign r_line = r_last ? refill_line[r_entry] : high_pick;
+  assign refill_take = r_low_write;
+
+  always_ff @(posedge clk) begin
+    if (r_low_write)
+      refill_line[r_entry] <= high_pick;
+  end
+
   // refill to the banks, one line at a time per bank
   logic [BANKS-1:0]                 refill_ready_q;
   logic [BANKS-1:0]                 outstanding;
@@ -657,11 +735,12 @@ module rpc_spill_engine
   logic [ENTRY_BITS-1:0]            send_entry;
   logic [1:0]                       send_bank;
   logic [SLOT_BITS-1:0]             send_slot;
+  logic [LINE_BITS-1:0]             send_line;
   logic [RAY_BITS-1:0]              send_ray;
   logic                             pick_valid;
-  logic [ENTRY_BITS-1:0]            pick_entry;
   logic [1:0]                       pick_bank;
   logic [SLOT_BITS-1:0]             pick_slot;
+  logic [LINE_BITS-1:0]             pick_line;
   logic                             refill_low_arrives;
   logic                             refill_high_arrives;
 
@@ -706,11 +785,13 @@ module rpc_spill_engine
     send_entry = '0;
     send_bank = '0;
     send_slot = '0;
+    send_line = '0;
     send_ray = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       send_entry = send_entry | ({ENTRY_BITS{send_vector[i]}} & ENTRY_BITS'(i));
       send_bank = send_bank | ({2{send_vector[i]}} & entry_bank[i]);
       send_slot = send_slot | ({SLOT_BITS{send_vector[i]}} & entry_slot[i]);
+      send_line = send_line | ({LINE_BITS{send_vector[i]}} & refill_line[i]);
       send_ray = send_ray | ({RAY_BITS{send_vector[i]}} & entry_ray[i]);
     end
   end
@@ -735,9 +816,9 @@ module rpc_spill_engine
 
   always_ff @(posedge clk) begin
     if (send_valid) begin
-      pick_entry <= send_entry;
       pick_bank <= send_bank;
       pick_slot <= send_slot;
+      pick_line <= send_line;
     end
     if (refill_low_arrives || refill_high_arrives) begin
       bank_refill_slot <= pick_slot;
@@ -799,25 +880,31 @@ module rpc_spill_engine
   // line buffer schedule
   assign low_busy = beat_valid[3] || w_issue || (rotation == 2'd3 && pick_valid);
   assign high_busy = beat_valid[4] || w_high_read || (rotation == 2'd0 && pick_valid);
-  assign r_low_write = r_known && !r_last && !low_busy && !mbist_active;
+  assign r_low_write = r_known && !r_last && r_line_ready && !low_busy && !mbist_active;
   assign r_high_write = r_known && r_last && !high_busy && !mbist_active;
+
+  // a refill line is free once its high half is on the refill bus, or at once when it failed
+  assign refill_free = refill_high_arrives;
+  assign refill_free_line = pick_line;
+  assign failed_free = r_high_write && (refill_failed[r_entry] || r_resp[1]);
+  assign failed_free_line = refill_line[r_entry];
   assign r_pop = !r_empty && (!r_known || r_low_write || r_high_write);
 
   always_comb begin
     low_enable = 1'b1;
     low_write = 1'b0;
-    low_addr = {1'b0, r_entry};
+    low_addr = r_line;
     low_wdata = r_data;
     if (beat_valid[3]) begin
       low_write = low_beat;
-      low_addr = {1'b1, beat_stage[3].line};
+      low_addr = beat_stage[3].line;
       low_wdata = bank_spill_data[beat_stage[3].bank];
     end
     else if (w_issue) begin
-      low_addr = {1'b1, w_head};
+      low_addr = w_head;
     end
     else if (rotation == 2'd3 && pick_valid) begin
-      low_addr = {1'b0, pick_entry};
+      low_addr = pick_line;
     end
     else if (r_low_write) begin
       low_write = 1'b1;
@@ -830,18 +917,18 @@ module rpc_spill_engine
   always_comb begin
     high_enable = 1'b1;
     high_write = 1'b0;
-    high_addr = {1'b0, r_entry};
+    high_addr = r_line;
     high_wdata = r_data;
     if (beat_valid[4]) begin
       high_write = high_beat;
-      high_addr = {1'b1, beat_stage[4].line};
+      high_addr = beat_stage[4].line;
       high_wdata = bank_spill_data[beat_stage[4].bank];
     end
     else if (w_high_read) begin
-      high_addr = {1'b1, w_line};
+      high_addr = w_line;
     end
     else if (rotation == 2'd0 && pick_valid) begin
-      high_addr = {1'b0, pick_entry};
+      high_addr = pick_line;
     end
     else if (r_high_write) begin
       high_write = 1'b1;
