@@ -729,6 +729,8 @@ module tb_rpc_control;
   endtask
 
   // L2: write and read bursts with a latency, error injection and any order between IDs
+  logic [39:0]       id_address [64];
+  logic [39:0]       outstanding_address [64];
   logic [511:0]      memory [longint];
   int                write_failures [longint];
   int                read_failure [longint];
@@ -744,6 +746,10 @@ module tb_rpc_control;
   read_t             reads [64];
   int                write_count = 0;
   int                error_toggle = 0;
+  bit                write_outstanding [64];
+  int                writes_outstanding = 0;
+  int                writes_peak = 0;
+  bit                hold_writes = 1'b0;
 
   function automatic void plan_write_failures(input int ray);
     int roll;
@@ -785,8 +791,13 @@ module tb_rpc_control;
         if (axi_awlen != 8'd1 || axi_awsize != 3'd5 || axi_awburst != 2'b01 || axi_awlock ||
             axi_awregion != 4'd0 || axi_awcache != 4'b0011 || axi_awprot != 3'b010 || axi_awqos != 4'b0101)
           fail("write burst fields");
-        if (axi_awid < 6'd32)
-          fail("write with a refill ID");
+        if (write_outstanding[axi_awid])
+          fail($sformatf("write ID %0d reused while outstanding", axi_awid));
+        write_outstanding[axi_awid] = 1'b1;
+        outstanding_address[axi_awid] = axi_awaddr;
+        writes_outstanding++;
+        if (writes_outstanding > writes_peak)
+          writes_peak = writes_outstanding;
         if (axi_awaddr[5:0] != 6'd0 || axi_awaddr < BASE || !spilled_data.exists(ray_of(axi_awaddr)))
           fail($sformatf("write address %010x", axi_awaddr));
         aw_queue.push_back({axi_awid, axi_awaddr});
@@ -830,13 +841,17 @@ module tb_rpc_control;
       // write responses in any order
       if (axi_bvalid && axi_bready)
         axi_bvalid <= 1'b0;
+      if (axi_bvalid && axi_bready) begin
+        write_outstanding[axi_bid] = 1'b0;
+        writes_outstanding--;
+      end
       if (!axi_bvalid || axi_bready) begin
         int pick;
         int seen;
         pick = -1;
         seen = 0;
         for (int i = 0; i < 64; i++)
-          if (write_responses[i].valid && write_responses[i].due <= cycle) begin
+          if (write_responses[i].valid && write_responses[i].due <= cycle && !hold_writes) begin
             seen++;
             if ($urandom_range(seen - 1) == 0)
               pick = i;
@@ -856,7 +871,10 @@ module tb_rpc_control;
             axi_arregion != 4'd0 || axi_arcache != 4'b0011 || axi_arprot != 3'b010 || axi_arqos != 4'b0101)
           fail("read burst fields");
         if (axi_arid >= 6'd32)
-          fail("read with a spill ID");
+          fail("read ID beyond the merge entries");
+        for (int i = 0; i < 64; i++)
+          if (write_outstanding[i] && outstanding_address[i] == axi_araddr)
+            fail("refill read issued before the OKAY of the ray's own spill");
         if (!memory.exists(axi_araddr))
           fail($sformatf("refill of %010x that L2 does not hold", axi_araddr));
         for (int i = 0; i < 64; i++)
@@ -918,8 +936,6 @@ module tb_rpc_control;
     if (rst_n && axi_bvalid && axi_bready && axi_bresp == 2'b00)
       writes_done[ray_of(memory_address(axi_bid))] = written_of(ray_of(memory_address(axi_bid))) + 1;
   end
-
-  logic [39:0] id_address [64];
 
   always @(posedge clk) begin
     if (rst_n && axi_awvalid && axi_awready)
@@ -1284,6 +1300,82 @@ module tb_rpc_control;
     deactivate_all(handle);
   endtask
 
+  task automatic test_handover;
+    answer_t first_answer;
+    int      first_port;
+    bit      found;
+    $display("- RELEASE at once after the first answer of a merged refill");
+    spilled_ray(45);
+    activate(TRV, 45);
+    activate(SHD, 45);
+    found = 1'b0;
+    for (int t = 0; t < 3000 && !found; t++) begin
+      @(negedge clk);
+      first_port = TRV;
+      found = take_answer(TRV, 45, first_answer);
+      if (!found) begin
+        first_port = SHD;
+        found = take_answer(SHD, 45, first_answer);
+      end
+    end
+    if (!found) begin
+      fail("no answer for a merged refill");
+      return;
+    end
+    bank_command(COMMAND_RELEASE, first_answer.handle);
+    if (release_done)
+      fail("RELEASE of one of two merged holders accepted before the other was pinned");
+    expect_answer(first_port == TRV ? SHD : TRV, 45, STATUS_OK, handle);
+    if (handle != first_answer.handle)
+      fail("merged ACTIVATEs answered different handles");
+    repeat (8) @(negedge clk);
+    check_slot(handle, 45, 2);
+    deactivate_all(handle);
+  endtask
+
+  task automatic test_line_pool;
+    logic [HANDLE_BITS-1:0] handles [64];
+    logic [HANDLE_BITS-1:0] refilled;
+    int granted;
+    int stalled;
+    $display("- line pool: spills stop at 56 held lines, refills use the reserve");
+    for (int i = 0; i < 4; i++)
+      spilled_ray(460 + i);
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 60; i++) begin
+      new_ray(i % 2, 400 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    granted = 0;
+    for (int i = 0; i < 60; i++) begin
+      stalled = 0;
+      while (staged[handles[i][9:8]] && stalled < 200) begin
+        @(negedge clk);
+        stalled++;
+      end
+      if (stalled < 200) begin
+        spill(handles[i]);
+        granted++;
+      end
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d writes outstanding with responses held, expected 56", writes_peak));
+    for (int i = 0; i < 4; i++)
+      activate(i % 2, 460 + i);
+    for (int i = 0; i < 4; i++) begin
+      expect_answer(i % 2, 460 + i, STATUS_OK, refilled);
+      deactivate_all(refilled);
+    end
+    hold_writes = 1'b0;
+    for (int i = 0; i < 60; i++)
+      wait_written(400 + i, 1, 4000);
+    ready_percent = 80;
+    repeat (20) @(negedge clk);
+  endtask
+
   // lines counted in a window that leaves out the start and the end of the run
   int window_first = 0;
   int window_last = 0;
@@ -1569,6 +1661,8 @@ module tb_rpc_control;
     test_read_error();
     test_retry();
     test_replay();
+    test_handover();
+    test_line_pool();
     test_line_rate();
     if (!$value$plusargs("steps=%d", steps))
       steps = 3000;
