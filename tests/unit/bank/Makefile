@@ -1,4 +1,3 @@
-# unit test of the bank partition: make -C tests/unit/bank
 ROOT := $(abspath ../../..)
 OUT ?= $(ROOT)/build/unit_bank
 SOURCES := $(addprefix $(ROOT)/,$(shell cat files.f))
@@ -10,7 +9,7 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-# seeds of the random traffic
+# random seeds
 SEEDS ?= 1 2
 
 .PHONY: all verilator simulator clean

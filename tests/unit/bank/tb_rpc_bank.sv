@@ -164,11 +164,11 @@ module tb_rpc_bank;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  // the bench's view of the slots
+  // expected slot state
   logic [127:0] model_data [256][4];
   logic [10:0]  model_ray [256];
 
-  // traffic queues, driven and checked once a cycle at the falling edge
+  // traffic queues
   request_t pending_trv[$];
   request_t pending_shd[$];
   request_t expected_trv[$];
@@ -284,17 +284,17 @@ module tb_rpc_bank;
       refill_dones++;
     end
 
-    // the offer stays put while it is up, and drops after every claim
+    // offer held until claimed
     if (cycle == claim_cycle + 2 && alloc_valid !== 1'b0)
       fail("alloc_valid still high two cycles after a claim");
 
-    // no control output unknown once reset has acted
+    // no unknown control output after reset
     if ($isunknown({req_credit, rsp_valid, rsp_status, rsp_freed, rsp_slot, rsp_ray, alloc_valid, alloc_slot,
                     pin_rsp_valid, pin_rsp_code, spill_valid, spill_ray, spill_beat, spill_last, refill_ready,
                     refill_done, refill_done_slot, sweep_busy, sweep_exhausted, mbist_done, mbist_fail, scan_out}))
       fail("a control output is unknown");
 
-    // a pin and the sweep never both win a slot
+    // pin against sweep
     if (dut.pin_active && dut.pin_slot == dut.hand && dut.u_sweep.run) begin
       met_hand++;
       if (dut.sweep_take)
@@ -352,7 +352,7 @@ module tb_rpc_bank;
       refill_last = beat.last;
     end
 
-    // a claim takes the offer seen now, and waits for the offer to drop before the next
+    // one claim per offer
     alloc_claim = 1'b0;
     if (alloc_valid !== 1'b1)
       offer_seen_low = 1'b1;
@@ -374,7 +374,7 @@ module tb_rpc_bank;
     end
   endtask
 
-  // the bank registers core_rst_n, so it takes requests from the second cycle after reset
+  // requests from the second cycle after reset
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
       since_reset = 0;
@@ -544,7 +544,7 @@ module tb_rpc_bank;
     end
   endtask
 
-  // the spill of the staged line, granted after a delay, checked against the slot's words
+  // spill of the staged line
   task automatic take_spill(input logic [7:0] slot, input logic [10:0] ray, input int delay);
     wait_for("spill_valid", 3000);
     if (spill_ray !== ray)
@@ -598,7 +598,7 @@ module tb_rpc_bank;
     $display("test: allocation, READ and WRITE");
     reset_bank();
 
-    // a request in the first cycle after reset
+    // request right after reset
     refused(TRV, OP_READ, 8'd9);
     wait_for("alloc_valid", 4);
     for (int i = 0; i < 4; i++) begin
@@ -620,7 +620,7 @@ module tb_rpc_bank;
     if (worst_latency[TRV] != 3)
       fail($sformatf("uncontended READ took %0d cycles", worst_latency[TRV]));
 
-    // both ports on different macros in the same cycles
+    // both ports, different macros
     for (int i = 0; i < 8; i++) begin
       read_word(TRV, slots[i % 4], 2'(i % 4), 1'b1);
       read_word(SHD, slots[(i + 1) % 4], 2'((i + 1) % 4), 1'b1);
@@ -659,7 +659,7 @@ module tb_rpc_bank;
     refused(SHD, OP_DEACTIVATE, a);
     drain();
 
-    // operations the bank does not take
+    // unknown operations
     refused(TRV, OP_ACTIVATE, a);
     refused(TRV, OP_CONFIG, a);
     refused(TRV, 3'd6, a);
@@ -674,7 +674,7 @@ module tb_rpc_bank;
     refused(TRV, OP_RELEASE, b);
     drain();
 
-    // the freed slot is offered again, after the offer that was up when it was freed
+    // freed slot offered again
     claim(11'd9, 1'b0, c);
     claim(11'd10, 1'b0, d);
     if (c != a && d != a)
@@ -711,7 +711,7 @@ module tb_rpc_bank;
     read_word(TRV, a, 2'd0);
     drain();
 
-    // a claimed slot whose refill failed
+    // failed refill
     claim(11'd30, 1'b1, b);
     pin(PIN_OP_PIN, b, 11'd30, PIN_SPILLING);
     pin(PIN_OP_DROP, b, 11'd31, PIN_GONE);
@@ -745,12 +745,12 @@ module tb_rpc_bank;
     fill_slot(TRV, a, 4);
     drain();
 
-    // PIN before RELEASE: the count is 2 when the RELEASE looks
+    // PIN before RELEASE
     pin(PIN_OP_PIN, a, 11'd40, PIN_GRANT);
     refused(TRV, OP_RELEASE, a);
     drain();
 
-    // DEACTIVATE before RELEASE, from either port
+    // DEACTIVATE before RELEASE
     push(TRV, OP_DEACTIVATE, a, 2'd0, '0, STATUS_OK, '0);
     push(SHD, OP_RELEASE, a, 2'd0, '0, STATUS_OK, '0, 1'b1, 11'd40);
     drain();
@@ -760,7 +760,7 @@ module tb_rpc_bank;
     push(SHD, OP_DEACTIVATE, b, 2'd0, '0, STATUS_OK, '0);
     drain();
 
-    // the same again, with the turn of the ports now the other way
+    // again, turn reversed
     claim(11'd43, 1'b0, d);
     pin(PIN_OP_PIN, d, 11'd43, PIN_GRANT);
     drain();
@@ -782,7 +782,7 @@ module tb_rpc_bank;
     refused(TRV, OP_READ, c);
     drain();
 
-    // UNPIN with RELEASE, the count 2 going to 1 first
+    // UNPIN with RELEASE
     pin(PIN_OP_PIN, c, 11'd42, PIN_GRANT);
     drain();
     pin(PIN_OP_PIN, c, 11'd42, PIN_GRANT);
@@ -813,7 +813,7 @@ module tb_rpc_bank;
     if (sweep_busy !== 1'b0 || dut.hand != 8'd0)
       fail("the sweep ran above the low-water mark");
 
-    // the first pass clears the reference bits, the second takes slot 1
+    // second pass takes slot 1
     cfg_low_water = 8'd255;
     started = cycle;
     wait_for("sweep_busy", 600);
@@ -832,7 +832,7 @@ module tb_rpc_bank;
 
     take_spill(slots[3], 11'd53, 0);
 
-    // every other slot is pinned: two turns of the hand and the sweep gives up
+    // every other slot pinned
     wait_for("sweep_exhausted", 600);
     if (sweep_busy !== 1'b0)
       fail("victim with every slot pinned");
@@ -842,7 +842,7 @@ module tb_rpc_bank;
       fail("sweep_exhausted held after a DEACTIVATE to zero");
     take_spill(slots[4], 11'd54, 2);
 
-    // a PIN that meets the hand on a candidate wins, and the sweep passes on
+    // PIN wins over the hand
     push(TRV, OP_DEACTIVATE, slots[5], 2'd0, '0, STATUS_OK, '0);
     drain();
     wait_hand(slots[5] + 8'd1);
@@ -861,7 +861,7 @@ module tb_rpc_bank;
     drain();
     take_spill(slots[5], 11'd55, 0);
 
-    // a READ between two passes sets the reference bit again and buys the slot another turn
+    // READ renews the reference bit
     claim(11'd56, 1'b0, extra);
     fill_slot(TRV, extra, 15);
     push(TRV, OP_DEACTIVATE, extra, 2'd0, '0, STATUS_OK, '0);
@@ -903,7 +903,7 @@ module tb_rpc_bank;
     if (dut.hand != 8'd0)
       fail("sweep ran with spilling disabled");
 
-    // quiesce with the mark crossed: only a waiting allocation runs it
+    // quiesce: sweep only for a waiting allocation
     cfg_spill_enable = 1'b1;
     cfg_quiesce = 1'b1;
     cfg_low_water = 8'd255;
@@ -922,6 +922,7 @@ module tb_rpc_bank;
     logic [7:0]   a;
     logic [7:0]   b;
     logic [127:0] words [4];
+    int           beat_start;
 
     $display("test: refill");
     reset_bank();
@@ -942,15 +943,18 @@ module tb_rpc_bank;
       read_word(w % 2, a, 2'(w), 1'b1);
     drain();
 
-    // back-to-back beats
+    // back-to-back beats, words written as their macros come free
     claim(11'd61, 1'b1, b);
     for (int w = 0; w < 4; w++)
       words[w] = pattern(b, w, 8);
+    beat_start = cycle;
     send_line(b, words, 0);
     @(negedge core_clk);
     if (refill_ready !== 1'b0)
       fail("refill_ready high with a line in the buffer");
     wait_for("refill_done", 40);
+    if (cycle - beat_start > 4)
+      fail($sformatf("refill_done %0d cycles after beat 0 with the macros free", cycle - beat_start));
     for (int w = 0; w < 4; w++)
       read_word(SHD, b, 2'(w));
     drain();
@@ -958,7 +962,7 @@ module tb_rpc_bank;
       fail($sformatf("%0d refill_done pulses for two lines", refill_dones));
   endtask
 
-  // both ports reading one macro every cycle leave it to a waiting word only after 8 cycles
+  // 8-cycle rule under port pressure
   task automatic test_pressure();
     logic [7:0]   busy_slots [2];
     logic [7:0]   line_slot;
@@ -1050,7 +1054,7 @@ module tb_rpc_bank;
                      responses[SHD] - previous[SHD]));
     drain();
 
-    // one port on a macro, the other on two others, all at one access a cycle
+    // full port rate on three macros
     for (int i = 0; i < 40; i++) begin
       read_word(TRV, a, 2'd0);
       read_word(SHD, b, 2'(2 + i % 2));
@@ -1086,7 +1090,7 @@ module tb_rpc_bank;
       fail("MBIST results not held");
   endtask
 
-  // random READ and WRITE on both ports, while lines spill and refill behind them
+  // random traffic with spill and refill
   task automatic test_random();
     logic [7:0]   owned [2][8];
     logic [7:0]   line_slot;

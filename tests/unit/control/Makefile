@@ -1,4 +1,3 @@
-# unit test of the activation unit and the spill engine: make -C tests/unit/control
 ROOT := $(abspath ../../..)
 OUT ?= $(ROOT)/build/unit_control
 SOURCES := $(addprefix $(ROOT)/,$(shell cat files.f))
@@ -10,7 +9,7 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
-# random steps and seeds of the runs
+# random steps and seeds
 STEPS ?= 3000
 SEEDS ?= 1 2
 

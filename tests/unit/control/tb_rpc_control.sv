@@ -294,7 +294,7 @@ module tb_rpc_control;
       shd_free_queue.push_back(ray);
   endtask
 
-  // answers, searched by ray because ACTIVATE answers come in any order
+  // answers by ray, in any order
   answer_t trv_answers[$];
   answer_t shd_answers[$];
   int      answers_seen = 0;
@@ -385,7 +385,7 @@ module tb_rpc_control;
   bit              lost_expected [int];
   bit              error_expected [int];
 
-  // commands from the test to the stand-ins, one a cycle
+  // test commands to the stand-ins
   localparam int COMMAND_SPILL = 1;
   localparam int COMMAND_DEACTIVATE = 2;
   localparam int COMMAND_RELEASE = 3;
@@ -478,7 +478,7 @@ module tb_rpc_control;
         fail("pin request to more than one bank");
 
       for (int b = 0; b < BANKS; b++) begin
-        // a bank may be claimed once until its offer has been seen low
+        // one claim per offer
         if (bank_alloc_claim[b] && claim_waits_low[b])
           fail($sformatf("bank %0d claimed again before its offer fell", b));
         if (bank_alloc_claim[b])
@@ -519,7 +519,7 @@ module tb_rpc_control;
           bank_alloc_valid[b] <= 1'b0;
         end
 
-        // pins answered two cycles after the request
+        // pin answers after two cycles
         bank_pin_rsp_valid[b] <= pin_q[b];
         if (pin_q[b]) begin
           int  s;
@@ -572,7 +572,7 @@ module tb_rpc_control;
           endcase
         end
 
-        // spill beats two and three cycles after the grant
+        // spill beats
         if (bank_spill_ready[b] && !bank_spill_valid[b])
           fail($sformatf("spill grant to bank %0d without a staged line", b));
         if (grant_q[b]) begin
@@ -597,7 +597,7 @@ module tb_rpc_control;
           spills_done++;
         end
 
-        // refill beats into a one-line buffer, done a few cycles after the second
+        // refill beats and done
         bank_refill_done[b] <= 1'b0;
         if (bank_refill_valid[b]) begin
           if (!bank_refill_last) begin
@@ -641,7 +641,7 @@ module tb_rpc_control;
         end
       end
 
-      // sweep stand-in, victims while an allocation waits
+      // sweep stand-in
       if (auto_sweep && bank_alloc_wait) begin
         for (int b = 0; b < BANKS; b++) begin
           int victim;
@@ -685,7 +685,7 @@ module tb_rpc_control;
           slot_count[command_bank][command_slot]--;
       end
       else if (command_kind == COMMAND_RELEASE) begin
-        // refused like the bank does when another holder has come in
+        // refused with another holder
         release_done = slot_count[command_bank][command_slot] == 1 &&
                        slot_busy[command_bank][command_slot] == 0;
         if (release_done) begin
@@ -728,7 +728,7 @@ module tb_rpc_control;
     bank_command(COMMAND_SPILL, handle);
   endtask
 
-  // L2: write and read bursts with a latency, error injection and any order between IDs
+  // L2 stand-in
   logic [39:0]       id_address [64];
   logic [39:0]       outstanding_address [64];
   logic [511:0]      memory [longint];
@@ -901,7 +901,7 @@ module tb_rpc_control;
         read_count[ray_of(axi_araddr)] = reads_of(ray_of(axi_araddr)) + 1;
       end
 
-      // read data, bursts of different IDs interleaved
+      // read data, IDs interleaved
       if (!axi_rvalid || axi_rready) begin
         int pick;
         int seen;
@@ -931,7 +931,7 @@ module tb_rpc_control;
     end
   end
 
-  // completed writes by ray, counted when the response is taken
+  // completed writes by ray
   always @(posedge clk) begin
     if (rst_n && axi_bvalid && axi_bready && axi_bresp == 2'b00)
       writes_done[ray_of(memory_address(axi_bid))] = written_of(ray_of(memory_address(axi_bid))) + 1;
@@ -971,7 +971,7 @@ module tb_rpc_control;
     return read_count.exists(ray) ? read_count[ray] : 0;
   endfunction
 
-  // AXI payload held until the handshake
+  // AXI payload stability
   logic         aw_waiting;
   logic [45:0]  aw_held;
   logic         w_waiting;
@@ -1376,7 +1376,7 @@ module tb_rpc_control;
     repeat (20) @(negedge clk);
   endtask
 
-  // lines counted in a window that leaves out the start and the end of the run
+  // line-rate window
   int window_first = 0;
   int window_last = 0;
   int window_from;
@@ -1409,7 +1409,7 @@ module tb_rpc_control;
       wait_written(300 + i, 1);
     repeat (50) @(negedge clk);
 
-    // refill the first half while the second half spills
+    // refill one half, spill the other
     window_first = -1;
     window_last = -1;
     window_from = spills_done + refills_done;
@@ -1455,7 +1455,7 @@ module tb_rpc_control;
     ready_percent = 80;
   endtask
 
-  // random traffic: small banks, a sweep for waiting allocations, L2 errors
+  // random traffic
   typedef struct packed {
     logic                   port;
     logic [RAY_BITS-1:0]    ray;
@@ -1590,7 +1590,7 @@ module tb_rpc_control;
       begin
         for (int i = 0; i < steps; i++)
           random_step(rays);
-        // let every ACTIVATE finish while the holders keep giving their slots back
+        // drain the ACTIVATEs
         for (int t = 0; t < 20000 && pending_total != 0; t++) begin
           if (holders.size() > 8)
             random_step(0);
