@@ -202,15 +202,34 @@ module rpc_spill_engine
 
   // The picks are registered from the busy vector, so no find-first lies between it and a
   // take. They are current only in a cycle after one without a take.
+  // two levels of eight, so that no chain runs over all 64 lines
+  logic [7:0]                       group_free;
+  logic [7:0][2:0]                  group_low;
+  logic [7:0][2:0]                  group_high;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_free[g] = !(&line_busy[8*g +: 8]);
+      group_low[g] = '0;
+      group_high[g] = '0;
+      for (int k = 7; k >= 0; k--)
+        if (!line_busy[8*g + k])
+          group_low[g] = 3'(k);
+      for (int k = 0; k < 8; k++)
+        if (!line_busy[8*g + k])
+          group_high[g] = 3'(k);
+    end
+  end
+
   always_comb begin
     low_pick_next = '0;
     high_pick_next = '0;
-    for (int l = LINES - 1; l >= 0; l--)
-      if (!line_busy[l])
-        low_pick_next = LINE_BITS'(l);
-    for (int l = 0; l < LINES; l++)
-      if (!line_busy[l])
-        high_pick_next = LINE_BITS'(l);
+    for (int g = 7; g >= 0; g--)
+      if (group_free[g])
+        low_pick_next = {3'(g), group_low[g]};
+    for (int g = 0; g < 8; g++)
+      if (group_free[g])
+        high_pick_next = {3'(g), group_high[g]};
   end
 
   assign free_count_next = free_count - COUNT_BITS'(spill_take) - COUNT_BITS'(refill_take) +
