@@ -337,6 +337,19 @@ module rpc_activation
     end
   end
 
+  // waiter pins of a freed entry, then the own pin's handover to the last waiter
+  logic                      burst_valid;
+  logic [2:0]                burst_trv;
+  logic [2:0]                burst_shd;
+  logic                      burst_last;
+  logic                      burst_pins;
+  logic                      burst_port;
+  logic [RAY_BITS-1:0]       burst_ray;
+  logic [HANDLE_BITS-1:0]    burst_handle;
+
+  assign burst_pins = burst_trv != '0 || burst_shd != '0;
+  assign burst_port = burst_trv != '0 ? 1'b0 : burst_shd != '0 ? 1'b1 : burst_last;
+
   // command arbiter
   logic [CREDIT_BITS-1:0]    credits;
   logic                      credit_ok;
@@ -350,6 +363,7 @@ module rpc_activation
   logic                      pick_done;
   logic                      pick_result;
   logic                      pick_schedule;
+  logic                      pick_burst;
   logic                      pick_pin;
   logic                      pick_port;
   command_t                  command;
@@ -372,10 +386,11 @@ module rpc_activation
   assign pick_take = take_valid;
   assign pick_done = !pick_take && done_valid && credit_ok;
   assign pick_result = !pick_take && !pick_done && result_valid;
-  assign pick_schedule = !pick_take && !pick_done && !pick_result && schedule_valid && credit_ok;
-  assign pick_pin = !pick_take && !pick_done && !pick_result && !pick_schedule &&
+  assign pick_burst = !pick_take && !pick_done && !pick_result && burst_valid && credit_ok;
+  assign pick_schedule = !pick_take && !pick_done && !pick_result && !pick_burst && schedule_valid && credit_ok;
+  assign pick_pin = !pick_take && !pick_done && !pick_result && !pick_burst && !pick_schedule &&
                     !result_empty && (!port_any || result_turn);
-  assign pick_port = !pick_take && !pick_done && !pick_result && !pick_schedule &&
+  assign pick_port = !pick_take && !pick_done && !pick_result && !pick_burst && !pick_schedule &&
                      !pick_pin && port_any;
 
   assign take_accept = pick_take;
@@ -384,7 +399,7 @@ module rpc_activation
   assign schedule_accept = pick_schedule;
   assign result_pop = pick_pin;
   assign queue_pop = pick_port ? port_grant : 4'b0000;
-  assign credit_take = pick_done || pick_schedule || (pick_port && |port_grant[1:0]);
+  assign credit_take = pick_done || pick_burst || pick_schedule || (pick_port && |port_grant[1:0]);
 
   always_comb begin
     command = '0;
@@ -401,6 +416,15 @@ module rpc_activation
     else if (pick_result) begin
       command.kind = result_lost ? KIND_SPILL_LOST : KIND_SPILL_DONE;
       command.ray = result_ray;
+    end
+    else if (pick_burst) begin
+      command.kind = KIND_ENTRY;
+      command.port = burst_port;
+      command.ray = burst_ray;
+      command.handle = burst_handle;
+      command.code = burst_pins ? 2'd0 : 2'd1;
+      command.from_entry = 1'b1;
+      command.credit = 1'b1;
     end
     else if (pick_schedule) begin
       command.kind = KIND_ENTRY;
@@ -452,7 +476,7 @@ module rpc_activation
       p2_valid <= 1'b0;
     end
     else begin
-      p0_valid <= pick_take || pick_done || pick_result || pick_schedule || pick_pin || pick_port;
+      p0_valid <= pick_take || pick_done || pick_result || pick_burst || pick_schedule || pick_pin || pick_port;
       p1_valid <= p0_valid;
       p2_valid <= p1_valid;
     end
@@ -660,6 +684,7 @@ module rpc_activation
   logic                      start_next;
   logic [ENTRY_BITS-1:0]     start_entry;
   logic                      pin_or_close;
+  logic                      burst_load;
 
   assign activate = p2_valid && (p2.kind == KIND_ACTIVATE ||
                                  (p2.kind == KIND_PIN_RESULT && !p2.from_entry && p2.code[1]));
@@ -695,6 +720,7 @@ module rpc_activation
     start_next = 1'b0;
     start_entry = select_index;
     pin_or_close = 1'b0;
+    burst_load = 1'b0;
 
     if (activate) begin
       if (hit && selected_phase != PHASE_PIN) begin
@@ -780,7 +806,6 @@ module rpc_activation
               answer_handle = p2.handle;
             end
           end
-          pin_or_close = p2.from_entry;
         end
         KIND_FREE: begin
           write_next = 1'b1;
@@ -832,7 +857,17 @@ module rpc_activation
           pin_or_close = 1'b1;
         end
         KIND_ENTRY: begin
-          case (selected_phase)
+          if (p2.from_entry && p2.code == 2'd0) begin
+            pin_next = 1'b1;
+            pin_handle = p2.handle;
+            pin_from_entry = 1'b1;
+          end
+          else if (p2.from_entry) begin
+            answer_next = 1'b1;
+            answer_status = STATUS_OK;
+            answer_handle = p2.handle;
+          end
+          else case (selected_phase)
             PHASE_WAIT_SLOT: begin
               busy_clear = 1'b1;
               if (any_offer) begin
@@ -886,13 +921,11 @@ module rpc_activation
       endcase
     end
 
-    // one pin for each waiter but the last, which takes over the unit's own pin from the
-    // claim, so that no UNPIN is left in flight when a waiter is answered; a pin result
-    // answers its own waiter, so the handover then waits for the entry's next turn
-    if (pin_or_close && selected_waiters == 3'd1 && answer_next) begin
-      busy_clear = 1'b1;
-    end
-    else if (pin_or_close && selected_waiters == 3'd1) begin
+    // The waiters but the last are pinned by a burst, one command a cycle, and the last then
+    // takes over the unit's own pin, so no UNPIN is left in flight when a waiter is answered.
+    // The entry is freed as the burst is loaded. One burst runs at a time, and an entry that
+    // finds it running keeps its turn.
+    if (pin_or_close && selected_waiters == 3'd1) begin
       answer_next = 1'b1;
       answer_port = next_port;
       answer_status = STATUS_OK;
@@ -900,20 +933,18 @@ module rpc_activation
       take_waiter = 1'b1;
       release_entry = 1'b1;
     end
+    else if (pin_or_close && selected_waiters != '0 && burst_valid) begin
+      busy_clear = 1'b1;
+    end
+    else if (pin_or_close && selected_waiters != '0) begin
+      burst_load = 1'b1;
+      release_entry = 1'b1;
+    end
     else if (pin_or_close) begin
       pin_next = 1'b1;
       pin_handle = {selected_bank, selected_slot};
-      if (selected_waiters != '0) begin
-        pin_op = PIN_OP_PIN;
-        pin_port = next_port;
-        pin_from_entry = 1'b1;
-        take_waiter = 1'b1;
-        busy_set = 1'b1;
-      end
-      else begin
-        pin_op = PIN_OP_UNPIN;
-        release_entry = 1'b1;
-      end
+      pin_op = PIN_OP_UNPIN;
+      release_entry = 1'b1;
     end
   end
 
@@ -1036,6 +1067,36 @@ module rpc_activation
         entry_bank[i] <= claim_bank;
         entry_slot[i] <= claim_slot;
       end
+    end
+  end
+
+  // the shader waiter, when there is one, takes the own pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+      burst_trv <= '0;
+      burst_shd <= '0;
+    end
+    else if (burst_load) begin
+      burst_valid <= 1'b1;
+      burst_trv <= selected_shd != '0 ? selected_trv : selected_trv - 1'b1;
+      burst_shd <= selected_shd != '0 ? selected_shd - 1'b1 : '0;
+    end
+    else if (pick_burst) begin
+      if (burst_trv != '0)
+        burst_trv <= burst_trv - 1'b1;
+      else if (burst_shd != '0)
+        burst_shd <= burst_shd - 1'b1;
+      else
+        burst_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_load) begin
+      burst_last <= selected_shd != '0;
+      burst_ray <= p2.ray;
+      burst_handle <= {selected_bank, selected_slot};
     end
   end
 
@@ -1175,7 +1236,7 @@ module rpc_activation
     else begin
       wait_history <= {wait_history[2:0], bank_alloc_wait};
       idle <= !(|wait_history) && !bank_alloc_wait && !(|entry_valid) && &queue_empty &&
-              result_empty && !schedule_valid && !p0_valid && !p1_valid && !p2_valid && !(|track_valid) && !answer_valid &&
+              result_empty && !schedule_valid && !burst_valid && !p0_valid && !p1_valid && !p2_valid && !(|track_valid) && !answer_valid &&
               !trv_act_rsp_valid && !shd_act_rsp_valid;
     end
   end
