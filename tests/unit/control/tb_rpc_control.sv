@@ -1333,6 +1333,31 @@ module tb_rpc_control;
     deactivate_all(handle);
   endtask
 
+  task automatic test_quiesce_retry;
+    logic [HANDLE_BITS-1:0] first;
+    int written_before;
+    $display("- idle waits for the retry of a failed write under quiesce");
+    new_ray(TRV, 46, first);
+    deactivate_all(first);
+    write_failures[BASE + 40'(46 * 64)] = 1;
+    written_before = written_of(46);
+    b_latency = 40;
+    spill(first);
+    while (attempts_of(46) == 0)
+      @(negedge clk);
+    quiesce = 1'b1;
+    while (written_of(46) == written_before) begin
+      @(negedge clk);
+      if (idle)
+        fail("idle with a spill line held for its retry");
+    end
+    repeat (20) @(negedge clk);
+    if (!idle)
+      fail("not idle after the retried write completed");
+    quiesce = 1'b0;
+    b_latency = 12;
+  endtask
+
   task automatic test_line_pool;
     logic [HANDLE_BITS-1:0] handles [64];
     logic [HANDLE_BITS-1:0] refilled;
@@ -1662,6 +1687,7 @@ module tb_rpc_control;
     test_retry();
     test_replay();
     test_handover();
+    test_quiesce_retry();
     test_line_pool();
     test_line_rate();
     if (!$value$plusargs("steps=%d", steps))
