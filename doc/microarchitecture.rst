@@ -125,11 +125,12 @@ An arbiter loads one command a cycle into stage P0. Its sources are listed below
 command            source                                            effect in P2
 =================  ================================================  =========================================
 SPILL_TAKEN        spill grant, in the cycle of the grant            ray spilling
-REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, first pin
+REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, burst or answer
 SPILL_DONE         OKAY write response                               ray spilled, waiting entry starts refill
 SPILL_LOST         fourth failed write response                      ray lost, or free and entry to DRAIN
 ENTRY              merge-entry scheduler                             claim, next pin, or one answer of a drain
-PIN_RESULT         pin answer of a bank                              answer, next pin, or replay of the ACTIVATE
+BURST              pin burst of a freed entry                        one waiter's PIN, or the last waiter's OK
+PIN_RESULT         pin answer of a bank                              answer, or replay of the ACTIVATE
 ACTIVATE, FREE     port queues (two entries each, ready registered)  by ray state, below
 =================  ================================================  =========================================
 
@@ -144,7 +145,7 @@ P2     bypass of the previous command, decision, and every effect as a register:
 
 An answer leaves P2 into an answer register and then into the port's output register, so it reaches the port one cycle after a claim made in the same P2 has reached the bank's input register. Without contention ``act_rsp_valid`` rises 6 cycles after the ``act_valid`` handshake for a free ray with a slot on offer and 11 cycles after it for a resident ray.
 
-The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray, handle and merge entry of each PIN to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A PIN result keeps its credit, because it may issue the next PIN. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
+The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray, handle and merge entry of each PIN to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A burst command takes a credit too. A PIN result keeps the credit of its PIN until it leaves P2. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
 
 Ray table
 ~~~~~~~~~
@@ -191,11 +192,11 @@ WAIT_SPILL  the ray's spill waits for its write response         SPILL_DONE (cla
                                                                  SPILL_LOST (DRAIN LOST)
 WAIT_SLOT   no bank offers a slot                                ENTRY: claim (REFILL or PIN), or DRAIN RETRY
 REFILL      claimed with ``alloc_refill``, the engine reads L2   REFILL_DONE (PIN), failed read (DRAIN ERROR)
-PIN         the unit holds its own pin, one PIN per waiter       the last waiter takes over the own pin
+PIN         the unit holds its own pin                           its waiters are answered or passed to the burst
 DRAIN       each waiter is answered the entry's status           release after the last, with DROP for ERROR
 ==========  ===================================================  ===============================================
 
-An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. The first PIN after a refill is issued by REFILL_DONE itself, and each PIN result of a waiter answers that waiter and issues the next PIN while more than one waiter is left. The last waiter takes over the unit's own pin: on the entry's next turn it is answered OK with no PIN of its own, and the entry closes. The own pin therefore holds the slot until every other waiter's PIN has reached the bank, and no UNPIN is in flight when any waiter is answered. An UNPIN is sent only by an entry that has no waiter left.
+An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. With one waiter, REFILL_DONE (or the ENTRY command of a claimed allocation) answers it OK at once, the waiter takes over the unit's own pin, and the entry is freed. With more waiters the command loads the pin burst register with the slot, the ray and the waiters of each port, and the entry is freed in the same P2. The burst then sends one BURST command a cycle through the pipeline, ahead of ENTRY commands and port requests, each of which issues the PIN of one waiter. Its last command answers the last waiter OK with no PIN of its own, so the own pin passes to it. Each waiter with a PIN is answered on its result, OK on GRANT and RETRY otherwise. The last waiter's answer leaves P2 at least one cycle after the last PIN, which has then reached the bank's pins and takes effect two cycles later, sooner than that answer can return to the bank as a DEACTIVATE or RELEASE. The own pin therefore holds the slot until every other waiter's PIN is counted, and no UNPIN is in flight when any waiter is answered. One burst runs at a time, and an entry that finds it busy keeps its PIN phase and its turn. An UNPIN is sent only by an entry that has no waiter left.
 
 ACTIVATE in P2
 ~~~~~~~~~~~~~~
@@ -260,7 +261,7 @@ At the full line rate each macro is busy in half of its cycles. In the unit benc
 Occupancy and the L2 bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A merge entry with a refill is held from the claim to the answer of its last waiter. Outside L2 it spends about 3 cycles before its AR is issued and, with one waiter and no contention, about 26 cycles from the first read beat to its release, of which the bank's word writes and ``refill_done`` take part. Each further waiter adds about 6 cycles. At the full line rate in the unit bench the entry's own cycles averaged 53, at most 116. With 32 entries, refill keeps half the line rate (one line every 8 cycles) while L2 answers within 256 cycles less these own cycles, so about 200 cycles at the full line rate. A spill line is held from the grant to the write response taken from its queue and spends on average 14 cycles of its own.
+A merge entry with a refill is held from the claim until it is freed, which with one waiter is the answer and with more is the load of the pin burst. Outside L2 it spends about 3 cycles before its AR is issued and about 17 from the last read beat to REFILL_DONE: the write of the high half into the buffer, the choice of the line in rotation cycle 1, the two reads, the refill bus, the bank's word writes and ``refill_done``. In the top testbench's workload run at read 203 and write 242 cycles (RTL of commit dab84a0, with the bench's write ID range and its limit of 32 writes outstanding lifted), the entry's own cycles, its hold less the time from AR to the last read beat, averaged 19.8 (at most 27) with 16 ACTIVATEs outstanding a port and 22.9 (at most 53) with 32. With 32 entries and about 23 own cycles, refill can carry 32 / 226 = 0.14 lines a cycle. A spill line is held from the grant to its final write response.
 
 Quiesce and idle
 ~~~~~~~~~~~~~~~~

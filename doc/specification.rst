@@ -122,7 +122,7 @@ Refill-merge table
 
 The activation unit keeps a 32-entry refill-merge table of ACTIVATEs that wait. An entry holds the ray, its waiters (up to 6, from either port), the claimed slot and its progress. An activating ray is compared with every entry and, when it needs an entry and has none, given a new one in the same cycle, with a bypass so that back-to-back ACTIVATEs of one ray find the entry that the first of them has just made. However many requests name a ray, it gets one refill.
 
-When the refill is complete the unit sends one pin request a cycle, one for each waiter but the last, and each of those waiters is answered on its grant. The last waiter takes over the unit's own pin from the claim in the cycle after the last pin request, is answered OK without a pin request of its own, and the entry is freed in that cycle. A pin request takes effect in the bank two cycles after it is issued, which is sooner than an answer can reach a requester and a DEACTIVATE or RELEASE come back to the bank. Every waiter's pin is therefore counted before the holder of the own pin can lower the count, and the slot never reaches zero while a waiter is still to be answered.
+When the refill is complete the entry is freed, and its waiters are handed to a pin sequence that sends at most one pin request a cycle, one for each waiter but the last. Each of those waiters is answered on its grant. The last waiter takes over the unit's own pin from the claim after the last pin request and is answered OK without a pin request of its own. A pin request takes effect in the bank two cycles after it is issued, which is sooner than an answer can reach a requester and a DEACTIVATE or RELEASE come back to the bank. Every waiter's pin is therefore counted before the holder of the own pin can lower the count, and the slot never reaches zero while a waiter is still to be answered.
 
 An ACTIVATE that needs an entry when all 32 are in use, or that would be the seventh waiter of an entry, is answered RETRY. With the unit's own pin, six waiters fill the 3-bit count exactly.
 
