@@ -1,0 +1,47 @@
+Line rate with the pooled line buffer
+=====================================
+
+The top's third sign-off (run ``top.signoff-3``, RTL of commit d00ce94) missed the goal of 0.25 lines a cycle with 0.2375 in the workload run at read 203 and write 242 cycles. Both directions were at their Little's-law limit. Spill held 32 lines for about 255 cycles each (0.125), and refill was held to about 0.115 by 16 owed ACTIVATE answers a port over about 278 cycles.
+
+::
+
+    fail bench_lines_per_cycle: 0.2375 (at least 0.25)
+
+The RTL now pools the 64 buffer lines (commit c721248), with 8 kept for refill data, owes 32 ACTIVATE answers a port, and pins the waiters of a merged refill from a burst register so that the merge entry is freed at once (commit dab84a0). The spill line is held until its final write response, and its index is the write ID.
+
+Testbench runs
+--------------
+
+The testbench as committed rejects the new design on two AXI checks of its L2 model, in every run:
+
+::
+
+    BENCH ERROR at cycle 2931: write ID 0 is not a spill ID (32 to 63)
+
+The write ID is now the line (0 to 63), and the pool lets up to 56 writes be outstanding, against the bench's limit of 32 (``more than 32 writes outstanding``). Every run was therefore repeated on a copy of the testbench, outside the repository, with these two checks lifted (the ID range removed, the limit raised to 56) and with probes on the port front ends and the control unit. All eleven runs of the bench then pass on the RTL of commit dab84a0: workload, latency, random with seeds 1 and 2, spill_errors, config, core_reset, tap_reset, review, quiesce and mbist.
+
+The workload keeps as many ACTIVATEs outstanding on each port as the port's answer queue holds, so the steady window now runs with 32 a port. The copy also takes the steady window's limit from a plusarg of its own, because ``+act_limit`` changes the first phase of the run as well.
+
+=============================  =============  ==========  ==========  ==========  ==========
+figure                         d00ce94        dab84a0     dab84a0     dab84a0     dab84a0
+=============================  =============  ==========  ==========  ==========  ==========
+ACTIVATEs outstanding a port   16             32          16          20          24
+``lines_per_cycle``            0.2375         0.3207      0.2372      0.2397      0.3110
+``trv_accesses_per_cycle``     1.0            0.4390      1.0         1.0         1.0
+``shd_accesses_per_cycle``     1.0            0.4280      1.0         0.9998      0.9323
+refill entry's own cycles      53 (unit)      22.9        19.8        19.9        22.3
+port cycles with an ACTIVATE   not measured   2,244 and   0 and 0     0 and 0     0 and 271
+held at the activation unit                   2,288
+=============================  =============  ==========  ==========  ==========  ==========
+
+The own cycles are the entry's hold from the claim until it is freed, less the time from AR to the last read beat, averaged over the 4,000-cycle steady window. The first column's 53 cycles is the earlier unit-bench figure.
+
+With 32 a port, 64 refill ACTIVATEs meet 32 merge entries. Those that find the table full are answered RETRY and sent again at once (1,252 of the 1,991 ACTIVATE answers in the window are RETRY), so the command pipeline takes a command in every cycle of the window (729 spill grants, 552 refill completions, 729 write results and 1,990 port requests in 4,000 cycles). An ACTIVATE then waits at the head of its port for the activation unit, and the READs and WRITEs behind it wait too, which cuts both ports to about 0.43. With 16 a port the ports stay at 1.0 but refill is held by the 32 ACTIVATEs in flight, as before. At 24 a port the line rate passes the goal while the shader port falls to 0.93.
+
+What is open
+------------
+
+* The testbench's two AXI checks must follow the interface's new ID rule and outstanding count before the workload can give a sign-off figure.
+* No setting of the workload above reaches 0.25 lines a cycle with both ports at 1.0. The outstanding ACTIVATEs of the workload, the merge table's RETRY and the port front end's in-order hand-over of ACTIVATEs are to be settled together.
+* With ``+act_limit=16`` or 24, the first phase of the workload, in which every refill lands in bank 0, fails with an ACTIVATE that waits over 3,000 cycles. The RTL of commit be7ca2b, before this change, fails the same way at 16. The committed default of 14 passes.
+* Only the sources were checked with the sign-off (``--only lock,design`` passes). Synthesis of the whole top, layout and the netlist runs were not repeated. Synthesis of ``rpc_control`` alone at SS gives 30,356 cells against 25,156 before, and no worst path of its own estimate runs through the new line picks.
