@@ -200,9 +200,7 @@ module rpc_spill_engine
   logic [LINE_BITS-1:0]             refill_free_line;
   logic [LINE_BITS-1:0]             failed_free_line;
 
-  // The picks are registered from the busy vector, so no find-first lies between it and a
-  // take. They are current only in a cycle after one without a take.
-  // two levels of eight, so that no chain runs over all 64 lines
+  // free line picks, two levels of eight
   logic [7:0]                       group_free;
   logic [7:0][2:0]                  group_low;
   logic [7:0][2:0]                  group_high;
@@ -250,6 +248,8 @@ module rpc_spill_engine
     end
   end
 
+  // The picks are registered from the busy vector, so no find-first lies between it and a
+  // take. They are current only in a cycle after one without a take.
   always_ff @(posedge clk) begin
     low_pick <= low_pick_next;
     high_pick <= high_pick_next;
@@ -378,8 +378,8 @@ module rpc_spill_engine
       axi_bready <= b_count + 2'(b_push) - 2'(b_pop) != 2'd2;
   end
 
-  // a failed write is sent again up to three times, then the ray is lost
-  // the write ID is the line, which stays held until its final response
+  // The write ID is the line, held until its final response. A failed write is sent again
+  // up to three times, then the ray is lost.
   assign {b_id, b_resp} = b_head;
   assign b_line = b_id;
   assign b_known = !b_empty && line_spill[b_line];
