@@ -122,7 +122,6 @@ module rpc_activation
     logic [1:0]             code;
     logic [HANDLE_BITS-1:0] handle;
     logic                   from_entry;
-    logic [ENTRY_BITS-1:0]  entry;
   } pin_result_t;
 
   typedef struct packed {
@@ -130,7 +129,6 @@ module rpc_activation
     logic [RAY_BITS-1:0]    ray;
     logic [HANDLE_BITS-1:0] handle;
     logic                   from_entry;
-    logic [ENTRY_BITS-1:0]  entry;
   } pin_track_t;
 
   function automatic logic [ENTRY_BITS-1:0] entry_index(input logic [ENTRIES-1:0] onehot);
@@ -251,7 +249,6 @@ module rpc_activation
   assign result_in.code = bank_pin_rsp_valid[track[2].handle[9:8]] ? bank_pin_rsp_code[track[2].handle[9:8]] : PIN_GONE;
   assign result_in.handle = track[2].handle;
   assign result_in.from_entry = track[2].from_entry;
-  assign result_in.entry = track[2].entry;
 
   // offers
   // A bank withdraws its offer for a few cycles after each claim. It counts as offering while
@@ -436,7 +433,6 @@ module rpc_activation
       command.kind = KIND_PIN_RESULT;
       command.port = result_head.port;
       command.ray = result_head.ray;
-      command.entry = result_head.entry;
       command.code = result_head.code;
       command.handle = result_head.handle;
       command.from_entry = result_head.from_entry;
@@ -568,8 +564,7 @@ module rpc_activation
   end
 
   assign hit = |hit_vector;
-  assign entry_command = p2.kind == KIND_REFILL_DONE || p2.kind == KIND_ENTRY ||
-                         (p2.kind == KIND_PIN_RESULT && p2.from_entry);
+  assign entry_command = p2.kind == KIND_REFILL_DONE || p2.kind == KIND_ENTRY;
   assign select = entry_command ? p2_onehot : hit_vector;
   assign select_index = entry_command ? p2.entry : entry_index(hit_vector);
   assign value = p2_same && write_valid ? write_value : p2_value;
@@ -679,7 +674,6 @@ module rpc_activation
   logic [1:0]                new_status;
   logic                      place;
   logic                      release_entry;
-  logic                      busy_set;
   logic                      busy_clear;
   logic                      start_next;
   logic [ENTRY_BITS-1:0]     start_entry;
@@ -715,7 +709,6 @@ module rpc_activation
     new_status = STATUS_RETRY;
     place = 1'b0;
     release_entry = 1'b0;
-    busy_set = 1'b0;
     busy_clear = 1'b0;
     start_next = 1'b0;
     start_entry = select_index;
@@ -1030,7 +1023,7 @@ module rpc_activation
         if (selected && release_entry)
           entry_valid[i] <= 1'b0;
 
-        if (schedule_pick[i] || (selected && busy_set))
+        if (schedule_pick[i])
           entry_busy[i] <= 1'b1;
         else if (selected && (busy_clear || release_entry))
           entry_busy[i] <= 1'b0;
@@ -1159,7 +1152,6 @@ module rpc_activation
     track[0].ray <= p2.ray;
     track[0].handle <= pin_handle;
     track[0].from_entry <= pin_from_entry;
-    track[0].entry <= select_index;
     track[1] <= track[0];
     track[2] <= track[1];
   end
