@@ -145,7 +145,7 @@ P2     bypass of the previous command, decision, and every effect as a register:
 
 An answer leaves P2 into an answer register and then into the port's output register, so it reaches the port one cycle after a claim made in the same P2 has reached the bank's input register. Without contention ``act_rsp_valid`` rises 6 cycles after the ``act_valid`` handshake for a free ray with a slot on offer and 11 cycles after it for a resident ray.
 
-The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray, handle and merge entry of each PIN to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A burst command takes a credit too. A PIN result keeps the credit of its PIN until it leaves P2. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
+The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray and handle of each PIN, and whether a burst sent it, to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A burst command takes a credit too. A PIN result keeps the credit of its PIN until it leaves P2. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
 
 Ray table
 ~~~~~~~~~
