@@ -18,7 +18,7 @@ The testbench as committed rejects the new design on two AXI checks of its L2 mo
 
     BENCH ERROR at cycle 2931: write ID 0 is not a spill ID (32 to 63)
 
-The write ID is now the line (0 to 63), and the pool lets up to 56 writes be outstanding, against the bench's limit of 32 (``more than 32 writes outstanding``). Every run was therefore repeated on a copy of the testbench, outside the repository, with these two checks lifted (the ID range removed, the limit raised to 56) and with probes on the port front ends and the control unit. All eleven runs of the bench then pass on the RTL of commit dab84a0: workload, latency, random with seeds 1 and 2, spill_errors, config, core_reset, tap_reset, review, quiesce and mbist.
+The write ID is now the line (0 to 63), and the pool lets up to 56 writes be outstanding, against the bench's limit of 32 (``more than 32 writes outstanding``). Every run was therefore repeated on a copy of the testbench, outside the repository, with these two checks lifted (the ID range removed, the limit raised to 56) and with probes on the port front ends and the control unit. All eleven runs of the bench then pass on the RTL of commit dab84a0: workload, latency, random with seeds 1 and 2, spill_errors, config, core_reset, tap_reset, review, quiesce and mbist. They pass again on the RTL of commit bbc4864, with the same workload figures.
 
 The workload keeps as many ACTIVATEs outstanding on each port as the port's answer queue holds, so the steady window now runs with 32 a port. The copy also takes the steady window's limit from a plusarg of its own, because ``+act_limit`` changes the first phase of the run as well.
 
