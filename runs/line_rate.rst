@@ -7,6 +7,8 @@ The top's third sign-off (run ``top.signoff-3``, RTL of commit d00ce94) missed t
 
     fail bench_lines_per_cycle: 0.2375 (at least 0.25)
 
+The stated latencies had been derived as break-even points, so nothing was left. This failing goal is the reason for the RTL change after the freeze. The specification now keeps 203 and 242 cycles as fixed figures, and the design review (R15 to R19) gives the change and its review.
+
 The RTL now pools the 64 buffer lines (commit c721248), with 8 kept for refill data, owes 32 ACTIVATE answers a port, and pins the waiters of a merged refill from a burst register so that the merge entry is freed at once (commit dab84a0). The spill line is held until its final write response, and its index is the write ID.
 
 Testbench runs
