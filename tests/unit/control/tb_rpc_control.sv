@@ -27,6 +27,7 @@ module tb_rpc_control;
     int          due;
     logic        beat;
     logic [1:0]  failing_beat;
+    logic [1:0]  error_resp;
   } read_t;
 
   logic clk = 1'b0;
@@ -750,6 +751,11 @@ module tb_rpc_control;
   int                writes_outstanding = 0;
   int                writes_peak = 0;
   bit                hold_writes = 1'b0;
+  bit                writes_behind_reads = 1'b0;
+  bit                reads_whole = 1'b0;
+  bit                reads_low_first = 1'b0;
+  int                read_error_toggle = 0;
+  int                reads_outstanding = 0;
 
   function automatic void plan_write_failures(input int ray);
     int roll;
@@ -851,7 +857,8 @@ module tb_rpc_control;
         pick = -1;
         seen = 0;
         for (int i = 0; i < 64; i++)
-          if (write_responses[i].valid && write_responses[i].due <= cycle && !hold_writes) begin
+          if (write_responses[i].valid && write_responses[i].due <= cycle && !hold_writes &&
+              !(writes_behind_reads && reads_outstanding != 0)) begin
             seen++;
             if ($urandom_range(seen - 1) == 0)
               pick = i;
@@ -890,6 +897,8 @@ module tb_rpc_control;
         reads[free].due = cycle + r_latency + $urandom_range(4);
         reads[free].beat = 1'b0;
         reads[free].failing_beat = 2'd0;
+        reads[free].error_resp = read_error_toggle[0] ? 2'b11 : 2'b10;
+        reads_outstanding++;
         if (error_percent != 0 && $urandom_range(99) < error_percent) begin
           read_failure[axi_araddr] = 1 + $urandom_range(1);
           error_expected[ray_of(axi_araddr)] = 1'b1;
@@ -897,11 +906,12 @@ module tb_rpc_control;
         if (read_failure.exists(axi_araddr)) begin
           reads[free].failing_beat = 2'(read_failure[axi_araddr]);
           read_failure.delete(axi_araddr);
+          read_error_toggle++;
         end
         read_count[ray_of(axi_araddr)] = reads_of(ray_of(axi_araddr)) + 1;
       end
 
-      // read data, IDs interleaved
+      // read data, IDs interleaved unless whole bursts are asked for
       if (!axi_rvalid || axi_rready) begin
         int pick;
         int seen;
@@ -914,6 +924,14 @@ module tb_rpc_control;
             if ($urandom_range(seen - 1) == 0)
               pick = i;
           end
+        if (reads_whole || reads_low_first)
+          for (int i = 0; i < 64; i++)
+            if (reads[i].valid && reads[i].due <= cycle && reads[i].beat == reads_whole)
+              pick = i;
+        if (reads_low_first && pick >= 0 && reads[pick].beat)
+          for (int i = 0; i < 64; i++)
+            if (reads[i].valid && !reads[i].beat)
+              pick = -1;
         if (pick >= 0) begin
           logic [511:0] line;
           line = memory.exists(reads[pick].addr) ? memory[reads[pick].addr] : '0;
@@ -921,9 +939,11 @@ module tb_rpc_control;
           axi_rid <= reads[pick].id;
           axi_rdata <= reads[pick].beat ? line[511:256] : line[255:0];
           axi_rlast <= reads[pick].beat;
-          axi_rresp <= reads[pick].failing_beat == 2'(reads[pick].beat) + 2'd1 ? 2'b10 : 2'b00;
-          if (reads[pick].beat)
+          axi_rresp <= reads[pick].failing_beat == 2'(reads[pick].beat) + 2'd1 ? reads[pick].error_resp : 2'b00;
+          if (reads[pick].beat) begin
             reads[pick].valid = 1'b0;
+            reads_outstanding--;
+          end
           else
             reads[pick].beat = 1'b1;
         end
@@ -998,6 +1018,20 @@ module tb_rpc_control;
       w_held <= {axi_wlast, axi_wdata};
       ar_waiting <= axi_arvalid && !axi_arready;
       ar_held <= {axi_arid, axi_araddr};
+    end
+  end
+
+  // no address once quiesced, as quiesce_ack would show it
+  logic quiesced;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiesced <= 1'b0;
+    end
+    else begin
+      if (quiesced && (axi_awvalid || axi_arvalid))
+        fail("AXI address after the unit was quiesced");
+      quiesced <= quiesce && idle && !(|bank_sweep_busy);
     end
   end
 
@@ -1401,6 +1435,109 @@ module tb_rpc_control;
     repeat (20) @(negedge clk);
   endtask
 
+  task automatic test_failed_refills;
+    logic [HANDLE_BITS-1:0] handles [60];
+    int ray;
+    $display("- 70 refills answered SLVERR or DECERR free their lines");
+    for (int i = 0; i < 70; i++)
+      spilled_ray(600 + i);
+    for (int group = 0; group < 5; group++) begin
+      for (int i = 14 * group; i < 14 * group + 14; i++) begin
+        read_failure[BASE + 40'((600 + i) * 64)] = 1 + i % 2;
+        activate(i % 2, 600 + i);
+      end
+      for (int i = 14 * group; i < 14 * group + 14; i++)
+        expect_answer(i % 2, 600 + i, STATUS_ERROR, handle);
+    end
+    repeat (20) @(negedge clk);
+    if (dut.u_engine.free_count != 7'd64)
+      fail($sformatf("%0d lines free after the failed refills", dut.u_engine.free_count));
+
+    $display("- a spill burst then takes 56 lines, and quiesce finds the pool free");
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 60; i++) begin
+      new_ray(i % 2, 680 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    for (int i = 0; i < 60; i++) begin
+      for (int t = 0; t < 200 && staged[handles[i][9:8]]; t++)
+        @(negedge clk);
+      if (!staged[handles[i][9:8]])
+        spill(handles[i]);
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d writes outstanding with responses held, expected 56", writes_peak));
+    hold_writes = 1'b0;
+    quiesce = 1'b1;
+    for (int i = 0; i < 60; i++)
+      wait_written(680 + i, 1, 4000);
+    for (int t = 0; t < 200 && !idle; t++)
+      @(negedge clk);
+    if (!idle)
+      fail("not idle under quiesce after the spill burst");
+    if (dut.u_engine.free_count != 7'd64)
+      fail($sformatf("%0d lines free under quiesce", dut.u_engine.free_count));
+    quiesce = 1'b0;
+    ready_percent = 80;
+  endtask
+
+  task automatic test_reads_before_writes;
+    logic [HANDLE_BITS-1:0] handles [56];
+    logic [HANDLE_BITS-1:0] refilled [32];
+    int start;
+    int longest;
+    $display("- L2 holds write responses behind reads: 56 spills, then 32 refills");
+    for (int i = 0; i < 32; i++)
+      spilled_ray(760 + i);
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 56; i++) begin
+      new_ray(i % 2, 800 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    for (int i = 0; i < 56; i++) begin
+      while (staged[handles[i][9:8]])
+        @(negedge clk);
+      spill(handles[i]);
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d spill lines held before the refills, expected 56", writes_peak));
+
+    // whole read bursts unless +interleaved_l2 sends every first beat ahead
+    reads_whole = !$test$plusargs("interleaved_l2");
+    reads_low_first = !reads_whole;
+    writes_behind_reads = 1'b1;
+    r_latency = 203;
+    start = cycle;
+    for (int i = 0; i < 32; i++)
+      activate(i % 2, 760 + i);
+    while (reads_outstanding == 0)
+      @(negedge clk);
+    hold_writes = 1'b0;
+    longest = 0;
+    for (int i = 0; i < 32; i++) begin
+      expect_answer(i % 2, 760 + i, STATUS_OK, refilled[i], 2000);
+      if (cycle - start > longest)
+        longest = cycle - start;
+    end
+    $display("- 32 refills answered within %0d cycles of the first ACTIVATE", longest);
+    for (int i = 0; i < 56; i++)
+      wait_written(800 + i, 1, 4000);
+    reads_whole = 1'b0;
+    reads_low_first = 1'b0;
+    writes_behind_reads = 1'b0;
+    r_latency = 16;
+    ready_percent = 80;
+    repeat (8) @(negedge clk);
+    for (int i = 0; i < 32; i++)
+      deactivate_all(refilled[i]);
+  endtask
+
   // line-rate window
   int window_first = 0;
   int window_last = 0;
@@ -1690,6 +1827,8 @@ module tb_rpc_control;
     test_quiesce_retry();
     test_line_pool();
     test_line_rate();
+    test_failed_refills();
+    test_reads_before_writes();
     if (!$value$plusargs("steps=%d", steps))
       steps = 3000;
     test_random(steps);
