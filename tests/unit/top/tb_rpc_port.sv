@@ -358,7 +358,8 @@ module tb_rpc_port;
   int skid_used [2];
   int free_waits [2];
   int activate_full [2];
-  logic [1:0] last_pick;
+  int activate_overdue [2];
+  int activate_waited [2];
 
   always @(posedge clk) begin
     logic [1:0] ordered_valid;
@@ -389,6 +390,8 @@ module tb_rpc_port;
         skid_used[p] = 0;
         free_waits[p] = 0;
         activate_full[p] = 0;
+        activate_overdue[p] = 0;
+        activate_waited[p] = 0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -398,16 +401,21 @@ module tb_rpc_port;
         if (skid_valid[p]) skid_used[p]++;
         if (free_valid[p] && !free_ready[p]) free_waits[p]++;
         if (!activate_space[p]) activate_full[p]++;
-        // with both sources waiting, the one not served last goes first
+        // with both sources waiting, the in-order answer goes first until the ACTIVATE answer
+        // has waited 16 cycles
         if (ordered_valid[p] && activate_valid[p] && load[p]) begin
-          if (both_sources[p] > 0) begin
-            assert (pick[p] != last_pick[p]) else fail($sformatf("port %0d served the same source twice while both waited", p));
-          end
+          if (activate_waited[p] < 15)
+            assert (!pick[p]) else fail($sformatf("port %0d served an ACTIVATE answer of %0d cycles ahead of an in-order answer", p, activate_waited[p]));
+          else
+            assert (pick[p]) else fail($sformatf("port %0d kept an ACTIVATE answer waiting %0d cycles", p, activate_waited[p]));
+          if (activate_waited[p] >= 15)
+            activate_overdue[p]++;
           both_sources[p]++;
         end
-        if ((ordered_valid[p] || activate_valid[p]) && load[p]) begin
-          last_pick[p] <= pick[p];
-        end
+        if (!activate_valid[p] || (load[p] && pick[p]))
+          activate_waited[p] = 0;
+        else
+          activate_waited[p]++;
       end
     end
   end
@@ -557,7 +565,7 @@ module tb_rpc_port;
 
     // a slow control unit fills the ACTIVATE queue, then answers all at once to a stalled requester
     answer_percent = 2;
-    cycles(1000);
+    cycles(3000);
     hold_ready = 1'b1;
     answer_percent = 100;
     cycles(100);
@@ -573,6 +581,8 @@ module tb_rpc_port;
              several_banks[0], several_banks[1], both_sources[0], both_sources[1], buffer_full[0], buffer_full[1]);
     $display("coverage: skid used %0d/%0d, free notice waits %0d/%0d, ACTIVATE queue full %0d/%0d",
              skid_used[0], skid_used[1], free_waits[0], free_waits[1], activate_full[0], activate_full[1]);
+    $display("coverage: ACTIVATE answer served after 16 cycles behind in-order answers %0d/%0d",
+             activate_overdue[0], activate_overdue[1]);
     for (int p = 0; p < 2; p++) begin
       assert (several_banks[p] > 0 && both_sources[p] > 0 && buffer_full[p] > 0 &&
               skid_used[p] > 0 && free_waits[p] > 0 && activate_full[p] > 0 && free_notices[p] > 0)
