@@ -108,6 +108,24 @@ stay closed from the run to the next core reset. The core must quiesce the block
 and reset it afterwards. L2 must reserve 128 KiB at the spill base (2,048 rays of 64 bytes),
 aligned to 64 bytes. Spilling stays disabled until CONFIG writes the base and enables it.
 
+AXI port
+--------
+
+The block is an AXI4 master with 6-bit IDs and two-beat INCR bursts of 256 bits, as the
+Interface chapter gives. L2's port must accept up to 56 outstanding writes with IDs 0 to 63 and
+32 outstanding reads with IDs 0 to 31, and may return responses of different IDs in any order.
+
+L2 must not interleave read data. The two beats of a read burst must come with no beat of another
+ID between them, which is a read data interleaving depth of 1. The block holds ``axi_rready`` low
+only while the refill lines of its buffer wait for the banks, and never for a write response, so
+L2 may order write responses behind earlier reads. With interleaved read data, the first beats of
+nine bursts could hold R until a write response frees a line, and an L2 that holds that response
+behind its reads would then stop.
+
+The line rate is specified for read data 203 cycles after the AR handshake and write responses
+242 cycles after the last W handshake, with no error responses. An L2 that is slower lowers the
+line rate but not the function.
+
 Port budgets
 ------------
 

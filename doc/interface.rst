@@ -127,7 +127,7 @@ A field is written when its mask bit is set, even with its present value. A CONF
 AXI4 master
 ~~~~~~~~~~~
 
-The master has the full AXI4 signal set with lower-case names and the prefix ``axi_``: 40-bit addresses, 256-bit data, 6-bit IDs, and the write, write response, read address and read data channels. Every burst is INCR, two beats (``axlen`` = 1), 32 bytes a beat (``axsize`` = 5), with all write strobes set, ``axlock`` = 0 and ``axregion`` = 0. A write ID is the buffer line of the spill (0 to 63) and a read ID is the refill-merge entry (0 to 31). The two are separate spaces, so a read and a write may be outstanding with the same ID. A write ID is not reused until the final response of its write, retries included. Up to 56 writes and 32 reads may be outstanding, and responses of different IDs may come in any order. ``axi_bresp`` or ``axi_rresp`` of SLVERR or DECERR counts as a failure. The interface is reset with ``core_rst_n``.
+The master has the full AXI4 signal set with lower-case names and the prefix ``axi_``: 40-bit addresses, 256-bit data, 6-bit IDs, and the write, write response, read address and read data channels. Every burst is INCR, two beats (``axlen`` = 1), 32 bytes a beat (``axsize`` = 5), with all write strobes set, ``axlock`` = 0 and ``axregion`` = 0. A write ID is the buffer line of the spill (0 to 63) and a read ID is the refill-merge entry (0 to 31). The two are separate spaces, so a read and a write may be outstanding with the same ID. A write ID is not reused until the final response of its write, retries included. Up to 56 writes and 32 reads may be outstanding, and responses of different IDs may come in any order. L2 must return the two beats of a read burst with no beat of another ID between them (a read data interleaving depth of 1). ``axi_rready`` then waits only for refill lines to leave for the banks, never for a write response, so L2 may hold write responses behind earlier reads. ``axi_bresp`` or ``axi_rresp`` of SLVERR or DECERR counts as a failure. The interface is reset with ``core_rst_n``.
 
 Quiesce
 ~~~~~~~

@@ -103,7 +103,7 @@ mask bit     field
 Top integration
 ~~~~~~~~~~~~~~~
 
-``quiesce_ack`` is a register, set when the synchronized ``quiesce_req`` is high, both front ends and the control unit are idle and no bank has ``sweep_busy`` high. It falls one cycle after the synchronized request falls. The synchronized request also drives ``cfg_quiesce`` of every bank.
+``quiesce_ack`` is a register, set when the synchronized ``quiesce_req`` has been high for four cycles, both front ends and the control unit are idle and no bank has ``sweep_busy`` high. It falls one cycle after the synchronized request falls. The synchronized request also drives ``cfg_quiesce`` of every bank.
 
 ``rpc_mbist_ctrl`` starts the banks and the control unit with one pulse and collects their done and fail flags. A register in the top remembers that a run started, and it keeps both ports closed until the next core reset, because a run destroys the contents of every macro. The ports close one cycle after ``mbist_active`` rises, so a request accepted in that cycle meets macros under test. Traffic must therefore stop before an MBIST run is started.
 
@@ -228,12 +228,12 @@ A spill is granted only in rotation cycle 1 (below), to a bank with ``spill_vali
 
 A complete line enters the write-address queue, which keeps the order of AW, and leaves it into a staging register that reads the line's ray. The AW register adds the base to 64 x ray and takes the cache, prot and qos fields. The line enters the W queue as it leaves the address queue, so W beats follow AW order, and its beats may be offered before its address is taken, which AXI allows. ``axi_awready`` then drives no queue pointer. The W reads use rotation cycles 1 and 2 when the W output register and its skid register are both empty.
 
-The AW ID is the line. Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no spill line is dropped, so responses to a burst that was cut by a core reset do no harm.
+The AW ID is the line. Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no spill line is dropped. This does not make a core reset during a burst safe, because a late response can find its line taken again by a new spill and complete that spill early. L2 must therefore be reset with the block, or the block reset only after ``quiesce_ack``, as the Integration chapter gives under "Reset and quiesce".
 
 Refill path
 ~~~~~~~~~~~
 
-A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready``. Beat 0 takes a free line of the pool and writes the low macro, and the line is kept for the entry, so beat 1 writes the high macro of the same line, each in any cycle that its macro has free. Beat 0 waits at the head of the queue while no line is free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and after the second beat the engine reports the failed refill instead of sending the line. Beats of IDs with no refill in flight are dropped.
+A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready``. Beat 0 takes a free line of the pool and writes the low macro, and the line is kept for the entry, so beat 1 writes the high macro of the same line, each in any cycle that its macro has free. Beat 0 waits at the head of the queue while no line is free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and with the second beat the engine frees the line and reports the failed refill instead of sending it. Beats of IDs with no refill in flight are dropped.
 
 A complete line is chosen in rotation cycle 1 among the lines whose bank has ``refill_ready`` high and no earlier line waiting for ``refill_done``. The choice is decoded in cycle 2, the two halves are read in cycles 3 and 0, and each beat is on the refill bus two cycles after its read. ``refill_done`` of a bank is held in a flag until REFILL_DONE has entered the pipeline, which also frees the bank for its next line.
 

@@ -160,11 +160,13 @@ The victim becomes busy at once. The bank reads its four words into a staging re
 
 The engine keeps a buffer of 64 lines in two ``fakeram7_64x256`` macros, the low half of each line in one and the high half in the other. The lines form one pool that spill and refill share. A spill takes a free line when it is granted, and only while more than 8 lines are free, so 8 lines are always left for refill data that L2 has started to return. A spill line is written to L2 at address base + 64 x ray as an INCR burst of two beats, with the line's index as its write ID (0 to 63). The line stays in the buffer until the final write response. An SLVERR or DECERR response makes the engine write the line again from the buffer, and after the first attempt and three retries have failed the ray is lost. A write ID is therefore never reused while a write with that ID is outstanding. The ray table marks the ray spilling when its line is taken and spilled on the OKAY response. The bank frees the victim's slot after the second spill beat, whatever the write's outcome.
 
-A refill reads the same address with the refill-merge entry as its read ID (0 to 31). Read and write IDs are separate spaces, so a read ID may equal the ID of an outstanding write. The read is issued as soon as the slot is claimed, but only after the OKAY write response of the ray's own spill, so L2 never returns an older line. The refill takes a free line of the pool when its first read beat arrives, and frees it once both halves have been read out to the bank. The two beats are sent to the bank on a refill bus that is shared by the four banks, while that bank's ``refill_ready`` is high. The bank writes each word into its macro in the first cycle that the macro is free, so words in different macros go in together, and reports ``refill_done`` once every word is in its macros, which clears busy.
+A refill reads the same address with the refill-merge entry as its read ID (0 to 31). Read and write IDs are separate spaces, so a read ID may equal the ID of an outstanding write. The read is issued as soon as the slot is claimed, but only after the OKAY write response of the ray's own spill, so L2 never returns an older line. The refill takes a free line of the pool when its first read beat arrives, and frees it once both halves have been read out to the bank. A refill whose read returns SLVERR or DECERR on either beat also takes the line with its first beat, and frees it when the second beat arrives instead of sending it to the bank. The two beats are sent to the bank on a refill bus that is shared by the four banks, while that bank's ``refill_ready`` is high. The bank writes each word into its macro in the first cycle that the macro is free, so words in different macros go in together, and reports ``refill_done`` once every word is in its macros, which clears busy.
 
 Port accesses have priority at each macro. A spill read or refill write that has waited 8 cycles takes its macro for one cycle, so neither can starve. Traffic that spreads over the four words never meets such a cycle.
 
 An SLVERR or DECERR on either beat of a refill answers every waiting ACTIVATE of the ray with ERROR. The claimed slot is returned to the bank and the ray stays spilled, so a later ACTIVATE can try again.
+
+L2 must return the two beats of a read burst with no beat of another ID between them, a read data interleaving depth of 1. A first beat then waits on R only while every line is held. Spills hold at most 56, so at least 8 are refill lines whose second beats have already arrived, and these are freed as their banks take them. Therefore ``axi_rready`` waits only for the banks and never for a write response, and L2 may order its write responses behind earlier reads. With interleaved bursts the first beats of 8 IDs could take every kept line, and the next first beat would wait for a write response to free a spill line, which such an L2 never sends. Taking the refill's line at the AR handshake instead would hold it through the 203 cycles in L2 as well, and with 32 reads outstanding spill would be left 32 lines, 32 / 255 = 0.125 lines a cycle, below the half of the line rate that it must carry. The interleaving rule costs the line rate nothing.
 
 Refill-merge table
 ~~~~~~~~~~~~~~~~~~
@@ -183,7 +185,7 @@ CONFIG packets on the shader port write and read the spill base address, the AXI
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. While ``quiesce_req`` is high the sweep runs only for a waiting allocation, even when a bank is below its low-water mark. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, no line of the buffer is held and no write retry is pending, so no AW can follow it, including the retry of a write whose response failed just before. The requesters must take every response for ``quiesce_ack`` to rise.
+``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. While ``quiesce_req`` is high the sweep runs only for a waiting allocation, even when a bank is below its low-water mark. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, no line of the buffer is held and no write retry is pending, so no AW can follow it, including the retry of a write whose response failed just before. It also waits until the synchronized request has been high for four cycles. A bank registers the request before its sweep sees it, so the sweep can still choose a victim in the cycle in which the request arrives, and ``sweep_busy`` shows that victim one cycle later. Four cycles cover both registers and one more on each of the two paths, should layout need them. The requesters must take every response for ``quiesce_ack`` to rise.
 
 Latency and throughput
 ----------------------
@@ -216,7 +218,7 @@ With a loop of L cycles a port reaches min(1, ``QUEUE_DEPTH`` / L) requests per 
 Response buffer
 ~~~~~~~~~~~~~~~
 
-Each port has an 8-entry response buffer. An entry is reserved before the request is sent to a bank, so bank responses need no ready, and it is released when the response is taken. Without contention an entry is held for about 5 cycles, so 8 entries carry one request per cycle with room to spare. When the requester holds ``rsp_ready`` low the buffer fills and the port stops accepting requests. ACTIVATE responses use a separate queue of 32 entries per port, reserved when the ACTIVATE is passed to the activation unit. 32 owed answers cover every refill in flight even when one port sends every ACTIVATE.
+Each port has an 8-entry response buffer. An entry is reserved before the request is sent to a bank, so bank responses need no ready, and it is released when the response is taken. Without contention an entry is held for about 5 cycles, so 8 entries carry one request per cycle with room to spare. When the requester holds ``rsp_ready`` low the buffer fills and the port stops accepting requests. ACTIVATE responses use a separate queue of 32 entries per port, reserved when the ACTIVATE is passed to the activation unit. The number of owed answers that the line rate needs is derived under "L2 latency bound".
 
 Line rate
 ~~~~~~~~~
@@ -228,25 +230,27 @@ A line passes through the line buffer once in and once out, which is one access 
 L2 latency bound
 ~~~~~~~~~~~~~~~~
 
-The line rate is specified for an L2 that answers a read burst within 203 cycles of its AR handshake and a write burst within 242 cycles of its last W handshake. These two figures are fixed. Each direction must carry half the line rate, one line every 8 cycles, and by Little's law the lines it holds are that rate times the time it holds each one.
+The line rate is specified for one L2 model, which the workload run of the testbench uses. A read burst's first beat is due 203 cycles after its AR handshake and a write response 242 cycles after the burst's last W handshake. Both latencies are fixed, not bounds, and a beat or response that finds its channel busy follows as soon as it is free. The two beats of a read burst are not interleaved with another ID, and every burst is answered OKAY. The figures are taken over a steady window of 4,000 cycles, after the banks have been filled.
 
-A spill line is held from the grant to its final write response, about 242 cycles in L2 and 13 of its own. The pool leaves spill 56 lines, which carry 56 / 255 = 0.22 lines a cycle.
+Each direction must carry half the line rate, one line every 8 cycles, and by Little's law the lines it holds are that rate times the time it holds each one.
 
-A refill holds its merge entry from the claim until the entry is freed, 203 cycles in L2 and about 28 of its own: AR issue, the beats into the buffer and out on the refill bus, the word writes, ``refill_done`` and the pins. 32 entries carry 32 / 231 = 0.138 lines a cycle. With no own cycles at all the ceiling would be 2 x 32 / 203 = 0.315 in both directions.
+A spill line is held from the grant to its final write response, 242 cycles in L2 and about 13 of its own. The pool leaves spill 56 lines, which carry 56 / 255 = 0.22 lines a cycle.
 
-An owed ACTIVATE answer is held from the hand-over to the activation unit until the answer is taken, about 235 cycles for a refill. At one refill every 8 cycles on one port that is 29 answers, within the 32 of a port.
+A refill holds its merge entry from the claim until the entry is freed, 203 cycles in L2 and the entry's own cycles: AR issue, the beats into the buffer and out on the refill bus, the word writes, ``refill_done`` and the load of the pin burst. In the workload run on the RTL of commit dab84a0 (run record "Line rate with the pooled line buffer", on a copy of the testbench whose write ID range and outstanding-write limit were lifted), the own cycles averaged 19.8 (at most 27) with 16 ACTIVATEs outstanding a port and 22.9 (at most 53) with 32. With 23 own cycles, 32 entries carry 32 / 226 = 0.14 lines a cycle, so refill and spill together can reach 0.28. With no own cycles at all the ceiling would be 2 x 32 / 203 = 0.315 in both directions.
 
-In steady state every refill needs a slot that a spill has freed, so spill follows refill, and the two together reach about 0.27 lines a cycle at these latencies. The workload run of the testbench uses them for its L2 model.
+An owed ACTIVATE answer for a refill is held at least as long as the merge entry, and a few cycles more before the claim and in the answer queue. At one refill every 8 cycles from one port that is at least 0.125 x 226 = 28 of the 32 answers of a port, so 32 carry the refill half of the line rate from one port only when each ray has one waiter. Two ACTIVATEs of one ray from one port hold two answers for one refill. The peak owed count has not been measured.
+
+What limits the line rate in the workload run is the number of ACTIVATEs that the workload keeps outstanding, not the pool or the merge table. With 16 a port, refill is held by the 32 ACTIVATEs in flight, and the run gave 0.237 lines a cycle with both ports at 1.0. With 24 a port it gave 0.311 lines, but ACTIVATEs that meet a full merge table are answered RETRY and sent again at once, and READ and WRITE wait behind the ACTIVATE at the head of a port, so the shader port fell to 0.93. No setting measured so far meets 0.25 lines a cycle with both ports at 1.0.
 
 Figures
 ~~~~~~~
 
-The testbench measures the performance that the limits hold.
+The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window both ports send READ and WRITE to different banks (the traversal port 70% READ, the shader port half and half), and each keeps a fixed number of ACTIVATEs of spilled rays outstanding. Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
 
 ==============================  =========  ====================================================
 figure                          limit      run
 ==============================  =========  ====================================================
-``trv_accesses_per_cycle``      >= 1.0     workload, READ and WRITE per cycle on the traversal port
+``trv_accesses_per_cycle``      >= 1.0     workload, requests of any operation per cycle on the traversal port
 ``shd_accesses_per_cycle``      >= 1.0     workload, on the shader port
 ``lines_per_cycle``             >= 0.25    workload, spill plus refill lines
 ``read_latency_cycles``         <= 8       latency, largest uncontended READ
