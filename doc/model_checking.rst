@@ -221,8 +221,9 @@ What the models leave out
 * One bank, with one or two slots, and two or three rays. Allocation across banks, the preference for idle banks and the bank arbiter are not modelled.
 * Pin limits of 2 in place of 7, and one or two merge entries in place of 32. The limit of 6 waiters is reached only in the message model.
 * One word per slot. READ and WRITE are one access, and words 0 to 3, the macro arbitration and the 8-cycle rule are left out.
-* The AXI channels as one message each way, with no AW, W and ID order. One line in the pool, and two in ``protocol_lines``. A refill whose read fails takes no line.
-* The cycle model still follows the activation unit with one PIN per waiter after the previous one's answer and with separate spill and refill lines. The pool and the release of an entry after its PINs are checked in the message model alone.
+* The AXI channels as one message each way, with no AW, W and ID order. A read is answered in one message, so read data is never interleaved, and the rule that L2 must not interleave it is not checked. One line in the pool, and two in ``protocol_lines``. A refill whose read fails takes no line, where the design takes one with the first beat and frees it with the second.
+* The cycle model is older than the line pool and the pin burst. It sends one PIN per waiter after the previous one's answer and frees the entry after the last of them, where the design loads the waiters into the burst register, frees the entry in the same cycle and sends one BURST command a cycle. It keeps separate spill and refill lines with no reserve. The pool is checked in the message model alone, and the pin burst in neither model.
+* The banks' registered ``cfg_quiesce`` and ``sweep_busy``, and the four cycles that ``quiesce_ack`` waits for them. The message model applies quiesce in one step, and the cycle model has none.
 * At most one retry of a failed spill, and none in the cycle model and in the runs with three rays.
 * Of the configuration, only the spill enable in ``protocol_quiesce``. Base, cache, prot and qos have no effect on the protocol.
 * In the cycle model: one requester action, one engine or L2 event and one sweep step in each cycle; a spill grant in any cycle, not only in rotation cycle 1; the refill line written into the bank in one cycle; the bank's pin change applied at its check; no quiesce, no CONFIG, no response-buffer or credit stalls at the ports, and port latencies at their minimum.
