@@ -40,10 +40,30 @@ The own cycles are the entry's hold from the claim until it is freed, less the t
 
 With 32 a port, 64 refill ACTIVATEs meet 32 merge entries. Those that find the table full are answered RETRY and sent again at once (1,252 of the 1,991 ACTIVATE answers in the window are RETRY), so the command pipeline takes a command in every cycle of the window (729 spill grants, 552 refill completions, 729 write results and 1,990 port requests in 4,000 cycles). An ACTIVATE then waits at the head of its port for the activation unit, and the READs and WRITEs behind it wait too, which cuts both ports to about 0.43. With 16 a port the ports stay at 1.0 but refill is held by the 32 ACTIVATEs in flight, as before. At 24 a port the line rate passes the goal while the shader port falls to 0.93.
 
+Review of the change
+--------------------
+
+A review of the specification at commit be7ca2b reported seven findings (V1 to V7). Three called for checks in the control unit bench, which were added in commit a299abb and pass with seeds 1 and 2 in both simulators.
+
+==========================================  ==================================================  ==================================================
+finding                                     outcome                                             check
+==========================================  ==================================================  ==================================================
+V1, a failed refill leaks its line          the RTL of c721248 already frees it with the        70 refills answered SLVERR or DECERR, then 64 lines
+                                            second beat, now stated                             free, a 56-line spill burst and idle under quiesce
+V2, acknowledge before a late victim        the four-cycle wait covers the banks' registers,    no AWVALID or ARVALID once the unit is quiesced
+                                            now stated
+V3, interleaved first beats hold R          L2 must not interleave read data, stated in the     56 spill lines, B held while any read is
+                                            interface and the integration chapter               outstanding, 32 refills
+V4 to V7                                    documents only                                      none
+==========================================  ==================================================  ==================================================
+
+With whole read bursts at a read latency of 203, the 32 refills are answered within 380 to 388 cycles of the first ACTIVATE. With ``+interleaved_l2``, where the stand-in sends every first beat ahead of any second beat, the refills hang as the finding describes (``no answer for ray 760 on port 0``). The failed-refill test stops on an engine that never frees a failed refill's line (``no answer for ray 660 on port 0``), and the quiesce assertion fires on an engine whose idle flag is held high.
+
 What is open
 ------------
 
 * The testbench's two AXI checks must follow the interface's new ID rule and outstanding count before the workload can give a sign-off figure.
+* The peak number of owed ACTIVATE answers a port has not been measured, nor the case of two waiters a ray on one port.
 * No setting of the workload above reaches 0.25 lines a cycle with both ports at 1.0. The outstanding ACTIVATEs of the workload, the merge table's RETRY and the port front end's in-order hand-over of ACTIVATEs are to be settled together.
 * With ``+act_limit=16`` or 24, the first phase of the workload, in which every refill lands in bank 0, fails with an ACTIVATE that waits over 3,000 cycles. The RTL of commit be7ca2b, before this change, fails the same way at 16. The committed default of 14 passes.
 * Only the sources were checked with the sign-off (``--only lock,design`` passes). Synthesis of the whole top, layout and the netlist runs were not repeated. Synthesis of ``rpc_control`` alone at SS gives 30,356 cells against 25,156 before, and no worst path of its own estimate runs through the new line picks.
