@@ -8,6 +8,10 @@ package tb_rpc_pkg;
   localparam int MAX_PINS = 7;
   localparam int SPILL_ATTEMPTS = 4;
 
+  // AXI IDs: a write carries its buffer line, a read its merge entry
+  localparam int WRITE_IDS = 64;
+  localparam int READ_IDS = 32;
+
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
   localparam logic [2:0] OP_ACTIVATE = 3'd2;
@@ -275,6 +279,8 @@ package tb_rpc_pkg;
     int retry_unforced;
     int spills;
     int refills;
+    int allocations;
+    int releases;
     int spill_retries;
     int lost_rays;
     int refill_errors;
@@ -284,6 +290,7 @@ package tb_rpc_pkg;
     int spill_order[$];
     longint spill_cycles[$];
     longint refill_end[RAYS];
+    longint refill_start[RAYS];
 
     function new();
       next_id = 1;
@@ -318,6 +325,7 @@ package tb_rpc_pkg;
         drain_cycle[r] = 0;
         unchecked[r] = 1'b0;
         refill_end[r] = 0;
+        refill_start[r] = -1;
       end
       spill_order.delete();
       spill_cycles.delete();
@@ -668,6 +676,7 @@ package tb_rpc_pkg;
         end
         OP_RELEASE: begin
           if (q.applied) begin
+            releases++;
             rel_inflight[r]--;
             slot_pending[q.handle]--;
           end else if (r >= 0 && unchecked[r] && status == STATUS_OK) begin
@@ -748,7 +757,9 @@ package tb_rpc_pkg;
       // while the failed entry drains may join it.
       if (q.must_status != STATUS_OK && status != q.must_status)
         fail($sformatf("ACTIVATE waiting on a failed %s answered %0d, %s", q.must_status == STATUS_LOST ? "spill" : "refill", status, q.describe()));
-      if (lost_next[r] && status != STATUS_LOST)
+      // Another ACTIVATE of the ray taken up to 4 cycles later may reach the ray first, take the
+      // LOST and answer later on its own port.
+      if (lost_next[r] && status != STATUS_LOST && !rival_activate_open(q))
         fail($sformatf("first ACTIVATE after ray %0d was lost answered %0d, %s", r, status, q.describe()));
       if (status == STATUS_LOST || status == STATUS_ERROR) begin
         if (q.must_status != status && !(status == STATUS_LOST && lost_next[r]) &&
@@ -759,7 +770,8 @@ package tb_rpc_pkg;
           lost_next[r] = 1'b0;
         return;
       end
-      lost_next[r] = 1'b0;
+      if (!rival_activate_open(q))
+        lost_next[r] = 1'b0;
 
       case (status)
         STATUS_OK: activate_granted(q);
@@ -774,6 +786,14 @@ package tb_rpc_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    function bit rival_activate_open(bench_request q);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < activates[p].size(); i++)
+          if (activates[p][i].ray == q.ray && activates[p][i].accepted <= q.accepted + 4)
+            return 1'b1;
+      return 1'b0;
     endfunction
 
     function void activate_granted(bench_request q);
@@ -799,6 +819,7 @@ package tb_rpc_pkg;
         live[r] = 1'b1;
         handle_of[r] = h;
         slot_ray[h] = r;
+        allocations++;
       end
       pins[r]++;
       port_pins[q.port][r]++;
@@ -964,6 +985,7 @@ package tb_rpc_pkg;
       reads_open[r]++;
       line_state[r] = LINE_REFILLING;
       drain_status[r] = STATUS_OK;
+      refill_start[r] = cycle;
       refills++;
       return r;
     endfunction
@@ -1010,6 +1032,7 @@ package tb_rpc_pkg;
     longint due;
     logic [1:0] resp;
     logic [1:0] first_resp;
+    bit forced;
   endclass
 
   typedef struct {
@@ -1208,6 +1231,24 @@ package tb_rpc_pkg;
       return RESP_OKAY;
     endfunction
 
+    // SLVERR on the youngest write whose response has not been presented
+    function bit fail_last_write();
+      if (write_address.size() > 0) begin
+        write_address[write_address.size() - 1].forced = 1'b1;
+        return 1'b1;
+      end
+      if (write_wait.size() > 0) begin
+        axi_burst t;
+        t = write_wait[write_wait.size() - 1];
+        if (t.resp == RESP_OKAY) begin
+          t.resp = RESP_SLVERR;
+          injected_write_errors++;
+        end
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     function longint due(int low, int high);
       return cycle + longint'(rng.range(low, high));
     endfunction
@@ -1264,8 +1305,8 @@ package tb_rpc_pkg;
       if (aw_fire) begin
         axi_burst t;
         check_burst_fields("AW", m.awlen, m.awsize, m.awburst, m.awlock, m.awregion);
-        if (m.awid < 6'd32)
-          fail($sformatf("write ID %0d is not a spill ID (32 to 63)", m.awid));
+        if (int'(m.awid) >= WRITE_IDS)
+          fail($sformatf("write ID %0d is not a buffer line (0 to %0d)", m.awid, WRITE_IDS - 1));
         if (ids_write[m.awid])
           fail($sformatf("write ID %0d reused while outstanding", m.awid));
         ids_write[m.awid] = 1'b1;
@@ -1280,8 +1321,8 @@ package tb_rpc_pkg;
         writes_outstanding++;
         if (writes_outstanding > max_writes)
           max_writes = writes_outstanding;
-        if (writes_outstanding > 32)
-          fail("more than 32 writes outstanding");
+        if (writes_outstanding > WRITE_IDS)
+          fail($sformatf("more than %0d writes outstanding", WRITE_IDS));
         write_count++;
       end
 
@@ -1309,6 +1350,8 @@ package tb_rpc_pkg;
           if (t.ray >= 0)
             model.spill_data(t.ray, t.line);
           t.resp = fault_for(1'b1, t.ray, unused, unused_first);
+          if (t.forced)
+            t.resp = RESP_SLVERR;
           if (t.resp != RESP_OKAY)
             injected_write_errors++;
           else
@@ -1330,8 +1373,8 @@ package tb_rpc_pkg;
       if (ar_fire) begin
         axi_burst t;
         check_burst_fields("AR", m.arlen, m.arsize, m.arburst, m.arlock, m.arregion);
-        if (m.arid >= 6'd32)
-          fail($sformatf("read ID %0d is not a refill ID (0 to 31)", m.arid));
+        if (int'(m.arid) >= READ_IDS)
+          fail($sformatf("read ID %0d is not a merge entry (0 to %0d)", m.arid, READ_IDS - 1));
         if (ids_read[m.arid])
           fail($sformatf("read ID %0d reused while outstanding", m.arid));
         ids_read[m.arid] = 1'b1;
@@ -1365,8 +1408,8 @@ package tb_rpc_pkg;
         reads_outstanding++;
         if (reads_outstanding > max_reads)
           max_reads = reads_outstanding;
-        if (reads_outstanding > 32)
-          fail("more than 32 reads outstanding");
+        if (reads_outstanding > READ_IDS)
+          fail($sformatf("more than %0d reads outstanding", READ_IDS));
         read_count++;
       end
 
