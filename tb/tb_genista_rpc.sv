@@ -226,6 +226,12 @@ module tb_genista_rpc;
   longint window_activates [PORTS] = '{default: 0};
   longint window_answers = 0;
   longint window_answer_cycles = 0;
+  int window_owed_peak [PORTS] = '{default: 0};
+  longint window_holds = 0;
+  longint window_hold_cycles = 0;
+  longint window_hold_to_address = 0;
+  longint window_hold_in_l2 = 0;
+  longint hold_counted [RAYS];
   longint rsp_rise [PORTS] = '{default: 0};
   bit rsp_valid_last [PORTS] = '{default: 1'b0};
 
@@ -312,6 +318,8 @@ module tb_genista_rpc;
           if (window_on && q != null && q.op == OP_ACTIVATE) begin
             window_answers++;
             window_answer_cycles += cycle - q.accepted;
+            if (q.status == STATUS_OK)
+              refill_hold(q);
           end
           if (traffic != null && q != null) begin
             if (q.op == OP_ACTIVATE && q.status == STATUS_OK)
@@ -323,6 +331,20 @@ module tb_genista_rpc;
         fail($sformatf("%s_rsp_valid is unknown after reset", port_name(p)));
       end
     end
+  endfunction
+
+  // The first ACTIVATE answered after a refill that it started gives the entry's hold, from its
+  // handshake to its answer. That includes any wait in the port's answer queue.
+  function automatic void refill_hold(bench_request q);
+    int r;
+    r = q.ray;
+    if (model.refill_start[r] < q.accepted || hold_counted[r] == model.refill_start[r])
+      return;
+    hold_counted[r] = model.refill_start[r];
+    window_holds++;
+    window_hold_cycles += cycle - q.accepted;
+    window_hold_to_address += model.refill_start[r] - q.accepted;
+    window_hold_in_l2 += model.refill_end[r] - model.refill_start[r];
   endfunction
 
   function automatic void axi_step();
@@ -458,8 +480,11 @@ module tb_genista_rpc;
       quiesce_check();
       if (window_on) begin
         window_cycles++;
-        for (int p = 0; p < PORTS; p++)
+        for (int p = 0; p < PORTS; p++) begin
           window_activates[p] += model.activates[p].size();
+          if (model.activates[p].size() > window_owed_peak[p])
+            window_owed_peak[p] = model.activates[p].size();
+        end
       end
     end
 
@@ -952,6 +977,7 @@ module tb_genista_rpc;
     config_t value;
     cycles = 12000;
     void'($value$plusargs("cycles=%d", cycles));
+    cycle_limit = cycle + cycles + 8000;
     rsp_mode = '{1, 1};
     l2_random();
     value = model.cfg;
@@ -1865,6 +1891,95 @@ module tb_genista_rpc;
     check_held_rays();
   endtask
 
+  // R19: a write fails as quiesce_req rises, so its retry must come before quiesce_ack
+  task automatic test_quiesce_retry();
+    int forced;
+    int retries_before;
+    int waited;
+    rsp_mode = '{1, 1};
+    l2_random();
+    l2.write_latency_min = 60;
+    l2.write_latency_max = 242;
+    enable_spilling(spill_base, 8'd180);
+    start_random_traffic(1500, 150);
+    wait_cycles(1500);
+    forced = 0;
+    retries_before = model.spill_retries;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(rng.range(100, 400));
+      waited = 0;
+      while (l2.writes_outstanding < 2 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      if (l2.fail_last_write())
+        forced++;
+      wait_quiesce_ack(8000);
+      wait_cycles(rng.range(50, 300));
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+    end
+    wait_cycles(1000);
+    stop_traffic();
+    check_held_rays();
+    if (forced < 6 || model.spill_retries - retries_before < forced)
+      fail($sformatf("%0d writes failed as quiesce_req rose and %0d were retried, 6 of each are needed",
+                     forced, model.spill_retries - retries_before));
+  endtask
+
+  // R16: DECERR on every write loses each spilled ray, and its slot and line must still return
+  localparam int DECERR_RAYS = 1000;
+
+  task automatic test_spill_decerr();
+    int cycles;
+    int rays[$];
+    int spills_before;
+    bench_request q;
+    cycles = 20000;
+    void'($value$plusargs("cycles=%d", cycles));
+    cycle_limit = cycle + cycles + 20000;
+    rsp_mode = '{1, 1};
+    l2_random();
+    enable_spilling(spill_base, 8'd128);
+    l2.inject(1'b1, -1, 1 << 30, RESP_DECERR, 1'b0);
+    start_random_traffic(DECERR_RAYS, 150);
+    wait_cycles(cycles);
+    stop_traffic();
+    if (model.lost_rays == 0 || model.status_count[STATUS_LOST] == 0)
+      fail($sformatf("the DECERR phase lost %0d rays and answered %0d ACTIVATEs LOST",
+                     model.lost_rays, model.status_count[STATUS_LOST]));
+    note($sformatf("DECERR phase: %0d rays lost, %0d write responses, %0d ACTIVATEs answered LOST",
+                   model.lost_rays, l2.injected_write_errors, model.status_count[STATUS_LOST]));
+    l2.faults.delete();
+    l2_fast();
+    release_all_pins(1'b0);
+
+    // every slot comes back
+    for (int r = DECERR_RAYS; r < DECERR_RAYS + HANDLES; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    expect_every_slot_pinned("after every write failed");
+
+    // and every line: the sweep spills again, and quiesce finds the buffer empty
+    spills_before = model.spills;
+    set_low_water(8'd64);
+    for (int r = DECERR_RAYS; r < DECERR_RAYS + HANDLES; r++)
+      for (int p = 0; p < PORTS; p++)
+        for (int n = model.port_pins[p][r]; n > 0; n--)
+          q = send(p, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+    wait_cycles(2000);
+    if (model.spills - spills_before < 4 * 64)
+      fail($sformatf("%0d spills after the DECERR phase, %0d expected", model.spills - spills_before, 4 * 64));
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(4000);
+    @(negedge core_clk);
+    quiesce_req = 1'b0;
+  endtask
+
   // workload
 
   task automatic measure(int cycles);
@@ -1876,6 +1991,11 @@ module tb_genista_rpc;
     window_activates = '{0, 0};
     window_answers = 0;
     window_answer_cycles = 0;
+    window_owed_peak = '{0, 0};
+    window_holds = 0;
+    window_hold_cycles = 0;
+    window_hold_to_address = 0;
+    window_hold_in_l2 = 0;
     window_on = 1'b1;
     wait_cycles(cycles);
     window_on = 1'b0;
@@ -1895,8 +2015,18 @@ module tb_genista_rpc;
                    window_answers, real'(window_answer_cycles) / real'(window_answers > 0 ? window_answers : 1)));
   endtask
 
-  task automatic test_workload();
+  task automatic test_workload(int activate_port = -1);
     workload_traffic load;
+    int spills_before;
+    int refills_before;
+    int allocations_before;
+    int releases_before;
+    int spills;
+    int allocations;
+    int releases;
+    int free_pool;
+    int owed_peak;
+    bit stated_latency;
     int fresh;
     int window;
     real trv_rate;
@@ -1919,12 +2049,15 @@ module tb_genista_rpc;
     write_bound = 256 - 14;
     void'($value$plusargs("read_latency=%d", read_bound));
     void'($value$plusargs("write_latency=%d", write_bound));
+    stated_latency = read_bound == 256 - 53 && write_bound == 256 - 14;
     void'($value$plusargs("window=%d", window));
+    cycle_limit += window - 4000;
     load = new(model, rng);
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     void'($value$plusargs("fresh=%d", fresh_share));
     l2_fast();
     enable_spilling(spill_base, 8'd16);
+    free_pool = 4 * 16;
 
     // Pinned rays fill banks 1 to 3, so that every allocation and refill lands in bank 0.
     fresh = 0;
@@ -2012,6 +2145,7 @@ module tb_genista_rpc;
     load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
+    load.activate_port = activate_port;
     load.running = 1'b1;
     auto_traffic = 1'b1;
     wait_cycles(1500);
@@ -2020,7 +2154,14 @@ module tb_genista_rpc;
     for (int p = 0; p < PORTS; p++)
       for (int b = 0; b < 4; b++)
         load.bank_runs[p][b] = 0;
+    spills_before = model.spills;
+    refills_before = model.refills;
+    allocations_before = model.allocations;
+    releases_before = model.releases;
     measure(window);
+    spills = model.spills - spills_before;
+    allocations = model.allocations - allocations_before;
+    releases = model.releases - releases_before;
     $display("FIGURE workload_window_start_ns %0.1f", window_start);
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
     report_window("steady window", trv_rate, shd_rate, line_rate);
@@ -2028,9 +2169,30 @@ module tb_genista_rpc;
                    load.bank_runs[0][0], load.bank_runs[0][1], load.bank_runs[0][2], load.bank_runs[0][3],
                    load.bank_runs[1][0], load.bank_runs[1][1], load.bank_runs[1][2], load.bank_runs[1][3],
                    load.fresh_next - fresh));
+    owed_peak = window_owed_peak[0] > window_owed_peak[1] ? window_owed_peak[0] : window_owed_peak[1];
+    note($sformatf("steady window: spills %0d, refills %0d, slots taken %0d (%0d by fresh rays), releases %0d",
+                   spills, model.refills - refills_before, allocations, allocations - (model.refills - refills_before), releases));
+    note($sformatf("steady window: %0d refills held %0.1f cycles on average, %0.1f to the read address and %0.1f in L2",
+                   window_holds, real'(window_hold_cycles) / real'(window_holds > 0 ? window_holds : 1),
+                   real'(window_hold_to_address) / real'(window_holds > 0 ? window_holds : 1),
+                   real'(window_hold_in_l2) / real'(window_holds > 0 ? window_holds : 1)));
+    note($sformatf("steady window: at most %0d and %0d ACTIVATE answers owed", window_owed_peak[0], window_owed_peak[1]));
     $display("FIGURE trv_accesses_per_cycle %0.4f", trv_rate);
     $display("FIGURE shd_accesses_per_cycle %0.4f", shd_rate);
     $display("FIGURE lines_per_cycle %0.4f", line_rate);
+    $display("FIGURE spill_lines_per_cycle %0.4f", real'(window_spills) / real'(window_cycles));
+    $display("FIGURE refill_lines_per_cycle %0.4f", real'(window_refills) / real'(window_cycles));
+    $display("FIGURE refill_hold_cycles %0.1f", real'(window_hold_cycles) / real'(window_holds > 0 ? window_holds : 1));
+    $display("FIGURE owed_answers_peak %0d", owed_peak);
+
+    // R15: the sweep spills no more than the slots taken, the slots released and the free pool.
+    if (spills > allocations + releases + free_pool)
+      fail($sformatf("%0d spills against %0d slots taken and %0d released, more than the free pool of %0d over",
+                     spills, allocations, releases, free_pool));
+    if (stated_latency && line_rate < 0.25)
+      fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
+    if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)
+      fail($sformatf("the %s port issued ACTIVATEs in the one-port window", port_name(1 - activate_port)));
 
     load.running = 1'b0;
     auto_traffic = 1'b0;
@@ -2871,9 +3033,30 @@ module tb_genista_rpc;
       fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
   endtask
 
+  // Each run is bounded in cycles at about twice its length, so that a hang fails on the bench's
+  // own watchdog long before any time limit of the simulator's host.
+  function automatic longint cycle_budget(string name);
+    case (name)
+      "workload", "one_port": return 30000;
+      "latency": return 12000;
+      "random": return 20000;
+      "spill_errors": return 28000;
+      "config": return 20000;
+      "mbist": return 30000;
+      "core_reset": return 16000;
+      "tap_reset": return 18000;
+      "review": return 32000;
+      "quiesce", "quiesce_retry": return 14000;
+      "spill_decerr": return 40000;
+      default: return 60000;
+    endcase
+  endfunction
+
   task automatic run_test();
+    cycle_limit = cycle_budget(test_name);
     case (test_name)
       "workload": test_workload();
+      "one_port": test_workload(0);
       "latency": test_latency();
       "random": test_random();
       "spill_errors": test_spill_errors();
@@ -2886,6 +3069,8 @@ module tb_genista_rpc;
       "tap_reset": test_tap_reset();
       "review": test_review();
       "quiesce": test_quiesce();
+      "quiesce_retry": test_quiesce_retry();
+      "spill_decerr": test_spill_decerr();
       "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

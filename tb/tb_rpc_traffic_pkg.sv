@@ -282,6 +282,7 @@ package tb_rpc_traffic_pkg;
     bench_request follow[PORTS][$];
     int activate_limit;
     int activate_percent;
+    int activate_port;
     int fresh_percent;
     int read_index;
     bit running;
@@ -300,6 +301,7 @@ package tb_rpc_traffic_pkg;
       fresh_end = 0;
       activate_limit = 14;
       activate_percent = 100;
+      activate_port = -1;
       fresh_percent = 0;
       read_index = 0;
       running = 1'b0;
@@ -366,7 +368,8 @@ package tb_rpc_traffic_pkg;
         return null;
       if (follow[port].size() > 0)
         return follow[port].pop_front();
-      if (model.activates[port].size() < activate_limit && rng.chance(activate_percent)) begin
+      if (model.activates[port].size() < activate_limit && (activate_port < 0 || activate_port == port) &&
+          rng.chance(activate_percent)) begin
         r = -1;
         if (fresh_next < fresh_end && rng.chance(fresh_percent)) begin
           r = fresh_next++;
