@@ -2803,9 +2803,9 @@ module tb_genista_rpc;
         drain();
         if (first.accepted != second.accepted)
           note($sformatf("the clash on slot %03h was taken in cycles %0d and %0d, not in one", h, first.accepted, second.accepted));
-        // The two ports' requests take effect in either order, each as a whole. Two DEACTIVATEs
-        // both succeed. A RELEASE after the DEACTIVATE finds a single holder and frees the slot;
-        // one before it finds two and is refused, and the RELEASE's port keeps its pin.
+        // Two DEACTIVATEs both succeed. Taken in one cycle, the DEACTIVATE acts first, so the RELEASE
+        // finds a single holder and frees the slot. Taken apart, a RELEASE that comes first finds
+        // two holders and is refused, and its port keeps its pin.
         if (trv_op == shd_op) begin
           if (first.status != STATUS_OK || second.status != STATUS_OK)
             fail($sformatf("DEACTIVATEs of slot %03h with two holders from both ports in one cycle answered %0d and %0d, expected both OK",
@@ -2818,6 +2818,9 @@ module tb_genista_rpc;
           if (lowered.status != STATUS_OK || (released.status != STATUS_OK && released.status != STATUS_ERROR))
             fail($sformatf("%s on the traversal port and %s on the shader port of slot %03h with two holders in one cycle answered %0d and %0d, expected DEACTIVATE OK and RELEASE OK or ERROR",
                            op_name(trv_op), op_name(shd_op), h, first.status, second.status));
+          if (first.accepted == second.accepted && released.status != STATUS_OK)
+            fail($sformatf("RELEASE of slot %03h taken in the cycle of a DEACTIVATE on the other port answered %0d, expected OK after the DEACTIVATE",
+                           h, released.status));
           if (released.status == STATUS_OK)
             model.adopt(r, 0, 0, '0);
           else
