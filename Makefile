@@ -4,7 +4,7 @@ LEVELS = rpc_bank genista_rpc
 THREADS ?= 8
 FLOW = $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
-.PHONY: all model test unit bench early ci synth place image check equiv signoff clean
+.PHONY: all model test unit bench figures early ci synth place image check equiv signoff clean
 
 all: test
 
@@ -26,6 +26,31 @@ unit:
 bench:
 	signoff run signoff/rpc_bank.toml --only lock,design,bench --out build/signoff/rpc_bank.bench
 	signoff run signoff/genista_rpc.toml --only lock,design,bench --out build/signoff/genista_rpc.bench
+
+# bench figures at other queue depths, from a copy of the package
+# the runs take seconds, so the build is left unoptimized
+DEPTHS = 8 12
+FIGURES = build/figures
+FIGURE_RUNS = test=workload test=one_port test=random,seed=1 test=random,seed=2
+BENCH_FILES = tb/tb_rpc_pkg.sv tb/tb_rpc_traffic_pkg.sv tb/tb_genista_rpc.sv
+
+figures:
+	@status=0; \
+	for depth in $(DEPTHS); do \
+	  out=$(FIGURES)/depth$$depth; rm -rf $$out; mkdir -p $$out; \
+	  sed 's/QUEUE_DEPTH = [0-9]*;/QUEUE_DEPTH = '$$depth';/' rtl/rpc_pkg.sv > $$out/rpc_pkg.sv; \
+	  grep -q "QUEUE_DEPTH = $$depth;" $$out/rpc_pkg.sv || exit 1; \
+	  { echo $$out/rpc_pkg.sv; ls rtl/*.sv models/*.sv | grep -v rtl/rpc_pkg.sv; printf '%s\n' $(BENCH_FILES); } > $$out/files.f; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top tb_genista_rpc -Mdir $$out/obj -o ../sim \
+	    -f $$out/files.f -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" > $$out/build.log 2>&1 \
+	    || { tail -20 $$out/build.log; exit 1; }; \
+	  for run in $(FIGURE_RUNS); do \
+	    $$out/sim $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=0.909 > $$out/$$run.log 2>&1; \
+	    grep -q '^BENCH PASS' $$out/$$run.log || status=1; \
+	    grep -h '^FIGURE\|^BENCH \(PASS\|FAIL\|ERROR\)' $$out/$$run.log | sed "s/^/depth $$depth $$run: /"; \
+	  done; \
+	done; \
+	exit $$status
 
 # layout stages of one level: make place LEVEL=rpc_bank
 LEVEL ?= rpc_bank
@@ -73,7 +98,7 @@ handoff: final
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
 signoff: final
-	status=0; \
+	@status=0; \
 	signoff run signoff/rpc_bank.toml || status=1; \
 	signoff run signoff/genista_rpc.toml || status=1; \
 	$(MAKE) checks STAGE=final || status=1; \
