@@ -333,8 +333,8 @@ module tb_genista_rpc;
     end
   endfunction
 
-  // The first ACTIVATE answered after a refill that it started gives the entry's hold, from its
-  // handshake to its answer. That includes any wait in the port's answer queue.
+  // Refill hold runs from the first ACTIVATE's handshake to its answer, so it includes any wait in
+  // the port's answer queue.
   function automatic void refill_hold(bench_request q);
     int r;
     r = q.ray;
@@ -412,7 +412,7 @@ module tb_genista_rpc;
         req_data[p] <= rng.word();
       end
 
-      // Bursts of 1 to 20 cycles start with 4% chance, which keeps ready low about 30% of the time.
+      // bursts of 1 to 20 cycles at 4%, ready low about 30% of the time
       if (rsp_mode[p] == 0) begin
         rsp_ready[p] <= 1'b1;
       end else if (rsp_mode[p] == 2) begin
@@ -766,8 +766,7 @@ module tb_genista_rpc;
     note($sformatf("read back %0d words of held rays", checked));
   endtask
 
-  // A few pinned rays in every bank keep each free count below a low-water mark of 255, so that
-  // the sweep spills a single parked ray.
+  // pinned rays that keep every bank below a low-water mark of 255
   localparam int BALLAST_FIRST = 2024;
 
   task automatic add_ballast();
@@ -914,10 +913,8 @@ module tb_genista_rpc;
     end
   endtask
 
-  // Port accesses have priority at each macro, and a spill read takes its macro only after it has
-  // waited 8 cycles. READs that use one word for 7 cycles in a row and then the next word so keep
-  // their uncontended latency while their bank spills one parked slot after another. Both ports
-  // read, each in its own bank, two banks at a time.
+  // A spill read takes a port's macro only after waiting 8 cycles, so 7 READs of one word and then
+  // the next keep the uncontended latency while the bank spills.
   task automatic latency_while_spilling(int kept[4], int uncontended);
     int fresh[$];
     int resident;
@@ -1040,8 +1037,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // A refill error on one beat reaches the waiters of every merge entry. The 32 ACTIVATEs are
-  // sent together with L2 slow, so that each takes its own entry.
+  // 32 ACTIVATEs sent together against a slow L2 take one merge entry each
   task automatic refill_errors_every_entry(bit second_beat);
     int rays[$];
     bench_request acts[$];
@@ -1314,8 +1310,7 @@ module tb_genista_rpc;
     if (l2.write_count != writes_before)
       fail("a spill started while spilling was disabled");
 
-    // low-water mark: each bank has no free slot, so each spills one ray, or two because the
-    // comparison with the mark lags the free count
+    // One or two spills a bank at a mark of 1, because the comparison lags the free count.
     mark = model.spill_order.size();
     value = model.cfg;
     value.enable = 1'b1;
@@ -1361,7 +1356,7 @@ module tb_genista_rpc;
       q = send(port, OP_WRITE, handle, 2'(w), words[w]);
   endtask
 
-  // R2: sweep against ACTIVATE
+  // R2 sweep against ACTIVATE
   task automatic review_sweep_race();
     logic [9:0] handle;
     bench_request q;
@@ -1409,7 +1404,7 @@ module tb_genista_rpc;
     end
   endtask
 
-  // R3: WRITE before DEACTIVATE
+  // R3 WRITE before DEACTIVATE
   task automatic review_write_then_deactivate();
     logic [9:0] handle;
     bench_request q;
@@ -1433,7 +1428,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // R5 and S1: two holders
+  // R5 and S1 two holders
   task automatic review_two_holders(bit spilled_first);
     logic [9:0] handle;
     bench_request q;
@@ -1474,7 +1469,7 @@ module tb_genista_rpc;
       call(0, OP_DEACTIVATE, handle, '0, '0, q);
   endtask
 
-  // S2: responses told apart
+  // S2 responses told apart
   task automatic review_response_ops();
     logic [9:0] handle;
     bench_request act;
@@ -1515,7 +1510,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // S3: RELEASE meets ACTIVATE
+  // S3 RELEASE meets ACTIVATE
   task automatic review_release_meets_activate();
     logic [9:0] handle;
     bench_request release_q;
@@ -1564,7 +1559,7 @@ module tb_genista_rpc;
     end
   endtask
 
-  // S6: pin limits
+  // S6 pin limits
   task automatic review_pin_limits();
     logic [9:0] handle;
     bench_request acts[$];
@@ -1615,7 +1610,7 @@ module tb_genista_rpc;
         call(p, OP_DEACTIVATE, handle, '0, '0, q);
   endtask
 
-  // S4: every slot pinned
+  // S4 every slot pinned
   task automatic review_full_cache();
     int fresh[$];
     bench_request acts[$];
@@ -1682,7 +1677,7 @@ module tb_genista_rpc;
       fail($sformatf("quiesce_ack did not rise within %0d cycles (%0d requests open)", limit, model.outstanding()));
   endtask
 
-  // S4: full merge table and quiesce
+  // S4 full merge table and quiesce
   task automatic review_merge_table_quiesce();
     bench_request acts[$];
     logic [9:0] handle;
@@ -1715,7 +1710,7 @@ module tb_genista_rpc;
     release_all_pins();
   endtask
 
-  // S5: quiesce against a busy sweep
+  // S5 quiesce against a busy sweep
   task automatic review_quiesce_sweep();
     int rays[$];
     bench_request q;
@@ -1891,7 +1886,7 @@ module tb_genista_rpc;
     check_held_rays();
   endtask
 
-  // R19: a write fails as quiesce_req rises, so its retry must come before quiesce_ack
+  // R19 write failed as quiesce_req rises
   task automatic test_quiesce_retry();
     int forced;
     int retries_before;
@@ -1929,7 +1924,7 @@ module tb_genista_rpc;
                      forced, model.spill_retries - retries_before));
   endtask
 
-  // R16: DECERR on every write loses each spilled ray, and its slot and line must still return
+  // R16 DECERR on every write
   localparam int DECERR_RAYS = 1000;
 
   task automatic test_spill_decerr();
@@ -1962,7 +1957,7 @@ module tb_genista_rpc;
     activate_batch(rays);
     expect_every_slot_pinned("after every write failed");
 
-    // and every line: the sweep spills again, and quiesce finds the buffer empty
+    // every line comes back
     spills_before = model.spills;
     set_low_water(8'd64);
     for (int r = DECERR_RAYS; r < DECERR_RAYS + HANDLES; r++)
@@ -2041,10 +2036,7 @@ module tb_genista_rpc;
     r4_cycles = 2000;
     fresh_share = 10;
 
-    // The specification lets L2 answer within 256 cycles less the merge entry's or the spill
-    // line's own cycles, which the microarchitecture puts at 53 and 14 on average at the full
-    // line rate. A read burst therefore starts 203 cycles after its address, and a write
-    // response comes 242 cycles after the last beat.
+    // L2 latency bound of the specification
     read_bound = 256 - 53;
     write_bound = 256 - 14;
     void'($value$plusargs("read_latency=%d", read_bound));
@@ -2059,7 +2051,7 @@ module tb_genista_rpc;
     enable_spilling(spill_base, 8'd16);
     free_pool = 4 * 16;
 
-    // Pinned rays fill banks 1 to 3, so that every allocation and refill lands in bank 0.
+    // banks 1 to 3 pinned full, so every allocation lands in bank 0
     fresh = 0;
     while ((load.other_rays.size() < 3 * 256 || load.churn.size() < 700) && fresh < RAYS - 400) begin
       bench_request acts[$];
@@ -2103,13 +2095,12 @@ module tb_genista_rpc;
     traffic = load;
     auto_traffic = 1'b1;
 
-    // R4: word 0 of the refill bank
+    // R4 word 0 of the refill bank
     wait_cycles(600);
     measure(r4_cycles);
     report_window("word 0 of the refill bank", trv_rate, shd_rate, line_rate);
 
-    // Each port keeps 8 pinned rays in every bank for its READs and WRITEs, and every other ray
-    // is parked, so that spills and refills reach all four banks.
+    // 8 pinned rays a port in every bank, the rest parked
     load.running = 1'b0;
     auto_traffic = 1'b0;
     drain();
@@ -2141,7 +2132,7 @@ module tb_genista_rpc;
                            port_name(p), load.bank_rays[p][b].size(), b));
     end
 
-    // Each port keeps as many ACTIVATEs outstanding as its answer queue holds.
+    // as many ACTIVATEs outstanding as the answer queue holds
     load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
@@ -2185,7 +2176,7 @@ module tb_genista_rpc;
     $display("FIGURE refill_hold_cycles %0.1f", real'(window_hold_cycles) / real'(window_holds > 0 ? window_holds : 1));
     $display("FIGURE owed_answers_peak %0d", owed_peak);
 
-    // R15: the sweep spills no more than the slots taken, the slots released and the free pool.
+    // R15 spills against slots taken and released
     if (spills > allocations + releases + free_pool)
       fail($sformatf("%0d spills against %0d slots taken and %0d released, more than the free pool of %0d over",
                      spills, allocations, releases, free_pool));
@@ -2261,7 +2252,7 @@ module tb_genista_rpc;
       fail($sformatf("TAP walk out of step at %s", where));
   endtask
 
-  // Every state and every transition of the controller, with the shifted data checked on the way.
+  // every state and transition of the controller
   task automatic test_tap_walk();
     logic [63:0] low;
     logic [63:0] high;
@@ -2286,8 +2277,7 @@ module tb_genista_rpc;
     if (bits_out[8:0] !== 9'h14a)
       fail($sformatf("BYPASS entered from Update-IR shifted out %03h, expected 14a", bits_out[8:0]));
 
-    // Exit2-DR to Update-DR, Update-DR to Select-DR, Capture-IR to Exit1-IR and an IR update that
-    // loads the captured 0001, which is IDCODE
+    // the remaining transitions, and an IR update of the captured 0001 (IDCODE)
     tap_path("001111010110");
     expect_tap_state(TAP_RUN_TEST_IDLE, "the captured instruction");
 
@@ -2578,9 +2568,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // Each slot gets a second holder, words written on one port and read on the other, one
-  // DEACTIVATE and a RELEASE. The variant swaps the ports, so that two walks give every slot
-  // both operations from both ports. The slot must then refuse READs from either port.
+  // second holder, words across ports, DEACTIVATE and RELEASE for every slot
   task automatic walk_slots(bit variant, int words);
     bench_request q;
     for (int first = 0; first < HANDLES; first += 64) begin
@@ -2602,9 +2590,8 @@ module tb_genista_rpc;
           for (int w = 0; w < words; w++)
             q = send(holder[i], OP_WRITE, 10'(first + i), 2'(w), {32'h5107_0000 | 32'(first + i), 32'(w), 64'(rng.next())});
       drain();
-      // The first walk lowers the counts in ascending slot order and the second in descending
-      // order, so that every slot loses its pin once while a slot below it and once while a slot
-      // above it already holds one pin less than it does.
+      // Counts are lowered in ascending order in one walk and descending in the other, so every
+      // slot loses a pin beside neighbours on both sides that hold one pin less.
       for (int n = 0; n < 64; n++) begin
         int i;
         i = variant ? 63 - n : n;
@@ -2641,8 +2628,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // With every slot parked after use, the hand clears each reference bit in its first turn, so
-  // no victim can be chosen before it has advanced 256 slots.
+  // no victim before the hand has cleared every reference bit in its first turn
   task automatic check_first_turn(longint start, string what);
     for (int b = 0; b < 4; b++) begin
       if (bank_victims[b].size() == 0)
@@ -2685,7 +2671,7 @@ module tb_genista_rpc;
     accepted = q.accepted;
   endtask
 
-  // READs aimed at slots under refill must be refused until the refill is complete
+  // READs refused while a slot is refilled
   task automatic refill_with_probes(int rays[$]);
     int claimed[4];
     bench_request probes[$];
@@ -2725,8 +2711,7 @@ module tb_genista_rpc;
     note($sformatf("%0d READs probed slots under refill, %0d answered OK after their refill", probes.size(), probed));
   endtask
 
-  // A slot returned after a failed refill counts as free again, so the bank does not sweep
-  // below its low-water mark.
+  // slots of failed refills counted free again
   task automatic check_returned_slots(int spilled[$]);
     bench_request q;
     longint unused;
@@ -2803,9 +2788,7 @@ module tb_genista_rpc;
         drain();
         if (first.accepted != second.accepted)
           note($sformatf("the clash on slot %03h was taken in cycles %0d and %0d, not in one", h, first.accepted, second.accepted));
-        // Two DEACTIVATEs both succeed. Taken in one cycle, the DEACTIVATE acts first, so the RELEASE
-        // finds a single holder and frees the slot. Taken apart, a RELEASE that comes first finds
-        // two holders and is refused, and its port keeps its pin.
+        // A RELEASE taken apart from the DEACTIVATE and before it finds two holders and is refused.
         if (trv_op == shd_op) begin
           if (first.status != STATUS_OK || second.status != STATUS_OK)
             fail($sformatf("DEACTIVATEs of slot %03h with two holders from both ports in one cycle answered %0d and %0d, expected both OK",
@@ -2834,7 +2817,7 @@ module tb_genista_rpc;
       end
   endtask
 
-  // ACTIVATE answers that the requester does not take fill the port's answer queue
+  // answer queue full of untaken ACTIVATE answers
   task automatic answers_held(int port, int first_ray);
     bench_request acts[$];
     bench_request q;
@@ -2852,8 +2835,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // Victims of one turn of the hand leave in its order, so the slots of a bank rise from
-  // the first victim and wrap around at most once.
+  // victims of one turn in the hand's order
   function automatic int travelled(int slots[$]);
     int distance;
     distance = 0;
@@ -2903,10 +2885,8 @@ module tb_genista_rpc;
     collect_victims(mark);
     check_first_turn(start, "parked slots after use");
 
-    // Every reference bit that the hand passed is now clear, and pinning the rays again keeps it
-    // clear. The resident rays are pinned first, while every bank still has a free slot, so that
-    // no refill claims a slot and makes the sweep spill them. With no free slot left after the
-    // refills, the hand then runs over pinned slots whose reference bits are clear.
+    // Resident rays are pinned before the refills, so that no refill makes the sweep spill them.
+    // The hand then runs over pinned slots with clear reference bits.
     rays.delete();
     for (int r = 1024; r < RAYS; r++)
       if (model.line_state[r] == LINE_NONE)
@@ -2934,7 +2914,7 @@ module tb_genista_rpc;
     end
     drain();
 
-    // Unused slots leave in the first turn and used ones in the second, each in the order of the hand.
+    // unused slots in the first turn, used ones in the second
     set_spilling(1'b0, 8'd1, start);
     parked.delete();
     for (int r = 1024; r < RAYS; r++) begin
@@ -3020,8 +3000,7 @@ module tb_genista_rpc;
     answers_held(1, 230);
   endtask
 
-  // The slot walks need every slot free and spilling disabled, so they follow a core reset. The
-  // watchdog then counts again from the reset.
+  // slot walks after a core reset, with every slot free and spilling off
   task automatic slots_after_reset();
     stop_traffic();
     rsp_mode = '{0, 0};
@@ -3036,8 +3015,8 @@ module tb_genista_rpc;
       fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
   endtask
 
-  // Each run is bounded in cycles at about twice its length, so that a hang fails on the bench's
-  // own watchdog long before any time limit of the simulator's host.
+  // Every run is bounded at about twice its length in cycles, so that a hang ends on this watchdog
+  // and never on a host's time limit, whatever the machine's load.
   function automatic longint cycle_budget(string name);
     case (name)
       "workload", "one_port": return 30000;
@@ -3087,7 +3066,7 @@ module tb_genista_rpc;
     l2.rng = rng;
     $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
 
-    // Both resets are asserted with an edge, and nothing is judged before they act.
+    // resets asserted with an edge, nothing judged before they act
     #1ps;
     core_rst_n = 1'b0;
     trst_n = 1'b0;

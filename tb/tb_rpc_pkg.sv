@@ -8,7 +8,7 @@ package tb_rpc_pkg;
   localparam int MAX_PINS = 7;
   localparam int SPILL_ATTEMPTS = 4;
 
-  // AXI IDs: a write carries its buffer line, a read its merge entry
+  // AXI ID spaces, buffer lines for writes and merge entries for reads
   localparam int WRITE_IDS = 64;
   localparam int READ_IDS = 32;
 
@@ -534,9 +534,8 @@ package tb_rpc_pkg;
       end
     endfunction
 
-    // The other port's requests on a slot whose last pin is removed may take effect before or after it,
-    // so they may be refused. A DEACTIVATE of the other port that was counted against the same
-    // holders is not in doubt: two DEACTIVATEs of two pins both succeed in either order.
+    // Requests of the other port to a slot losing its last pin may act before or after it, so they
+    // may be refused. Two DEACTIVATEs of two pins succeed in either order.
     function void doubt_other_port(bench_request q);
       int other;
       other = 1 - q.port;
@@ -753,12 +752,10 @@ package tb_rpc_pkg;
         return;
       end
 
-      // An ACTIVATE waiting at a failed spill or refill must take the failure, and one that arrives
-      // while the failed entry drains may join it.
+      // an ACTIVATE that arrives while a failed entry drains may share its failure
       if (q.must_status != STATUS_OK && status != q.must_status)
         fail($sformatf("ACTIVATE waiting on a failed %s answered %0d, %s", q.must_status == STATUS_LOST ? "spill" : "refill", status, q.describe()));
-      // Another ACTIVATE of the ray taken up to 4 cycles later may reach the ray first, take the
-      // LOST and answer later on its own port.
+      // A rival ACTIVATE taken up to 4 cycles later may reach the ray first and answer LOST later.
       if (lost_next[r] && status != STATUS_LOST && !rival_activate_open(q))
         fail($sformatf("first ACTIVATE after ray %0d was lost answered %0d, %s", r, status, q.describe()));
       if (status == STATUS_LOST || status == STATUS_ERROR) begin
@@ -846,7 +843,7 @@ package tb_rpc_pkg;
 
     // AXI events
 
-    // A CONFIG takes effect before its response, so AXI may show any value still in flight.
+    // A CONFIG acts before its response, so AXI may show any value still in flight.
     function void config_options(ref config_t options[$], input bit recent = 1'b1);
       options.push_back(cfg);
       if (recent && cycle - cfg_changed < 64)
@@ -1199,7 +1196,7 @@ package tb_rpc_pkg;
              !out.bvalid && !out.rvalid;
     endfunction
 
-    // A fault on the first beat also fails the second beat at random, unless first_only is set.
+    // a first-beat fault fails the second beat too at random, unless first_only
     function void inject(bit write, int ray, int count, logic [1:0] resp, bit second_beat, bit first_only = 1'b0);
       axi_fault f;
       f = new();

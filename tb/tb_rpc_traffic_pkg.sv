@@ -196,7 +196,7 @@ package tb_rpc_traffic_pkg;
       return q != null && q.op inside {OP_WRITE, OP_DEACTIVATE, OP_RELEASE} && model.slot_ray[q.handle] < 0;
     endfunction
 
-    // While an ACTIVATE could take the slot, only a READ goes to an unpinned handle.
+    // only READs to an unpinned handle while an ACTIVATE could take its slot
     function bench_request stale(int port);
       logic [9:0] h;
       bit doubtful;
@@ -342,8 +342,7 @@ package tb_rpc_traffic_pkg;
       return -1;
     endfunction
 
-    // A port stays in one bank for a run of 16 to 64 requests and then moves to a bank that the
-    // other port is not using, so the two ports always address different banks.
+    // runs of 16 to 64 requests, each in a bank that the other port is not using
     function int steady_bank(int port);
       int other;
       int choices[$];
@@ -397,8 +396,7 @@ package tb_rpc_traffic_pkg;
       return q;
     endfunction
 
-    // A reactivated ray is read on the traversal port, or has its hit record written on the shader
-    // port in the steady window, and is then parked again.
+    // reactivated rays, read or hit record written, then parked again
     virtual function void granted(int port, int ray);
       bench_request q;
       if (!is_churn[ray] || !running)

@@ -1,5 +1,3 @@
-# unit tests of the test logic, the macro models and the wrappers: make -C tests/unit
-
 ROOT := $(abspath ../..)
 OUT ?= $(ROOT)/build/unit
 STDCELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

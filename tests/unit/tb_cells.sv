@@ -90,7 +90,7 @@ module tb_cells;
     #1;
     expect_bit("reset after scan mode", sync_rst_n, 1'b0);
 
-    // clock gate: off, on, and open for scan
+    // clock gate off, on and open for scan
     @(negedge clk);
     edges = gated_edges;
     repeat (4)

@@ -55,7 +55,7 @@ module tb_march;
     operations.push_back(operation);
   endfunction
 
-  // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  // march c- elements, up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   function automatic void march_sequence(input int depth, ref operation_t operations[$]);
     operations = {};
     for (int a = 0; a < depth; a++)

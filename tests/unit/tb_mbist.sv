@@ -317,7 +317,7 @@ module tb_mbist;
     scan(1'b0, 32'h1, 1, -1, unused);
   endtask
 
-  // status word: fail flags in bits 23:2, busy in bit 1, done in bit 0
+  // fail flags in status bits 23 to 2, busy in bit 1 and done in bit 0
   task automatic read_status(output logic [31:0] status);
     scan(1'b0, 32'h0, 24, -1, status);
   endtask

@@ -1,4 +1,3 @@
-# unit test of the port front ends and the configuration decoder: make -C tests/unit/top
 ROOT := $(abspath ../../..)
 OUT ?= $(ROOT)/build/unit_top
 SOURCES := $(addprefix $(ROOT)/,$(shell cat files.f))

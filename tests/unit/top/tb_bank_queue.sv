@@ -1,5 +1,3 @@
-// one port's queue of a bank: input register, queue with bypass, two
-// registers to the response pins, credit from a register
 module tb_bank_queue
   import rpc_pkg::*;
   import tb_port_pkg::*;

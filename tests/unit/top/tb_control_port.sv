@@ -1,5 +1,3 @@
-// one port's side of the control unit: takes ACTIVATEs, answers them
-// later in random order, and takes free notices
 module tb_control_port
   import rpc_pkg::*;
   import tb_port_pkg::*;

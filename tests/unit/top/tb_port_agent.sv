@@ -1,4 +1,3 @@
-// requester of one port with its own scoreboard
 module tb_port_agent
   import rpc_pkg::*;
   import tb_port_pkg::*;
