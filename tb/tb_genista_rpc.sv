@@ -1924,6 +1924,56 @@ module tb_genista_rpc;
                      forced, model.spill_retries - retries_before));
   endtask
 
+  // A merge entry with a waiter on each port, behind as many single-waiter entries as the owed
+  // answers allow, so that the shared entry stands at a chosen place in the table.
+  task automatic shared_entry(int rays[$], int place);
+    bench_request singles[$];
+    bench_request pair[2];
+    bench_request q;
+    for (int i = 0; i < place; i++)
+      singles.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(rays[i])));
+    foreach (singles[i])
+      while (singles[i].accepted == 0)
+        wait_cycles(1);
+    wait_cycles(4);
+    pair[0] = send(0, OP_ACTIVATE, '0, '0, 128'(rays[place]));
+    pair[1] = send(1, OP_ACTIVATE, '0, '0, 128'(rays[place]));
+    drain();
+    foreach (singles[i])
+      expect_status(singles[i], STATUS_OK, "ACTIVATE alone in its merge entry");
+    foreach (pair[i])
+      expect_status(pair[i], STATUS_OK, $sformatf("ACTIVATE sharing merge entry %0d with the other port", place));
+    if (pair[0].rsp_handle !== pair[1].rsp_handle)
+      fail($sformatf("ACTIVATEs sharing a merge entry answered handles %03h and %03h", pair[0].rsp_handle, pair[1].rsp_handle));
+    for (int i = 0; i <= place; i++)
+      for (int p = 0; p < PORTS; p++)
+        for (int n = model.port_pins[p][rays[i]]; n > 0; n--)
+          q = send(p, OP_DEACTIVATE, model.handle_of[rays[i]], '0, '0);
+    drain();
+    for (int i = 0; i <= place; i++)
+      wait_line(rays[i], LINE_SPILLED);
+  endtask
+
+  task automatic test_merge_entries();
+    int rays[$];
+    logic [9:0] handle;
+    int places[$] = '{0, 7, 15, 23, 29, 30};
+    l2_fast();
+    add_ballast();
+    enable_spilling(spill_base, 8'd255);
+    for (int r = 300; r < 331; r++) begin
+      park_ray(r % 2, r, 128'(r), handle);
+      rays.push_back(r);
+    end
+    foreach (rays[i])
+      wait_line(rays[i], LINE_SPILLED);
+    l2.read_latency_min = 150;
+    l2.read_latency_max = 150;
+    foreach (places[i])
+      shared_entry(rays, places[i]);
+    l2_fast();
+  endtask
+
   // R16 DECERR on every write
   localparam int DECERR_RAYS = 1000;
 
@@ -3029,6 +3079,7 @@ module tb_genista_rpc;
       "tap_reset": return 18000;
       "review": return 32000;
       "quiesce", "quiesce_retry": return 14000;
+      "merge_entries": return 16000;
       "spill_decerr": return 40000;
       default: return 60000;
     endcase
@@ -3053,6 +3104,7 @@ module tb_genista_rpc;
       "quiesce": test_quiesce();
       "quiesce_retry": test_quiesce_retry();
       "spill_decerr": test_spill_decerr();
+      "merge_entries": test_merge_entries();
       "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
