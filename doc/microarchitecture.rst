@@ -70,7 +70,7 @@ The free pointer walks the filled entries in order, independent of ``rsp_ready``
 ACTIVATE responses
 ~~~~~~~~~~~~~~~~~~
 
-A count of owed answers is raised when an ACTIVATE is handed to the control unit and lowered when its answer moves to the output register. An ACTIVATE is handed over only while the count is below ``ACTIVATE_ENTRIES`` (16), so the control unit's answers are taken without a ready. The queue keeps the answers in the order the control unit gives them. The response carries ``rsp_op`` = ACTIVATE, the status and handle from the control unit and the ray in ``rsp_data[10:0]``.
+A count of owed answers is raised when an ACTIVATE is handed to the control unit and lowered when its answer moves to the output register. An ACTIVATE is handed over only while the count is below ``ACTIVATE_ENTRIES`` (32), so the control unit's answers are taken without a ready. The queue keeps the answers in the order the control unit gives them. The response carries ``rsp_op`` = ACTIVATE, the status and handle from the control unit and the ray in ``rsp_data[10:0]``.
 
 Output register
 ~~~~~~~~~~~~~~~
@@ -112,7 +112,7 @@ The top's own scan outputs (``scan_out[TOP_SCAN_CHAINS-1:0]``) are tied low in t
 Activation unit and spill engine
 --------------------------------
 
-The control unit ``rpc_control`` (``u_control``) holds the activation unit ``rpc_activation`` and the spill and refill engine ``rpc_spill_engine``. The activation unit owns the ray table (``rpc_ray_table``, four ``rpc_regfile_128x64``), the 32-entry refill-merge table and a three-stage command pipeline. The engine owns the line buffer (``rpc_line_buffer``, two ``rpc_sram_64x256``), 32 spill lines, the AXI4 master and the refill bus. Every bank input, every answer to the ports and every AXI output comes from a register, except the AXI fields that are constant (``axlen``, ``axsize``, ``axburst``, ``axlock``, ``axregion`` and ``wstrb``). Two ``rpc_march_engine`` instances test the macros.
+The control unit ``rpc_control`` (``u_control``) holds the activation unit ``rpc_activation`` and the spill and refill engine ``rpc_spill_engine``. The activation unit owns the ray table (``rpc_ray_table``, four ``rpc_regfile_128x64``), the 32-entry refill-merge table and a three-stage command pipeline. The engine owns the line buffer (``rpc_line_buffer``, two ``rpc_sram_64x256``) with its pool of 64 lines, the AXI4 master and the refill bus. Every bank input, every answer to the ports and every AXI output comes from a register, except the AXI fields that are constant (``axlen``, ``axsize``, ``axburst``, ``axlock``, ``axregion`` and ``wstrb``). Two ``rpc_march_engine`` instances test the macros.
 
 Every change of a ray's state passes the command pipeline, one command a cycle, so the ray table and the merge table are only written in its last stage. The engine never writes either table. It offers its events to the pipeline and waits until they are taken.
 
@@ -125,11 +125,12 @@ An arbiter loads one command a cycle into stage P0. Its sources are listed below
 command            source                                            effect in P2
 =================  ================================================  =========================================
 SPILL_TAKEN        spill grant, in the cycle of the grant            ray spilling
-REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, first pin
+REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, burst or answer
 SPILL_DONE         OKAY write response                               ray spilled, waiting entry starts refill
 SPILL_LOST         fourth failed write response                      ray lost, or free and entry to DRAIN
 ENTRY              merge-entry scheduler                             claim, next pin, or one answer of a drain
-PIN_RESULT         pin answer of a bank                              answer, next pin, or replay of the ACTIVATE
+BURST              pin burst of a freed entry                        one waiter's PIN, or the last waiter's OK
+PIN_RESULT         pin answer of a bank                              answer, or replay of the ACTIVATE
 ACTIVATE, FREE     port queues (two entries each, ready registered)  by ray state, below
 =================  ================================================  =========================================
 
@@ -144,7 +145,7 @@ P2     bypass of the previous command, decision, and every effect as a register:
 
 An answer leaves P2 into an answer register and then into the port's output register, so it reaches the port one cycle after a claim made in the same P2 has reached the bank's input register. Without contention ``act_rsp_valid`` rises 6 cycles after the ``act_valid`` handshake for a free ray with a slot on offer and 11 cycles after it for a resident ray.
 
-The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray, handle and merge entry of each PIN to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A PIN result keeps its credit, because it may issue the next PIN. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
+The activation unit issues at most one pin request a cycle, and every PIN is answered two cycles later at the bank's pins. Its tracking registers carry the port, ray, handle and merge entry of each PIN to the answer, which is pushed into an 8-entry pin-result queue. A command that may issue a PIN (ACTIVATE, REFILL_DONE, ENTRY) takes one of 8 credits as it enters P0 and returns it in P2 if it issues no PIN. A burst command takes a credit too. A PIN result keeps the credit of its PIN until it leaves P2. The queue can therefore never overflow, and the credits limit the pins in flight to 8. UNPIN and DROP take no credit, and their answers are ignored.
 
 Ray table
 ~~~~~~~~~
@@ -191,11 +192,11 @@ WAIT_SPILL  the ray's spill waits for its write response         SPILL_DONE (cla
                                                                  SPILL_LOST (DRAIN LOST)
 WAIT_SLOT   no bank offers a slot                                ENTRY: claim (REFILL or PIN), or DRAIN RETRY
 REFILL      claimed with ``alloc_refill``, the engine reads L2   REFILL_DONE (PIN), failed read (DRAIN ERROR)
-PIN         the unit holds its own pin, one PIN per waiter       the last waiter takes over the own pin
+PIN         the unit holds its own pin                           its waiters are answered or passed to the burst
 DRAIN       each waiter is answered the entry's status           release after the last, with DROP for ERROR
 ==========  ===================================================  ===============================================
 
-An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. The first PIN after a refill is issued by REFILL_DONE itself, and each PIN result of a waiter answers that waiter and issues the next PIN while more than one waiter is left. The last waiter takes over the unit's own pin: on the entry's next turn it is answered OK with no PIN of its own, and the entry closes. The own pin therefore holds the slot until every other waiter's PIN has reached the bank, and no UNPIN is in flight when any waiter is answered. An UNPIN is sent only by an entry that has no waiter left.
+An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. With one waiter, REFILL_DONE (or the ENTRY command of a claimed allocation) answers it OK at once, the waiter takes over the unit's own pin, and the entry is freed. With more waiters the command loads the pin burst register with the slot, the ray and the waiters of each port, and the entry is freed in the same P2. The burst then sends one BURST command a cycle through the pipeline, ahead of ENTRY commands and port requests, each of which issues the PIN of one waiter. Its last command answers the last waiter OK with no PIN of its own, so the own pin passes to it. Each waiter with a PIN is answered on its result, OK on GRANT and RETRY otherwise. The last waiter's answer leaves P2 at least one cycle after the last PIN, which has then reached the bank's pins and takes effect two cycles later, sooner than that answer can return to the bank as a DEACTIVATE or RELEASE. The own pin therefore holds the slot until every other waiter's PIN is counted, and no UNPIN is in flight when any waiter is answered. One burst runs at a time, and an entry that finds it busy keeps its PIN phase and its turn. An UNPIN is sent only by an entry that has no waiter left.
 
 ACTIVATE in P2
 ~~~~~~~~~~~~~~
@@ -223,16 +224,16 @@ After each claim a bank withdraws its offer for about four cycles, so a burst of
 Spill path
 ~~~~~~~~~~
 
-A spill is granted only in rotation cycle 1 (below), to a bank with ``spill_valid`` and while one of the 32 spill lines is free. The grant enters the pipeline as SPILL_TAKEN in the same cycle, so the ray is spilling before its beats arrive. The beats reach the bank pins three and four cycles after the grant decision and are written straight from the spill bus into the low and high macro, at the line buffer entry 32 + line. A bank is not granted again for 8 cycles, so that a ``spill_valid`` that still shows the granted line is not taken twice.
+A spill is granted only in rotation cycle 1 (below), to a bank with ``spill_valid`` and while more than 8 lines of the pool are free. The grant enters the pipeline as SPILL_TAKEN in the same cycle, so the ray is spilling before its beats arrive. The beats reach the bank pins three and four cycles after the grant decision and are written straight from the spill bus into the low and high macro, at the line that the grant took. A bank is not granted again for 8 cycles, so that a ``spill_valid`` that still shows the granted line is not taken twice.
 
 A complete line enters the write-address queue, which keeps the order of AW, and leaves it into a staging register that reads the line's ray. The AW register adds the base to 64 x ray and takes the cache, prot and qos fields. The line enters the W queue as it leaves the address queue, so W beats follow AW order, and its beats may be offered before its address is taken, which AXI allows. ``axi_awready`` then drives no queue pointer. The W reads use rotation cycles 1 and 2 when the W output register and its skid register are both empty.
 
-Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no line is dropped, so responses to a burst that was cut by a core reset do no harm.
+The AW ID is the line. Write responses enter a two-entry queue whose ``axi_bready`` is a register. OKAY frees the line and sends SPILL_DONE. SLVERR or DECERR puts the line back into the address queue with its retry count raised, and the fourth failure frees the line and sends SPILL_LOST. A response with an ID that holds no spill line is dropped, so responses to a burst that was cut by a core reset do no harm.
 
 Refill path
 ~~~~~~~~~~~
 
-A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready`` and are written to line buffer entry ID, beat 0 to the low macro and beat 1 to the high macro, in any cycle that the macro has free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and after the second beat the engine reports the failed refill instead of sending the line. Beats of IDs with no refill in flight are dropped.
+A refill starts in P2 with a claimed slot. Its entry goes into the read-address queue, and the AR register takes the ID of the entry and the address base + 64 x ray. Read beats enter a two-entry queue with a registered ``axi_rready``. Beat 0 takes a free line of the pool and writes the low macro, and the line is kept for the entry, so beat 1 writes the high macro of the same line, each in any cycle that its macro has free. Beat 0 waits at the head of the queue while no line is free. Two entries let beat 1 wait behind beat 0, so both can use their reserved cycles of one rotation. An SLVERR or DECERR on either beat is remembered, and after the second beat the engine reports the failed refill instead of sending the line. Beats of IDs with no refill in flight are dropped.
 
 A complete line is chosen in rotation cycle 1 among the lines whose bank has ``refill_ready`` high and no earlier line waiting for ``refill_done``. The choice is decoded in cycle 2, the two halves are read in cycles 3 and 0, and each beat is on the refill bus two cycles after its read. ``refill_done`` of a bank is held in a flag until REFILL_DONE has entered the pipeline, which also frees the bank for its next line.
 
@@ -250,17 +251,22 @@ rotation  low macro (beat 0)   high macro (beat 1)
 3         refill read          read-data write
 ========  ===================  ===================
 
-Spill lines 32 to 63 and refill lines 0 to 31 never share an entry. At the full line rate each macro is busy in half of its cycles. In the unit bench a refill of one half of 96 rays while the other half spilled gave 0.33 to 0.37 lines per cycle over the middle of the run, with spill at its full quarter and the bench's own request rate limiting refill.
+Line picks
+~~~~~~~~~~
+
+The pool is a 64-bit busy vector with a free count. Two registers hold the lowest and the highest free line, found from the busy vector of the cycle before, so no find-first lies between the busy vector and a take. Spill takes the lowest and refill the highest, and a take is allowed only in a cycle after one without a take, when both picks are current. Spill takes only while more than 8 lines are free, so the two picks are different lines whenever both are taken. A spill line is freed by its final write response, and a refill line once its high half has been read for the refill bus.
+
+At the full line rate each macro is busy in half of its cycles. In the unit bench a refill of one half of 96 rays while the other half spilled gave 0.33 to 0.37 lines per cycle over the middle of the run, with spill at its full quarter and the bench's own request rate limiting refill.
 
 Occupancy and the L2 bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A merge entry with a refill is held from the claim to the answer of its last waiter. Outside L2 it spends about 3 cycles before its AR is issued and, with one waiter and no contention, about 26 cycles from the first read beat to its release, of which the bank's word writes and ``refill_done`` take part. Each further waiter adds about 6 cycles. At the full line rate in the unit bench the entry's own cycles averaged 53, at most 116. With 32 entries, refill keeps half the line rate (one line every 8 cycles) while L2 answers within 256 cycles less these own cycles, so about 200 cycles at the full line rate. A spill line is held from the grant to the write response taken from its queue and spends on average 14 cycles of its own.
+A merge entry with a refill is held from the claim until it is freed, which with one waiter is the answer and with more is the load of the pin burst. Outside L2 it spends about 3 cycles before its AR is issued and about 17 from the last read beat to REFILL_DONE: the write of the high half into the buffer, the choice of the line in rotation cycle 1, the two reads, the refill bus, the bank's word writes and ``refill_done``. In the top testbench's workload run at read 203 and write 242 cycles (RTL of commit dab84a0, with the bench's write ID range and its limit of 32 writes outstanding lifted), the entry's own cycles, its hold less the time from AR to the last read beat, averaged 19.8 (at most 27) with 16 ACTIVATEs outstanding a port and 22.9 (at most 53) with 32. With 32 entries and about 23 own cycles, refill can carry 32 / 226 = 0.14 lines a cycle. A spill line is held from the grant to its final write response.
 
 Quiesce and idle
 ~~~~~~~~~~~~~~~~
 
-While ``quiesce`` is high every allocation without a slot is answered RETRY, and waiting entries in WAIT_SLOT drain with RETRY. Spills already chosen by a sweep are still granted, and refills already claimed complete. ``idle`` is a register, high when no merge entry is valid, the port queues, the pipeline, the pin tracking and the answer registers are empty, no spill line is held, no refill is in progress and no AXI valid is high, and ``bank_alloc_wait`` has been low for four cycles. The last condition covers a victim that a bank may still choose after the wait falls, so that ``quiesce_ack`` waits for that bank's ``sweep_busy``. No AW or AR can start once the unit is idle, because each belongs to a held spill line or a merge entry.
+While ``quiesce`` is high every allocation without a slot is answered RETRY, and waiting entries in WAIT_SLOT drain with RETRY. Spills already chosen by a sweep are still granted, and refills already claimed complete. ``idle`` is a register, high when no merge entry is valid, the port queues, the pipeline, the pin tracking and the answer registers are empty, no spill line is held, no refill is in progress and no AXI valid is high, and ``bank_alloc_wait`` has been low for four cycles. The last condition covers a victim that a bank may still choose after the wait falls, so that ``quiesce_ack`` waits for that bank's ``sweep_busy``. No AW or AR can start once the unit is idle, because each belongs to a held spill line or a merge entry, and a failed write keeps its line held until its retry has its final response.
 
 MBIST
 ~~~~~
