@@ -2185,6 +2185,7 @@ module tb_genista_rpc;
     // as many ACTIVATEs outstanding as the answer queue holds
     load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
+    void'($value$plusargs("window_act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
     load.activate_port = activate_port;
     load.running = 1'b1;

@@ -12,6 +12,9 @@ package tb_rpc_pkg;
   localparam int WRITE_IDS = 64;
   localparam int READ_IDS = 32;
 
+  // a spill takes a line only while more than 8 are free
+  localparam int SPILL_LINES = 56;
+
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
   localparam logic [2:0] OP_ACTIVATE = 3'd2;
@@ -1318,8 +1321,8 @@ package tb_rpc_pkg;
         writes_outstanding++;
         if (writes_outstanding > max_writes)
           max_writes = writes_outstanding;
-        if (writes_outstanding > WRITE_IDS)
-          fail($sformatf("more than %0d writes outstanding", WRITE_IDS));
+        if (writes_outstanding > SPILL_LINES)
+          fail($sformatf("more than %0d writes outstanding, the pool less the lines kept for refills", SPILL_LINES));
         write_count++;
       end
 
