@@ -93,7 +93,8 @@
       "+test=core_reset",
       "+test=tap_reset",
       "+test=review",
-      "+test=quiesce"
+      "+test=quiesce",
+      "+test=merge_entries"
     ]
   },
   "macros": [
