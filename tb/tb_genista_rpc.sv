@@ -1708,6 +1708,16 @@ module tb_genista_rpc;
       if (acts[i].status != STATUS_OK && acts[i].status != STATUS_RETRY)
         fail($sformatf("ACTIVATE of a spilled ray under quiesce answered %0d", acts[i].status));
     release_all_pins();
+
+    // a refill whose waiters were all answered RETRY leaves its ray with no pin
+    foreach (acts[i])
+      if (acts[i].status == STATUS_RETRY) begin
+        activate_ray(acts[i].port, acts[i].ray, handle);
+        if ($isunknown(handle))
+          continue;
+        call(acts[i].port, OP_RELEASE, handle, '0, '0, q);
+        expect_status(q, STATUS_OK, "RELEASE of a ray refilled under quiesce with no waiter left");
+      end
   endtask
 
   // S5 quiesce against a busy sweep
