@@ -226,6 +226,12 @@ module tb_genista_rpc;
   longint window_activates [PORTS] = '{default: 0};
   longint window_answers = 0;
   longint window_answer_cycles = 0;
+  int window_owed_peak [PORTS] = '{default: 0};
+  longint window_holds = 0;
+  longint window_hold_cycles = 0;
+  longint window_hold_to_address = 0;
+  longint window_hold_in_l2 = 0;
+  longint hold_counted [RAYS];
   longint rsp_rise [PORTS] = '{default: 0};
   bit rsp_valid_last [PORTS] = '{default: 1'b0};
 
@@ -312,6 +318,8 @@ module tb_genista_rpc;
           if (window_on && q != null && q.op == OP_ACTIVATE) begin
             window_answers++;
             window_answer_cycles += cycle - q.accepted;
+            if (q.status == STATUS_OK)
+              refill_hold(q);
           end
           if (traffic != null && q != null) begin
             if (q.op == OP_ACTIVATE && q.status == STATUS_OK)
@@ -323,6 +331,20 @@ module tb_genista_rpc;
         fail($sformatf("%s_rsp_valid is unknown after reset", port_name(p)));
       end
     end
+  endfunction
+
+  // Refill hold runs from the first ACTIVATE's handshake to its answer, so it includes any wait in
+  // the port's answer queue.
+  function automatic void refill_hold(bench_request q);
+    int r;
+    r = q.ray;
+    if (model.refill_start[r] < q.accepted || hold_counted[r] == model.refill_start[r])
+      return;
+    hold_counted[r] = model.refill_start[r];
+    window_holds++;
+    window_hold_cycles += cycle - q.accepted;
+    window_hold_to_address += model.refill_start[r] - q.accepted;
+    window_hold_in_l2 += model.refill_end[r] - model.refill_start[r];
   endfunction
 
   function automatic void axi_step();
@@ -390,7 +412,7 @@ module tb_genista_rpc;
         req_data[p] <= rng.word();
       end
 
-      // Bursts of 1 to 20 cycles start with 4% chance, which keeps ready low about 30% of the time.
+      // bursts of 1 to 20 cycles at 4%, ready low about 30% of the time
       if (rsp_mode[p] == 0) begin
         rsp_ready[p] <= 1'b1;
       end else if (rsp_mode[p] == 2) begin
@@ -458,8 +480,11 @@ module tb_genista_rpc;
       quiesce_check();
       if (window_on) begin
         window_cycles++;
-        for (int p = 0; p < PORTS; p++)
+        for (int p = 0; p < PORTS; p++) begin
           window_activates[p] += model.activates[p].size();
+          if (model.activates[p].size() > window_owed_peak[p])
+            window_owed_peak[p] = model.activates[p].size();
+        end
       end
     end
 
@@ -741,8 +766,7 @@ module tb_genista_rpc;
     note($sformatf("read back %0d words of held rays", checked));
   endtask
 
-  // A few pinned rays in every bank keep each free count below a low-water mark of 255, so that
-  // the sweep spills a single parked ray.
+  // pinned rays that keep every bank below a low-water mark of 255
   localparam int BALLAST_FIRST = 2024;
 
   task automatic add_ballast();
@@ -889,10 +913,8 @@ module tb_genista_rpc;
     end
   endtask
 
-  // Port accesses have priority at each macro, and a spill read takes its macro only after it has
-  // waited 8 cycles. READs that use one word for 7 cycles in a row and then the next word so keep
-  // their uncontended latency while their bank spills one parked slot after another. Both ports
-  // read, each in its own bank, two banks at a time.
+  // A spill read takes a port's macro only after waiting 8 cycles, so 7 READs of one word and then
+  // the next keep the uncontended latency while the bank spills.
   task automatic latency_while_spilling(int kept[4], int uncontended);
     int fresh[$];
     int resident;
@@ -952,6 +974,7 @@ module tb_genista_rpc;
     config_t value;
     cycles = 12000;
     void'($value$plusargs("cycles=%d", cycles));
+    cycle_limit = cycle + cycles + 8000;
     rsp_mode = '{1, 1};
     l2_random();
     value = model.cfg;
@@ -1014,8 +1037,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // A refill error on one beat reaches the waiters of every merge entry. The 32 ACTIVATEs are
-  // sent together with L2 slow, so that each takes its own entry.
+  // 32 ACTIVATEs sent together against a slow L2 take one merge entry each
   task automatic refill_errors_every_entry(bit second_beat);
     int rays[$];
     bench_request acts[$];
@@ -1288,8 +1310,7 @@ module tb_genista_rpc;
     if (l2.write_count != writes_before)
       fail("a spill started while spilling was disabled");
 
-    // low-water mark: each bank has no free slot, so each spills one ray, or two because the
-    // comparison with the mark lags the free count
+    // One or two spills a bank at a mark of 1, because the comparison lags the free count.
     mark = model.spill_order.size();
     value = model.cfg;
     value.enable = 1'b1;
@@ -1335,7 +1356,7 @@ module tb_genista_rpc;
       q = send(port, OP_WRITE, handle, 2'(w), words[w]);
   endtask
 
-  // R2: sweep against ACTIVATE
+  // R2 sweep against ACTIVATE
   task automatic review_sweep_race();
     logic [9:0] handle;
     bench_request q;
@@ -1383,7 +1404,7 @@ module tb_genista_rpc;
     end
   endtask
 
-  // R3: WRITE before DEACTIVATE
+  // R3 WRITE before DEACTIVATE
   task automatic review_write_then_deactivate();
     logic [9:0] handle;
     bench_request q;
@@ -1407,7 +1428,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // R5 and S1: two holders
+  // R5 and S1 two holders
   task automatic review_two_holders(bit spilled_first);
     logic [9:0] handle;
     bench_request q;
@@ -1448,7 +1469,7 @@ module tb_genista_rpc;
       call(0, OP_DEACTIVATE, handle, '0, '0, q);
   endtask
 
-  // S2: responses told apart
+  // S2 responses told apart
   task automatic review_response_ops();
     logic [9:0] handle;
     bench_request act;
@@ -1489,7 +1510,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // S3: RELEASE meets ACTIVATE
+  // S3 RELEASE meets ACTIVATE
   task automatic review_release_meets_activate();
     logic [9:0] handle;
     bench_request release_q;
@@ -1538,7 +1559,7 @@ module tb_genista_rpc;
     end
   endtask
 
-  // S6: pin limits
+  // S6 pin limits
   task automatic review_pin_limits();
     logic [9:0] handle;
     bench_request acts[$];
@@ -1589,7 +1610,7 @@ module tb_genista_rpc;
         call(p, OP_DEACTIVATE, handle, '0, '0, q);
   endtask
 
-  // S4: every slot pinned
+  // S4 every slot pinned
   task automatic review_full_cache();
     int fresh[$];
     bench_request acts[$];
@@ -1656,7 +1677,7 @@ module tb_genista_rpc;
       fail($sformatf("quiesce_ack did not rise within %0d cycles (%0d requests open)", limit, model.outstanding()));
   endtask
 
-  // S4: full merge table and quiesce
+  // S4 full merge table and quiesce
   task automatic review_merge_table_quiesce();
     bench_request acts[$];
     logic [9:0] handle;
@@ -1687,9 +1708,19 @@ module tb_genista_rpc;
       if (acts[i].status != STATUS_OK && acts[i].status != STATUS_RETRY)
         fail($sformatf("ACTIVATE of a spilled ray under quiesce answered %0d", acts[i].status));
     release_all_pins();
+
+    // a refill whose waiters were all answered RETRY leaves its ray with no pin
+    foreach (acts[i])
+      if (acts[i].status == STATUS_RETRY) begin
+        activate_ray(acts[i].port, acts[i].ray, handle);
+        if ($isunknown(handle))
+          continue;
+        call(acts[i].port, OP_RELEASE, handle, '0, '0, q);
+        expect_status(q, STATUS_OK, "RELEASE of a ray refilled under quiesce with no waiter left");
+      end
   endtask
 
-  // S5: quiesce against a busy sweep
+  // S5 quiesce against a busy sweep
   task automatic review_quiesce_sweep();
     int rays[$];
     bench_request q;
@@ -1865,6 +1896,145 @@ module tb_genista_rpc;
     check_held_rays();
   endtask
 
+  // R19 write failed as quiesce_req rises
+  task automatic test_quiesce_retry();
+    int forced;
+    int retries_before;
+    int waited;
+    rsp_mode = '{1, 1};
+    l2_random();
+    l2.write_latency_min = 60;
+    l2.write_latency_max = 242;
+    enable_spilling(spill_base, 8'd180);
+    start_random_traffic(1500, 150);
+    wait_cycles(1500);
+    forced = 0;
+    retries_before = model.spill_retries;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(rng.range(100, 400));
+      waited = 0;
+      while (l2.writes_outstanding < 2 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      if (l2.fail_last_write())
+        forced++;
+      wait_quiesce_ack(8000);
+      wait_cycles(rng.range(50, 300));
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+    end
+    wait_cycles(1000);
+    stop_traffic();
+    check_held_rays();
+    if (forced < 6 || model.spill_retries - retries_before < forced)
+      fail($sformatf("%0d writes failed as quiesce_req rose and %0d were retried, 6 of each are needed",
+                     forced, model.spill_retries - retries_before));
+  endtask
+
+  // A merge entry with a waiter on each port, behind as many single-waiter entries as the owed
+  // answers allow, so that the shared entry stands at a chosen place in the table.
+  task automatic shared_entry(int rays[$], int place);
+    bench_request singles[$];
+    bench_request pair[2];
+    bench_request q;
+    for (int i = 0; i < place; i++)
+      singles.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(rays[i])));
+    foreach (singles[i])
+      while (singles[i].accepted == 0)
+        wait_cycles(1);
+    wait_cycles(4);
+    pair[0] = send(0, OP_ACTIVATE, '0, '0, 128'(rays[place]));
+    pair[1] = send(1, OP_ACTIVATE, '0, '0, 128'(rays[place]));
+    drain();
+    foreach (singles[i])
+      expect_status(singles[i], STATUS_OK, "ACTIVATE alone in its merge entry");
+    foreach (pair[i])
+      expect_status(pair[i], STATUS_OK, $sformatf("ACTIVATE sharing merge entry %0d with the other port", place));
+    if (pair[0].rsp_handle !== pair[1].rsp_handle)
+      fail($sformatf("ACTIVATEs sharing a merge entry answered handles %03h and %03h", pair[0].rsp_handle, pair[1].rsp_handle));
+    for (int i = 0; i <= place; i++)
+      for (int p = 0; p < PORTS; p++)
+        for (int n = model.port_pins[p][rays[i]]; n > 0; n--)
+          q = send(p, OP_DEACTIVATE, model.handle_of[rays[i]], '0, '0);
+    drain();
+    for (int i = 0; i <= place; i++)
+      wait_line(rays[i], LINE_SPILLED);
+  endtask
+
+  task automatic test_merge_entries();
+    int rays[$];
+    logic [9:0] handle;
+    int places[$] = '{0, 7, 15, 23, 29, 30};
+    l2_fast();
+    add_ballast();
+    enable_spilling(spill_base, 8'd255);
+    for (int r = 300; r < 331; r++) begin
+      park_ray(r % 2, r, 128'(r), handle);
+      rays.push_back(r);
+    end
+    foreach (rays[i])
+      wait_line(rays[i], LINE_SPILLED);
+    l2.read_latency_min = 150;
+    l2.read_latency_max = 150;
+    foreach (places[i])
+      shared_entry(rays, places[i]);
+    l2_fast();
+  endtask
+
+  // R16 DECERR on every write
+  localparam int DECERR_RAYS = 1000;
+
+  task automatic test_spill_decerr();
+    int cycles;
+    int rays[$];
+    int spills_before;
+    bench_request q;
+    cycles = 20000;
+    void'($value$plusargs("cycles=%d", cycles));
+    cycle_limit = cycle + cycles + 20000;
+    rsp_mode = '{1, 1};
+    l2_random();
+    enable_spilling(spill_base, 8'd128);
+    l2.inject(1'b1, -1, 1 << 30, RESP_DECERR, 1'b0);
+    start_random_traffic(DECERR_RAYS, 150);
+    wait_cycles(cycles);
+    stop_traffic();
+    if (model.lost_rays == 0 || model.status_count[STATUS_LOST] == 0)
+      fail($sformatf("the DECERR phase lost %0d rays and answered %0d ACTIVATEs LOST",
+                     model.lost_rays, model.status_count[STATUS_LOST]));
+    note($sformatf("DECERR phase: %0d rays lost, %0d write responses, %0d ACTIVATEs answered LOST",
+                   model.lost_rays, l2.injected_write_errors, model.status_count[STATUS_LOST]));
+    l2.faults.delete();
+    l2_fast();
+    release_all_pins(1'b0);
+
+    // every slot comes back
+    for (int r = DECERR_RAYS; r < DECERR_RAYS + HANDLES; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    expect_every_slot_pinned("after every write failed");
+
+    // every line comes back
+    spills_before = model.spills;
+    set_low_water(8'd64);
+    for (int r = DECERR_RAYS; r < DECERR_RAYS + HANDLES; r++)
+      for (int p = 0; p < PORTS; p++)
+        for (int n = model.port_pins[p][r]; n > 0; n--)
+          q = send(p, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    drain();
+    wait_cycles(2000);
+    if (model.spills - spills_before < 4 * 64)
+      fail($sformatf("%0d spills after the DECERR phase, %0d expected", model.spills - spills_before, 4 * 64));
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(4000);
+    @(negedge core_clk);
+    quiesce_req = 1'b0;
+  endtask
+
   // workload
 
   task automatic measure(int cycles);
@@ -1876,6 +2046,11 @@ module tb_genista_rpc;
     window_activates = '{0, 0};
     window_answers = 0;
     window_answer_cycles = 0;
+    window_owed_peak = '{0, 0};
+    window_holds = 0;
+    window_hold_cycles = 0;
+    window_hold_to_address = 0;
+    window_hold_in_l2 = 0;
     window_on = 1'b1;
     wait_cycles(cycles);
     window_on = 1'b0;
@@ -1895,8 +2070,18 @@ module tb_genista_rpc;
                    window_answers, real'(window_answer_cycles) / real'(window_answers > 0 ? window_answers : 1)));
   endtask
 
-  task automatic test_workload();
+  task automatic test_workload(int activate_port = -1);
     workload_traffic load;
+    int spills_before;
+    int refills_before;
+    int allocations_before;
+    int releases_before;
+    int spills;
+    int allocations;
+    int releases;
+    int free_pool;
+    int owed_peak;
+    bit stated_latency;
     int fresh;
     int window;
     real trv_rate;
@@ -1911,22 +2096,22 @@ module tb_genista_rpc;
     r4_cycles = 2000;
     fresh_share = 10;
 
-    // The specification lets L2 answer within 256 cycles less the merge entry's or the spill
-    // line's own cycles, which the microarchitecture puts at 53 and 14 on average at the full
-    // line rate. A read burst therefore starts 203 cycles after its address, and a write
-    // response comes 242 cycles after the last beat.
+    // L2 latency bound of the specification
     read_bound = 256 - 53;
     write_bound = 256 - 14;
     void'($value$plusargs("read_latency=%d", read_bound));
     void'($value$plusargs("write_latency=%d", write_bound));
+    stated_latency = read_bound == 256 - 53 && write_bound == 256 - 14;
     void'($value$plusargs("window=%d", window));
+    cycle_limit += window - 4000;
     load = new(model, rng);
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     void'($value$plusargs("fresh=%d", fresh_share));
     l2_fast();
     enable_spilling(spill_base, 8'd16);
+    free_pool = 4 * 16;
 
-    // Pinned rays fill banks 1 to 3, so that every allocation and refill lands in bank 0.
+    // banks 1 to 3 pinned full, so every allocation lands in bank 0
     fresh = 0;
     while ((load.other_rays.size() < 3 * 256 || load.churn.size() < 700) && fresh < RAYS - 400) begin
       bench_request acts[$];
@@ -1970,13 +2155,12 @@ module tb_genista_rpc;
     traffic = load;
     auto_traffic = 1'b1;
 
-    // R4: word 0 of the refill bank
+    // R4 word 0 of the refill bank
     wait_cycles(600);
     measure(r4_cycles);
     report_window("word 0 of the refill bank", trv_rate, shd_rate, line_rate);
 
-    // Each port keeps 8 pinned rays in every bank for its READs and WRITEs, and every other ray
-    // is parked, so that spills and refills reach all four banks.
+    // 8 pinned rays a port in every bank, the rest parked
     load.running = 1'b0;
     auto_traffic = 1'b0;
     drain();
@@ -2008,10 +2192,12 @@ module tb_genista_rpc;
                            port_name(p), load.bank_rays[p][b].size(), b));
     end
 
-    // Each port keeps as many ACTIVATEs outstanding as its answer queue holds.
+    // as many ACTIVATEs outstanding as the answer queue holds
     load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
+    void'($value$plusargs("window_act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
+    load.activate_port = activate_port;
     load.running = 1'b1;
     auto_traffic = 1'b1;
     wait_cycles(1500);
@@ -2020,7 +2206,14 @@ module tb_genista_rpc;
     for (int p = 0; p < PORTS; p++)
       for (int b = 0; b < 4; b++)
         load.bank_runs[p][b] = 0;
+    spills_before = model.spills;
+    refills_before = model.refills;
+    allocations_before = model.allocations;
+    releases_before = model.releases;
     measure(window);
+    spills = model.spills - spills_before;
+    allocations = model.allocations - allocations_before;
+    releases = model.releases - releases_before;
     $display("FIGURE workload_window_start_ns %0.1f", window_start);
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
     report_window("steady window", trv_rate, shd_rate, line_rate);
@@ -2028,9 +2221,30 @@ module tb_genista_rpc;
                    load.bank_runs[0][0], load.bank_runs[0][1], load.bank_runs[0][2], load.bank_runs[0][3],
                    load.bank_runs[1][0], load.bank_runs[1][1], load.bank_runs[1][2], load.bank_runs[1][3],
                    load.fresh_next - fresh));
+    owed_peak = window_owed_peak[0] > window_owed_peak[1] ? window_owed_peak[0] : window_owed_peak[1];
+    note($sformatf("steady window: spills %0d, refills %0d, slots taken %0d (%0d by fresh rays), releases %0d",
+                   spills, model.refills - refills_before, allocations, allocations - (model.refills - refills_before), releases));
+    note($sformatf("steady window: %0d refills held %0.1f cycles on average, %0.1f to the read address and %0.1f in L2",
+                   window_holds, real'(window_hold_cycles) / real'(window_holds > 0 ? window_holds : 1),
+                   real'(window_hold_to_address) / real'(window_holds > 0 ? window_holds : 1),
+                   real'(window_hold_in_l2) / real'(window_holds > 0 ? window_holds : 1)));
+    note($sformatf("steady window: at most %0d and %0d ACTIVATE answers owed", window_owed_peak[0], window_owed_peak[1]));
     $display("FIGURE trv_accesses_per_cycle %0.4f", trv_rate);
     $display("FIGURE shd_accesses_per_cycle %0.4f", shd_rate);
     $display("FIGURE lines_per_cycle %0.4f", line_rate);
+    $display("FIGURE spill_lines_per_cycle %0.4f", real'(window_spills) / real'(window_cycles));
+    $display("FIGURE refill_lines_per_cycle %0.4f", real'(window_refills) / real'(window_cycles));
+    $display("FIGURE refill_hold_cycles %0.1f", real'(window_hold_cycles) / real'(window_holds > 0 ? window_holds : 1));
+    $display("FIGURE owed_answers_peak %0d", owed_peak);
+
+    // R15 spills against slots taken and released
+    if (spills > allocations + releases + free_pool)
+      fail($sformatf("%0d spills against %0d slots taken and %0d released, more than the free pool of %0d over",
+                     spills, allocations, releases, free_pool));
+    if (stated_latency && line_rate < 0.25)
+      fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
+    if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)
+      fail($sformatf("the %s port issued ACTIVATEs in the one-port window", port_name(1 - activate_port)));
 
     load.running = 1'b0;
     auto_traffic = 1'b0;
@@ -2099,7 +2313,7 @@ module tb_genista_rpc;
       fail($sformatf("TAP walk out of step at %s", where));
   endtask
 
-  // Every state and every transition of the controller, with the shifted data checked on the way.
+  // every state and transition of the controller
   task automatic test_tap_walk();
     logic [63:0] low;
     logic [63:0] high;
@@ -2124,8 +2338,7 @@ module tb_genista_rpc;
     if (bits_out[8:0] !== 9'h14a)
       fail($sformatf("BYPASS entered from Update-IR shifted out %03h, expected 14a", bits_out[8:0]));
 
-    // Exit2-DR to Update-DR, Update-DR to Select-DR, Capture-IR to Exit1-IR and an IR update that
-    // loads the captured 0001, which is IDCODE
+    // the remaining transitions, and an IR update of the captured 0001 (IDCODE)
     tap_path("001111010110");
     expect_tap_state(TAP_RUN_TEST_IDLE, "the captured instruction");
 
@@ -2416,9 +2629,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // Each slot gets a second holder, words written on one port and read on the other, one
-  // DEACTIVATE and a RELEASE. The variant swaps the ports, so that two walks give every slot
-  // both operations from both ports. The slot must then refuse READs from either port.
+  // second holder, words across ports, DEACTIVATE and RELEASE for every slot
   task automatic walk_slots(bit variant, int words);
     bench_request q;
     for (int first = 0; first < HANDLES; first += 64) begin
@@ -2440,9 +2651,8 @@ module tb_genista_rpc;
           for (int w = 0; w < words; w++)
             q = send(holder[i], OP_WRITE, 10'(first + i), 2'(w), {32'h5107_0000 | 32'(first + i), 32'(w), 64'(rng.next())});
       drain();
-      // The first walk lowers the counts in ascending slot order and the second in descending
-      // order, so that every slot loses its pin once while a slot below it and once while a slot
-      // above it already holds one pin less than it does.
+      // Counts are lowered in ascending order in one walk and descending in the other, so every
+      // slot loses a pin beside neighbours on both sides that hold one pin less.
       for (int n = 0; n < 64; n++) begin
         int i;
         i = variant ? 63 - n : n;
@@ -2479,8 +2689,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // With every slot parked after use, the hand clears each reference bit in its first turn, so
-  // no victim can be chosen before it has advanced 256 slots.
+  // no victim before the hand has cleared every reference bit in its first turn
   task automatic check_first_turn(longint start, string what);
     for (int b = 0; b < 4; b++) begin
       if (bank_victims[b].size() == 0)
@@ -2523,7 +2732,7 @@ module tb_genista_rpc;
     accepted = q.accepted;
   endtask
 
-  // READs aimed at slots under refill must be refused until the refill is complete
+  // READs refused while a slot is refilled
   task automatic refill_with_probes(int rays[$]);
     int claimed[4];
     bench_request probes[$];
@@ -2563,8 +2772,7 @@ module tb_genista_rpc;
     note($sformatf("%0d READs probed slots under refill, %0d answered OK after their refill", probes.size(), probed));
   endtask
 
-  // A slot returned after a failed refill counts as free again, so the bank does not sweep
-  // below its low-water mark.
+  // slots of failed refills counted free again
   task automatic check_returned_slots(int spilled[$]);
     bench_request q;
     longint unused;
@@ -2641,9 +2849,7 @@ module tb_genista_rpc;
         drain();
         if (first.accepted != second.accepted)
           note($sformatf("the clash on slot %03h was taken in cycles %0d and %0d, not in one", h, first.accepted, second.accepted));
-        // The two ports' requests take effect in either order, each as a whole. Two DEACTIVATEs
-        // both succeed. A RELEASE after the DEACTIVATE finds a single holder and frees the slot;
-        // one before it finds two and is refused, and the RELEASE's port keeps its pin.
+        // A RELEASE taken apart from the DEACTIVATE and before it finds two holders and is refused.
         if (trv_op == shd_op) begin
           if (first.status != STATUS_OK || second.status != STATUS_OK)
             fail($sformatf("DEACTIVATEs of slot %03h with two holders from both ports in one cycle answered %0d and %0d, expected both OK",
@@ -2656,6 +2862,9 @@ module tb_genista_rpc;
           if (lowered.status != STATUS_OK || (released.status != STATUS_OK && released.status != STATUS_ERROR))
             fail($sformatf("%s on the traversal port and %s on the shader port of slot %03h with two holders in one cycle answered %0d and %0d, expected DEACTIVATE OK and RELEASE OK or ERROR",
                            op_name(trv_op), op_name(shd_op), h, first.status, second.status));
+          if (first.accepted == second.accepted && released.status != STATUS_OK)
+            fail($sformatf("RELEASE of slot %03h taken in the cycle of a DEACTIVATE on the other port answered %0d, expected OK after the DEACTIVATE",
+                           h, released.status));
           if (released.status == STATUS_OK)
             model.adopt(r, 0, 0, '0);
           else
@@ -2669,7 +2878,7 @@ module tb_genista_rpc;
       end
   endtask
 
-  // ACTIVATE answers that the requester does not take fill the port's answer queue
+  // answer queue full of untaken ACTIVATE answers
   task automatic answers_held(int port, int first_ray);
     bench_request acts[$];
     bench_request q;
@@ -2687,8 +2896,7 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // Victims of one turn of the hand leave in its order, so the slots of a bank rise from
-  // the first victim and wrap around at most once.
+  // victims of one turn in the hand's order
   function automatic int travelled(int slots[$]);
     int distance;
     distance = 0;
@@ -2738,10 +2946,8 @@ module tb_genista_rpc;
     collect_victims(mark);
     check_first_turn(start, "parked slots after use");
 
-    // Every reference bit that the hand passed is now clear, and pinning the rays again keeps it
-    // clear. The resident rays are pinned first, while every bank still has a free slot, so that
-    // no refill claims a slot and makes the sweep spill them. With no free slot left after the
-    // refills, the hand then runs over pinned slots whose reference bits are clear.
+    // Resident rays are pinned before the refills, so that no refill makes the sweep spill them.
+    // The hand then runs over pinned slots with clear reference bits.
     rays.delete();
     for (int r = 1024; r < RAYS; r++)
       if (model.line_state[r] == LINE_NONE)
@@ -2769,7 +2975,7 @@ module tb_genista_rpc;
     end
     drain();
 
-    // Unused slots leave in the first turn and used ones in the second, each in the order of the hand.
+    // unused slots in the first turn, used ones in the second
     set_spilling(1'b0, 8'd1, start);
     parked.delete();
     for (int r = 1024; r < RAYS; r++) begin
@@ -2855,8 +3061,7 @@ module tb_genista_rpc;
     answers_held(1, 230);
   endtask
 
-  // The slot walks need every slot free and spilling disabled, so they follow a core reset. The
-  // watchdog then counts again from the reset.
+  // slot walks after a core reset, with every slot free and spilling off
   task automatic slots_after_reset();
     stop_traffic();
     rsp_mode = '{0, 0};
@@ -2871,9 +3076,31 @@ module tb_genista_rpc;
       fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
   endtask
 
+  // Every run is bounded at about twice its length in cycles, so that a hang ends on this watchdog
+  // and never on a host's time limit, whatever the machine's load.
+  function automatic longint cycle_budget(string name);
+    case (name)
+      "workload", "one_port": return 30000;
+      "latency": return 12000;
+      "random": return 20000;
+      "spill_errors": return 28000;
+      "config": return 20000;
+      "mbist": return 30000;
+      "core_reset": return 16000;
+      "tap_reset": return 18000;
+      "review": return 32000;
+      "quiesce", "quiesce_retry": return 14000;
+      "merge_entries": return 16000;
+      "spill_decerr": return 40000;
+      default: return 60000;
+    endcase
+  endfunction
+
   task automatic run_test();
+    cycle_limit = cycle_budget(test_name);
     case (test_name)
       "workload": test_workload();
+      "one_port": test_workload(0);
       "latency": test_latency();
       "random": test_random();
       "spill_errors": test_spill_errors();
@@ -2886,6 +3113,9 @@ module tb_genista_rpc;
       "tap_reset": test_tap_reset();
       "review": test_review();
       "quiesce": test_quiesce();
+      "quiesce_retry": test_quiesce_retry();
+      "spill_decerr": test_spill_decerr();
+      "merge_entries": test_merge_entries();
       "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2899,7 +3129,7 @@ module tb_genista_rpc;
     l2.rng = rng;
     $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
 
-    // Both resets are asserted with an edge, and nothing is judged before they act.
+    // resets asserted with an edge, nothing judged before they act
     #1ps;
     core_rst_n = 1'b0;
     trst_n = 1'b0;
