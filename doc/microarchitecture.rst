@@ -60,7 +60,7 @@ The buffer has ``RESPONSE_ENTRIES`` (8) entries. An entry holds op, handle, stat
 
 Each bank has an order queue of 8 indices. The entry at the head of each order queue is kept decoded in a register, so the entry that a bank answer fills is known before the answer arrives, and ``bank_rsp_valid`` only enables the write. Entries owed by different banks, and by the decoder, are filled in the same cycle. The head entry moves to the output register once it is filled.
 
-An entry is reused only after the head and the free pointer have both passed it. Without stalls an entry is reserved at edge 1 and passed at edge 5, so it is held for five cycles. Eight entries sustain one request per cycle and hide three cycles of stall at the banks or at ``rsp_ready``.
+An entry is reused only after the head and the free pointer have both passed it. Without stalls an entry is reserved at edge 1 and passed at edge 5, so it is held for five cycles. Eight entries sustain one request per cycle and hide three cycles of stall at the banks, at ``rsp_ready`` or behind ACTIVATE answers (see Output register).
 
 Free notices
 ~~~~~~~~~~~~
@@ -75,7 +75,9 @@ A count of owed answers is raised when an ACTIVATE is handed to the control unit
 Output register
 ~~~~~~~~~~~~~~~
 
-The output register loads when it is empty or its response is taken, and ``rsp_ready`` only enables it: the next response is chosen from registers. With an in-order answer and an ACTIVATE answer both waiting, the in-order answer goes first, because a port that takes one request a cycle fills its 8-entry response buffer when ACTIVATE answers come in a burst. An ACTIVATE answer that has waited 16 cycles goes next in any case, so a port that only reads still gets it. The output register is reset to zero.
+The output register loads when it is empty or its response is taken, and ``rsp_ready`` only enables it: the next response is chosen from registers. With an in-order answer and an ACTIVATE answer both waiting, the ACTIVATE answer goes first while the response buffer has at least two free entries after the last edge, both behind the head and behind the free pointer. This flag is a register beside ``space``. An in-order answer held back this way takes a spare entry and never closes the input, and the buffer drains again in the cycle that the port's next ACTIVATE leaves, because an ACTIVATE reserves no entry. With fewer free entries the in-order answer goes first, because a port that takes one request a cycle would otherwise fill its 8-entry buffer when ACTIVATE answers come in a burst. An ACTIVATE answer that has waited 16 cycles goes next in any case. The output register is reset to zero.
+
+An answer that waits at the output still counts as owed, so a requester that keeps a fixed number of ACTIVATEs outstanding loses refill rate to every cycle of the wait.
 
 Closing and idle
 ~~~~~~~~~~~~~~~~

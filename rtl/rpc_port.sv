@@ -200,6 +200,7 @@ module rpc_port
   logic [WORD_BITS-1:0]     ordered_data;
   logic                     ordered_take;
   logic                     ordered_empty;
+  logic                     ordered_spare;
 
   rpc_port_response u_response (
     .clk                  (clk),
@@ -223,6 +224,7 @@ module rpc_port
     .head_handle          (ordered_handle),
     .head_data            (ordered_data),
     .head_take            (ordered_take),
+    .spare                (ordered_spare),
     .free_valid           (free_valid),
     .free_ray             (free_ray),
     .free_ready           (free_ready),
@@ -268,11 +270,11 @@ module rpc_port
 
   assign load = !rsp_valid || rsp_ready;
   assign source_valid = ordered_valid || activate_valid;
-  assign pick_activate = activate_valid && (!ordered_valid || prefer_activate);
+  assign pick_activate = activate_valid && (!ordered_valid || ordered_spare || prefer_activate);
 
-  // In-order answers go first, so that a burst of ACTIVATE answers cannot fill the response
-  // buffer and stall a port that takes one request a cycle. An ACTIVATE answer that has
-  // waited 16 cycles is served next, so a port that only reads still returns it.
+  // An ACTIVATE answer goes ahead of an in-order answer while the response buffer keeps two
+  // entries free, so a held answer can never close the input. A burst of ACTIVATE answers
+  // otherwise waits, and one that has waited 16 cycles goes next in any case.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       activate_wait <= '0;

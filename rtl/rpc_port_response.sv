@@ -30,6 +30,7 @@ module rpc_port_response
   output logic [HANDLE_BITS-1:0]              head_handle,
   output logic [WORD_BITS-1:0]                head_data,
   input  logic                                head_take,
+  output logic                                spare,
 
   // free notices
   output logic                                free_valid,
@@ -241,11 +242,13 @@ module rpc_port_response
       head <= '0;
       free_pointer <= '0;
       space <= 1'b1;
+      spare <= 1'b1;
     end else begin
       tail <= tail_next;
       head <= head_next;
       free_pointer <= free_next;
       space <= head_distance != (INDEX_BITS + 1)'(ENTRIES) && free_distance != (INDEX_BITS + 1)'(ENTRIES);
+      spare <= head_distance < (INDEX_BITS + 1)'(ENTRIES - 1) && free_distance < (INDEX_BITS + 1)'(ENTRIES - 1);
     end
   end
 

@@ -350,6 +350,15 @@ module tb_rpc_port;
     end
   end
 
+  // entries held by the tail against the slower of the head and the free walk
+  function automatic int occupied(logic [3:0] tail, logic [3:0] head, logic [3:0] free_pointer);
+    logic [3:0] to_head;
+    logic [3:0] to_free;
+    to_head = tail - head;
+    to_free = tail - free_pointer;
+    return to_head > to_free ? int'(to_head) : int'(to_free);
+  endfunction
+
   // coverage
   int several_banks [2];
   int both_sources [2];
@@ -359,6 +368,7 @@ module tb_rpc_port;
   int free_waits [2];
   int activate_full [2];
   int activate_overdue [2];
+  int activate_ahead [2];
   int activate_waited [2];
 
   always @(posedge clk) begin
@@ -370,6 +380,7 @@ module tb_rpc_port;
     logic [1:0] activate_space;
     logic [1:0] credit_wait;
     logic [1:0] skid_valid;
+    logic [1:0] room;
 
     ordered_valid = {u_shd.ordered_valid, u_trv.ordered_valid};
     activate_valid = {u_shd.activate_valid, u_trv.activate_valid};
@@ -380,6 +391,8 @@ module tb_rpc_port;
     credit_wait = {u_shd.main_valid && u_shd.main_to_bank && u_shd.credit[u_shd.main_bank] == '0,
                    u_trv.main_valid && u_trv.main_to_bank && u_trv.credit[u_trv.main_bank] == '0};
     skid_valid = {u_shd.skid_valid, u_trv.skid_valid};
+    room = {occupied(u_shd.u_response.tail, u_shd.u_response.head, u_shd.u_response.free_pointer) < RESPONSE_ENTRIES - 1,
+            occupied(u_trv.u_response.tail, u_trv.u_response.head, u_trv.u_response.free_pointer) < RESPONSE_ENTRIES - 1};
 
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
@@ -392,6 +405,7 @@ module tb_rpc_port;
         activate_full[p] = 0;
         activate_overdue[p] = 0;
         activate_waited[p] = 0;
+        activate_ahead[p] = 0;
       end
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -401,14 +415,16 @@ module tb_rpc_port;
         if (skid_valid[p]) skid_used[p]++;
         if (free_valid[p] && !free_ready[p]) free_waits[p]++;
         if (!activate_space[p]) activate_full[p]++;
-        // with both sources waiting, the in-order answer goes first until the ACTIVATE answer
-        // has waited 16 cycles
+        // with both sources waiting, the ACTIVATE answer goes first while two response entries
+        // are free, and otherwise once it has waited 16 cycles
         if (ordered_valid[p] && activate_valid[p] && load[p]) begin
-          if (activate_waited[p] < 15)
-            assert (!pick[p]) else fail($sformatf("port %0d served an ACTIVATE answer of %0d cycles ahead of an in-order answer", p, activate_waited[p]));
+          if (room[p] || activate_waited[p] >= 15)
+            assert (pick[p]) else fail($sformatf("port %0d kept an ACTIVATE answer waiting %0d cycles with room %0d", p, activate_waited[p], room[p]));
           else
-            assert (pick[p]) else fail($sformatf("port %0d kept an ACTIVATE answer waiting %0d cycles", p, activate_waited[p]));
-          if (activate_waited[p] >= 15)
+            assert (!pick[p]) else fail($sformatf("port %0d served an ACTIVATE answer of %0d cycles ahead of an in-order answer into a full buffer", p, activate_waited[p]));
+          if (room[p])
+            activate_ahead[p]++;
+          else if (activate_waited[p] >= 15)
             activate_overdue[p]++;
           both_sources[p]++;
         end
@@ -581,8 +597,8 @@ module tb_rpc_port;
              several_banks[0], several_banks[1], both_sources[0], both_sources[1], buffer_full[0], buffer_full[1]);
     $display("coverage: skid used %0d/%0d, free notice waits %0d/%0d, ACTIVATE queue full %0d/%0d",
              skid_used[0], skid_used[1], free_waits[0], free_waits[1], activate_full[0], activate_full[1]);
-    $display("coverage: ACTIVATE answer served after 16 cycles behind in-order answers %0d/%0d",
-             activate_overdue[0], activate_overdue[1]);
+    $display("coverage: ACTIVATE answer served after 16 cycles behind in-order answers %0d/%0d, ahead of them %0d/%0d",
+             activate_overdue[0], activate_overdue[1], activate_ahead[0], activate_ahead[1]);
     for (int p = 0; p < 2; p++) begin
       assert (several_banks[p] > 0 && both_sources[p] > 0 && buffer_full[p] > 0 &&
               skid_used[p] > 0 && free_waits[p] > 0 && activate_full[p] > 0 && free_notices[p] > 0)
