@@ -121,7 +121,9 @@ Every change of a ray's state passes the command pipeline, one command a cycle, 
 Command pipeline
 ~~~~~~~~~~~~~~~~
 
-An arbiter loads one command a cycle into stage P0. Its sources are listed below in the order of priority. Spill grants, refill completions, write results and merge-entry work come first because they are what waiting ACTIVATEs and replays wait for. Pin results and port requests then take turns, and the four port queues (ACTIVATE and free notice of each port) are served round robin, so neither port and no free notice can be starved.
+An arbiter loads one command a cycle into stage P0. Its sources are listed below in the order of priority. Spill grants, refill completions and write results come first, because they come from the engine, which holds them in registers until they are taken. Port requests then take turns with the unit's own work (bursts, entry commands and pin results, in that order): a port request goes ahead when the unit's work went last and a port request was waiting, and otherwise only when no such work waits. A waiting ACTIVATE therefore reaches P0 within two commands that are not engine events, also while a drain or a burst runs, and every other cycle is left to the unit's own work. The four port queues (ACTIVATE and free notice of each port) are served round robin, so neither port and no free notice can be starved.
+
+The turn matters for a ray whose spill has failed. An ACTIVATE accepted while the failed entry drains joins its waiters and is answered LOST only if it reaches P2 before the last waiter is answered. With port requests served last, an ACTIVATE in the second queue entry could wait behind the whole drain and then see a free ray.
 
 =================  ================================================  =========================================
 command            source                                            effect in P2
@@ -130,10 +132,10 @@ SPILL_TAKEN        spill grant, in the cycle of the grant            ray spillin
 REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, burst or answer
 SPILL_DONE         OKAY write response                               ray spilled, waiting entry starts refill
 SPILL_LOST         fourth failed write response                      ray lost, or free and entry to DRAIN
-ENTRY              merge-entry scheduler                             claim, next pin, or one answer of a drain
-BURST              pin burst of a freed entry                        one waiter's PIN, or the last waiter's OK
-PIN_RESULT         pin answer of a bank                              answer, or replay of the ACTIVATE
 ACTIVATE, FREE     port queues (two entries each, ready registered)  by ray state, below
+BURST              pin burst of a freed entry                        one waiter's PIN, or the last waiter's OK
+ENTRY              merge-entry scheduler                             claim, next pin, or one answer of a drain
+PIN_RESULT         pin answer of a bank                              answer, or replay of the ACTIVATE
 =================  ================================================  =========================================
 
 =====  =================================================================================================

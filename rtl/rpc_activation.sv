@@ -355,7 +355,7 @@ module rpc_activation
   logic [3:0]                port_request;
   logic [3:0]                port_grant;
   logic                      port_any;
-  logic                      result_turn;
+  logic                      port_turn;
   logic                      pick_take;
   logic                      pick_done;
   logic                      pick_result;
@@ -379,16 +379,23 @@ module rpc_activation
     .grant   (port_grant)
   );
 
-  // engine events first, then pin results and port requests in turn
+  // engine events first, then port requests and entry work in turn
+  // A port request waits behind at most one burst pin, entry command or pin result, so an
+  // ACTIVATE taken by its port reaches the tables within a few cycles even while a drain
+  // or a burst runs. Entry work still has every other cycle, so nothing starves.
+  logic                      internal_valid;
+
+  assign internal_valid = ((burst_valid || schedule_valid) && credit_ok) || !result_empty;
+
   assign pick_take = take_valid;
   assign pick_done = !pick_take && done_valid && credit_ok;
   assign pick_result = !pick_take && !pick_done && result_valid;
-  assign pick_burst = !pick_take && !pick_done && !pick_result && burst_valid && credit_ok;
-  assign pick_schedule = !pick_take && !pick_done && !pick_result && !pick_burst && schedule_valid && credit_ok;
-  assign pick_pin = !pick_take && !pick_done && !pick_result && !pick_burst && !pick_schedule &&
-                    !result_empty && (!port_any || result_turn);
-  assign pick_port = !pick_take && !pick_done && !pick_result && !pick_burst && !pick_schedule &&
-                     !pick_pin && port_any;
+  assign pick_port = !pick_take && !pick_done && !pick_result && port_any && (port_turn || !internal_valid);
+  assign pick_burst = !pick_take && !pick_done && !pick_result && !pick_port && burst_valid && credit_ok;
+  assign pick_schedule = !pick_take && !pick_done && !pick_result && !pick_port && !pick_burst &&
+                         schedule_valid && credit_ok;
+  assign pick_pin = !pick_take && !pick_done && !pick_result && !pick_port && !pick_burst && !pick_schedule &&
+                    !result_empty;
 
   assign take_accept = pick_take;
   assign done_accept = pick_done;
@@ -450,11 +457,11 @@ module rpc_activation
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      result_turn <= 1'b0;
-    else if (pick_pin && port_any)
-      result_turn <= 1'b0;
-    else if (pick_port && !result_empty)
-      result_turn <= 1'b1;
+      port_turn <= 1'b0;
+    else if (pick_port)
+      port_turn <= 1'b0;
+    else if ((pick_burst || pick_schedule || pick_pin) && port_any)
+      port_turn <= 1'b1;
   end
 
   // pipeline: p0 reads the ray table, p1 compares, p2 acts
