@@ -59,11 +59,63 @@ V4 to V7                                    documents only                      
 
 With whole read bursts at a read latency of 203, the 32 refills are answered within 380 to 388 cycles of the first ACTIVATE. With ``+interleaved_l2``, where the stand-in sends every first beat ahead of any second beat, the refills hang as the finding describes (``no answer for ray 760 on port 0``). The failed-refill test stops on an engine that never frees a failed refill's line (``no answer for ray 660 on port 0``), and the quiesce assertion fires on an engine whose idle flag is held high.
 
+Round trip of a refill ACTIVATE
+-------------------------------
+
+The refill's round trip at 16 ACTIVATEs a port (``+window_act_limit=16``) was taken apart with probes on the ports, the command arbiter, the AXI read channel and the answer paths, in a copy of the testbench outside the repository. Each ACTIVATE answered OK after a refill of its ray in the 4,000-cycle steady window counts once, from its request handshake to its response handshake. The probes' mean matches the bench's ``refill_hold_cycles``.
+
+Behind the ports' in-order answers, an ACTIVATE answer waited about 43 cycles at the port output. An answer that waits there still counts as owed, and with a port taking a request every cycle the output is free only in the cycles that the port's own ACTIVATEs leave, so answers that came close together queued until the 16-cycle rule let each one out. Commit 60a86a6 serves an ACTIVATE answer first while the response buffer keeps two free entries, so the deferred in-order answers never close the input.
+
+With that change alone the ``spill_decerr`` run failed:
+
+::
+
+    BENCH ERROR at cycle 4536: ACTIVATE waiting on a failed  spill answered 0, shd ACTIVATE handle=000 word=0 data=ac2e7d792d85ed3d0202c3eddb4000cc (id 5502, accepted at 4514)
+
+The ACTIVATE was accepted in the cycle of the ray's fourth failed write response but reached P2 17 cycles later, behind the drain's entry commands and pin results, after the last waiter had been answered LOST, and so it saw a free ray. Commit 1835761 lets a waiting port request go in turn with the unit's own work (bursts, entry commands and pin results) instead of after it, and the run passes again. The workload's arbiter wait is unchanged by it (1.4 cycles).
+
+===========================================  ==========  ==========  ==========
+segment, mean cycles                         2fc7c45     60a86a6     1835761
+===========================================  ==========  ==========  ==========
+handshake to the control unit's queue        1.0         1.0         1.0
+queue to command arbiter pick                1.4         1.4         1.4
+pick to P2                                   3.0         3.0         3.0
+P2 to refill start (merge claim)             1.0         1.0         1.0
+refill start to AR handshake                 3.0         3.1         3.1
+AR to first read beat (L2)                   204.0       204.6       204.6
+first to last beat                           1.0         1.0         1.0
+last beat to ``refill_done`` taken           12.8        15.1        15.2
+``refill_done`` to answer at the port        5.0         5.0         5.0
+wait at the port output                      42.8        1.0         1.0
+output register to handshake                 1.0         1.0         1.0
+round trip                                   276.0       237.2       237.3
+===========================================  ==========  ==========  ==========
+
+The remaining 31 cycles besides L2 are mostly the refill's path from the last beat through the bank to ``refill_done`` (about 15), which the probes did not split further.
+
+=================================================  ==============  ==============  ==============
+figure (``+test=workload``)                        2fc7c45         60a86a6         1835761
+=================================================  ==============  ==============  ==============
+``lines_per_cycle``, 16 a port                     0.2372          0.2805          0.2825
+``trv_accesses_per_cycle``, 16 a port              1.0             1.0             1.0
+``shd_accesses_per_cycle``, 16 a port              1.0             1.0             1.0
+``spill_lines_per_cycle``, 16 a port               0.1253          0.1477          0.1497
+``refill_lines_per_cycle``, 16 a port              0.1120          0.1328          0.1328
+verdict, 16 a port                                 fails 0.25      pass            pass
+``lines_per_cycle``, 32 a port (bench default)     0.3207          0.3245          0.3265
+both ports' accesses, 32 a port                    0.44, 0.43      0.43, 0.43      0.43, 0.43
+``one_port`` lines per cycle                       0.1185          0.2765          0.2735
+``one_port`` both ports' accesses                  1.0, 0.9998     0.9982, 1.0     0.9990, 0.9995
+=================================================  ==============  ==============  ==============
+
+All fifteen runs of the bench and the extra bench pass at commit 1835761 on the copy with the probes, and ``make unit`` passes. The sign-off's bench step (``--only bench``) passes its 16 items on the same RTL, with the workload at the bench's default of 32 a port (``bench_lines_per_cycle=0.3265``, ``bench_trv_accesses_per_cycle=0.431``), so the accesses goal of 1.0 is still missed there. The port unit bench's new check of the output rule fails on the RTL of commit 2fc7c45 (``port 0 kept an ACTIVATE answer waiting 14 cycles with room 1``).
+
 What is open
 ------------
 
 * The testbench's two AXI checks must follow the interface's new ID rule and outstanding count before the workload can give a sign-off figure.
 * The peak number of owed ACTIVATE answers a port has not been measured, nor the case of two waiters a ray on one port.
-* No setting of the workload above reaches 0.25 lines a cycle with both ports at 1.0. The outstanding ACTIVATEs of the workload, the merge table's RETRY and the port front end's in-order hand-over of ACTIVATEs are to be settled together.
+* The workload's own default of 32 ACTIVATEs a port still cuts both ports to about 0.43, because ACTIVATEs that find the 32 merge entries full are answered RETRY and sent again at once. At 16 a port the goal is met with both ports at 1.0 (see Round trip of a refill ACTIVATE).
+* In ``one_port`` the traversal port loses about 4 cycles in 4,000 at 0.9990, and the shader port, which sends no ACTIVATE there, 2 cycles at 0.9995. Neither loss was traced.
 * With ``+act_limit=16`` or 24, the first phase of the workload, in which every refill lands in bank 0, fails with an ACTIVATE that waits over 3,000 cycles. The RTL of commit be7ca2b, before this change, fails the same way at 16. The committed default of 14 passes.
 * Only the sources were checked with the sign-off (``--only lock,design`` passes). Synthesis of the whole top, layout and the netlist runs were not repeated. Synthesis of ``rpc_control`` alone at SS gives 30,356 cells against 25,156 before, and no worst path of its own estimate runs through the new line picks.
