@@ -27,6 +27,7 @@ module tb_rpc_control;
     int          due;
     logic        beat;
     logic [1:0]  failing_beat;
+    logic [1:0]  error_resp;
   } read_t;
 
   logic clk = 1'b0;
@@ -294,7 +295,7 @@ module tb_rpc_control;
       shd_free_queue.push_back(ray);
   endtask
 
-  // answers, searched by ray because ACTIVATE answers come in any order
+  // answers by ray, in any order
   answer_t trv_answers[$];
   answer_t shd_answers[$];
   int      answers_seen = 0;
@@ -385,7 +386,7 @@ module tb_rpc_control;
   bit              lost_expected [int];
   bit              error_expected [int];
 
-  // commands from the test to the stand-ins, one a cycle
+  // test commands to the stand-ins
   localparam int COMMAND_SPILL = 1;
   localparam int COMMAND_DEACTIVATE = 2;
   localparam int COMMAND_RELEASE = 3;
@@ -478,7 +479,7 @@ module tb_rpc_control;
         fail("pin request to more than one bank");
 
       for (int b = 0; b < BANKS; b++) begin
-        // a bank may be claimed once until its offer has been seen low
+        // one claim per offer
         if (bank_alloc_claim[b] && claim_waits_low[b])
           fail($sformatf("bank %0d claimed again before its offer fell", b));
         if (bank_alloc_claim[b])
@@ -519,7 +520,7 @@ module tb_rpc_control;
           bank_alloc_valid[b] <= 1'b0;
         end
 
-        // pins answered two cycles after the request
+        // pin answers after two cycles
         bank_pin_rsp_valid[b] <= pin_q[b];
         if (pin_q[b]) begin
           int  s;
@@ -572,7 +573,7 @@ module tb_rpc_control;
           endcase
         end
 
-        // spill beats two and three cycles after the grant
+        // spill beats
         if (bank_spill_ready[b] && !bank_spill_valid[b])
           fail($sformatf("spill grant to bank %0d without a staged line", b));
         if (grant_q[b]) begin
@@ -597,7 +598,7 @@ module tb_rpc_control;
           spills_done++;
         end
 
-        // refill beats into a one-line buffer, done a few cycles after the second
+        // refill beats and done
         bank_refill_done[b] <= 1'b0;
         if (bank_refill_valid[b]) begin
           if (!bank_refill_last) begin
@@ -641,7 +642,7 @@ module tb_rpc_control;
         end
       end
 
-      // sweep stand-in, victims while an allocation waits
+      // sweep stand-in
       if (auto_sweep && bank_alloc_wait) begin
         for (int b = 0; b < BANKS; b++) begin
           int victim;
@@ -685,7 +686,7 @@ module tb_rpc_control;
           slot_count[command_bank][command_slot]--;
       end
       else if (command_kind == COMMAND_RELEASE) begin
-        // refused like the bank does when another holder has come in
+        // refused with another holder
         release_done = slot_count[command_bank][command_slot] == 1 &&
                        slot_busy[command_bank][command_slot] == 0;
         if (release_done) begin
@@ -728,7 +729,9 @@ module tb_rpc_control;
     bank_command(COMMAND_SPILL, handle);
   endtask
 
-  // L2: write and read bursts with a latency, error injection and any order between IDs
+  // L2 stand-in
+  logic [39:0]       id_address [64];
+  logic [39:0]       outstanding_address [64];
   logic [511:0]      memory [longint];
   int                write_failures [longint];
   int                read_failure [longint];
@@ -744,6 +747,15 @@ module tb_rpc_control;
   read_t             reads [64];
   int                write_count = 0;
   int                error_toggle = 0;
+  bit                write_outstanding [64];
+  int                writes_outstanding = 0;
+  int                writes_peak = 0;
+  bit                hold_writes = 1'b0;
+  bit                writes_behind_reads = 1'b0;
+  bit                reads_whole = 1'b0;
+  bit                reads_low_first = 1'b0;
+  int                read_error_toggle = 0;
+  int                reads_outstanding = 0;
 
   function automatic void plan_write_failures(input int ray);
     int roll;
@@ -785,8 +797,13 @@ module tb_rpc_control;
         if (axi_awlen != 8'd1 || axi_awsize != 3'd5 || axi_awburst != 2'b01 || axi_awlock ||
             axi_awregion != 4'd0 || axi_awcache != 4'b0011 || axi_awprot != 3'b010 || axi_awqos != 4'b0101)
           fail("write burst fields");
-        if (axi_awid < 6'd32)
-          fail("write with a refill ID");
+        if (write_outstanding[axi_awid])
+          fail($sformatf("write ID %0d reused while outstanding", axi_awid));
+        write_outstanding[axi_awid] = 1'b1;
+        outstanding_address[axi_awid] = axi_awaddr;
+        writes_outstanding++;
+        if (writes_outstanding > writes_peak)
+          writes_peak = writes_outstanding;
         if (axi_awaddr[5:0] != 6'd0 || axi_awaddr < BASE || !spilled_data.exists(ray_of(axi_awaddr)))
           fail($sformatf("write address %010x", axi_awaddr));
         aw_queue.push_back({axi_awid, axi_awaddr});
@@ -830,13 +847,18 @@ module tb_rpc_control;
       // write responses in any order
       if (axi_bvalid && axi_bready)
         axi_bvalid <= 1'b0;
+      if (axi_bvalid && axi_bready) begin
+        write_outstanding[axi_bid] = 1'b0;
+        writes_outstanding--;
+      end
       if (!axi_bvalid || axi_bready) begin
         int pick;
         int seen;
         pick = -1;
         seen = 0;
         for (int i = 0; i < 64; i++)
-          if (write_responses[i].valid && write_responses[i].due <= cycle) begin
+          if (write_responses[i].valid && write_responses[i].due <= cycle && !hold_writes &&
+              !(writes_behind_reads && reads_outstanding != 0)) begin
             seen++;
             if ($urandom_range(seen - 1) == 0)
               pick = i;
@@ -856,7 +878,10 @@ module tb_rpc_control;
             axi_arregion != 4'd0 || axi_arcache != 4'b0011 || axi_arprot != 3'b010 || axi_arqos != 4'b0101)
           fail("read burst fields");
         if (axi_arid >= 6'd32)
-          fail("read with a spill ID");
+          fail("read ID beyond the merge entries");
+        for (int i = 0; i < 64; i++)
+          if (write_outstanding[i] && outstanding_address[i] == axi_araddr)
+            fail("refill read issued before the OKAY of the ray's own spill");
         if (!memory.exists(axi_araddr))
           fail($sformatf("refill of %010x that L2 does not hold", axi_araddr));
         for (int i = 0; i < 64; i++)
@@ -872,6 +897,8 @@ module tb_rpc_control;
         reads[free].due = cycle + r_latency + $urandom_range(4);
         reads[free].beat = 1'b0;
         reads[free].failing_beat = 2'd0;
+        reads[free].error_resp = read_error_toggle[0] ? 2'b11 : 2'b10;
+        reads_outstanding++;
         if (error_percent != 0 && $urandom_range(99) < error_percent) begin
           read_failure[axi_araddr] = 1 + $urandom_range(1);
           error_expected[ray_of(axi_araddr)] = 1'b1;
@@ -879,11 +906,12 @@ module tb_rpc_control;
         if (read_failure.exists(axi_araddr)) begin
           reads[free].failing_beat = 2'(read_failure[axi_araddr]);
           read_failure.delete(axi_araddr);
+          read_error_toggle++;
         end
         read_count[ray_of(axi_araddr)] = reads_of(ray_of(axi_araddr)) + 1;
       end
 
-      // read data, bursts of different IDs interleaved
+      // read data, IDs interleaved unless whole bursts are asked for
       if (!axi_rvalid || axi_rready) begin
         int pick;
         int seen;
@@ -896,6 +924,14 @@ module tb_rpc_control;
             if ($urandom_range(seen - 1) == 0)
               pick = i;
           end
+        if (reads_whole || reads_low_first)
+          for (int i = 0; i < 64; i++)
+            if (reads[i].valid && reads[i].due <= cycle && reads[i].beat == reads_whole)
+              pick = i;
+        if (reads_low_first && pick >= 0 && reads[pick].beat)
+          for (int i = 0; i < 64; i++)
+            if (reads[i].valid && !reads[i].beat)
+              pick = -1;
         if (pick >= 0) begin
           logic [511:0] line;
           line = memory.exists(reads[pick].addr) ? memory[reads[pick].addr] : '0;
@@ -903,9 +939,11 @@ module tb_rpc_control;
           axi_rid <= reads[pick].id;
           axi_rdata <= reads[pick].beat ? line[511:256] : line[255:0];
           axi_rlast <= reads[pick].beat;
-          axi_rresp <= reads[pick].failing_beat == 2'(reads[pick].beat) + 2'd1 ? 2'b10 : 2'b00;
-          if (reads[pick].beat)
+          axi_rresp <= reads[pick].failing_beat == 2'(reads[pick].beat) + 2'd1 ? reads[pick].error_resp : 2'b00;
+          if (reads[pick].beat) begin
             reads[pick].valid = 1'b0;
+            reads_outstanding--;
+          end
           else
             reads[pick].beat = 1'b1;
         end
@@ -913,13 +951,11 @@ module tb_rpc_control;
     end
   end
 
-  // completed writes by ray, counted when the response is taken
+  // completed writes by ray
   always @(posedge clk) begin
     if (rst_n && axi_bvalid && axi_bready && axi_bresp == 2'b00)
       writes_done[ray_of(memory_address(axi_bid))] = written_of(ray_of(memory_address(axi_bid))) + 1;
   end
-
-  logic [39:0] id_address [64];
 
   always @(posedge clk) begin
     if (rst_n && axi_awvalid && axi_awready)
@@ -955,7 +991,7 @@ module tb_rpc_control;
     return read_count.exists(ray) ? read_count[ray] : 0;
   endfunction
 
-  // AXI payload held until the handshake
+  // AXI payload stability
   logic         aw_waiting;
   logic [45:0]  aw_held;
   logic         w_waiting;
@@ -982,6 +1018,20 @@ module tb_rpc_control;
       w_held <= {axi_wlast, axi_wdata};
       ar_waiting <= axi_arvalid && !axi_arready;
       ar_held <= {axi_arid, axi_araddr};
+    end
+  end
+
+  // no address once quiesced, as quiesce_ack would show it
+  logic quiesced;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      quiesced <= 1'b0;
+    end
+    else begin
+      if (quiesced && (axi_awvalid || axi_arvalid))
+        fail("AXI address after the unit was quiesced");
+      quiesced <= quiesce && idle && !(|bank_sweep_busy);
     end
   end
 
@@ -1284,7 +1334,211 @@ module tb_rpc_control;
     deactivate_all(handle);
   endtask
 
-  // lines counted in a window that leaves out the start and the end of the run
+  task automatic test_handover;
+    answer_t first_answer;
+    int      first_port;
+    bit      found;
+    $display("- RELEASE at once after the first answer of a merged refill");
+    spilled_ray(45);
+    activate(TRV, 45);
+    activate(SHD, 45);
+    found = 1'b0;
+    for (int t = 0; t < 3000 && !found; t++) begin
+      @(negedge clk);
+      first_port = TRV;
+      found = take_answer(TRV, 45, first_answer);
+      if (!found) begin
+        first_port = SHD;
+        found = take_answer(SHD, 45, first_answer);
+      end
+    end
+    if (!found) begin
+      fail("no answer for a merged refill");
+      return;
+    end
+    bank_command(COMMAND_RELEASE, first_answer.handle);
+    if (release_done)
+      fail("RELEASE of one of two merged holders accepted before the other was pinned");
+    expect_answer(first_port == TRV ? SHD : TRV, 45, STATUS_OK, handle);
+    if (handle != first_answer.handle)
+      fail("merged ACTIVATEs answered different handles");
+    repeat (8) @(negedge clk);
+    check_slot(handle, 45, 2);
+    deactivate_all(handle);
+  endtask
+
+  task automatic test_quiesce_retry;
+    logic [HANDLE_BITS-1:0] first;
+    int written_before;
+    $display("- idle waits for the retry of a failed write under quiesce");
+    new_ray(TRV, 46, first);
+    deactivate_all(first);
+    write_failures[BASE + 40'(46 * 64)] = 1;
+    written_before = written_of(46);
+    b_latency = 40;
+    spill(first);
+    while (attempts_of(46) == 0)
+      @(negedge clk);
+    quiesce = 1'b1;
+    while (written_of(46) == written_before) begin
+      @(negedge clk);
+      if (idle)
+        fail("idle with a spill line held for its retry");
+    end
+    repeat (20) @(negedge clk);
+    if (!idle)
+      fail("not idle after the retried write completed");
+    quiesce = 1'b0;
+    b_latency = 12;
+  endtask
+
+  task automatic test_line_pool;
+    logic [HANDLE_BITS-1:0] handles [64];
+    logic [HANDLE_BITS-1:0] refilled;
+    int granted;
+    int stalled;
+    $display("- line pool: spills stop at 56 held lines, refills use the reserve");
+    for (int i = 0; i < 4; i++)
+      spilled_ray(460 + i);
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 60; i++) begin
+      new_ray(i % 2, 400 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    granted = 0;
+    for (int i = 0; i < 60; i++) begin
+      stalled = 0;
+      while (staged[handles[i][9:8]] && stalled < 200) begin
+        @(negedge clk);
+        stalled++;
+      end
+      if (stalled < 200) begin
+        spill(handles[i]);
+        granted++;
+      end
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d writes outstanding with responses held, expected 56", writes_peak));
+    for (int i = 0; i < 4; i++)
+      activate(i % 2, 460 + i);
+    for (int i = 0; i < 4; i++) begin
+      expect_answer(i % 2, 460 + i, STATUS_OK, refilled);
+      deactivate_all(refilled);
+    end
+    hold_writes = 1'b0;
+    for (int i = 0; i < 60; i++)
+      wait_written(400 + i, 1, 4000);
+    ready_percent = 80;
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic test_failed_refills;
+    logic [HANDLE_BITS-1:0] handles [60];
+    int ray;
+    $display("- 70 refills answered SLVERR or DECERR free their lines");
+    for (int i = 0; i < 70; i++)
+      spilled_ray(600 + i);
+    for (int group = 0; group < 5; group++) begin
+      for (int i = 14 * group; i < 14 * group + 14; i++) begin
+        read_failure[BASE + 40'((600 + i) * 64)] = 1 + i % 2;
+        activate(i % 2, 600 + i);
+      end
+      for (int i = 14 * group; i < 14 * group + 14; i++)
+        expect_answer(i % 2, 600 + i, STATUS_ERROR, handle);
+    end
+    repeat (20) @(negedge clk);
+    if (dut.u_engine.free_count != 7'd64)
+      fail($sformatf("%0d lines free after the failed refills", dut.u_engine.free_count));
+
+    $display("- a spill burst then takes 56 lines, and quiesce finds the pool free");
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 60; i++) begin
+      new_ray(i % 2, 680 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    for (int i = 0; i < 60; i++) begin
+      for (int t = 0; t < 200 && staged[handles[i][9:8]]; t++)
+        @(negedge clk);
+      if (!staged[handles[i][9:8]])
+        spill(handles[i]);
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d writes outstanding with responses held, expected 56", writes_peak));
+    hold_writes = 1'b0;
+    quiesce = 1'b1;
+    for (int i = 0; i < 60; i++)
+      wait_written(680 + i, 1, 4000);
+    for (int t = 0; t < 200 && !idle; t++)
+      @(negedge clk);
+    if (!idle)
+      fail("not idle under quiesce after the spill burst");
+    if (dut.u_engine.free_count != 7'd64)
+      fail($sformatf("%0d lines free under quiesce", dut.u_engine.free_count));
+    quiesce = 1'b0;
+    ready_percent = 80;
+  endtask
+
+  task automatic test_reads_before_writes;
+    logic [HANDLE_BITS-1:0] handles [56];
+    logic [HANDLE_BITS-1:0] refilled [32];
+    int start;
+    int longest;
+    $display("- L2 holds write responses behind reads: 56 spills, then 32 refills");
+    for (int i = 0; i < 32; i++)
+      spilled_ray(760 + i);
+    ready_percent = 100;
+    hold_writes = 1'b1;
+    writes_peak = writes_outstanding;
+    for (int i = 0; i < 56; i++) begin
+      new_ray(i % 2, 800 + i, handles[i]);
+      deactivate_all(handles[i]);
+    end
+    for (int i = 0; i < 56; i++) begin
+      while (staged[handles[i][9:8]])
+        @(negedge clk);
+      spill(handles[i]);
+    end
+    repeat (200) @(negedge clk);
+    if (writes_peak != 56)
+      fail($sformatf("%0d spill lines held before the refills, expected 56", writes_peak));
+
+    // whole read bursts unless +interleaved_l2 sends every first beat ahead
+    reads_whole = !$test$plusargs("interleaved_l2");
+    reads_low_first = !reads_whole;
+    writes_behind_reads = 1'b1;
+    r_latency = 203;
+    start = cycle;
+    for (int i = 0; i < 32; i++)
+      activate(i % 2, 760 + i);
+    while (reads_outstanding == 0)
+      @(negedge clk);
+    hold_writes = 1'b0;
+    longest = 0;
+    for (int i = 0; i < 32; i++) begin
+      expect_answer(i % 2, 760 + i, STATUS_OK, refilled[i], 2000);
+      if (cycle - start > longest)
+        longest = cycle - start;
+    end
+    $display("- 32 refills answered within %0d cycles of the first ACTIVATE", longest);
+    for (int i = 0; i < 56; i++)
+      wait_written(800 + i, 1, 4000);
+    reads_whole = 1'b0;
+    reads_low_first = 1'b0;
+    writes_behind_reads = 1'b0;
+    r_latency = 16;
+    ready_percent = 80;
+    repeat (8) @(negedge clk);
+    for (int i = 0; i < 32; i++)
+      deactivate_all(refilled[i]);
+  endtask
+
+  // line-rate window
   int window_first = 0;
   int window_last = 0;
   int window_from;
@@ -1317,7 +1571,7 @@ module tb_rpc_control;
       wait_written(300 + i, 1);
     repeat (50) @(negedge clk);
 
-    // refill the first half while the second half spills
+    // refill one half, spill the other
     window_first = -1;
     window_last = -1;
     window_from = spills_done + refills_done;
@@ -1363,7 +1617,7 @@ module tb_rpc_control;
     ready_percent = 80;
   endtask
 
-  // random traffic: small banks, a sweep for waiting allocations, L2 errors
+  // random traffic
   typedef struct packed {
     logic                   port;
     logic [RAY_BITS-1:0]    ray;
@@ -1498,7 +1752,7 @@ module tb_rpc_control;
       begin
         for (int i = 0; i < steps; i++)
           random_step(rays);
-        // let every ACTIVATE finish while the holders keep giving their slots back
+        // drain the ACTIVATEs
         for (int t = 0; t < 20000 && pending_total != 0; t++) begin
           if (holders.size() > 8)
             random_step(0);
@@ -1569,7 +1823,12 @@ module tb_rpc_control;
     test_read_error();
     test_retry();
     test_replay();
+    test_handover();
+    test_quiesce_retry();
+    test_line_pool();
     test_line_rate();
+    test_failed_refills();
+    test_reads_before_writes();
     if (!$value$plusargs("steps=%d", steps))
       steps = 3000;
     test_random(steps);
