@@ -2882,10 +2882,18 @@ module tb_genista_rpc;
   task automatic answers_held(int port, int first_ray);
     bench_request acts[$];
     bench_request q;
+    int taken;
     rsp_mode[port] = 2;
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < rpc_pkg::ACTIVATE_ENTRIES + 8; i++)
       acts.push_back(send(port, OP_ACTIVATE, '0, '0, 128'(first_ray + i)));
     wait_cycles(300);
+    taken = 0;
+    foreach (acts[i])
+      if (acts[i].accepted != 0)
+        taken++;
+    if (taken == acts.size())
+      fail($sformatf("%s port took all %0d ACTIVATEs with rsp_ready low, more than its answer queue holds",
+                     port_name(port), taken));
     rsp_mode[port] = 0;
     drain();
     foreach (acts[i]) begin
@@ -3058,7 +3066,7 @@ module tb_genista_rpc;
 
     state_clashes();
     answers_held(0, 200);
-    answers_held(1, 230);
+    answers_held(1, 250);
   endtask
 
   // slot walks after a core reset, with every slot free and spilling off
