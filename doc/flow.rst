@@ -185,8 +185,8 @@ Power grid
 level    layers      width (um)      pitch (um)    use
 =======  ==========  ==============  ============  =============================================
 bank     M1, M2      0.018           0.54          rails at every row boundary
-bank     M5          0.216           2.7           straps, joined to the word macros' M4 bars
-bank     M6          0.288           5.4           straps, which are the bank's supply pins
+bank     M5          0.12            2.7           straps, joined to the word macros' M4 bars
+bank     M6          0.16            2.7           straps, which are the bank's supply pins
 top      M1, M2      0.018           0.54          rails in the spine
 top      M5          0.12            2.7           straps in the spine, joined to the macros' M4
 top      M6          0.288           5.4           straps in the spine
@@ -194,13 +194,22 @@ top      M7          0.544           2.7           straps over the whole die, jo
 top      M8, M9      1.6             5.4           straps over the whole die, fed by the bumps
 =======  ==========  ==============  ============  =============================================
 
-Each pitch holds one VDD and one VSS strap. M6 is the only horizontal layer over the bank's
-macros, where every bus between its two logic columns crosses, so the bank's M6 straps stand
-twice as far apart as its M5 straps, which are wider to keep the drop of the denser grid. The M6 to M7 and M8 to M9 vias are placed at the
-kit's cut spacing. The M7 straps stand at half the pitch of the banks' M6 straps, which they
-feed at every crossing. M8 and M9 carry nothing but the supplies, so their straps stand at
-5.4 um and take most of it. The bumps stand on a 50 um grid over the die, VDD and VSS alternating, and each joins
-the M9 straps of its net under its pad, taken as 16 um square, along the pad's whole height.
+Each pitch holds one VDD and one VSS strap. The bank's M6 straps stand at the pitch of the
+top's M7 straps, so that every M7 strap over a bank crosses one bank supply pin of each net. They
+are narrow because M6 is the only horizontal layer over the bank's macros, where every bus
+between its two logic columns crosses, and the pair takes 15% of M6 there.
+
+The vias onto the macros' M4 supply bars are arrays of the kit's single-cut V4 with M4 pads one
+track (0.024 um) tall. The macros have no layout, so these pads stand alone in the GDS, and a pad
+whose height is an even multiple of the M4 width fails the kit's rule ``M4.W.3``. The M5 straps
+of both levels are therefore 0.12 um wide. The kit's wide via rule for 0.216 um straps would fill
+the whole crossing with a pad as tall as the bar (0.096 um), and the grid script refuses any grid
+via with such a pad.
+
+The M6 to M7 and M8 to M9 vias are placed at the kit's cut spacing. The M7 straps stand at half
+the pitch of the spine's M6 straps and feed them and the banks' M6 straps at every crossing. M8
+and M9 carry nothing but the supplies, so their straps stand at 5.4 um and take most of it. The
+bumps stand on a 50 um grid over the die, VDD and VSS alternating, and each joins the M9 straps of its net under its pad, taken as 16 um square, along the pad's whole height.
 ``flow/bumps.py`` gives these feed points, five on each strap under a pad, from a routed top
 for the sign-off configuration's power sources.
 
