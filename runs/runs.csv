@@ -8,3 +8,5 @@ route-2,629ddc8,genista_rpc,sign-off (top.signoff-2),16.7,0,12.4,0,882,9405.4,cr
 route-3,987bb65,genista_rpc,final (flow report),18.7,0,12.9,0,,86272,RTL d00ce94; area includes the banks and macros; own checks pass (checks.final-1); flat setup +11.4 hold +12.2
 route-3,987bb65,genista_rpc,sign-off (top.signoff-3),27.4,0,12.5,0,882,9358.9,RTL d00ce94; crossings and levels pass; ir VDD 2.07% open; area is standard cells only
 route-3,4e6392d,rpc_bank,sign-off (bank.signoff-3),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS on RTL d00ce94; area is standard cells only
+pdn-1,8902d51,rpc_bank,sign-off drc ir routing (bank.pdn-1),2.6,0,13.5,0,0,12392,flow's final report for slack and area; ir VDD 0.22% VSS 0.21%; routing clean; utilization 55.4%
+pdn-1,8902d51,genista_rpc,sign-off drc ir (top.pdn-1),7.4,0,12.8,0,0,86211,flow's final report for slack and area; M4.W.3 gone in 251 windows; its ir counted the banks at 0 W and is no result
