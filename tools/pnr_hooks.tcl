@@ -12,3 +12,8 @@ proc hook_routability {file} {
 proc hook_estimates {rules} {
     set_extraction_rules_file $rules
 }
+
+# the repair's buffering of nets that switching neighbours could disturb: 1 on, 0 off
+proc hook_crosstalk_repair {on} {
+    set_signoff_parts -noise_cures $on
+}
