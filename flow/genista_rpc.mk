@@ -51,10 +51,11 @@ SCAN_EXCLUDE = u_tap.* *_sync.*
 SCAN_SETTINGS = $(SCAN_CHAINS) $(SCAN_EXCLUDE)
 SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
 
-# placement
+# placement, and the repair without its crosstalk buffering from here on
 PLACE_DENSITY = 0.62
-PLACE_SETTINGS = $(PLACE_DENSITY)
-PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)
+CROSSTALK_REPAIR = 0
+PLACE_SETTINGS = $(PLACE_DENSITY) $(CROSSTALK_REPAIR)
+PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY) CROSSTALK_REPAIR=$(CROSSTALK_REPAIR)
 
 # clock: the trunk and branch buffers, their spacing in um, the skew bound of the register tree
 # and the tolerance to which its mean arrival meets the banks', both in ps
