@@ -101,7 +101,7 @@ with_output_to_variable limits {
 }
 set slew_before [regexp -all -line {^\S+.*\(VIOLATED\)} $limits]
 
-# a trial setting of the repair, where one is given
+# a trial command ahead of the repair
 if {[info exists env(REPAIR_TRIAL)]} {
     eval $env(REPAIR_TRIAL)
 }
@@ -143,6 +143,7 @@ foreach inst $inserted {
 
 # by cause
 set by_kind {}
+set nets_of_kind {}
 set lines {}
 dict for {name count} $buffers_on {
     if {[dict exists $described $name]} {

@@ -51,11 +51,10 @@ SCAN_EXCLUDE = u_tap.* *_sync.*
 SCAN_SETTINGS = $(SCAN_CHAINS) $(SCAN_EXCLUDE)
 SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
 
-# placement, and the repair without its crosstalk buffering from here on
+# placement
 PLACE_DENSITY = 0.62
-CROSSTALK_REPAIR = 0
-PLACE_SETTINGS = $(PLACE_DENSITY) $(CROSSTALK_REPAIR)
-PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY) CROSSTALK_REPAIR=$(CROSSTALK_REPAIR)
+PLACE_SETTINGS = $(PLACE_DENSITY)
+PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)
 
 # clock: the trunk and branch buffers, their spacing in um, the skew bound of the register tree
 # and the tolerance to which its mean arrival meets the banks', both in ps
@@ -72,10 +71,26 @@ CLOCK_ENV = CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TRUNK_STEP=$(CLOCK_TRUNK_
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 
-# routing: share of each layer that global routing leaves to the detailed router
+# routing: share of each layer that global routing leaves to the detailed router, and the
+# repair on the routes and after them without its crosstalk buffering (0), which no limit asks for
 ROUTE_ADJUSTMENTS =
-ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS)
-ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)"
+CROSSTALK_REPAIR = 0
+ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS) $(CROSSTALK_REPAIR)
+ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" CROSSTALK_REPAIR=$(CROSSTALK_REPAIR)
 
 # the ray table and line buffer macros have no layout of their own
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+
+# the buffers that the repair on the routes puts in with its own settings, or with a trial
+# command before it (REPAIR_TRIAL), traced to their nets; and a stage's cells, area, power and
+# slack, for comparing layouts (STAGE=11_eco, for example)
+STAGE ?= 9_global_route
+REPAIR_TRIAL ?=
+.PHONY: buffer_causes figures
+buffer_causes: $(OUT)/8_cts.odb
+	$(TREE_ENV) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" REPAIR_TRIAL="$(REPAIR_TRIAL)" STAGE_IN=$< \
+	  STAGE_OUT=$(OUT)/buffer_causes.odb CAUSES_OUT=$(OUT)/reports/buffer_causes.tsv \
+	  $(PNR_RUN) $(OUT)/logs/buffer_causes.log flow/buffer_causes.tcl
+figures: $(OUT)/$(STAGE).odb
+	$(TREE_ENV) STAGE_IN=$< STAGE_OUT=$(OUT)/figures.odb \
+	  FIGURES_OUT=$(OUT)/reports/$(STAGE)_figures.txt $(PNR_RUN) $(OUT)/logs/$(STAGE)_figures.log flow/stage_figures.tcl

@@ -23,6 +23,12 @@ if {$antennas > 0} {
     repair_antennas -ratio_margin 10
 }
 
+# a level may turn off the repair's buffering against crosstalk, which no limit asks for; the
+# setting stays with the database, so the repair after detailed routing follows it
+if {[info exists env(CROSSTALK_REPAIR)] && [info procs hook_crosstalk_repair] ne ""} {
+    hook_crosstalk_repair $env(CROSSTALK_REPAIR)
+}
+
 # timing on the routes, then the routes of what changed
 global_route -start_incremental
 repair_design

@@ -13,13 +13,6 @@ if {[string trim $report] ne ""} {
     error "the layout constraints leave ends unconstrained or unclocked"
 }
 
-# no limit asks for the repair's buffering against crosstalk, which at the top put a buffer on
-# a fifth of the nets after global routing, so a level may turn it off; the setting stays with
-# the database for the later steps
-if {[info exists env(CROSSTALK_REPAIR)] && [info procs hook_crosstalk_repair] ne ""} {
-    hook_crosstalk_repair $env(CROSSTALK_REPAIR)
-}
-
 # buffers at the ports, then limits of slew, load and fanout, which give scan_en its tree
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
