@@ -8,3 +8,7 @@ route-2,629ddc8,genista_rpc,sign-off (top.signoff-2),16.7,0,12.4,0,882,9405.4,cr
 route-3,987bb65,genista_rpc,final (flow report),18.7,0,12.9,0,,86272,RTL d00ce94; area includes the banks and macros; own checks pass (checks.final-1); flat setup +11.4 hold +12.2
 route-3,987bb65,genista_rpc,sign-off (top.signoff-3),27.4,0,12.5,0,882,9358.9,RTL d00ce94; crossings and levels pass; ir VDD 2.07% open; area is standard cells only
 route-3,4e6392d,rpc_bank,sign-off (bank.signoff-3),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS on RTL d00ce94; area is standard cells only
+repair-0,2ae76d9,genista_rpc,final (flow report),18.7,0,12.9,0,0,9358.9,baseline of the repair runs; 71314 cells; 13537 crosstalk buffers after global routing; area is standard cells only
+repair-1,46c10a5,genista_rpc,final (flow report),3.1,0,11.3,0,0,8384.4,crosstalk buffering off from placement on; 60853 cells; 60 router violations before the ECO; area is standard cells only
+repair-1,46c10a5,genista_rpc,sign-off (top.repair-1),-1.8,-2.8,,,,,timing only; stopped after slack and electrical; electrical passed; setup missed at SS in func mbist tap
+repair-2,960e385,genista_rpc,final (flow report),18.7,0,12.2,0,0,8362.9,crosstalk buffering off from global routing on; 58540 cells; area is standard cells only
