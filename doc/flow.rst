@@ -213,8 +213,8 @@ bumps stand on a 50 um grid over the die, VDD and VSS alternating, and each join
 ``flow/bumps.py`` gives these feed points, five on each strap under a pad, from a routed top
 for the sign-off configuration's power sources.
 
-The bank's own drop, fed over its M6 straps, is 0.20% at the sign-off's workload power of
-52.5 mW (run ``bank.signoff-2``), against the specification's 0.6% for the bank. The top's is
+The bank's own drop, fed over its M6 straps, is 0.22% at the sign-off's workload power of
+52.6 mW (run ``bank.signoff-4``), against the specification's 0.25% for the bank. The top's is
 given with the sign-off results below. Both are estimates, since the macros count at their
 Liberty power and the specification's figures, not at a model of their own.
 
@@ -304,6 +304,8 @@ level               run                        setup (ps)  hold (ps)  IR drop   
 ``rpc_bank``        ``bank.signoff-3``         +8.8        +12.0      0.20%       50,317
 ``genista_rpc``     ``top.signoff-2``          +16.7       +12.4      2.35%       see the run records
 ``genista_rpc``     ``top.signoff-3``          +27.4       +12.5      2.07%       see the run records
+``rpc_bank``        ``bank.signoff-4``         +0.3        +13.3      0.22%       see the run records
+``genista_rpc``     ``top.ir-2``               not run     not run    1.91%       see the run records
 ==================  =========================  ==========  =========  ==========  =====================
 
 Flat timing over both levels' netlists and parasitics gives +11.4 ps of setup and +12.2 ps of

@@ -51,24 +51,36 @@ report), against +2.6 ps at 2.7 um, and was not taken. Its drop was not measured
 Results
 -------
 
-The layout of commit 8902d51 was run as ``bank.pdn-1`` (drc, ir, routing), ``bank.power-1`` and
-``top.pdn-1`` (drc, ir).
+The layout of commit 8902d51 was run as ``bank.pdn-1`` (drc, ir, routing), ``top.pdn-1`` (drc,
+ir), ``bank.signoff-4`` (whole) and ``top.ir-2`` (ir, with the banks' power from
+``bank.signoff-4``).
 
 ========================  ======================  ======================  =====================
 item                      before                  after                   run
 ========================  ======================  ======================  =====================
 top M4.W.3 markers        882 (top.signoff-3)     0                       ``top.pdn-1``
-bank drop, VDD / VSS      0.19% / 0.20%           0.22% / 0.21%           ``bank.pdn-1``
-bank routing              0 violations            0 violations, no open   ``bank.pdn-1``
+top drop, VDD / VSS       2.07% / 1.63%           1.91% / 1.57%           ``top.ir-2``
+bank drop, VDD / VSS      0.19% / 0.20%           0.22% / 0.21%           ``bank.signoff-4``
+bank power                52.52 mW                52.58 mW                ``bank.signoff-4``
+bank setup at SS          +8.8 ps                 +0.3 ps                 ``bank.signoff-4``
+bank hold                 +12.0 ps                +13.3 ps                ``bank.signoff-4``
+bank routing              0 violations            0 violations, no open   ``bank.signoff-4``
 bank utilization          55.4%                   55.4%                   floorplan check
-bank setup at SS (flow)   +8.4 ps                 +2.6 ps                 final report
 top setup at SS (flow)    +18.7 ps                +7.4 ps                 final report
 ========================  ======================  ======================  =====================
 
-The top's DRC ran on 251 of its 1,254 windows, and ``M4.W.3`` was the only rule outside the
-stock set in ``top.signoff-3``. The bank's own DRC shows ``V4.M5.AUX.2`` among its stock rules
-now, from the single-cut arrays, as the spine always had.
+The top's worst points on VDD are still the banks' centres (``u_bank1`` at 0.6866 V). The
+top's DRC ran on 251 of its 1,254 windows, and ``M4.W.3`` was the only rule outside the stock
+set in ``top.signoff-3``. The bank's own DRC shows ``V4.M5.AUX.2`` among its stock rules now,
+from the single-cut arrays, as the spine always had.
+
+The bank's setup slack at SS fell from +8.8 ps to +0.3 ps (``shd_req_slot[4]`` to the shader
+queue's head), which the narrower M5 straps and the denser M6 straps leave to the routing. It
+passes, but with no margin. ``bank.signoff-4`` failed only ``rtl``, whose reader was killed for
+memory (exit -9) while other runs shared the machine, with the RTL unchanged since
+``bank.signoff-3``; it was not run again.
 
 The top's drop in ``top.pdn-1`` is not a result. The sign-off takes each bank's power from the
 bank's own whole run under the sign-off folder, and with only partial bank runs there it counted
-the banks at 0 W (78 mW in all, against 289 mW in ``top.signoff-3``), which gave 1.30%.
+the banks at 0 W (78 mW in all, against 289 mW in ``top.signoff-3``), which gave 1.30%. Not run
+on this layout: the top's timing, electrical, LVS and the other checks of a whole top run.

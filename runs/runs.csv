@@ -10,3 +10,5 @@ route-3,987bb65,genista_rpc,sign-off (top.signoff-3),27.4,0,12.5,0,882,9358.9,RT
 route-3,4e6392d,rpc_bank,sign-off (bank.signoff-3),8.8,0,12.0,0,0,6711.2,SIGNOFF PASS on RTL d00ce94; area is standard cells only
 pdn-1,8902d51,rpc_bank,sign-off drc ir routing (bank.pdn-1),2.6,0,13.5,0,0,12392,flow's final report for slack and area; ir VDD 0.22% VSS 0.21%; routing clean; utilization 55.4%
 pdn-1,8902d51,genista_rpc,sign-off drc ir (top.pdn-1),7.4,0,12.8,0,0,86211,flow's final report for slack and area; M4.W.3 gone in 251 windows; its ir counted the banks at 0 W and is no result
+pdn-2,8902d51,rpc_bank,sign-off (bank.signoff-4),0.3,0,13.3,0,0,6709.8,whole run; only rtl failed (reader killed for memory); ir VDD 0.22%; power 52.58 mW; area is standard cells only
+pdn-2,8902d51,genista_rpc,sign-off ir (top.ir-2),,,,,,,banks at 52.58 mW each from bank.signoff-4; ir VDD 1.91% VSS 1.57% against 2.15%
