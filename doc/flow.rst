@@ -194,9 +194,9 @@ top      M7          0.544           2.7           straps over the whole die, jo
 top      M8, M9      1.6             5.4           straps over the whole die, fed by the bumps
 =======  ==========  ==============  ============  =============================================
 
-Each pitch holds one VDD and one VSS strap. The bank's M6 straps stand at the pitch of the
-top's M7 straps, so that every M7 strap over a bank crosses one bank supply pin of each net. They
-are narrow because M6 is the only horizontal layer over the bank's macros, where every bus
+Each pitch holds one VDD and one VSS strap. The bank's M6 straps, which the top's M7 straps
+join at every crossing, stand at 2.7 um, which gives twice the crossings of 5.4 um. They are
+narrow because M6 is the only horizontal layer over the bank's macros, where every bus
 between its two logic columns crosses, and the pair takes 15% of M6 there.
 
 The vias onto the macros' M4 supply bars are arrays of the kit's single-cut V4 with M4 pads one

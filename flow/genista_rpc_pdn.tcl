@@ -13,9 +13,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-# the M7 straps feed the spine's and the banks' M6 straps at every crossing, at half the pitch of
-# the spine's M6 and at the banks' own, and M8 and M9, which carry nothing else, take most of a
-# pitch twice M7's
+# the M7 straps feed the banks' M6 straps at every crossing, so they stand at half the pitch of
+# M6, and M8 and M9, which carry nothing else, take most of a pitch twice M7's
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0

@@ -7,8 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6
-# the M6 straps are the block's supply pins, which the top joins from M7, so they stand at the
-# pitch of the top's M7 straps and every M7 strap crosses one of each net over the bank
+# the M6 straps are the block's supply pins, which the top joins from its M7 straps at every
+# crossing, so they stand at 2.7 um, the M7 pitch, for twice the crossings of 5.4 um
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -36,9 +36,9 @@ where the grid tool had left 109 crossings without a via.
 Drop
 ----
 
-The bank's M6 straps, which are its supply pins, stood at 5.4 um, so only every second M7 strap
-of the top crossed one of each net. They now stand at 2.7 um, the pitch of the top's M7, at
-0.16 um width (44 pin shapes a net instead of 22). The pair takes 15% of M6 over the macros,
+The bank's M6 straps, which are its supply pins, stood at 5.4 um, so the top's M7 straps met
+them at half as many crossings as they meet the M7 pitch of 2.7 um. They now stand at 2.7 um,
+0.16 um wide (44 pin shapes a net instead of 22), which doubles the V6 vias into each bank. The pair takes 15% of M6 over the macros,
 against 12% before. In the bank the narrower M5 straps have half the cuts in each stack onto the
 rails, and the drop rose from 0.20% to 0.22%. Its worst points are single high-current cells
 (clock buffers) spread over the whole bank, with a median drop of 0.09 mV, so it is set by the
