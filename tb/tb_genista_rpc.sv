@@ -2192,8 +2192,9 @@ module tb_genista_rpc;
                            port_name(p), load.bank_rays[p][b].size(), b));
     end
 
-    // as many ACTIVATEs outstanding as the answer queue holds
-    load.activate_limit = rpc_pkg::ACTIVATE_ENTRIES;
+    // the ports that issue ACTIVATEs share the merge table between them
+    // a requester that keeps more outstanding than the table holds only meets RETRY answers
+    load.activate_limit = activate_port < 0 ? rpc_pkg::MERGE_ENTRIES / PORTS : rpc_pkg::MERGE_ENTRIES;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     void'($value$plusargs("window_act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
