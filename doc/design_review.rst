@@ -175,3 +175,78 @@ Work after the review changed the architecture in two places and found two furth
      - minor
      - No logic change: an MBIST run must be started while the design is idle, for example after ``quiesce_ack``, as the interface states. A run overwrites every macro, and the ports stay closed until the next core reset.
      - ``mbist`` starts the run on an idle design and checks that the ports stay closed afterwards.
+
+Line-rate change
+----------------
+
+The top's sign-off on the frozen RTL missed the line rate (0.2375 lines a cycle against 0.25), and the change that followed was reviewed twice. R15 to R19 come from a review of the plan's change, which rejected a first sketch that freed a spill line after its beats and held the slot in the bank until the write response. V1 to V7 come from a review of the detailed change, by a reviewer who had only the requirements and the changed specification. The control unit's tests are in ``tests/unit/control``; the other names are testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R15
+     - With the slot held until the write response, the free count lags a whole write round trip. At a low-water mark of 4 with 3 free and 30 parked slots, the sweep takes all 30 in one lap, and slots take about 255 cycles to come back, so refills wait up to 190 cycles for one.
+     - serious
+     - The bank frees the slot after the spill's second beat, as before. The line, not the slot, is held until the write response.
+     - ``workload`` counts spills and refills apart and fails if spills exceed refills, fresh rays and releases by more than the free pool.
+   * - R16
+     - A failed spill with the bank holding the slot never frees it. With every write answered DECERR, 64 slots leak every 1,020 cycles until no ACTIVATE can be served.
+     - serious
+     - As R15. The retry comes from the buffer line, which is freed at the final response, and the slot is already free.
+     - ``spill_decerr``: DECERR on every write for 20,000 cycles, checking that slots and lines return and that every ACTIVATE is answered.
+   * - R17
+     - A write ID equal to a buffer line that is reused before its response: a second ray's OKAY marks the first spilled, and its refill reads L2 before its own write has completed.
+     - serious
+     - The write ID is the line, and the line is held until its final write response, so an ID is never reused while outstanding.
+     - The testbench's L2 model fails on a write ID reused while outstanding and on a refill read before the OKAY of the ray's own spill, in every run. ``test_line_pool`` in the control unit bench.
+   * - R18
+     - Refill stays capped by the merge table at 32 / (203 + own cycles), 0.115 at the measured 75 own cycles, and 16 owed answers a port allow 0.070 with every ACTIVATE on one port.
+     - serious
+     - The entry's own cycles are cut to about 20 (waiters pinned from a burst register, the entry freed at once), a port may owe 32 answers, and an ACTIVATE answer goes ahead of in-order answers at the port output while the response buffer keeps two entries free.
+     - ``workload`` prints the refill hold, the owed answers' peak and the line rate, which must reach 0.25 at read 203 and write 242 cycles. ``one_port`` puts every ACTIVATE on the traversal port.
+   * - R19
+     - ``quiesce_ack`` can rise between a failed write response and its retry's AW, or before a sweep below its mark starts another spill, and a reset then cuts the burst.
+     - serious
+     - ``quiesce_ack`` also waits for no line held in the buffer and no retry pending. Under quiesce the sweep runs only for a waiting allocation.
+     - ``quiesce_retry``: SLVERR on the last outstanding write when ``quiesce_req`` rises, checking that no AW follows the acknowledge.
+   * - V1
+     - A refill whose read returns an error takes a line with its first beat. If the line were freed only when read out to the bank, it would leak, and after 56 failed refills no spill could be granted.
+     - serious
+     - The line is freed when the failed read's second beat arrives. The design already did so, and the specification now states it.
+     - ``test_failed_refills``: 70 refills answered SLVERR or DECERR, then 64 lines free, a 56-line spill burst and idle under quiesce. It fails on an engine that keeps the line.
+   * - V2
+     - The bank registers ``cfg_quiesce`` and can still choose a victim in the cycle in which the request arrives, and ``sweep_busy`` shows it a cycle later, so an acknowledge in that cycle would come before the spill.
+     - serious
+     - None needed: ``quiesce_ack`` already waits until the synchronized request has been high for four cycles (L3). The specification now states the rule and its reason.
+     - ``test_reads_before_writes`` checks that no AWVALID or ARVALID is seen once the unit is quiesced. The cycle of the hand's step is not aimed at.
+   * - V3
+     - With AXI read interleaving, first beats of more than 8 IDs could take every kept line, and the next first beat would wait for a write response that such an L2 may order behind its reads.
+     - serious
+     - L2 must return each read burst's two beats with no beat of another ID between them (read data interleaving depth 1), stated in the Interface and Integration chapters. ``axi_rready`` then waits only for the banks. Taking the line at AR instead would cut spill to 32 lines and 0.125 lines a cycle.
+     - ``test_reads_before_writes``: 56 spill lines held, every write response held while a read is outstanding, 32 refills, all answered within 388 cycles. With interleaved first beats the same test hangs.
+   * - V4
+     - The budget used 28 own cycles where the earlier microarchitecture measured 53 at full rate, which leaves exactly 0.25, and 32 owed answers do not cover a port that issues every ACTIVATE when answers wait behind in-order responses.
+     - serious
+     - The budget now uses the measured own cycles (about 20), and the answers' wait at the port output was cut from 43 cycles to 1 (R18).
+     - ``workload`` and ``one_port`` print the refill hold and the owed answers' peak.
+   * - V5
+     - Every refill needs an ACTIVATE and a DEACTIVATE, so both ports at 1.0 READ and WRITE a cycle cannot also carry 0.25 lines a cycle.
+     - serious
+     - An access is any request that a port takes, ACTIVATE and DEACTIVATE included, and the specification states the workload's mix.
+     - ``workload``.
+   * - V6
+     - The specification did not say whether 203 and 242 cycles are exact or bounds, whether read data may interleave, whether the workload injects errors, or how its window is chosen.
+     - minor
+     - The specification states the L2 model once: fixed latencies, no interleaving, no errors, a steady window of 4,000 cycles, and the number of ACTIVATEs that each port keeps outstanding.
+     - ``workload``.
+   * - V7
+     - The microarchitecture said that a write response whose ID holds no line does no harm after a core reset, but once the line is taken again a stale OKAY would complete the new spill early.
+     - minor
+     - The claim is removed. L2's port must be reset with ``core_rst_n`` or only after ``quiesce_ack``, as the Integration chapter states.
+     - None. No assertion checks that every write response follows its own AW and W.
