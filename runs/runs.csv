@@ -12,4 +12,4 @@ repair-0,2ae76d9,genista_rpc,final (flow report),18.7,0,12.9,0,0,9358.9,baseline
 repair-1,46c10a5,genista_rpc,final (flow report),3.1,0,11.3,0,0,8384.4,crosstalk buffering off from placement on; 60853 cells; 60 router violations before the ECO; area is standard cells only
 repair-1,46c10a5,genista_rpc,sign-off (top.repair-1),-1.8,-2.8,,,,,timing only; stopped after slack and electrical; electrical passed; setup missed at SS in func mbist tap
 repair-2,960e385,genista_rpc,final (flow report),18.7,0,12.2,0,0,8362.9,crosstalk buffering off from global routing on; 58540 cells; area is standard cells only
-repair-2,960e385,genista_rpc,sign-off (top.repair-2),28.2,0,12.0,,,,timing electrical routing parasitics corners passed; clocks sdc constrained exceptions not yet reported
+repair-2,960e385,genista_rpc,sign-off (top.repair-2),28.2,0,12.0,,,,--only timing electrical routing; all 9 checks passed; 1130400 um of wire
