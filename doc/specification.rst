@@ -238,14 +238,14 @@ A spill line is held from the grant to its final write response, 242 cycles in L
 
 A refill holds its merge entry from the claim until the entry is freed, 203 cycles in L2 and the entry's own cycles: AR issue, the beats into the buffer and out on the refill bus, the word writes, ``refill_done`` and the load of the pin burst. In the workload run on the RTL of commit dab84a0 (run record "Line rate with the pooled line buffer", on a copy of the testbench whose write ID range and outstanding-write limit were lifted), the own cycles averaged 19.8 (at most 27) with 16 ACTIVATEs outstanding a port and 22.9 (at most 53) with 32. With 23 own cycles, 32 entries carry 32 / 226 = 0.14 lines a cycle, so refill and spill together can reach 0.28. With no own cycles at all the ceiling would be 2 x 32 / 203 = 0.315 in both directions.
 
-An owed ACTIVATE answer for a refill is held at least as long as the merge entry, and a few cycles more before the claim and in the answer queue. At one refill every 8 cycles from one port that is at least 0.125 x 226 = 28 of the 32 answers of a port, so 32 carry the refill half of the line rate from one port only when each ray has one waiter. Two ACTIVATEs of one ray from one port hold two answers for one refill. The peak owed count has not been measured.
+An owed ACTIVATE answer for a refill is held from the port's handshake to the answer's, which is the merge entry's hold and a few cycles before the claim and at the port output. The port serves an ACTIVATE answer ahead of in-order answers while its response buffer keeps two entries free, so the answer does not queue behind a port that takes a request every cycle. In the workload run (run record "Line rate with the pooled line buffer") the round trip is 237 cycles, of which 205 are L2's, and 16 ACTIVATEs outstanding a port carry 32 / 237 = 0.135 lines a cycle of refill, so 0.27 in both directions.
 
-What limits the line rate in the workload run is the number of ACTIVATEs that the workload keeps outstanding, not the pool or the merge table. With 16 a port, refill is held by the 32 ACTIVATEs in flight, and the run gave 0.237 lines a cycle with both ports at 1.0. With 24 a port it gave 0.311 lines, but ACTIVATEs that meet a full merge table are answered RETRY and sent again at once, and READ and WRITE wait behind the ACTIVATE at the head of a port, so the shader port fell to 0.93. No setting measured so far meets 0.25 lines a cycle with both ports at 1.0.
+The two ports share the 32 merge entries. A requester that keeps more refill ACTIVATEs outstanding than the table holds gains no line rate, since every ACTIVATE beyond the table is answered RETRY. If it also sends each RETRY again at once, those ACTIVATEs take the activation unit's commands, and READ and WRITE wait behind the ACTIVATE at the head of their port. With 32 a port on both ports the ports then fall to about 0.44 accesses a cycle. The workload run therefore keeps 16 a port, and 32 when one port issues every ACTIVATE.
 
 Figures
 ~~~~~~~
 
-The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window both ports send READ and WRITE to different banks (the traversal port 70% READ, the shader port half and half), and each keeps a fixed number of ACTIVATEs of spilled rays outstanding. Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
+The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window both ports send READ and WRITE to different banks (the traversal port 70% READ, the shader port half and half), and each keeps up to 16 ACTIVATEs of spilled rays outstanding (the ``one_port`` run keeps 32 on the traversal port alone). Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
 
 ==============================  =========  ====================================================
 figure                          limit      run
