@@ -1277,6 +1277,86 @@ module tb_rpc_control;
     set_offers(1'b1);
   endtask
 
+  task automatic test_waiting_turns;
+    int rays[$];
+    int ports[$];
+    int issued[$];
+    int next_ray = 300;
+    int served = 0;
+    int longest = 0;
+    bit started[$];
+    $display("- waiting allocations served in turn on one offer at a time");
+    set_offers(1'b0);
+    for (int i = 0; i < 27; i++) begin
+      activate(i % 2, next_ray);
+      rays.push_back(next_ray);
+      ports.push_back(i % 2);
+      issued.push_back(cycle);
+      started.push_back(1'b1);
+      next_ray++;
+    end
+    repeat (80) @(negedge clk);
+
+    // bank 0 offers one slot every 20 cycles, and each answer brings a new ACTIVATE 250 cycles
+    // later, as a refill would
+    fork
+      begin
+        for (int offer = 0; offer < 150; offer++) begin
+          offer_on[0] = 1'b1;
+          for (int t = 0; t < 100 && !bank_alloc_claim[0]; t++)
+            @(negedge clk);
+          offer_on[0] = 1'b0;
+          repeat (20) @(negedge clk);
+        end
+      end
+      begin
+        for (int t = 0; t < 150 * 40 && served < 150; t++) begin
+          @(negedge clk);
+          foreach (rays[i])
+            if (!started[i] && cycle >= issued[i]) begin
+              activate(ports[i], rays[i]);
+              started[i] = 1'b1;
+            end
+          foreach (rays[i]) begin
+            answer_t answer;
+            if (started[i] && take_answer(ports[i], rays[i], answer)) begin
+              if (answer.status != STATUS_OK)
+                fail($sformatf("waiting ray %0d answered %s", rays[i], status_name(answer.status)));
+              if (int'(cycle - issued[i]) > longest)
+                longest = int'(cycle - issued[i]);
+              bank_command(COMMAND_RELEASE, answer.handle);
+              notify_free(ports[i], rays[i]);
+              rays[i] = next_ray;
+              issued[i] = cycle + 250;
+              started[i] = 1'b0;
+              next_ray++;
+              served++;
+              break;
+            end
+          end
+        end
+      end
+    join
+
+    // 27 waiting entries served in turn wait about 800 cycles
+    if (served < 140)
+      fail($sformatf("%0d waiting allocations served on 150 offers", served));
+    if (longest > 1200)
+      fail($sformatf("a waiting allocation took %0d cycles", longest));
+    $display("  %0d served, longest wait %0d cycles", served, longest);
+
+    set_offers(1'b1);
+    foreach (rays[i])
+      if (!started[i])
+        activate(ports[i], rays[i]);
+    foreach (rays[i]) begin
+      expect_answer(ports[i], rays[i], STATUS_OK, handle);
+      bank_command(COMMAND_RELEASE, handle);
+      notify_free(ports[i], rays[i]);
+    end
+    repeat (40) @(negedge clk);
+  endtask
+
   task automatic test_replay;
     logic [HANDLE_BITS-1:0] first;
     answer_t early;
@@ -1822,6 +1902,7 @@ module tb_rpc_control;
     test_spill_errors();
     test_read_error();
     test_retry();
+    test_waiting_turns();
     test_replay();
     test_handover();
     test_quiesce_retry();
