@@ -200,7 +200,7 @@ PIN         the unit holds its own pin                           its waiters are
 DRAIN       each waiter is answered the entry's status           release after the last, with DROP for ERROR
 ==========  ===================================================  ===============================================
 
-An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. With one waiter, REFILL_DONE (or the ENTRY command of a claimed allocation) answers it OK at once, the waiter takes over the unit's own pin, and the entry is freed. With more waiters the command loads the pin burst register with the slot, the ray and the waiters of each port, and the entry is freed in the same P2. The burst then sends one BURST command a cycle through the pipeline, ahead of ENTRY commands and port requests, each of which issues the PIN of one waiter. Its last command answers the last waiter OK with no PIN of its own, so the own pin passes to it. Each waiter with a PIN is answered on its result, OK on GRANT and RETRY otherwise. The last waiter's answer leaves P2 at least one cycle after the last PIN, which has then reached the bank's pins and takes effect two cycles later, sooner than that answer can return to the bank as a DEACTIVATE or RELEASE. The own pin therefore holds the slot until every other waiter's PIN is counted, and no UNPIN is in flight when any waiter is answered. One burst runs at a time, and an entry that finds it busy keeps its PIN phase and its turn. An UNPIN is sent only by an entry that has no waiter left.
+An ACTIVATE that finds an entry in any phase but PIN joins it, or is answered RETRY when the entry has 6 waiters. In the PIN phase the table already holds the ray resident, so the ACTIVATE pins the slot directly. A scheduler picks, round robin, an entry that is not busy and is in PIN or DRAIN, or in WAIT_SLOT while a bank offers a slot or a RETRY condition holds, and sends one ENTRY command for it. No more WAIT_SLOT entries are in flight than banks offer a slot, because a command behind the one that claims an offer finds it withdrawn, and the round robin has then passed its entry. With several commands on each offer, the same entries missed every offer for thousands of cycles. With one waiter, REFILL_DONE (or the ENTRY command of a claimed allocation) answers it OK at once, the waiter takes over the unit's own pin, and the entry is freed. With more waiters the command loads the pin burst register with the slot, the ray and the waiters of each port, and the entry is freed in the same P2. The burst then sends one BURST command a cycle through the pipeline, ahead of ENTRY commands and port requests, each of which issues the PIN of one waiter. Its last command answers the last waiter OK with no PIN of its own, so the own pin passes to it. Each waiter with a PIN is answered on its result, OK on GRANT and RETRY otherwise. The last waiter's answer leaves P2 at least one cycle after the last PIN, which has then reached the bank's pins and takes effect two cycles later, sooner than that answer can return to the bank as a DEACTIVATE or RELEASE. The own pin therefore holds the slot until every other waiter's PIN is counted, and no UNPIN is in flight when any waiter is answered. One burst runs at a time, and an entry that finds it busy keeps its PIN phase and its turn. An UNPIN is sent only by an entry that has no waiter left.
 
 ACTIVATE in P2
 ~~~~~~~~~~~~~~

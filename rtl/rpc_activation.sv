@@ -294,9 +294,26 @@ module rpc_activation
   logic [RAY_BITS-1:0]       schedule_ray_next;
   logic                      schedule_accept;
 
+  // WAIT_SLOT commands in flight, at most one per offering bank
+  // A command sent on an offer that an earlier one will claim finds it withdrawn, and the
+  // round robin has passed its entry by then. With three commands per offer the same entries
+  // kept missing for thousands of cycles, so no more are sent than banks are offering.
+  logic [2:0]                slot_pending;
+  logic [2:0]                offer_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_pending <= '0;
+    else
+      slot_pending <= 3'($countones(entry_valid & entry_busy & waiting_slot(entry_phase)));
+  end
+
+  assign offer_count = 3'($countones(offer));
+
   for (genvar i = 0; i < ENTRIES; i++) begin : gen_candidate
     assign candidate[i] = entry_valid[i] && !entry_busy[i] &&
-                          ((entry_phase[i] == PHASE_WAIT_SLOT && (any_offer || (give_up && !offer_expected))) ||
+                          ((entry_phase[i] == PHASE_WAIT_SLOT &&
+                            (slot_pending < offer_count || (give_up && !offer_expected))) ||
                            entry_phase[i] == PHASE_PIN || entry_phase[i] == PHASE_DRAIN);
   end
 
