@@ -110,12 +110,37 @@ both ports' accesses, 32 a port                    0.44, 0.43      0.43, 0.43   
 
 All fifteen runs of the bench and the extra bench pass at commit 1835761 on the copy with the probes, and ``make unit`` passes. The sign-off's bench step (``--only bench``) passes its 16 items on the same RTL, with the workload at the bench's default of 32 a port (``bench_lines_per_cycle=0.3265``, ``bench_trv_accesses_per_cycle=0.431``), so the accesses goal of 1.0 is still missed there. The port unit bench's new check of the output rule fails on the RTL of commit 2fc7c45 (``port 0 kept an ACTIVATE answer waiting 14 cycles with room 1``).
 
+The workload's ACTIVATE count
+----------------------------
+
+The two ports share the 32 merge entries, so the workload now keeps 16 ACTIVATEs outstanding a port, and 32 on the traversal port alone in ``one_port`` (commit 97a9f42). Beyond the table every further ACTIVATE is answered RETRY, which adds no line rate and, sent again at once, takes the activation unit's commands from the ports.
+
+Waiting allocations at queue depths 8 and 12
+--------------------------------------------
+
+``make figures`` at queue depths 8 and 12 on commit 3aa4fe3 hung in the workload's first phase, where every allocation waits for bank 0::
+
+    BENCH ERROR at cycle 11971: a request has waited 3001 cycles for its response: trv ACTIVATE handle=000 word=0 data=...0422 (id 2934, accepted at 8970)
+
+The ray's merge entry (20) was scheduled about 20 times from cycle 9288 and found no slot offered each time. Bank 0 offered a slot about once in 20 cycles, and on each offer the scheduler sent three waiting entries' commands before the first claim withdrew it. The round robin then stepped past the two that missed, and with 28 entries waiting the same ones kept missing. The command arbiter's new turns (commit 1835761) only changed the spacing enough to show it. Commit 815e398 sends no more waiting entries' commands than banks offer slots, counted from a register. The control unit's ``test_waiting_turns`` keeps 27 allocations waiting on one bank that offers a slot every 20 cycles and fails at a wait over 1,200 cycles (1,722 before the fix, 796 after).
+
+=====  ========  =================  =================
+depth  run       before (3aa4fe3)   after (815e398)
+=====  ========  =================  =================
+4      workload  0.2825, pass       0.2795, pass
+4      one_port  0.2735, pass       0.2692, pass
+8      workload  hang               0.2802, pass
+8      one_port  hang               0.2720, pass
+12     workload  hang               0.2802, pass
+12     one_port  hang               0.2720, pass
+=====  ========  =================  =================
+
+Both ports stay at 1.0 accesses a cycle in every workload run above, and both random seeds pass at every depth.
+
 What is open
 ------------
 
-* The testbench's two AXI checks must follow the interface's new ID rule and outstanding count before the workload can give a sign-off figure.
-* The peak number of owed ACTIVATE answers a port has not been measured, nor the case of two waiters a ray on one port.
-* The workload's own default of 32 ACTIVATEs a port still cuts both ports to about 0.43, because ACTIVATEs that find the 32 merge entries full are answered RETRY and sent again at once. At 16 a port the goal is met with both ports at 1.0 (see Round trip of a refill ACTIVATE).
-* In ``one_port`` the traversal port loses about 4 cycles in 4,000 at 0.9990, and the shader port, which sends no ACTIVATE there, 2 cycles at 0.9995. Neither loss was traced.
-* With ``+act_limit=16`` or 24, the first phase of the workload, in which every refill lands in bank 0, fails with an ACTIVATE that waits over 3,000 cycles. The RTL of commit be7ca2b, before this change, fails the same way at 16. The committed default of 14 passes.
-* Only the sources were checked with the sign-off (``--only lock,design`` passes). Synthesis of the whole top, layout and the netlist runs were not repeated. Synthesis of ``rpc_control`` alone at SS gives 30,356 cells against 25,156 before, and no worst path of its own estimate runs through the new line picks.
+* The peak number of owed ACTIVATE answers with two waiters a ray on one port has not been measured.
+* In ``one_port`` the traversal port loses about 5 cycles in 4,000 (0.9988), and the shader port, which sends no ACTIVATE there, about 1. Neither loss was traced.
+* A requester that keeps more ACTIVATEs outstanding than the merge table holds and sends each RETRY again at once cuts both ports to about 0.43 accesses a cycle (32 a port on both ports). The specification states the workload's count, and the design does not hold its ports up under that requester.
+* The new regression of the waiting allocations depends on the number of entries waiting: with 28 or 30, or a shorter renewal gap, the design before the fix also passes it.
