@@ -21,7 +21,7 @@ package rpc_pkg;
 
   // scan chains, set from the first synthesis
   localparam int BANK_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 22;
+  localparam int TOP_SCAN_CHAINS = 26;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // request operations
