@@ -25,7 +25,7 @@ The top's other instances are ``u_trv_port`` and ``u_shd_port`` (port front ends
 Cells by unit
 ~~~~~~~~~~~~~
 
-The first synthesis gave 41,494 cells for the bank and 45,986 for the top's own logic, against the estimates of 24,000 and 16,000. The tables below split these counts by unit. They come from a synthesis with every module kept and logic optimised across the module borders (``make -f flow/flow.mk LEVEL=rpc_bank units``, and ``LEVEL=genista_rpc``, at commit 8a8b476 with the RTL of d00ce94), whose totals equal those of the flat synthesis that the layout reads. Cells that the optimisation moved out of a unit are counted at the level itself. Cell counts exclude the macros, and flops are the ``DFFHQNx1`` cells that become scan flops.
+The first synthesis gave 41,494 cells for the bank and 45,986 for the top's own logic, against the estimates of 24,000 and 16,000. The tables below split the counts by unit. They come from a synthesis with every module kept and logic optimised across the module borders (``make -f flow/flow.mk LEVEL=rpc_bank units``, and ``LEVEL=genista_rpc``), whose totals equal those of the flat synthesis that the layout reads. The bank's table is from commit 8a8b476 with the RTL of d00ce94, which the bank still has. The top's table is from the RTL of commit 2468480, which holds the line-rate change (a single pool of buffer lines, 32 owed ACTIVATE answers a port, the pin burst for the waiters). Cells that the optimisation moved out of a unit are counted at the level itself. Cell counts exclude the macros and the banks, and flops are the register cells (``DFFHQNx1``, and ``DFFASRHQNx1`` in the top's TAP and reset synchronizer).
 
 The plan estimated the bank's flops by unit at ``QUEUE_DEPTH`` 8 (table under Floorplan) and its other cells only in total. The design is built at ``QUEUE_DEPTH`` 4.
 
@@ -50,26 +50,30 @@ The flops came out below the plan, mostly because the queues are half as deep an
 
 The plan estimated the top's cells in total only.
 
-==================================================  ======================================  ======  =======
-unit                                                instances                               flops   cells
-==================================================  ======================================  ======  =======
-port front ends with response buffers and the       ``u_trv_port``, ``u_shd_port``          4,524   19,946
+==================================================  ======================================  ======  =======  ===============
+unit                                                instances                               flops   cells    cells (d00ce94)
+==================================================  ======================================  ======  =======  ===============
+port front ends with response buffers and the       ``u_trv_port``, ``u_shd_port``          5,268   23,319   19,946
 response crossbar
-activation unit with the ray table's wrappers       ``u_control.u_activation``              2,107   9,525
-spill and refill engine, AXI master and line        ``u_control.u_engine``                  2,871   13,287
+activation unit with the ray table's wrappers       ``u_control.u_activation``              2,084   10,161   9,525
+spill and refill engine, AXI master and line        ``u_control.u_engine``                  4,058   18,756   13,287
 buffer wrappers
-MBIST engines of the ray table and line buffer,     ``u_control``                           39      1,095
+MBIST engines of the ray table and line buffer,     ``u_control``                           39      1,255    1,095
 and the control glue
-configuration decoder                               ``u_config``                            56      132
-TAP                                                 ``u_tap``                               98      253
-MBIST controller                                    ``u_mbist``                             39      96
-reset and quiesce synchronizers                     ``u_reset_sync``, ``u_quiesce_sync``    4       8
-request crossbar and glue at the top level          ``genista_rpc``                         6       1,644
-total                                                                                       9,744   45,986
+configuration decoder                               ``u_config``                            56      132      132
+TAP                                                 ``u_tap``                               98      267      253
+MBIST controller                                    ``u_mbist``                             39      94       96
+reset and quiesce synchronizers                     ``u_reset_sync``, ``u_quiesce_sync``    4       8        8
+request crossbar and glue at the top level          ``genista_rpc``                         6       1,676    1,644
+total                                                                                       11,652  55,668   45,986
 plan's estimate                                                                                     16,000
-==================================================  ======================================  ======  =======
+==================================================  ======================================  ======  =======  ===============
 
-The port front ends take 43% of the top. Each holds an 8-entry response buffer of 128-bit words with its order queue and the queue of owed ACTIVATE answers, all in registers, and the merge of the two answer streams at the output. The spill and refill engine holds the state of the 64 buffer lines, the retry count of each spill, and the AXI request and data registers beside its 256-bit data paths. The top's cell setting in the specification's limits is 48,000, from the synthesized 45,986.
+The units synthesis counts 55,678 cells at the top, as does the flat synthesis. That count includes ten macro instances (four banks, two ``fakeram7_64x256`` and four ``fakeregfile_128x64``), which the rows leave out, so the rows add up to 55,668.
+
+The port front ends take 42% of the top. Each holds an 8-entry response buffer of 128-bit words with its order queue (6,795 and 6,949 cells, 1,426 flops each) and the queue of 32 owed ACTIVATE answers (2,380 and 2,377 cells, 755 flops each), all in registers, and the merge of the two answer streams at the output. The spill and refill engine holds the state of the 64 pooled buffer lines, the retry count of each spill, and the AXI request and data registers beside its 256-bit data paths. Against the RTL of d00ce94 the synthesized count grew from 45,986 to 55,678 cells and the flops from 9,744 to 11,652. Most of the growth is in the engine (5,469 cells and 1,187 flops) and in the ports (3,373 cells and 744 flops), whose queues of owed ACTIVATE answers went from 16 to 32 entries.
+
+The top's cell setting in the specification's limits is 48,000, set from the first synthesis of 45,986. The line-rate RTL synthesizes to 55,678 cells, which is 1.16 times the setting and below the size check's ceiling of 1.5 times the setting (72,000).
 
 Function
 --------
