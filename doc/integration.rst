@@ -191,8 +191,8 @@ cells, because the kit's macros have no layout.
 Scan and MBIST
 --------------
 
-The 86 scan chains come out on ``scan_in[85:0]`` and ``scan_out[85:0]``. Bits 0 to 21 are the
-top's own chains, and bit 22 + 16b + k is chain k of bank b. ``scan_en`` selects shift and
+The 90 scan chains come out on ``scan_in[89:0]`` and ``scan_out[89:0]``. Bits 0 to 25 are the
+top's own chains, and bit 26 + 16b + k is chain k of bank b. ``scan_en`` selects shift and
 ``scan_mode`` selects test mode, which routes ``core_rst_n`` from the pin to every register and
 keeps every port closed. Shift and capture run on ``core_clk`` at up to 100 MHz. The chain
 order and the inversion at every flop are in the ``.scandef`` files, and the Test chapter gives

@@ -208,24 +208,24 @@ port               dir   bits    function
 =================  ====  ======  ==========================================================
 ``scan_mode``      in    1       test mode, high for the whole test
 ``scan_en``        in    1       shift when high, capture when low
-``scan_in``        in    86      one chain input each
-``scan_out``       out   86      one chain output each
+``scan_in``        in    90      one chain input each
+``scan_out``       out   90      one chain output each
 =================  ====  ======  ==========================================================
 
-The width is ``SCAN_CHAINS`` of the package, ``TOP_SCAN_CHAINS`` (22) plus ``BANK_SCAN_CHAINS`` (16) for each bank. The chain definitions are ``handoff/rpc_bank.scandef`` and ``handoff/genista_rpc.scandef``, in the SCANCHAINS form of DEF. They list every chain's cells in shift order, from ``SI`` to ``QN``, and each is written from the layout that the hand-off views come from.
+The width is ``SCAN_CHAINS`` of the package, ``TOP_SCAN_CHAINS`` (26) plus ``BANK_SCAN_CHAINS`` (16) for each bank. The chain definitions are ``handoff/rpc_bank.scandef`` and ``handoff/genista_rpc.scandef``, in the SCANCHAINS form of DEF. They list every chain's cells in shift order, from ``SI`` to ``QN``, and each is written from the layout that the hand-off views come from.
 
 =============  ======  ======================  ======================  ===========  ==================
 level          chains  pins at the top         pins at the level       flops        lengths
 =============  ======  ======================  ======================  ===========  ==================
-top            22      ``scan_in[k]``,         the same                9,640        438 to 439
+top            26      ``scan_in[k]``,         the same                11,548       444 to 445
                        ``scan_out[k]``, k = 0
-                       to 21
-bank b         16      ``scan_in[22+16b+k]``,  ``scan_in[k]``,         7,107 each   444 to 445
-(0 to 3)               ``scan_out[22+16b+k]``  ``scan_out[k]``,
+                       to 25
+bank b         16      ``scan_in[26+16b+k]``,  ``scan_in[k]``,         7,107 each   444 to 445
+(0 to 3)               ``scan_out[26+16b+k]``  ``scan_out[k]``,
                                                k = 0 to 15
 =============  ======  ======================  ======================  ===========  ==================
 
-All 86 chains hold 38,068 flops, and the longest takes 445 shift cycles. ``SDFHx1`` has only the inverting output ``QN``, so a value is inverted at every flop it passes. A bit shifted into a chain of n flops leaves ``scan_out`` inverted if n is odd, and a flop at position p (0 next to ``scan_in``) holds the shifted bit inverted p + 1 times.
+All 90 chains hold 39,976 flops, and the longest takes 445 shift cycles. ``SDFHx1`` has only the inverting output ``QN``, so a value is inverted at every flop it passes. A bit shifted into a chain of n flops leaves ``scan_out`` inverted if n is odd, and a flop at position p (0 next to ``scan_in``) holds the shifted bit inverted p + 1 times.
 
 Lockup latches
 ~~~~~~~~~~~~~~
