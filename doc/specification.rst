@@ -434,7 +434,7 @@ The bank grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on 
 Test
 ----
 
-Scan is mux-D. Chains stay inside one level, are ordered by placement, are equal in length within 5%, and have a lockup latch wherever they cross between clock branches. The reset synchronizer and the TAP are not on chains. The chain counts are ``BANK_SCAN_CHAINS`` per bank and ``TOP_SCAN_CHAINS`` at the top, set from the first synthesis. March C- runs on all 22 macros in parallel and is started and read back through the TAP. The TAP instructions, data registers, the MBIST procedure and its cycle counts are in the Test chapter.
+Scan is mux-D. Chains stay inside one level, are ordered by placement, are equal in length within 5%, and have a lockup latch wherever they cross between clock branches. The reset synchronizer and the TAP are not on chains. The chain counts are ``BANK_SCAN_CHAINS`` (16) per bank and ``TOP_SCAN_CHAINS`` at the top, set from the first synthesis. The top's count went from 22 to 26 with the line-rate change, whose 11,548 chained flops would have made chains of 525. March C- runs on all 22 macros in parallel and is started and read back through the TAP. The TAP instructions, data registers, the MBIST procedure and its cycle counts are in the Test chapter.
 
 Reference model
 ---------------
