@@ -180,14 +180,22 @@ proc mean_arrival {pins} {
 }
 set bank_pins [lmap iterm $bank_clocks { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
 set register_pins [lmap inst $leaf_registers { get_pins [$inst getName]/CLK }]
+# a gap under half of the last chain's delay is the closest that whole buffers reach, and another
+# chain would only swap the sides, adding a buffer's delay to both trees on every round
 set added 0
+set step 0.0
+set last_gap 0.0
 while 1 {
     estimate_parasitics -placement
     set bank_mean [expr {[mean_arrival $bank_pins] + $bank_inside}]
     set top_mean [mean_arrival $register_pins]
     set gap [expr {$bank_mean - $top_mean}]
+    if {$added} {
+        set step [expr {abs($gap - $last_gap)}]
+    }
+    set last_gap $gap
     puts "banks' registers [format %.1f $bank_mean] ps, top's [format %.1f $top_mean] ps, gap [format %.1f $gap] ps"
-    if {$added && abs($gap) < $env(CLOCK_BALANCE) || $added >= 12} {
+    if {$added && (abs($gap) < $env(CLOCK_BALANCE) || abs($gap) < $step / 2) || $added >= 12} {
         break
     }
     incr added
