@@ -1,38 +1,46 @@
 name,figure,value
-genista_rpc,bench_lines_per_cycle,0.2375
+genista_rpc,bench_lines_per_cycle,0.2795
+genista_rpc,bench_owed_answers_peak,16
 genista_rpc,bench_read_latency_cycles,6
+genista_rpc,bench_refill_hold_cycles,236.5
+genista_rpc,bench_refill_lines_per_cycle,0.133
 genista_rpc,bench_shd_accesses_per_cycle,1
+genista_rpc,bench_spill_lines_per_cycle,0.1465
 genista_rpc,bench_trv_accesses_per_cycle,1
-genista_rpc,bench_workload_window_end_ns,16215.2
-genista_rpc,bench_workload_window_start_ns,12579.2
-genista_rpc,cell_area_um2,9358.87
+genista_rpc,bench_workload_window_end_ns,16255.2
+genista_rpc,bench_workload_window_start_ns,12619.2
+genista_rpc,cell_area_um2,9756.53
 genista_rpc,core_area_um2,39400.1
 genista_rpc,die_area_um2,121767
 genista_rpc,excepted_endpoints,316
 genista_rpc,exceptions,28
-genista_rpc,hold_slack_ns,0.012523
+genista_rpc,hold_slack_ns,0.012111
 genista_rpc,max_delays_ns,30.909
 genista_rpc,period_ns,0.909
-genista_rpc,power_mw,288.526
-genista_rpc,setup_slack_ns,0.027394
-genista_rpc,synth_cells,45986
-genista_rpc,timed_endpoints,118497
-genista_rpc,wire_length_um,1.14175e+06
-rpc_bank,bench_lines_per_cycle,0.2375
+genista_rpc,power_mw,81.0204
+genista_rpc,setup_slack_ns,0.020458
+genista_rpc,synth_cells,55265
+genista_rpc,timed_endpoints,137597
+genista_rpc,wire_length_um,1.18037e+06
+rpc_bank,bench_lines_per_cycle,0.2795
+rpc_bank,bench_owed_answers_peak,16
 rpc_bank,bench_read_latency_cycles,6
+rpc_bank,bench_refill_hold_cycles,236.5
+rpc_bank,bench_refill_lines_per_cycle,0.133
 rpc_bank,bench_shd_accesses_per_cycle,1
+rpc_bank,bench_spill_lines_per_cycle,0.1465
 rpc_bank,bench_trv_accesses_per_cycle,1
-rpc_bank,bench_workload_window_end_ns,16215.2
-rpc_bank,bench_workload_window_start_ns,12579.2
-rpc_bank,cell_area_um2,6711.23
+rpc_bank,bench_workload_window_end_ns,16255.2
+rpc_bank,bench_workload_window_start_ns,12619.2
+rpc_bank,cell_area_um2,6709.83
 rpc_bank,core_area_um2,17840.7
 rpc_bank,die_area_um2,18132.3
 rpc_bank,excepted_endpoints,0
 rpc_bank,exceptions,5
-rpc_bank,hold_slack_ns,0.012041
+rpc_bank,hold_slack_ns,0.013296
 rpc_bank,period_ns,0.909
-rpc_bank,power_mw,52.5223
-rpc_bank,setup_slack_ns,0.008828
+rpc_bank,power_mw,52.5561
+rpc_bank,setup_slack_ns,0.00027
 rpc_bank,synth_cells,41494
 rpc_bank,timed_endpoints,61533
-rpc_bank,wire_length_um,583790
+rpc_bank,wire_length_um,576099
