@@ -68,12 +68,12 @@ which the Liberty views assume.
 ===================================  ==============  ==========
 figure, flat over both levels, SS    measured        limit
 ===================================  ==============  ==========
-insertion delay from ``core_clk``    529.2 ps        595 ps
-skew over 38,096 flops               22.4 ps         100 ps
+insertion delay from ``core_clk``    519.5 ps        595 ps
+skew over 40,004 flops               27.4 ps         100 ps
 ===================================  ==============  ==========
 
 The figures come from the project's clock-tree check on the final netlists and the layout's own
-parasitics (run ``checks.final-1``, layout of commit 987bb65 with the RTL of d00ce94). The timing
+parasitics (run ``checks.final-2``, layout of commit ca2543c). The timing
 views include the insertion delay in their clock-to-output and setup arcs, so the core balances
 its tree to the ``core_clk`` pin and not to a latency of its own choosing.
 
