@@ -88,7 +88,7 @@ handoff:
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
-# a release passes SIGNOFF_FLAGS="--release --record"
+# a release passes SIGNOFF_FLAGS=--release, on a record that runs of their own have written
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \

@@ -3,7 +3,8 @@ Layouts of the line-rate RTL
 
 These runs built both levels from the line-rate RTL with the bank's new power grid and the top's
 repair without crosstalk buffering, and decided the top's scan-chain count and the balancing of
-its clock tree. They end at commit ca2543c, which no whole sign-off run has judged yet.
+its clock tree. They end at commit ca2543c, whose layouts the whole runs ``bank.signoff-5`` and
+``top.signoff-4`` passed.
 
 Scan chains
 -----------
@@ -51,14 +52,41 @@ in the working build (``bank.record`` and ``top.record``, excerpt ``runs/excerpt
 Both passed bench, size, placement, routing, power, slack, exceptions and constrained. Setup is
 +0.3 ps in the bank and +20.5 ps at the top, hold +13.3 and +12.1 ps.
 
+Whole runs on the layouts of ca2543c
+------------------------------------
+
+The bank and then the top were run whole, one at a time,
+on the layouts of ca2543c in the working build and the configuration of commit a36f702, which
+changed no RTL, constraint or flow file since ca2543c. Both gave ``SIGNOFF PASS``::
+
+    SIGNOFF PASS rpc_bank: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS genista_rpc: 31 passed; not applicable: frozen, antenna, record
+
+The top ran with ``--record``, because its power in the record had left the banks out. That
+was the only figure that moved (excerpts ``runs/excerpts/bank.signoff-5.txt`` and
+``runs/excerpts/top.signoff-4.txt``).
+
+=========================  ===============  ===============
+figure                     bank.signoff-5   top.signoff-4
+=========================  ===============  ===============
+setup slack, worst         +0.3 ps          +20.5 ps
+hold slack, worst          +13.3 ps         +12.1 ps
+IR drop VDD / VSS          0.221% / 0.214%  1.915% / 1.568%
+limit                      0.25%            2.15%
+power, TT, workload        52.56 mW         291.2 mW
+mutants, all / control     27/30, 19/20     26/30, 16/20
+DRC markers judged         0                0
+=========================  ===============  ===============
+
 What failed or was not run
 --------------------------
 
-* No whole sign-off run and no release run has been made of these layouts, so ``levels``,
-  ``drc``, ``lvs``, ``ir``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``electrical`` and the
-  planted faults have not judged them. CI at commit 9c428fd passed the sources of both levels
-  (lock, design, bench, coverage, mutants).
-* ``top.record`` took the banks' power from an older whole bank run that it could not use for
-  this layout, so its ``power_mw`` of 81.0 mW leaves the banks out, and a whole top run after a
-  whole bank run will differ from the record by more than 2%.
+* These passes are in the working build, not from a clean checkout, so they are not the
+  release. The release run is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout.
+* The top's IR drop on VDD, 1.915%, is the first figure on the line-rate RTL. It is within the
+  limit of 2.15% by 0.24 points.
 * The bank's setup slack of +0.3 ps has no margin.
+* The top's mutant figure, 26 of 30, is exactly the bar of 85%, and 86.7% came from the
+  design's own bench alone. The survivors of both levels are listed in the bench's README.
+* The top's mutant run could not try its survivors for equivalence, because the proof was
+  killed for memory (``yosys exited with -9``), so none of them is shown to be equivalent.

@@ -17,3 +17,5 @@ repair-2,960e385,genista_rpc,final (flow report),18.7,0,12.2,0,0,8362.9,crosstal
 pdn-2,8902d51,rpc_bank,sign-off (bank.signoff-4),0.3,0,13.3,0,0,6709.8,whole run; only rtl failed (reader killed for memory); ir VDD 0.22%; power 52.58 mW; area is standard cells only
 pdn-2,8902d51,genista_rpc,sign-off ir (top.ir-2),,,,,,,banks at 52.58 mW each from bank.signoff-4; ir VDD 1.91% VSS 1.57% against 2.15%
 repair-2,960e385,genista_rpc,sign-off (top.repair-2),28.2,0,12.0,,,,--only timing electrical routing; all 9 checks passed; 1130400 um of wire
+signoff-5,a36f702,rpc_bank,sign-off (bank.signoff-5),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS; whole run on the layout of ca2543c; ir VDD 0.22%; power 52.56 mW; mutants 27/30 and 19/20; area is standard cells only
+signoff-5,a36f702,genista_rpc,sign-off (top.signoff-4),20.5,0,12.1,0,0,9756.5,SIGNOFF PASS with --record; whole run on the layout of ca2543c; ir VDD 1.915% VSS 1.57%; power 291.2 mW; mutants 26/30 and 16/20; area is standard cells only

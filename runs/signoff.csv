@@ -17,7 +17,7 @@ genista_rpc,exceptions,28
 genista_rpc,hold_slack_ns,0.012111
 genista_rpc,max_delays_ns,30.909
 genista_rpc,period_ns,0.909
-genista_rpc,power_mw,81.0204
+genista_rpc,power_mw,291.245
 genista_rpc,setup_slack_ns,0.020458
 genista_rpc,synth_cells,55265
 genista_rpc,timed_endpoints,137597
