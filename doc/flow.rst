@@ -310,9 +310,12 @@ level               run                        setup (ps)  hold (ps)  IR drop   
 ``genista_rpc``     ``top.signoff-3``          +27.4       +12.5      2.07%       see the run records
 ``rpc_bank``        ``bank.signoff-4``         +0.3        +13.3      0.22%       see the run records
 ``genista_rpc``     ``top.ir-2``               not run     not run    1.91%       see the run records
+``rpc_bank``        ``bank.signoff-5``         +0.3        +13.3      0.221%      see the run records
+``genista_rpc``     ``top.signoff-4``          +20.5       +12.1      1.915%      see the run records
 ==================  =========================  ==========  =========  ==========  =====================
 
-Flat timing over both levels' netlists and parasitics gives +11.4 ps of setup and +12.2 ps of
-hold in the worst mode, and ``core_clk`` reaches the 38,096 flops of the design between 507
-and 529 ps after the corner pin, within 22.4 ps (run ``checks.final-1``). The macros' Liberty
+Both levels pass whole sign-off runs on the layouts of commit ca2543c (``bank.signoff-5`` and
+``top.signoff-4``). On those layouts, flat timing over both levels' netlists and parasitics
+gives +10.5 ps of setup and +12.7 ps of hold in the worst mode, and ``core_clk`` reaches every
+register 519.5 ps after the corner pin at SS, with 27.4 ps of skew (run ``checks.final-2``). The macros' Liberty
 is one typical view, so paths that touch them are estimates.

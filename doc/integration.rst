@@ -163,15 +163,13 @@ full-load power. The two levels share it because their drops add.
 =========  ======  ==========================  ==========================  ==================
 level      share   measured ``VDD``            measured ``VSS``            run
 =========  ======  ==========================  ==========================  ==================
-bank       0.25%   0.186% (1.3 mV)             0.202% (1.4 mV)             ``bank.signoff-3``
-top        2.15%   2.073% (14.5 mV)            1.634% (11.4 mV)            ``top.signoff-3``
+bank       0.25%   0.221% (1.55 mV)            0.214% (1.50 mV)            ``bank.signoff-5``
+top        2.15%   1.915% (13.4 mV)            1.568% (11.0 mV)            ``top.signoff-4``
 =========  ======  ==========================  ==========================  ==================
 
-Both runs were judged against the earlier shares of 0.6% and 1.8%, so the top's ``VDD`` failed
-there, and both figures lie within the present shares. The worst points are at the centres of
-``u_bank1`` and ``u_bank3``. The figures assume ideal supplies at the bump sites and the power
-of the testbench's workload as the sign-off computes it, which is 288.5 mW at the top in run
-``top.signoff-3`` and 52.5 mW for each bank in run ``bank.signoff-3``. The drop in the core's
+The worst points are in ``u_bank1``. The figures assume ideal supplies at the bump sites and the
+power of the testbench's workload as the sign-off computes it, which is 291.2 mW at the top in
+run ``top.signoff-4`` and 52.56 mW for each bank in run ``bank.signoff-5``. The drop in the core's
 own grid and in the package comes on top of these shares.
 
 Timing views
