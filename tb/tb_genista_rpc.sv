@@ -1037,7 +1037,8 @@ module tb_genista_rpc;
     drain();
   endtask
 
-  // 32 ACTIVATEs sent together against a slow L2 take one merge entry each
+  // 32 rays ACTIVATEd together from both ports against a slow L2 take one merge entry each, so
+  // every entry answers two waiters of a failed refill
   task automatic refill_errors_every_entry(bit second_beat);
     int rays[$];
     bench_request acts[$];
@@ -1056,6 +1057,7 @@ module tb_genista_rpc;
     foreach (rays[i]) begin
       l2.inject(1'b0, rays[i], 1, i % 2 ? RESP_DECERR : RESP_SLVERR, second_beat, 1'b1);
       acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(rays[i])));
+      acts.push_back(send(1 - i % 2, OP_ACTIVATE, '0, '0, 128'(rays[i])));
     end
     foreach (acts[i]) begin
       wait_done(acts[i], 4000);
@@ -2915,6 +2917,8 @@ module tb_genista_rpc;
   endfunction
 
   task automatic test_slots();
+    bench_request fresh;
+    int kept[$];
     int rays[$];
     int parked[$];
     int spilled[$];
@@ -2935,13 +2939,22 @@ module tb_genista_rpc;
     walk_slots(1'b0, 4);
 
     // first turn of the hand over parked slots
+    // Slots 0 to 63 of every bank stay pinned, so each hand, which starts at slot 0, passes 64
+    // slots without a victim at the start of its second turn.
     fill_slots(1024, 4);
+    kept.delete();
     for (int r = 1024; r < RAYS; r++)
-      q = send(model.port_pins[0][r] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+      if (model.handle_of[r][7:0] < 64)
+        kept.push_back(r);
+      else
+        q = send(model.port_pins[0][r] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[r], '0, '0);
     drain();
     read_every_handle();
     mark = model.spill_order.size();
     set_spilling(1'b1, 8'd255, start);
+
+    // a fresh ray waiting through one whole turn and 64 slots of the next
+    fresh = send(0, OP_ACTIVATE, '0, '0, 128'd0);
     waited = 0;
     collect_victims(mark);
     while ((bank_victims[0].size() == 0 || bank_victims[1].size() == 0 || bank_victims[2].size() == 0 ||
@@ -2954,6 +2967,13 @@ module tb_genista_rpc;
     wait_cycles(200);
     collect_victims(mark);
     check_first_turn(start, "parked slots after use");
+    wait_done(fresh);
+    expect_status(fresh, STATUS_OK, "ACTIVATE of a fresh ray while every hand passed a turn and 64 pinned slots");
+    if (fresh.done && fresh.status == STATUS_OK)
+      q = send(0, OP_RELEASE, fresh.rsp_handle, '0, '0);
+    foreach (kept[i])
+      q = send(model.port_pins[0][kept[i]] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[kept[i]], '0, '0);
+    drain();
 
     // Resident rays are pinned before the refills, so that no refill makes the sweep spill them.
     // The hand then runs over pinned slots with clear reference bits.
@@ -2975,6 +2995,10 @@ module tb_genista_rpc;
     // a refill claims its slot, which sets the reference bit
     for (int r = 1024; r < RAYS; r++)
       unused_since[r] = model.refill_end[r] < start;
+
+    // the kept slots were never candidates, so they keep the reference bit of their claim
+    foreach (kept[i])
+      unused_since[kept[i]] = 1'b0;
 
     // odd slots used, even slots not
     for (int h = 1; h < HANDLES; h += 2) begin
