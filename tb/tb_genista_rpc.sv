@@ -731,6 +731,7 @@ module tb_genista_rpc;
     l2.write_latency_min = 4;
     l2.write_latency_max = 24;
     l2.aw_ready_percent = 100;
+    l2.write_answer_period = 0;
     l2.w_ready_percent = 100;
     l2.ar_ready_percent = 100;
     l2.beat_gap_percent = 0;
@@ -1790,6 +1791,55 @@ module tb_genista_rpc;
     review_merge_table_quiesce();
     review_full_cache();
     review_quiesce_sweep();
+    held_victims();
+  endtask
+
+  // ACTIVATE of every victim held behind a full line buffer
+  // L2 gives one write response in 8 cycles, so once the 64 buffer lines are taken each bank
+  // holds its victim for about 32 cycles until a line frees. After a core reset the hands take
+  // the parked slots in order from slot 0 in their second turn, so the write address of one
+  // victim names the slot that its bank holds next. Its ACTIVATE must wait for the spill and a
+  // refill, or be answered RETRY.
+  task automatic held_victims();
+    int slot_rays[HANDLES];
+    int rays[$];
+    int seen;
+    int quiet;
+    bench_request q;
+    stop_traffic();
+    rsp_mode = '{0, 0};
+    pulse_core_reset(6, 1'b1);
+    cycle_limit = cycle + 24000;
+    wait_open();
+    l2_fast();
+
+    for (int r = 0; r < HANDLES; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    foreach (rays[i]) begin
+      slot_rays[model.handle_of[rays[i]]] = rays[i];
+      q = send(model.port_pins[0][rays[i]] > 0 ? 0 : 1, OP_DEACTIVATE, model.handle_of[rays[i]], '0, '0);
+    end
+    drain();
+
+    l2.write_answer_period = 8;
+    seen = model.spill_order.size();
+    enable_spilling(spill_base, 8'd255);
+    quiet = 0;
+    while (quiet < 600) begin
+      wait_cycles(1);
+      quiet++;
+      while (seen < model.spill_order.size()) begin
+        logic [9:0] handle;
+        handle = model.handle_of[model.spill_order[seen]];
+        if (handle[7:0] != 8'hff)
+          q = send(seen % 2, OP_ACTIVATE, '0, '0, 128'(slot_rays[handle + 1]));
+        seen++;
+        quiet = 0;
+      end
+    end
+    drain();
+    l2_fast();
   endtask
 
   // resets

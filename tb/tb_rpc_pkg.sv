@@ -1111,6 +1111,7 @@ package tb_rpc_pkg;
     int write_latency_min;
     int write_latency_max;
     int aw_ready_percent;
+    int write_answer_period;
     int w_ready_percent;
     int ar_ready_percent;
     int beat_gap_percent;
@@ -1145,6 +1146,7 @@ package tb_rpc_pkg;
       write_latency_min = 10;
       write_latency_max = 40;
       aw_ready_percent = 100;
+      write_answer_period = 0;
       w_ready_percent = 100;
       ar_ready_percent = 100;
       beat_gap_percent = 0;
@@ -1457,7 +1459,11 @@ package tb_rpc_pkg;
 
       if (write_current == null) begin
         int index;
-        index = pick(write_wait);
+        // a period, where set, gives at most one write response in that many cycles
+        if (write_answer_period > 0 && cycle % write_answer_period != 0)
+          index = -1;
+        else
+          index = pick(write_wait);
         out.bvalid = 1'b0;
         if (index >= 0) begin
           write_current = write_wait[index];
