@@ -312,10 +312,14 @@ level               run                        setup (ps)  hold (ps)  IR drop   
 ``genista_rpc``     ``top.ir-2``               not run     not run    1.91%       see the run records
 ``rpc_bank``        ``bank.signoff-5``         +0.3        +13.3      0.221%      see the run records
 ``genista_rpc``     ``top.signoff-4``          +20.5       +12.1      1.915%      see the run records
+``rpc_bank``        ``release-1.0``            +0.3        +13.3      0.221%      see the run records
+``genista_rpc``     ``release-1.0``            +20.5       +12.1      1.915%      see the run records
 ==================  =========================  ==========  =========  ==========  =====================
 
 Both levels pass whole sign-off runs on the layouts of commit ca2543c (``bank.signoff-5`` and
-``top.signoff-4``). On those layouts, flat timing over both levels' netlists and parasitics
-gives +10.5 ps of setup and +12.7 ps of hold in the worst mode, and ``core_clk`` reaches every
-register 519.5 ps after the corner pin at SS, with 27.4 ps of skew (run ``checks.final-2``). The macros' Liberty
+``top.signoff-4``), and the release run ``release-1.0`` rebuilt the same layouts from a clean
+checkout of commit 5c95cbd and passed them with the release bars. There, flat timing over both
+levels' netlists and the sign-off's parasitics gives +8.7 ps of setup and +12.1 ps of hold in
+the worst mode, and ``core_clk`` reaches every register 529.5 ps after the corner pin at SS,
+with 33.4 ps of skew. The macros' Liberty
 is one typical view, so paths that touch them are estimates.

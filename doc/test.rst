@@ -248,7 +248,7 @@ The read data of the macros is not defined in capture, since no scan pattern wri
 Simulation on the final netlists
 --------------------------------
 
-The project's own checks ran on the final netlists of both levels (run ``checks.final-2``, layouts of commit ca2543c built from a clean checkout), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains.
+The project's own checks ran on the final netlists of both levels (run ``release-1.0``, commit 5c95cbd built from a clean checkout), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains.
 
 =============================  =====================================================================
 check                          result

@@ -19,3 +19,5 @@ pdn-2,8902d51,genista_rpc,sign-off ir (top.ir-2),,,,,,,banks at 52.58 mW each fr
 repair-2,960e385,genista_rpc,sign-off (top.repair-2),28.2,0,12.0,,,,--only timing electrical routing; all 9 checks passed; 1130400 um of wire
 signoff-5,a36f702,rpc_bank,sign-off (bank.signoff-5),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS; whole run on the layout of ca2543c; ir VDD 0.22%; power 52.56 mW; mutants 27/30 and 19/20; area is standard cells only
 signoff-5,a36f702,genista_rpc,sign-off (top.signoff-4),20.5,0,12.1,0,0,9756.5,SIGNOFF PASS with --record; whole run on the layout of ca2543c; ir VDD 1.915% VSS 1.57%; power 291.2 mW; mutants 26/30 and 16/20; area is standard cells only
+release-1.0,5c95cbd,rpc_bank,sign-off --release (release-1.0),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS from a clean checkout in one make signoff run; mutants 29/30 and 20/20; area is standard cells only
+release-1.0,5c95cbd,genista_rpc,sign-off --release (release-1.0),20.5,0,12.1,0,0,9756.5,SIGNOFF PASS from a clean checkout in one make signoff run; own checks pass; flat setup +8.7 hold +12.1; insertion 529.5 skew 33.4; area is standard cells only
