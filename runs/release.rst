@@ -15,6 +15,11 @@ also planted the two faults that are kept for a release (a flop moved off the cl
 period cut to 700 ps for flat timing), and both own checks failed on them as expected. The
 record check compared every main figure with ``runs/signoff.csv`` and found all within 2%.
 
+``make handoff`` then ran in the same checkout and wrote the hand-off views of both levels to
+``build/handoff`` (databases, GDS, netlists, SPEF, the SDC of every mode, LEF, Liberty at SS and
+FF, and the scan-chain definitions) in 1.5 minutes from the built layouts. The bank's FF view
+gives 144 ps from clock to ``trv_rsp_valid`` at the smallest load, against 246 ps at SS.
+
 The layouts are the same as those of commit ca2543c that ``bank.signoff-5`` and
 ``top.signoff-4`` passed in the working build. The final DEF and netlist of each level had the
 same SHA-256 in both builds, and every main figure matched the record.
