@@ -66,7 +66,8 @@ What stays weak
 * The top's mutant figure of 26 of 30 is exactly the bar of 85%. The eight survivors of both
   levels and the reason each one remains are listed in the bench's README.
 * The sign-off could not try the top's survivors for equivalence, because that proof was killed
-  for memory (``yosys exited with -9``) with the top's run alone on the machine, so none of them
+  for memory (``yosys exited with -9``) with nothing heavier than a layout drawing beside the
+  top's run, so none of them
   is shown to be equivalent.
 * The macros' Liberty views are typical only, so paths and power through the macros, and the
   IR drop that rests on that power, are estimates.
