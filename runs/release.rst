@@ -67,8 +67,7 @@ What stays weak
   levels and the reason each one remains are listed in the bench's README.
 * The sign-off could not try the top's survivors for equivalence, because that proof was killed
   for memory (``yosys exited with -9``) with nothing heavier than a layout drawing beside the
-  top's run, so none of them
-  is shown to be equivalent.
+  top's run, so none of them is shown to be equivalent.
 * The macros' Liberty views are typical only, so paths and power through the macros, and the
   IR drop that rests on that power, are estimates.
 * The DRC deck ran on a sample of windows (39 of 192 in the bank, 251 of 1,254 at the top), and
