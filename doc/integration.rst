@@ -14,7 +14,7 @@ file                                   contents
 ``LEVEL.gds``                          layout, with the kit's cells and, at the top, the banks merged
 ``LEVEL.v``                            final netlist, without fill cells (the top's holds the banks
                                        as instances of ``rpc_bank``)
-``LEVEL_SS.spef``, ``LEVEL_FF.spef``   parasitics of the final layout
+``LEVEL.spef``                         parasitics of the final layout, for every corner
 ``LEVEL.MODE.sdc``                     the constraints of each mode, as read on the final database,
                                        with every port budget tied to a register clock pin at the
                                        mean clock arrival (``-reference_pin``)
@@ -23,9 +23,14 @@ file                                   contents
 ``LEVEL.scandef``                      scan chains in the SCANCHAINS form of DEF
 =====================================  ===============================================================
 
-``LEVEL`` is ``genista_rpc`` or ``rpc_bank``. The kit has one set of extraction rules, so the
-SPEF files of the two corners hold the same extraction. The core needs only the top's views.
-The bank's are for the top's own timing and for flat analysis.
+``LEVEL`` is ``genista_rpc`` or ``rpc_bank``. The core needs only the top's views. The bank's
+are for the top's own timing and for flat analysis.
+
+The ASAP7 kit gives one set of wire resistance and capacitance values and no RC corners. Its
+extraction rules for OpenRCX hold a single model, and its per-layer RC table for wire estimates
+is likewise a single set. The kit's SS, TT and FF corners differ only in their cell libraries.
+Each level therefore has one SPEF, which is read with the Liberty view of every corner, and the
+wires have the same resistance and capacitance at SS and at FF.
 
 Outline and pins
 ----------------

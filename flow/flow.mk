@@ -209,9 +209,8 @@ views: final abstract $(MODE_SDCS)
 	cp $(OUT)/$(DESIGN).scandef $(HANDOFF)/$(DESIGN).scandef
 	cp $(ABSTRACT)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
 	cp $(ABSTRACT)/$(DESIGN)_SS.lib $(ABSTRACT)/$(DESIGN)_FF.lib $(HANDOFF)/
-# the kit has one set of extraction rules, so the slow and the fast parasitics are one extraction
-	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN)_SS.spef
-	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN)_FF.spef
+# one SPEF for every corner, because the kit's extraction rules hold a single set of RC values
+	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
 $(HANDOFF)/$(DESIGN).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $(SDC_BODY) flow/mode_sdc.tcl
 	mkdir -p $(HANDOFF)
 	$(call layout,sdc_$*,STAGE_IN=$(OUT)/final.odb SDC_LAYOUT=constraints/$(DESIGN).$*.sdc SDC_OUT=$@ $(TREE_ENV),flow/mode_sdc.tcl)
