@@ -323,3 +323,12 @@ levels' netlists and the sign-off's parasitics gives +8.7 ps of setup and +12.1 
 the worst mode, and ``core_clk`` reaches every register 529.5 ps after the corner pin at SS,
 with 33.4 ps of skew. The macros' Liberty
 is one typical view, so paths that touch them are estimates.
+
+Pictures
+--------
+
+``make image LEVEL=<level>`` draws the placed and the routed level into ``doc/images/`` with
+OpenROAD, from ``7_place.def`` and ``final.def``. The top is drawn at 0.45 um a pixel and the
+bank at 0.25 um. The placed picture shades the placement density of cells and macros together in
+5 um bins, with its scale beside the top right corner. A macro therefore reads as full, and a bin
+with nothing placed in it is left black.

@@ -216,13 +216,17 @@ $(HANDOFF)/$(DESIGN).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $(SDC_B
 	mkdir -p $(HANDOFF)
 	$(call layout,sdc_$*,STAGE_IN=$(OUT)/final.odb SDC_LAYOUT=constraints/$(DESIGN).$*.sdc SDC_OUT=$@ $(TREE_ENV),flow/mode_sdc.tcl)
 
-# pictures of the placed and the routed level
-image: doc/images/$(LEVEL)_placed.png doc/images/$(LEVEL)_routed.png
+# pictures of the placed and the routed level; the placed one shades placement density in square
+# bins, and may be written under another name to keep a release's placement
+PLACED_IMAGE ?= doc/images/$(LEVEL)_placed.png
+DENSITY_BIN = 5
+image: $(PLACED_IMAGE) doc/images/$(LEVEL)_routed.png
 $(OUT)/image.inputs: $(OUT)/7_place.odb FORCE
-	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION)
-doc/images/$(LEVEL)_placed.png: $(OUT)/image.inputs
-	mkdir -p doc/images
-	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
+	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION) $(DENSITY_BIN)
+$(PLACED_IMAGE): $(OUT)/image.inputs
+	mkdir -p $(@D)
+	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) DENSITY_BIN=$(DENSITY_BIN) \
+	  $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
 # the top is drawn coarser, to keep its pictures small
 IMAGE_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)
 $(OUT)/image_routed.inputs: $(OUT)/final.def FORCE

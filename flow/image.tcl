@@ -5,7 +5,29 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 }
 read_def $env(STAGE_IN)
 
-save_image -resolution $env(RESOLUTION) \
+set arguments [list -resolution $env(RESOLUTION) \
     -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $env(IMAGE)
+    -display_option {Nets/Ground false}]
+
+# placement density of cells and macros together, for the placed level
+if {[info exists env(DENSITY_BIN)]} {
+    gui::set_heatmap Placement GridX $env(DENSITY_BIN)
+    gui::set_heatmap Placement GridY $env(DENSITY_BIN)
+    gui::set_heatmap Placement Alpha 190
+    gui::set_heatmap Placement ShowLegend 1
+    lappend arguments -display_option {{Heat Maps/Placement Density} true}
+
+    # the legend is drawn over the top right corner, about 110 pixels wide, so the picture is
+    # widened to the east to keep it off the layout
+    set box [[ord::get_db_block] getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    set margin [expr {0.04 * max($x1 - $x0, $y1 - $y0)}]
+    set legend [expr {110 * $env(RESOLUTION)}]
+    lappend arguments -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin + $legend}] [expr {$y1 + $margin}]]
+}
+
+save_image {*}$arguments $env(IMAGE)
