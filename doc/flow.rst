@@ -332,3 +332,10 @@ OpenROAD, from ``7_place.def`` and ``final.def``. The top is drawn at 0.45 um a 
 bank at 0.25 um. The placed picture shades the placement density of cells and macros together in
 5 um bins, with its scale beside the top right corner. A macro therefore reads as full, and a bin
 with nothing placed in it is left black.
+
+``genista_rpc_placed_1.0.png`` holds the top's placement of release 1.0 and stays beside
+``genista_rpc_placed.png`` when a later release draws that one again, for comparison. It is made
+by ``make image LEVEL=genista_rpc PLACED_IMAGE=doc/images/genista_rpc_placed_1.0.png`` from the
+release's layouts. In it the cells fill the middle of the spine around the ray table and the
+line buffer and run along its north edge to the east end, while the west end and the south of
+the east end are nearly empty.
