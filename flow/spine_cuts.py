@@ -10,8 +10,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from check_floorplan import placed_box, read_def, read_lef  # noqa: E402
 
 # the banks close M1 to M6 and a spine macro M1 to M4, so east-west nets cross a cut of the spine
-# on M2, M4 and M6, and over a macro on M6 alone; M2 counts at half for the cells' own wiring
-PITCH_UM = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
+# on M2, M4 and M6, and over a macro on M6 alone; M2 counts at half for the cells' own wiring, with
+# the seven tracks of a 270 nm row that the specification counts
+PITCH_UM = {"M2": 0.27 / 7, "M4": 0.048, "M6": 0.064}
 M2_SHARE = 0.5
 M6_SUPPLY_SHARE = 2 * (0.288 + 0.096) / 5.4
 TARGET = 0.70
