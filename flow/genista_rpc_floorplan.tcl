@@ -27,7 +27,7 @@ proc instances_of {block master} {
 
 # outline
 # the banks stand in a 2x2 array at the corners of the core, with the plain channel between the
-# columns and the spine between the rows, and every size follows from the bank's abstract
+# columns and the spine between the rows, and the outline follows from the bank's abstract
 set bank_master [$db findMaster rpc_bank]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
@@ -61,7 +61,6 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3} x [list $west $east $west $east] 
 set spine_bottom [expr {$south + $bank_height}]
 set spine_top $north
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set centre [expr {$die_x / 2}]
 
 # rows only in the spine, since the banks cover the rest and the channel between them stays plain
 foreach row [$block getRows] {
@@ -73,7 +72,8 @@ foreach row [$block getRows] {
 
 # line buffer
 # the two halves of the line buffer (the low half holds beat 0) face each other across the spill
-# engine at the centre of the spine, where the four banks' spill and refill pins converge
+# engine near the east end of the spine, where the AXI nets and the east banks' shader pins end,
+# so that the busiest cuts at the centre run through open rows
 set line_buffer [instances_of $block fakeram7_64x256]
 set line_buffer [concat [lsearch -all -inline $line_buffer *low*] [lsearch -all -inline $line_buffer *high*]]
 if {[llength $line_buffer] != 2} {
@@ -83,17 +83,18 @@ set lb_master [$db findMaster fakeram7_64x256]
 set lb_width [microns [$lb_master getWidth]]
 set lb_height [microns [$lb_master getHeight]]
 set column $env(LINE_BUFFER_COLUMN)
+set lb_centre $env(LINE_BUFFER_X)
 set lb_y [on_grid [expr {$spine_middle - $lb_height / 2}] 0.048]
-set lb_west [expr {$centre - $column / 2 - $lb_width}]
-set lb_east [expr {$centre + $column / 2}]
+set lb_west [expr {$lb_centre - $column / 2 - $lb_width}]
+set lb_east [expr {$lb_centre + $column / 2}]
 foreach name $line_buffer x [list $lb_west $lb_east] orientation {MY R0} {
     place_macro -macro_name $name -location [list $x $lb_y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
 }
 
 # ray table
-# the four ray table macros stand west of the line buffer in two columns that face the
-# activation unit's logic between them
+# the four ray table macros stand near the west end in two columns that face the activation
+# unit's logic between them
 set ray_table [instances_of $block fakeregfile_128x64]
 if {[llength $ray_table] != 4} {
     error "expected four ray table macros, found $ray_table"
@@ -102,13 +103,23 @@ set rt_master [$db findMaster fakeregfile_128x64]
 set rt_width [microns [$rt_master getWidth]]
 set rt_height [microns [$rt_master getHeight]]
 set rt_column $env(RAY_TABLE_COLUMN)
-set rt_east [expr {$lb_west - $env(RAY_TABLE_GAP)}]
-set rt_x [list [expr {$rt_east - 2 * $rt_width - $rt_column}] [expr {$rt_east - $rt_width}]]
+set rt_west $env(RAY_TABLE_X)
+set rt_x [list $rt_west [expr {$rt_west + $rt_width + $rt_column}]]
 set rt_y [list [on_grid [expr {$spine_middle + $halo / 2}] 0.048] [on_grid [expr {$spine_middle - $halo / 2 - $rt_height}] 0.048]]
 foreach name $ray_table x [list {*}$rt_x {*}$rt_x] y [list [lindex $rt_y 0] [lindex $rt_y 0] [lindex $rt_y 1] [lindex $rt_y 1]] \
         orientation {MY R0 MY R0} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     [$block findInst $name] setPlacementStatus FIRM
+}
+
+# the spine macros are placed by absolute settings, so they must stay in the spine with their halo
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rpc_bank"} continue
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] - $halo < $margin || [microns [$box xMax]] + $halo > $margin + $core_width
+            || [microns [$box yMin]] - $halo < $spine_bottom || [microns [$box yMax]] + $halo > $spine_top} {
+        error "[$inst getName] and its halo leave the spine"
+    }
 }
 
 # pins
