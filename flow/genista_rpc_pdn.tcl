@@ -12,7 +12,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+# the M5 straps end on the last M6 strap under the north banks, so that strap keeps 0.44 um from
+# their edge, where the wires into the banks' M5 pins turn
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.23
 # the M7 straps feed the banks' M6 straps at every crossing, so they stand at half the pitch of
 # M6, and M8 and M9, which carry nothing else, take most of a pitch twice M7's
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 2.7 -offset 1.0
