@@ -56,8 +56,10 @@ SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) SCAN_EXCLUDE="$(SCAN_EXCLUDE)"
 
 # placement
 PLACE_DENSITY = 0.62
-PLACE_SETTINGS = $(PLACE_DENSITY)
-PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY)
+# the buffers of the south pins stand at the spine straight across from them, over u_bank2
+EDGE_BUFFER_SIDES = south
+PLACE_SETTINGS = $(PLACE_DENSITY) sides=$(EDGE_BUFFER_SIDES)
+PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY) EDGE_BUFFER_SIDES="$(EDGE_BUFFER_SIDES)"
 
 # clock: the trunk and branch buffers, their spacing in um, the skew bound of the register tree
 # and the tolerance to which its mean arrival meets the banks', both in ps

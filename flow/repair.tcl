@@ -31,6 +31,50 @@ foreach term [$block getBTerms] {
         }
     }
 }
+
+# the pins on these die edges lie over a block, where no buffer can stand, so each of their buffers
+# stands at the nearest row straight across from its pin; drawn toward its load, a buffer there
+# lengthened the wire over the block until its input slew broke the limit
+set edge_buffers {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$term getBPins]] == 0} {
+        continue
+    }
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set die [$block getDieArea]
+    set gaps [dict create south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    if {$edge ni $env(EDGE_BUFFER_SIDES)} {
+        continue
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [$box yMin]]
+        }
+    }
+    if {$best eq ""} {
+        error "no row across from the pin [$term getName]"
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setLocation $x [lindex $best 1]
+            $inst setPlacementStatus PLACED
+            lappend edge_buffers $inst
+        }
+    }
+}
+puts "[llength $edge_buffers] port buffers placed across from their pins on: $env(EDGE_BUFFER_SIDES)"
 repair_design
 
 # setup at the slow corner with ideal clocks, while hold waits for the clock tree
@@ -38,6 +82,9 @@ repair_timing -setup
 
 # legal places for the new cells and the lockup latches
 detailed_placement
+foreach inst $edge_buffers {
+    $inst setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 
