@@ -250,3 +250,63 @@ The top's sign-off on the frozen RTL missed the line rate (0.2375 lines a cycle 
      - minor
      - The claim is removed. L2's port must be reset with ``core_rst_n`` or only after ``quiesce_ack``, as the Integration chapter states.
      - None. No assertion checks that every write response follows its own AW and W.
+
+Smaller top outline
+-------------------
+
+Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and the limits unchanged. R20 to R22 come from the review of the plan's change. F1 to F6 come from a review of the floorplan change itself, made before its first detailed route by a reviewer who had only the requirements, the specification and the change. The runs are recorded in ``runs/outline.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R20
+     - A 99 um spine with the line-buffer halves turned in place: the cut at x = 170 um still carries 2,977 nets (the east banks' spill buses, the AXI data, the crossbars) against 3,614 tracks, 82%, and the turned halves' 521 pins then cross every cut from x = 169 to 216 um. Meeting 70% there needs a 112.4 um spine and a 116,280 um2 die.
+     - serious
+     - The halves move with the spill engine to the east end, where the AXI nets and the east banks' shader pins end. Turning them in place was dropped.
+     - ``outline-3``: on the placed top the cuts through the halves use 56.6% and 50.2% of their tracks and the centre 54.4%, and global routing ends with no overflow.
+   * - R21
+     - The floorplan script placed the ray table from the line buffer's position. With the halves moved east the column pair would land at x = 171 to 199 um, where every cut carries more than the 1,705 nets that a pair leaves room for at 99 um.
+     - minor
+     - The ray table has its own setting (``RAY_TABLE_X``) and stays at x = 62.19 to 89.71 um.
+     - ``outline-3``: the cut through the ray table's east column is the worst of the spine, 1,771 nets on 69.2% of its tracks.
+   * - R22
+     - A die under about 350 um tall loses a bump row (42 bumps become 36, and the VDD feed points 315 become 270). Scaled by current per bump, the top's drop goes from 1.915% to about 2.23% against 2.15%.
+     - serious
+     - The target is 113,000 um2, a die of 350.19 um with seven bump rows, and the drop was run on the trial outline before the outline was fixed.
+     - ``top.signoff-5`` on the trial outline: VDD 1.719% and VSS 1.511% against 2.15%, with the banks at their signed-off power.
+   * - F1
+     - The change's own note put the eastern half 11.9 um from the core's east edge. It ends at x = 298.55 um, 20 um from the edge, so the AXI strip is wider than stated.
+     - minor
+     - The flow notes give the chosen position: with the column at x = 247.2 um (``LINE_BUFFER_X``) the eastern half ends 30 um from the core's east edge.
+     - None needed.
+   * - F2
+     - The cut counter sampled every 5 um and took M2 at 7.5 tracks a row. At x = 89.6 um, inside the ray table's east column, the count with the specification's seven tracks a row is 66.7 to 68.4%, not the 65.4% reported at x = 85 um, and the margin to 70% is 1 to 2 um of spine.
+     - minor
+     - ``flow/spine_cuts.py`` counts M2 at seven tracks a row, and the cuts are counted every 0.25 um. The spine stays at 102.33 um.
+     - ``outline-3``: 69.2% at x = 89.5 um.
+   * - F3
+     - The bump grid holds seven rows only by 0.19 um: one row less of spine (102.06 um) gives a 349.92 um die and six rows, and the drop of R22.
+     - minor
+     - None in the flow. The spine is a fixed setting, and the outline of 350.19 um is stated with its reason in the flow notes.
+     - ``top.signoff-5``: the drop with seven rows, as for R22.
+   * - F4
+     - The floorplan script kept an unused centre, its comment still said that every size follows from the bank, and with absolute positions nothing kept a spine macro inside the spine: a bank narrower than 142.3 um would put the eastern half's halo past the core's edge.
+     - minor
+     - The unused value and the comment are corrected, and the floorplan stops when a spine macro and its halo leave the spine.
+     - Seen to stop with the line buffer at x = 275.65 um: "u_control.u_engine.u_lines.u_high.u_macro and its halo leave the spine".
+   * - F5
+     - The specification still placed the line buffer at the centre of the spine and gave the old outline. The west banks' spill and refill pins are now 228.6 um from the line buffer's column, against 146.3 um before.
+     - minor
+     - The specification's floorplan and outline paragraphs describe the new outline.
+     - Flat timing and the sign-off's slack on the longer buses: ``checks.outline-3`` and ``top.timing-6``.
+   * - F6
+     - The change's note gave no clock-tree or hold figures, though the tree is built before global routing, and a trial at x = 265.2 um showed -8.5 ps of hold at global route before repair.
+     - minor
+     - The record gives insertion, skew and hold, and the hold of the shift mode at FF, for the chosen outline.
+     - ``checks.outline-3`` (insertion 548.1 ps, skew 22.8 ps, flat hold +12.2 ps) and ``top.timing-6`` (hold in the shift mode at FF +12.4 ps).

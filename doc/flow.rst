@@ -118,47 +118,57 @@ Top floorplan
 
 The banks stand in a 2x2 array at the corners of the core: ``u_bank0`` and ``u_bank1`` as
 drawn in the north row, ``u_bank2`` and ``u_bank3`` mirrored about the horizontal axis in the
-south row, so that every bank's pin edge faces the spine. The columns are 11.99 um apart, and
+south row, so that every bank's pin edge faces the spine. The columns are 11.75 um apart, and
 the channel between them has no rows. The die extends 4.05 um beyond the core on every side.
 
 The spine's height is set by the nets that cross each vertical cut of it. The banks close M1 to
 M6, so every net that runs east or west does so in the spine on M2, M4 and M6. Over a spine
-macro, whose obstructions cover M1 to M4, only M6 is left. M2 counts at half its tracks for the
-cells' own wiring, and M6 loses 14% to its supply straps. ``flow/spine_cuts.py`` counts the
-nets of a placed top that cross cuts 10 um apart, against the tracks there:
+macro, whose obstructions cover M1 to M4, only M6 is left. M2 counts at half of its seven tracks
+a row for the cells' own wiring, and M6 loses 14% to its supply straps. ``flow/spine_cuts.py``
+counts the nets of a placed top that cross each cut, against the tracks there, and the spine
+must keep every cut at 70% or less. Cuts 0.25 um apart, on the placed top of release 1.0 and of
+the smaller outline (run ``outline-3``):
 
-=========================================  ======  =======  =====
-cut                                        nets    tracks   use
-=========================================  ======  =======  =====
-x = 85 um, ray table                       1,339   3,904    34%
-x = 140 um, western line buffer half       2,461   4,612    53%
-x = 165 um, between the halves             3,157   6,237    51%
-x = 170 um, eastern line buffer half       2,977   4,612    65%
-x = 250 um                                 1,763   6,237    28%
-=========================================  ======  =======  =====
+===========================================  ====================  ====================
+cut                                          release 1.0           smaller outline
+===========================================  ====================  ====================
+x = 89.5 um, ray table's east column         1,763 nets, 45.8%     1,771 nets, 69.2%
+x = 140 um                                   2,357 nets, 52.0%     2,331 nets, 48.3%
+x = 167.8 to 170 um, centre                  3,146 nets, 69.4%     2,626 nets, 54.4%
+x = 206 um, western line-buffer half         2,612 nets, 42.7%     1,837 nets, 56.6%
+x = 255.5 um, eastern line-buffer half       1,763 nets, 28.8%     1,630 nets, 50.2%
+worst cut                                    69.4% at x = 170 um   69.2% at x = 89.5 um
+===========================================  ====================  ====================
 
-The first count was made on a top placed with a spine of 85 um, the estimate of the
-specification's floorplan, which counted one spill bus for each bank and the broadcast refill
-bus but not the crossbars. Its worst cut ran through the eastern half of the line buffer, where
-both ports' traffic to the far banks, the refill bus and the AXI data meet, with 3,149 nets on
-138% of the tracks, and it asked for 133.6 um of spine at 70%. The spine was set to 129.6 um
-(480 rows). Placed on it, the top's nets spread along the cut less, and the counts of later
-RTL asked for 113 to 123 um. The worst cut now uses 65% of its tracks and asks for 122.3 um.
+The spine of release 1.0 was 129.6 um. Its worst cuts ran through the two line-buffer halves at
+the centre, where both ports' traffic to the far banks, the refill bus and the AXI data meet, and
+each half took M2 and M4 out of 46.8 um of those cuts. The halves now stand with the spill
+engine at the east end, where the AXI nets and the east banks' shader pins end, so fewer nets
+cross them, and the centre's cuts run through open rows. The worst cut is now the ray table's
+east column, whose pair of macros leaves 32 um of the spine open for M2 and M4. Turning the
+halves in place was not taken, because the cut at x = 170 um keeps its nets whichever way a
+half stands.
 
 =========================  ============================
 item                       size (um)
 =========================  ============================
 bank                       151.25 x 119.88
-core                       314.50 x 369.36
-die                        322.60 x 377.46 (0.122 mm2)
-vertical channel           11.99
-spine                      314.50 x 129.60
+core                       314.50 x 342.09
+die                        322.60 x 350.19 (112,970 um2)
+vertical channel           11.75
+spine                      314.50 x 102.33 (379 rows)
 =========================  ============================
 
+The die width follows from the two banks and the channel. The die's height keeps seven rows of
+the 50 um bump grid: below 350 um a row is lost, and the drop rises by about a sixth.
+
 The two halves of the line buffer (``fakeram7_64x256``, the low half holding beat 0) face each
-other across a 16.2 um column at the centre of the spine, where the four banks' spill and refill
-pins converge. The four ray table macros (``fakeregfile_128x64``) stand 30.2 um west of it in
-two columns of two that face a 10.8 um column for the activation unit.
+other across a 16.2 um column for the spill engine, centred at x = 247.2 um
+(``LINE_BUFFER_X``), and the eastern half ends 30 um from the core's east edge, which leaves a
+strip for the AXI registers under the AXI pins. The four ray table macros
+(``fakeregfile_128x64``) stand in two columns of two from x = 62.19 um (``RAY_TABLE_X``), facing
+a 10.8 um column for the activation unit. The floorplan stops if a spine macro and its halo
+leave the spine.
 
 Pins
 ----

@@ -35,7 +35,7 @@ wires have the same resistance and capacitance at SS and at FF.
 Outline and pins
 ----------------
 
-The block is 322.596 um wide and 377.460 um high (121,767 um2). Its signal wires use M1 to M7,
+The block is 322.596 um wide and 350.190 um high (112,970 um2). Its signal wires use M1 to M7,
 and M8 and M9 carry only the supplies. The LEF therefore blocks every layer from M1 to M9 over
 the whole outline, and the core routes no wire across the block.
 

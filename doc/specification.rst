@@ -285,7 +285,7 @@ The top is a rectangle with the four banks in a 2x2 array. The top's logic lies 
     +------------------------------+--+------------------------------+
      southwest corner: core_clk, core_rst_n, quiesce, TAP and scan pins
 
-The north row is placed as drawn and the south row mirrored about the horizontal axis. The port registers of ``trv_`` and ``shd_`` sit at the spine's north edge under their pins, because the wires from the north edge cross the banks on M7, where no buffer can stand. The AXI pins are on M4 and M6 at the east end of the spine with the AXI registers beside them. The bank's clock pin sits at the middle of its pin edge and its spill and refill pins near the middle, so that the four 256-bit buses converge on the line buffer at the centre of the spine.
+The north row is placed as drawn and the south row mirrored about the horizontal axis. The port registers of ``trv_`` and ``shd_`` sit at the spine's north edge under their pins, because the wires from the north edge cross the banks on M7, where no buffer can stand. The AXI pins are on M4 and M6 at the east end of the spine with the AXI registers beside them. The bank's clock pin sits at the middle of its pin edge and its spill and refill pins near the middle. The line buffer and the spill engine stand at the east end of the spine, beside the AXI registers, where the AXI nets and the east banks' shader pins end, so that the busiest cuts at the centre of the spine run through open rows. The ray table stands near the west end.
 
 Bank
 ~~~~
@@ -359,7 +359,7 @@ spine               288 x 86 um, with the ray table register files             2
 
 The spine's size is set by its wires, not its cells, so its standard-cell utilization stays low.
 
-The outline was set again at RTL freeze from the first routed levels. The bank is 150.2 x 118.8 um of core (die 18,132 um2) at 55.4% utilization, and the top is about 322.6 x 377.5 um (121,767 um2) with a 129.6 um spine, which the nets across the line-buffer cut set. The specification's outline goals hold the die at no more than 18,500 um2 for the bank (its outline at 54%) and 123,500 um2 for the top.
+The outline was set again at RTL freeze from the first routed levels. The bank is 150.2 x 118.8 um of core (die 18,132 um2) at 55.4% utilization, and the top is about 322.6 x 377.5 um (121,767 um2) with a 129.6 um spine, which the nets across the line-buffer cut set. The specification's outline goals hold the die at no more than 18,500 um2 for the bank (its outline at 54%) and 123,500 um2 for the top. Release 1.1 keeps the RTL, the bank and every limit, and makes the top's die 113,000 um2 or less by moving the line buffer and the spill engine to the east end: the top is 322.6 x 350.19 um (112,970 um2) with a 102.33 um spine, the least height that keeps seven rows of the 50 um bump grid.
 
 Layers
 ~~~~~~

@@ -21,3 +21,8 @@ signoff-5,a36f702,rpc_bank,sign-off (bank.signoff-5),0.3,0,13.3,0,0,6709.8,SIGNO
 signoff-5,a36f702,genista_rpc,sign-off (top.signoff-4),20.5,0,12.1,0,0,9756.5,SIGNOFF PASS with --record; whole run on the layout of ca2543c; ir VDD 1.915% VSS 1.57%; power 291.2 mW; mutants 26/30 and 16/20; area is standard cells only
 release-1.0,5c95cbd,rpc_bank,sign-off --release (release-1.0),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS from a clean checkout in one make signoff run; mutants 29/30 and 20/20; area is standard cells only
 release-1.0,5c95cbd,genista_rpc,sign-off --release (release-1.0),20.5,0,12.1,0,0,9756.5,SIGNOFF PASS from a clean checkout in one make signoff run; own checks pass; flat setup +8.7 hold +12.1; insertion 529.5 skew 33.4; area is standard cells only
+outline-1,ce3de84,genista_rpc,global route,18.1,0,10.4,0,,86606,LINE_BUFFER_X 247.2 of three positions (257.2 +10.7 and 265.2 +13.2); spine 102.33 um; detailed route later left 340 M5 violations at the north banks' edge
+outline-2,ef352d3,genista_rpc,final (flow report),25.0,0,12.3,0,0,86787,M6 straps at offset 0.23; 0 router violations; 257.2 gave +14.5
+outline-2,ef352d3,genista_rpc,sign-off (top.signoff-5),28.8,0,12.2,0,0,9896.8,whole run with --record; only electrical failed (scan_in[25] buffer input slew 0.3257 ns); ir VDD 1.719% VSS 1.511%; area is standard cells only
+outline-2,ef352d3,rpc_bank,sign-off (bank.signoff-6),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS in the working build (lock not applicable); bank unchanged; area is standard cells only
+outline-3,55fee86,genista_rpc,sign-off slack electrical placement (top.timing-6),21.3,0,12.4,0,,9801.9,south pins' buffers above their pins; worst slew 0.31 ns; area is standard cells only

@@ -9,19 +9,19 @@ genista_rpc,bench_spill_lines_per_cycle,0.1465
 genista_rpc,bench_trv_accesses_per_cycle,1
 genista_rpc,bench_workload_window_end_ns,16255.2
 genista_rpc,bench_workload_window_start_ns,12619.2
-genista_rpc,cell_area_um2,9756.53
-genista_rpc,core_area_um2,39400.1
-genista_rpc,die_area_um2,121767
+genista_rpc,cell_area_um2,9801.94
+genista_rpc,core_area_um2,30823.8
+genista_rpc,die_area_um2,112970
 genista_rpc,excepted_endpoints,316
 genista_rpc,exceptions,28
-genista_rpc,hold_slack_ns,0.012111
+genista_rpc,hold_slack_ns,0.012392
 genista_rpc,max_delays_ns,30.909
 genista_rpc,period_ns,0.909
-genista_rpc,power_mw,291.245
-genista_rpc,setup_slack_ns,0.020458
+genista_rpc,power_mw,291.214
+genista_rpc,setup_slack_ns,0.021304
 genista_rpc,synth_cells,55265
 genista_rpc,timed_endpoints,137597
-genista_rpc,wire_length_um,1.18037e+06
+genista_rpc,wire_length_um,1.07607e+06
 rpc_bank,bench_lines_per_cycle,0.2795
 rpc_bank,bench_owed_answers_peak,16
 rpc_bank,bench_read_latency_cycles,6
