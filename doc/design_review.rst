@@ -279,7 +279,7 @@ Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and t
      - A die under about 350 um tall loses a bump row (42 bumps become 36, and the VDD feed points 315 become 270). Scaled by current per bump, the top's drop goes from 1.915% to about 2.23% against 2.15%.
      - serious
      - The target is 113,000 um2, a die of 350.19 um with seven bump rows, and the drop was run on the trial outline before the outline was fixed.
-     - ``top.signoff-5`` on the trial outline: VDD 1.719% and VSS 1.511% against 2.15%, with the banks at their signed-off power.
+     - ``top.signoff-5`` on the trial outline: VDD 1.719% and VSS 1.511% against 2.15%, with the banks at their signed-off power. ``release-1.1``: 1.718% and 1.511%.
    * - F1
      - The change's own note put the eastern half 11.9 um from the core's east edge. It ends at x = 298.55 um, 20 um from the edge, so the AXI strip is wider than stated.
      - minor

@@ -324,14 +324,18 @@ level               run                        setup (ps)  hold (ps)  IR drop   
 ``genista_rpc``     ``top.signoff-4``          +20.5       +12.1      1.915%      see the run records
 ``rpc_bank``        ``release-1.0``            +0.3        +13.3      0.221%      see the run records
 ``genista_rpc``     ``release-1.0``            +20.5       +12.1      1.915%      see the run records
+``rpc_bank``        ``bank.signoff-6``         +0.3        +13.3      0.221%      see the run records
+``genista_rpc``     ``top.signoff-5``          +28.8       +12.2      1.719%      electrical failed
+``genista_rpc``     ``top.timing-6``           +21.3       +12.4      not run     see the run records
+``rpc_bank``        ``release-1.1``            +0.3        +13.3      0.221%      see the run records
+``genista_rpc``     ``release-1.1``            +21.3       +12.4      1.718%      see the run records
 ==================  =========================  ==========  =========  ==========  =====================
 
-Both levels pass whole sign-off runs on the layouts of commit ca2543c (``bank.signoff-5`` and
-``top.signoff-4``), and the release run ``release-1.0`` rebuilt the same layouts from a clean
-checkout of commit 5c95cbd and passed them with the release bars. There, flat timing over both
-levels' netlists and the sign-off's parasitics gives +8.7 ps of setup and +12.1 ps of hold in
-the worst mode, and ``core_clk`` reaches every register 529.5 ps after the corner pin at SS,
-with 33.4 ps of skew. The macros' Liberty
+The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
+``release-1.1`` rebuilt the smaller outline from a clean checkout of commit 3499f4e and passed it
+with the same bars. There, flat timing over both levels' netlists and the sign-off's parasitics
+gives +3.2 ps of setup and +12.4 ps of hold in the worst mode, and ``core_clk`` reaches every
+register 549.0 ps after the corner pin at SS, with 30.4 ps of skew. The macros' Liberty
 is one typical view, so paths that touch them are estimates.
 
 Pictures

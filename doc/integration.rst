@@ -73,12 +73,12 @@ which the Liberty views assume.
 ===================================  ==============  ==========
 figure, flat over both levels, SS    measured        limit
 ===================================  ==============  ==========
-insertion delay from ``core_clk``    529.5 ps        595 ps
-skew over 40,004 flops               33.4 ps         100 ps
+insertion delay from ``core_clk``    549.0 ps        595 ps
+skew over 40,004 flops               30.4 ps         100 ps
 ===================================  ==============  ==========
 
 The figures come from the project's clock-tree check on the final netlists and the sign-off's
-extracted parasitics (run ``release-1.0``, commit 5c95cbd). The timing
+extracted parasitics (run ``release-1.1``, commit 3499f4e). The timing
 views include the insertion delay in their clock-to-output and setup arcs, so the core balances
 its tree to the ``core_clk`` pin and not to a latency of its own choosing.
 
@@ -168,13 +168,13 @@ full-load power. The two levels share it because their drops add.
 =========  ======  ==========================  ==========================  ==================
 level      share   measured ``VDD``            measured ``VSS``            run
 =========  ======  ==========================  ==========================  ==================
-bank       0.25%   0.221% (1.55 mV)            0.214% (1.50 mV)            ``release-1.0``
-top        2.15%   1.915% (13.4 mV)            1.568% (11.0 mV)            ``release-1.0``
+bank       0.25%   0.221% (1.55 mV)            0.214% (1.50 mV)            ``release-1.1``
+top        2.15%   1.718% (12.0 mV)            1.511% (10.6 mV)            ``release-1.1``
 =========  ======  ==========================  ==========================  ==================
 
 The worst points are in ``u_bank1``. The figures assume ideal supplies at the bump sites and the
-power of the testbench's workload as the sign-off computes it, which is 291.2 mW at the top in
-run ``release-1.0`` and 52.56 mW for each bank in the same run. The drop in the core's
+power of the testbench's workload as the sign-off computes it, which is 291.0 mW at the top in
+run ``release-1.1`` and 52.56 mW for each bank in the same run. The drop in the core's
 own grid and in the package comes on top of these shares.
 
 Timing views

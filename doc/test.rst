@@ -243,19 +243,19 @@ The constraints give the tester 40% of the 10 ns period on each side. ``scan_in`
 #. Capture: set ``scan_en`` to 0, give one rising edge of ``core_clk``, and set ``scan_en`` back to 1 for the next cycle.
 #. Unload and load: 445 shift cycles, reading each ``scan_out`` while the next pattern goes in.
 
-The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 1,937 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
+The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 2,191 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
 
 Simulation on the final netlists
 --------------------------------
 
-The project's own checks ran on the final netlists of both levels (run ``release-1.0``, commit 5c95cbd built from a clean checkout), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains.
+The project's own checks ran on the final netlists of both levels (run ``release-1.1``, commit 3499f4e built from a clean checkout), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains.
 
 =============================  =====================================================================
 check                          result
 =============================  =====================================================================
 scan, bank                     16 chains, 7,107 flops, 445 shifts, no mismatch in load, capture or
                                unload (384 unknown captures)
-scan, top with the banks       90 chains, 39,976 flops, 445 shifts, no mismatch (1,937 unknown
+scan, top with the banks       90 chains, 39,976 flops, 445 shifts, no mismatch (2,191 unknown
                                captures)
 MBIST through the TAP          3,828 core cycles from the start to done, fail flags ``000000``
 MBIST with one stuck bit       3,828 core cycles, fail flags ``000200`` (flag 9,

@@ -70,7 +70,7 @@ global routing overflow                        0                       0
 global route wire length                       1.331 m                 1.227 m
 setup at SS, sign-off                          +20.5 ps                +21.3 ps (``top.timing-6``)
 hold, worst corner, sign-off                   +12.1 ps                +12.4 ps (``top.timing-6``)
-hold in the shift mode at FF                   +12.1 ps                +12.4 ps (``top.timing-6``)
+hold in the shift mode at FF                   not read                +12.4 ps (``top.timing-6``)
 static IR drop VDD / VSS                       1.915% / 1.568%         1.719% / 1.511% (``top.signoff-5``)
 ``core_clk`` insertion and skew at SS          529.5 ps and 33.4 ps    548.1 ps and 22.8 ps (``checks.outline-3``)
 flat setup and hold                            +8.7 and +12.1 ps       +15.0 and +12.2 ps (``checks.outline-3``)

@@ -26,3 +26,5 @@ outline-2,ef352d3,genista_rpc,final (flow report),25.0,0,12.3,0,0,86787,M6 strap
 outline-2,ef352d3,genista_rpc,sign-off (top.signoff-5),28.8,0,12.2,0,0,9896.8,whole run with --record; only electrical failed (scan_in[25] buffer input slew 0.3257 ns); ir VDD 1.719% VSS 1.511%; area is standard cells only
 outline-2,ef352d3,rpc_bank,sign-off (bank.signoff-6),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS in the working build (lock not applicable); bank unchanged; area is standard cells only
 outline-3,55fee86,genista_rpc,sign-off slack electrical placement (top.timing-6),21.3,0,12.4,0,,9801.9,south pins' buffers above their pins; worst slew 0.31 ns; area is standard cells only
+release-1.1,3499f4e,rpc_bank,sign-off --release (release-1.1),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS from a clean checkout in one make signoff run; bank unchanged; mutants 29/30 and 20/20; area is standard cells only
+release-1.1,3499f4e,genista_rpc,sign-off --release (release-1.1),21.3,0,12.4,0,0,9801.9,SIGNOFF PASS from a clean checkout in one make signoff run; die 112970 um2; ir VDD 1.718% VSS 1.511%; flat setup +3.2 hold +12.4; insertion 549.0 skew 30.4; area is standard cells only
