@@ -22,24 +22,27 @@ step() {
     fi
 }
 
-# steps run in order in the background, whose outcomes finish_background collects
-background_log=build/ci/background.outcome
-background_pid=
+# steps in the background, each with its own outcome file, which finish_background collects
+background_pids=()
+background_names=()
 run_background() {
-    ( "$@" ) > "$background_log" 2>&1 &
-    background_pid=$!
+    local name=$1
+    step "$@" > "build/ci/$name.outcome" 2>&1 &
+    background_pids+=($!)
+    background_names+=("$name")
 }
 
 finish_background() {
-    wait "$background_pid"
-    cat "$background_log"
+    wait "${background_pids[@]}"
     local name
-    for name in $(sed -n 's/^ci: \([^ ]*\) passed in .*/\1/p' "$background_log"); do
-        passed=$((passed + 1))
-    done
-    for name in $(sed -n 's/^ci: \([^ ]*\) FAILED in .*/\1/p' "$background_log"); do
-        failed=$((failed + 1))
-        failures+=("$name")
+    for name in "${background_names[@]}"; do
+        cat "build/ci/$name.outcome"
+        if grep -q "^ci: $name passed in " "build/ci/$name.outcome"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
     done
 }
 
@@ -53,23 +56,20 @@ signoff_step() {
     [ $status -eq 0 ] && tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The top's mutant proofs set the length of the run, so both levels' sources are judged from the
+# start. The bank's proofs end before the top's grow past half of their 31 GB. The other sign-off
+# runs keep to four cores, which leaves the rest to the top and still ends them well before it.
+run_background top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
+run_background bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/rpc_bank.sources
+
 step reference_model python3 -m pytest -q tests
-
-# the sources of both levels are judged one after the other, beside the bank's layout, since
-# two sign-off runs at once can take more memory than the machine has
-sources() {
-    step bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/rpc_bank.sources
-    step top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
-}
-run_background sources
-
 step bank_layout make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 chains modes
 step bank_floorplan make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 check check-fault
 step bank_equivalence make -f flow/equiv.mk LEVEL=rpc_bank equiv equiv-fault
 
-step bank_early signoff_step build/ci/bank_early.signoff signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
+step bank_early signoff_step build/ci/bank_early.signoff signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def -j 4 --out build/signoff/rpc_bank.early
 step top_synthesis make -f flow/flow.mk LEVEL=genista_rpc BANK_SOURCE=7_place THREADS=8 synth
-step top_early signoff_step build/ci/top_early.signoff signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
+step top_early signoff_step build/ci/top_early.signoff signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v -j 4 --out build/signoff/genista_rpc.early
 
 finish_background
 echo "ci: ${failures[*]:-no step} failed"
