@@ -83,3 +83,9 @@ What stays weak
   IR drop that rests on that power, are estimates.
 * The DRC deck ran on a sample of windows (39 of 192 in the bank, 238 of 1,188 at the top), and
   markers in the classes that stock blocks break too were not judged.
+* Continuous integration now judges both levels' sources from its start. On clean clones with an
+  empty HOME and an otherwise idle machine it took 19.2 to 19.5 minutes (19.4 on the commit after
+  this release), against 20.3 in the old order, so it stays near the aim of about 20 minutes. The
+  top's mutant check (about 17.4 minutes alone) sets its length. Its proofs can take about 31 GB
+  together, and where other work holds more than about 15 GB the kernel kills them and the run
+  ends early with its survivors untried.
