@@ -7,9 +7,17 @@ FLOW = $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
 all: test
 
-# protocol models, outside CI
+# protocol models, released and with ECO 1, outside CI
 model:
 	$(MAKE) -C model/murphi check
+	$(MAKE) eco1-src
+	$(MAKE) -C $(ECO1_SRC)/model/murphi check OUT=$(CURDIR)/build/murphi_eco1
+
+# release 1.2: the released sources with the patches of ECO 1, copied into the build folder
+ECO1_SRC = build/genista_rpc_eco1/src
+.PHONY: eco1-src
+eco1-src:
+	python3 flow/eco_sources.py eco/eco1 $(ECO1_SRC)
 
 # reference model and unit tests
 test:
