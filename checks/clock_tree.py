@@ -23,7 +23,8 @@ def untreed(netlist, port):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the top's module")
+    parser.add_argument("--level", help="the top's level, where it differs from its module")
     parser.add_argument("--block", action="append", default=[], help="INSTANCE=LEVEL of every block instance")
     parser.add_argument("--clock", default="core_clk", help="the clock, and its port at every level")
     parser.add_argument("--mode", default="func")
@@ -31,8 +32,11 @@ def main():
     parser.add_argument("--sdc", default="constraints/{top}.{mode}.sdc")
     parser.add_argument("--netlist", action="append", required=True, help="LEVEL=NETLIST that the tree is looked for in")
     parser.add_argument("--source", action="append", required=True,
-                        help="SPEF=NETLIST patterns with {level}, {corner} and {stage}, the first found is taken")
+                        help="SPEF=NETLIST[=DEF] patterns with {level}, {corner} and {stage}, DEF the layout that "
+                             "the SPEF was extracted from; the first found that is the layout's own is taken")
     parser.add_argument("--stage", default="")
+    parser.add_argument("--layout", action="append", default=[],
+                        help="LEVEL=DEF (or netlist) of every level, which its parasitics must have been extracted from")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files, {corner} in the corner's place")
     parser.add_argument("--run", required=True, help="the timer's command line, before its log and script")
     parser.add_argument("--out", required=True)
@@ -40,7 +44,8 @@ def main():
     parser.add_argument("--skew", type=float, default=SKEW_LIMIT_PS)
     args = parser.parse_args()
 
-    name = f"clock-tree {args.top}"
+    top_level = args.level or args.top
+    name = f"clock-tree {top_level}"
     blocks = flat.parse_blocks(args.block)
 
     # a built tree leaves no clocked cell on the pin's own net
@@ -55,7 +60,8 @@ def main():
             problems.append(f"{level} has no clocked cells in {netlist}")
         elif on_port:
             problems.append(f"no tree: {on_port} of {clocked} clocked cells of {level} hang on the {args.clock} pin's own net")
-    inputs, missing = flat.design_inputs(args.top, blocks, args.corner, args.source, args.stage)
+    inputs, missing = flat.design_inputs(top_level, blocks, args.corner, args.source, args.stage,
+                                        flat.parse_layouts(args.layout))
     problems += missing
     sdc = args.sdc.format(top=args.top, mode=args.mode)
     if not pathlib.Path(sdc).exists():
@@ -63,7 +69,10 @@ def main():
     if problems:
         for problem in problems:
             print(f"  {problem}")
-        reason = "no tree" if any(problem.startswith("no tree") for problem in problems) else "inputs missing"
+        reason = "inputs missing"
+        for kind in ("stale parasitics", "no tree"):
+            if any(problem.startswith(kind) for problem in problems):
+                reason = kind
         print(f"FAIL  {name}: {reason}, nothing measured")
         return 1
 

@@ -12,14 +12,18 @@ import flat  # noqa: E402
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the top's module")
+    parser.add_argument("--level", help="the top's level, where it differs from its module")
     parser.add_argument("--block", action="append", default=[], help="INSTANCE=LEVEL of every block instance")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--sdc", default="constraints/{top}.{mode}.sdc")
     parser.add_argument("--source", action="append", required=True,
-                        help="SPEF=NETLIST patterns with {level}, {corner} and {stage}, the first found is taken")
+                        help="SPEF=NETLIST[=DEF] patterns with {level}, {corner} and {stage}, DEF the layout that "
+                             "the SPEF was extracted from; the first found that is the layout's own is taken")
     parser.add_argument("--stage", default="")
+    parser.add_argument("--layout", action="append", default=[],
+                        help="LEVEL=DEF (or netlist) of every level, which its parasitics must have been extracted from")
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files, {corner} in the corner's place")
     parser.add_argument("--run", required=True, help="the timer's command line, before its log and script")
     parser.add_argument("--out", required=True)
@@ -27,14 +31,16 @@ def main():
     args = parser.parse_args()
 
     blocks = flat.parse_blocks(args.block)
-    name = f"flat-timing {args.top}"
+    top_level = args.level or args.top
+    layouts = flat.parse_layouts(args.layout)
+    name = f"flat-timing {top_level}"
     out = pathlib.Path(args.out)
     script = str(pathlib.Path(__file__).resolve().parent / "flat_timing.tcl")
 
     sessions = {}
     problems = []
     for corner in args.corners:
-        inputs, missing = flat.design_inputs(args.top, blocks, corner, args.source, args.stage)
+        inputs, missing = flat.design_inputs(top_level, blocks, corner, args.source, args.stage, layouts)
         problems += missing
         if inputs is None:
             continue
@@ -54,7 +60,8 @@ def main():
     if problems:
         for problem in problems:
             print(f"  {problem}")
-        print(f"FAIL  {name}: {len(problems)} inputs missing, nothing timed")
+        stale = any(problem.startswith("stale") for problem in problems)
+        print(f"FAIL  {name}: {'stale parasitics' if stale else f'{len(problems)} inputs missing'}, nothing timed")
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

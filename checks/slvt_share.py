@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", help="netlist or DEF of each level, blocks before the levels that hold them")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share in percent")
+    parser.add_argument("--level", help="the whole design's level, where it differs from the last file's module")
     args = parser.parse_args()
 
     levels = {}
@@ -73,7 +74,7 @@ def main():
     share = 100.0 * slvt / total
     failed |= share > args.limit
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict}  slvt-share {design}: {slvt} SLVT of {total} cells in the whole design, {share:.1f}% (limit {args.limit:.0f}%)")
+    print(f"{verdict}  slvt-share {args.level or design}: {slvt} SLVT of {total} cells in the whole design, {share:.1f}% (limit {args.limit:.0f}%)")
     return 1 if failed else 0
 
 
