@@ -33,6 +33,8 @@ unit:
 bench:
 	signoff run signoff/rpc_bank.toml --only lock,design,bench --out build/signoff/rpc_bank.bench
 	signoff run signoff/genista_rpc.toml --only lock,design,bench --out build/signoff/genista_rpc.bench
+	$(MAKE) eco1-src
+	signoff run signoff/genista_rpc_eco1.toml --only lock,design,bench --out build/signoff/genista_rpc_eco1.bench
 
 # bench figures at other queue depths, from a copy of the package
 # the runs take seconds, so the build is left unoptimized
@@ -73,6 +75,8 @@ early:
 	signoff run signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
 	$(FLOW) LEVEL=genista_rpc BANK_SOURCE=7_place synth
 	signoff run signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
+	$(FLOW) LEVEL=genista_rpc_eco1 BANK_SOURCE=7_place synth
+	signoff run signoff/genista_rpc_eco1.toml --early build/genista_rpc_eco1/1_synth.v --out build/signoff/genista_rpc_eco1.early
 
 # the checks that every landing runs
 ci:
@@ -81,18 +85,19 @@ ci:
 clean:
 	rm -rf build/*
 
-# both levels to their final database, GDS and views, the bank first
+# both levels to their final database, GDS and views, the bank first, then ECO 1 on the top
 .PHONY: final
 final:
 	$(FLOW) LEVEL=rpc_bank final abstract
 	$(FLOW) LEVEL=genista_rpc final
+	$(FLOW) LEVEL=genista_rpc_eco1 final
 
-# the hand-off views of both levels in build/handoff: databases, GDS, netlists, parasitics,
-# constraints of every mode, LEF, Liberty and the scan-chain definitions
+# the hand-off views of the bank and of the top as ECO 1 left it in build/handoff: databases,
+# GDS, netlists, parasitics, constraints of every mode, LEF, Liberty and the scan-chain definitions
 .PHONY: handoff
 handoff:
 	$(FLOW) LEVEL=rpc_bank views
-	$(FLOW) LEVEL=genista_rpc views
+	$(FLOW) LEVEL=genista_rpc_eco1 views
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
@@ -102,7 +107,9 @@ signoff: final
 	@status=0; \
 	signoff run signoff/rpc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/genista_rpc.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/genista_rpc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks STAGE=final || status=1; \
+	$(MAKE) checks STAGE=final TOP_LEVEL=genista_rpc_eco1 || status=1; \
 	exit $$status
 
 # the project's own checks beside the sign-off command

@@ -122,7 +122,8 @@ cts: $(OUT)/8_cts.odb
 global_route: $(OUT)/9_global_route.odb
 route: $(OUT)/10_route.odb
 eco: $(OUT)/11_eco.odb
-final: $(OUT)/final.gds $(OUT)/final.v $(OUT)/$(DESIGN).scandef
+SCANDEF ?= $(OUT)/$(DESIGN).scandef
+final: $(OUT)/final.gds $(OUT)/final.v $(SCANDEF)
 
 # clock tree, with the macros' clock pins on the register tree, then timing repair at both corners
 $(OUT)/8_cts.inputs: $(OUT)/7_place.odb FORCE
@@ -150,12 +151,14 @@ $(OUT)/11_eco.odb: $(OUT)/11_eco.inputs
 	$(call layout,11_eco,STAGE_IN=$(OUT)/10_route.odb STAGE_OUT=$@ $(TREE_ENV) $(ECO_ENV),flow/eco.tcl)
 
 # filler, supplies, the final database, DEF, netlist and parasitics, then the GDS with the cells'
-# and the blocks' layouts
+# and the blocks' layouts; a level made as an ECO on another level's final database has its own
+FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ifeq ($(ECO_START),)
 $(OUT)/final.inputs: $(OUT)/11_eco.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/final.tcl -- $(TREE_SETTINGS) $(FILL_CELLS)
-FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/final.inputs
 	$(call layout,final,STAGE_IN=$(OUT)/11_eco.odb STAGE_OUT=$(OUT)/final.odb $(TREE_ENV) FILL_CELLS="$(FILL_CELLS)",flow/final.tcl)
+endif
 
 # the GDS merge runs in KLayout; cells without a layout (GDS_ALLOW_EMPTY) stay empty there
 KLAYOUT ?= klayout
@@ -193,25 +196,28 @@ $(ABSTRACT)/$(DESIGN)_%.lib: $(ABSTRACT)/inputs
 .PHONY: scan_def views
 $(OUT)/$(DESIGN).scandef: $(OUT)/6_chains.odb flow/scan_def.py
 	$(PYTHON) flow/scan_def.py --chains $(OUT)/scan_chains.json --out $@
-scan_def: $(OUT)/$(DESIGN).scandef
+scan_def: $(SCANDEF)
 	mkdir -p handoff
 	cp $< handoff/$(LEVEL).scandef
 
 # hand-off views of the level: database, GDS, netlist, parasitics, the constraints of every mode
 # as the layout tool resolves them, LEF, Liberty at the slow and the fast corner, scan chains
+# the views take the level's name, which is the design's but for an ECO level
 HANDOFF = build/handoff
-MODE_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN).$(mode).sdc)
+HANDOFF_NAME ?= $(DESIGN)
+MODE_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/$(HANDOFF_NAME).$(mode).sdc)
 views: final abstract $(MODE_SDCS)
 	mkdir -p $(HANDOFF)
-	cp $(OUT)/final.odb $(HANDOFF)/$(DESIGN).odb
-	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(OUT)/$(DESIGN).scandef $(HANDOFF)/$(DESIGN).scandef
-	cp $(ABSTRACT)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
-	cp $(ABSTRACT)/$(DESIGN)_SS.lib $(ABSTRACT)/$(DESIGN)_FF.lib $(HANDOFF)/
+	cp $(OUT)/final.odb $(HANDOFF)/$(HANDOFF_NAME).odb
+	cp $(OUT)/final.gds $(HANDOFF)/$(HANDOFF_NAME).gds
+	cp $(OUT)/final.v $(HANDOFF)/$(HANDOFF_NAME).v
+	cp $(SCANDEF) $(HANDOFF)/$(HANDOFF_NAME).scandef
+	cp $(ABSTRACT)/$(DESIGN).lef $(HANDOFF)/$(HANDOFF_NAME).lef
+	cp $(ABSTRACT)/$(DESIGN)_SS.lib $(HANDOFF)/$(HANDOFF_NAME)_SS.lib
+	cp $(ABSTRACT)/$(DESIGN)_FF.lib $(HANDOFF)/$(HANDOFF_NAME)_FF.lib
 # one SPEF for every corner, because the kit's extraction rules hold a single set of RC values
-	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
-$(HANDOFF)/$(DESIGN).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $(SDC_BODY) flow/mode_sdc.tcl
+	cp $(OUT)/final.spef $(HANDOFF)/$(HANDOFF_NAME).spef
+$(HANDOFF)/$(HANDOFF_NAME).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $(SDC_BODY) flow/mode_sdc.tcl
 	mkdir -p $(HANDOFF)
 	$(call layout,sdc_$*,STAGE_IN=$(OUT)/final.odb SDC_LAYOUT=constraints/$(DESIGN).$*.sdc SDC_OUT=$@ $(TREE_ENV),flow/mode_sdc.tcl)
 

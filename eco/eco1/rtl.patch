@@ -162,53 +162,60 @@ diff -ruN a/rtl/rpc_spill_engine.sv b/rtl/rpc_spill_engine.sv
  
    // events to the activation unit
    output logic                                      take_valid,
-@@ -459,7 +461,22 @@
+@@ -459,7 +461,26 @@
      .count     (aw_count)
    );
  
 -  assign aw_pop = !aw_next_valid && !aw_empty;
 +  // bursts that L2 may hold, counted from the pop so that axi_awready stays off the gate
-+  // a B handshake comes from a pin late in the cycle, so it only selects between two sums
++  // A B handshake comes from a pin late in the cycle, so the register counts it a cycle later
++  // and the count of bursts out takes the registered handshake off again.
 +  logic [5:0]                writes_out;
-+  logic [5:0]                writes_up;
-+  logic [5:0]                writes_down;
++  logic [5:0]                writes_held;
++  logic                      b_done;
 +
++  assign writes_out = writes_held - 6'(b_done);
 +  assign aw_pop = !aw_next_valid && !aw_empty && writes_out < cfg_max_writes;
-+  assign writes_up = writes_out + 6'(aw_pop);
-+  assign writes_down = writes_out - 6'(!aw_pop);
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      writes_out <= '0;
-+    else
-+      writes_out <= b_push ? writes_down : writes_up;
++    if (!rst_n) begin
++      writes_held <= '0;
++      b_done <= 1'b0;
++    end
++    else begin
++      writes_held <= writes_held + 6'(aw_pop) - 6'(b_done);
++      b_done <= b_push;
++    end
 +  end
    assign aw_load = aw_next_valid && (!axi_awvalid || axi_awready);
  
    always_ff @(posedge clk) begin
-@@ -631,7 +648,20 @@
+@@ -631,7 +652,23 @@
      .count     (ar_count)
    );
  
 -  assign ar_pop = !ar_next_valid && !ar_empty;
 +  logic [5:0]                reads_out;
-+  logic [5:0]                reads_up;
-+  logic [5:0]                reads_down;
++  logic [5:0]                reads_held;
++  logic                      r_done;
 +
++  assign reads_out = reads_held - 6'(r_done);
 +  assign ar_pop = !ar_next_valid && !ar_empty && reads_out < cfg_max_reads;
-+  assign reads_up = reads_out + 6'(ar_pop);
-+  assign reads_down = reads_out - 6'(!ar_pop);
 +
 +  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      reads_out <= '0;
-+    else
-+      reads_out <= axi_rvalid && axi_rready && axi_rlast ? reads_down : reads_up;
++    if (!rst_n) begin
++      reads_held <= '0;
++      r_done <= 1'b0;
++    end
++    else begin
++      reads_held <= reads_held + 6'(ar_pop) - 6'(r_done);
++      r_done <= axi_rvalid && axi_rready && axi_rlast;
++    end
 +  end
    assign ar_load = ar_next_valid && (!axi_arvalid || axi_arready);
  
    always_ff @(posedge clk) begin
-@@ -1010,7 +1040,8 @@
+@@ -1010,7 +1047,8 @@
        idle <= 1'b0;
      else
        idle <= !(|line_busy) && refills_idle && !(|outstanding) && !(|done_flag) &&
