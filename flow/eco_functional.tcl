@@ -51,35 +51,36 @@ foreach name $eco_touched {
 }
 global_connect
 
-# only the new cells move while they are legalized
-proc legalize {released} {
+# released cells locked, and placed again
+proc hold_released {released} {
     set held {}
     foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $released $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
     }
-    detailed_placement
+    return $held
+}
+proc free_released {held} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+}
+
+# only the new cells move while they are legalized
+proc legalize {released} {
+    set held [hold_released $released]
+    detailed_placement
+    free_released $held
     check_placement -verbose
 }
+
 # the new cells placed among the released ones, which stay where they are: the patch's first
 # places, at the mean of each cell's neighbours, left timing paths of up to 440 um
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
+set held [hold_released $released]
 global_placement -skip_initial_place -density $env(PLACE_DENSITY)
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+free_released $held
 
 # a site free on each side of a new cell, so that its pins stay reachable among the old wires
 set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1
@@ -126,6 +127,11 @@ for {set round 1} {$round <= 3} {incr round} {
     report_worst_slack -min
     global_route -start_incremental
     repair_design
+    # the new cells first, which may also move while every released cell is locked; then the
+    # released ones, which may only take another size
+    set held [hold_released $released]
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_buffer_removal
+    free_released $held
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_buffer_removal
     repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
     set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1

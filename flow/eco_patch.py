@@ -722,6 +722,22 @@ def main():
             old_word_nets[word].append(net)
     inverted = {}
     resubstituted = 0
+    sink_of = {}
+
+    def sink_instance(key):
+        kind, name = key
+        target_name = name.rsplit("/", 1)[0]
+        if kind == "register":
+            return next(inst for inst, master in old.cells.items()
+                        if library.get(master, {}).get("kind") == "flop" and register_key(inst) == target_name)
+        return next(inst for inst in old.cells if plain(inst) == target_name)
+
+    def distance(net, instance):
+        driver = old.driver[net][0]
+        if driver not in old.places or instance not in old.places:
+            return math.inf
+        (x, y, *_), (sx, sy, *_) = old.places[driver], old.places[instance]
+        return abs(x - sx) + abs(y - sy)
 
     def resubstitute(key):
         sink_net = old_sinks[key]
@@ -736,7 +752,9 @@ def main():
             for x_word, nets in old_word_nets.items():
                 if need & ~x_word or (x_word & word) & ~wanted:
                     continue
-                x_net = min(nets, key=lambda net: (len(old.loads.get(net, [])), net))
+                # of the nets that carry the term, the one driven nearest to the register
+                sink = sink_instance(key)
+                x_net = min(nets, key=lambda net: (distance(net, sink), len(old.loads.get(net, [])), net))
                 y_net = register_net
                 if flop_instance is not None:
                     if flop_instance not in inverted:
@@ -744,7 +762,8 @@ def main():
                         patch.add_cell(INVERTER, {"A": register_net, "Y": inverted[flop_instance]})
                     y_net = inverted[flop_instance]
                 out = patch.new_net()
-                patch.add_cell("AO21x1_ASAP7_75t_R", {"A1": x_net, "A2": y_net, "B": sink_net, "Y": out})
+                cell = patch.add_cell("AO21x1_ASAP7_75t_R", {"A1": x_net, "A2": y_net, "B": sink_net, "Y": out})
+                sink_of[cell] = sink
                 return out
         return None
 
@@ -758,12 +777,8 @@ def main():
             source = patch.realize(new_sinks[key])
         if kind == "port":
             raise SystemExit(f"output {name} changed; the ECO does not rewire outputs")
-        target_name, pin = name.rsplit("/", 1)
-        if kind == "register":
-            instance = next(inst for inst, master in old.cells.items()
-                            if library.get(master, {}).get("kind") == "flop" and register_key(inst) == target_name)
-        else:
-            instance = next(inst for inst in old.cells if plain(inst) == target_name)
+        pin = name.rsplit("/", 1)[1]
+        instance = sink_instance(key)
         patch.moves.append((instance, pin, old.pins[instance][pin], source))
         patch.touched.update({old.pins[instance][pin], source})
         report.append(f"  {key[0]} {key[1]}")
@@ -852,8 +867,12 @@ def main():
     for driver, pin, target, keep in patch.moves:
         if target in patch.target_cell and driver in removed and patch.target_cell[target] not in removed:
             anchored[patch.target_cell[target]] = centre(driver)
-    position.update(anchored)
     report.append(f"new drivers in the places of the old: {len(anchored)}")
+    # an AO21 on a register's old input stands by that register, on the old net's path
+    for cell, sink in sink_of.items():
+        if cell not in removed:
+            anchored[cell] = centre(sink)
+    position.update(anchored)
     for _ in range(30):
         for instance in movable:
             if instance in anchored:

@@ -23,6 +23,7 @@ $(ECO_START)/final.odb $(ECO_START)/scan_chains.json: FORCE
 $(OUT)/eco_dump.inputs: $(ECO_START)/final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/eco_dump.tcl -- $(TOOL_SETTINGS)
 $(OUT)/eco_dump.txt: $(OUT)/eco_dump.inputs
+	mkdir -p $(OUT)/logs
 	STAGE_IN=$(ECO_START)/final.odb DUMP_OUT=$@ $(PNR_RUN) $(OUT)/logs/eco_dump.log flow/eco_dump.tcl
 
 # the patch: database edits, new flops in the chains, and a report
@@ -35,9 +36,9 @@ $(OUT)/eco_edits.tcl $(OUT)/scan_chains.json $(OUT)/reports/eco_patch.txt &: $(O
 	  --chains-out $(OUT)/scan_chains.json
 
 # the patch on the routed top: placed, clocked, stitched, repaired, routed and filled; setup and
-# hold are repaired to margins in ps of their own, setup's wider because each round's new routes
-# took about 10 ps from what the repair had estimated
-ECO_SETUP_MARGIN = 25
+# hold are repaired to margins in ps of their own, since a wider setup margin drew hundreds of
+# buffers to released paths that already met timing
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 2
 $(OUT)/final.inputs: $(ECO_START)/final.odb $(OUT)/eco_edits.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/eco_functional.tcl -- $(TREE_SETTINGS) $(PLACE_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)
