@@ -9,7 +9,7 @@ file mkdir $reports
 set released {}
 foreach inst [$block getInsts] {
     if {![string match FILLER* [[$inst getMaster] getName]]} {
-        dict set released [$inst getName] [[$inst getMaster] getName]
+        dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 
@@ -66,6 +66,55 @@ proc free_released {held} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+}
+
+# the repair places a released cell that it sized again; each goes back to its released place,
+# and one that no longer fits there takes its released size and keeps it
+proc keep_released_places {released} {
+    set sized {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $released $name]} {
+            continue
+        }
+        lassign [dict get $released $name] master x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend sized $inst
+        }
+    }
+    set rows {}
+    foreach inst $sized {
+        dict set rows [[$inst getBBox] yMin] {}
+    }
+    set spans {}
+    foreach inst [$::block getInsts] {
+        set box [$inst getBBox]
+        if {[dict exists $rows [$box yMin]]} {
+            dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    set reverted 0
+    foreach inst $sized {
+        set box [$inst getBBox]
+        foreach span [dict get $spans [$box yMin]] {
+            lassign $span low high other
+            if {$other ne $inst && $low < [$box xMax] && $high > [$box xMin]
+                && [dict exists $released [$other getName]]} {
+                lassign [dict get $released [$inst getName]] master x y orient
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setDoNotTouch 1
+                incr reverted
+                break
+            }
+        }
+    }
+    puts "eco: [llength $sized] released cells sized, $reverted of them back to their released size"
 }
 
 # only the new cells move while they are legalized
@@ -126,14 +175,17 @@ for {set round 1} {$round <= 3} {incr round} {
     report_worst_slack -max
     report_worst_slack -min
     global_route -start_incremental
-    repair_design
     # the new cells first, which may also move while every released cell is locked; then the
-    # released ones, which may only take another size
+    # released ones, which may only take another size in their places
     set held [hold_released $released]
+    repair_design
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_buffer_removal
     free_released $held
-    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_buffer_removal
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_buffer_removal
+    keep_released_places $released
+    set held [hold_released $released]
     repair_timing -hold -hold_margin $env(ECO_HOLD_MARGIN)
+    free_released $held
     set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1
     legalize $released
     set_placement_padding -instances [get_cells eco1_*] -left 0 -right 0
