@@ -894,6 +894,57 @@ def main():
     if unplaced:
         raise SystemExit(f"no place for {unplaced[:5]}")
 
+    # each new cell reads, of the copies that a released buffer tree makes of its input, the one
+    # driven nearest to it, so that it hangs no long branch on a net that already meets its clock
+    # only narrowly
+    def buffer_output(instance):
+        if instance == "<port>" or instance in removed:
+            return None
+        cell = library.get(old.cells.get(instance), {})
+        functions = cell.get("functions", {})
+        if cell.get("kind") is None and list(functions.values()) == ["A"]:
+            return next(iter(functions))
+        return None
+    avoided = set(patch.target_cell)
+    for _, _, old_net, new_net in patch.moves:
+        avoided.update({old_net, new_net})
+
+    def copies(net):
+        root = net
+        while True:
+            driver = old.driver.get(root)
+            if driver is None or buffer_output(driver[0]) is None:
+                break
+            root = old.pins[driver[0]]["A"]
+        found, stack = [], [root]
+        while stack:
+            current = stack.pop()
+            found.append(current)
+            for instance, pin in old.loads.get(current, []):
+                output = buffer_output(instance)
+                if output is not None and pin == "A":
+                    stack.append(old.pins[instance][output])
+        return [candidate for candidate in found if candidate not in avoided and patch.usable(candidate)
+                and old.driver[candidate][0] in old.places]
+
+    def driven_from(net, point):
+        x, y, *_ = old.places[old.driver[net][0]]
+        return abs(x - point[0]) + abs(y - point[1])
+    nearer = 0
+    for instance in fresh:
+        master = patch.added[instance]
+        for pin, net in sorted(patch.added_pins[instance].items()):
+            if (pin_direction(library, directions, master, pin) == "output" or net in patch.new_nets
+                    or net in avoided or net not in old.driver or old.driver[net][0] not in old.places):
+                continue
+            best = min(copies(net) + [net], key=lambda candidate: (driven_from(candidate, position[instance]),
+                                                                   candidate != net, candidate))
+            if best != net:
+                patch.added_pins[instance][pin] = best
+                patch.touched.add(best)
+                nearer += 1
+    report.append(f"inputs of new cells moved to a nearer copy of their net: {nearer}")
+
     # scan: each new flop follows the nearest flop of a chain that has no new flop yet, on that
     # flop's clock leaf, which takes at most --leaf-sinks new flops
     with open(args.chains) as handle:
