@@ -303,15 +303,16 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
    // review cases, through the ports only
  
    task automatic signature_words(int ray, output logic [127:0] words[4]);
-@@ -1792,6 +1898,7 @@
+@@ -1792,6 +1898,8 @@
      review_full_cache();
      review_quiesce_sweep();
      held_victims();
 +    limits_lowered();
++    limits_lowered_before_ready();
    endtask
  
    // ACTIVATE of every victim held behind a full line buffer
-@@ -1913,6 +2020,7 @@
+@@ -1913,6 +2021,7 @@
      check_held_rays();
      if (model.refills == 0)
        fail("no refill after the resets");
@@ -319,7 +320,7 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
    endtask
  
    // quiesce
-@@ -1946,6 +2054,7 @@
+@@ -1946,6 +2055,7 @@
      wait_cycles(1500);
      stop_traffic();
      check_held_rays();
@@ -327,7 +328,7 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
    endtask
  
    // R19 write failed as quiesce_req rises
-@@ -2298,6 +2407,8 @@
+@@ -2298,6 +2408,8 @@
        fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
      if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)
        fail($sformatf("the %s port issued ACTIVATEs in the one-port window", port_name(1 - activate_port)));
@@ -336,7 +337,7 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
  
      load.running = 1'b0;
      auto_traffic = 1'b0;
-@@ -2306,6 +2417,45 @@
+@@ -2306,6 +2418,45 @@
      check_held_rays();
    endtask
  
@@ -382,7 +383,7 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
    // TAP
  
    // TAP controller walk
-@@ -3159,20 +3309,284 @@
+@@ -3159,20 +3310,376 @@
        fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
    endtask
  
@@ -565,6 +566,98 @@ diff -ruN a/tb/tb_genista_rpc.sv b/tb/tb_genista_rpc.sv
 +      if (model.live[r] && model.pins[r] == 0)
 +        spilled.push_back(r);
 +    refill_and_read(spilled);
++  endtask
++
++  // The second burst under a lowered limit of 1 is raised after the first one's B handshake or
++  // last R beat, and within a few cycles of it, because it waited only for the limit.
++  task automatic raised_after_answer(bit write, longint first_raised);
++    string channel;
++    string answer;
++    longint raised;
++    longint answered;
++    int waited;
++    channel = write ? "AW" : "AR";
++    answer = write ? "B handshake" : "last R beat";
++    waited = 0;
++    while ((write ? l2.write_raises : l2.read_raises) == 0 && waited < 2000) begin
++      @(cycle_done);
++      waited++;
++    end
++    raised = write ? l2.write_raised_at : l2.read_raised_at;
++    answered = write ? l2.write_answered_at : l2.read_answered_at;
++    if ((write ? l2.write_raises : l2.read_raises) == 0)
++      fail($sformatf("no second %s within %0d cycles of the ready", channel, waited));
++    else if (answered <= first_raised || answered >= raised)
++      fail($sformatf("second %s raised at cycle %0d under a limit of 1, before the first burst's %s", channel, raised, answer));
++    else if (raised - answered > 8)
++      fail($sformatf("second %s raised %0d cycles after the first burst's %s, so the limit did not hold it", channel,
++                     raised - answered, answer));
++    else
++      note($sformatf("limit lowered to 1 behind a waiting %s: the second raised %0d cycles after the first burst's %s",
++                     channel, raised - answered, answer));
++  endtask
++
++  // The protocol model's trace on each channel: the first burst is raised and waits for its ready,
++  // the limit falls from 2 to 1, and a second burst starts after that CONFIG's answer. The limit
++  // assertion still allows the old limit at that raise, so the task above judges it.
++  task automatic limits_lowered_before_ready();
++    int rays[2];
++    logic [9:0] handles[2];
++    bench_request activates[2];
++    bench_request q;
++    longint first_raised;
++    stop_traffic();
++    pulse_core_reset(6, 1'b1);
++    cycle_limit = cycle + 5000;
++    wait_open();
++    l2_fast();
++    add_ballast();
++    enable_spilling(spill_base, 8'd255);
++    rays = '{300, 301};
++    for (int i = 0; i < 2; i++) begin
++      activate_ray(i, rays[i], handles[i]);
++      for (int w = 0; w < 4; w++)
++        q = send(i, OP_WRITE, handles[i], 2'(w), rng.word());
++    end
++    drain();
++
++    // writes, with the ballast pinned so that each DEACTIVATE gives the sweeps one victim
++    set_limits(2, MAX_READS);
++    l2.aw_ready_percent = 0;
++    q = send(0, OP_DEACTIVATE, handles[0], '0, '0);
++    wait_raised(1'b1, 1);
++    first_raised = l2.write_raised_at;
++    set_limits(1, MAX_READS);
++    l2.clear_peaks();
++    q = send(1, OP_DEACTIVATE, handles[1], '0, '0);
++    drain();
++
++    // Two turns of the hand (512 cycles) and the spill take well under 800 cycles, so the second
++    // line waits for its AW before awready rises.
++    wait_cycles(800);
++    l2.aw_ready_percent = 100;
++    raised_after_answer(1'b1, first_raised);
++    wait_line(rays[1], LINE_SPILLED);
++
++    // reads
++    set_limits(MAX_WRITES, 2);
++    l2.ar_ready_percent = 0;
++    activates[0] = send(0, OP_ACTIVATE, '0, '0, 128'(rays[0]));
++    wait_raised(1'b0, 1);
++    first_raised = l2.read_raised_at;
++    set_limits(MAX_WRITES, 1);
++    l2.clear_peaks();
++    activates[1] = send(1, OP_ACTIVATE, '0, '0, 128'(rays[1]));
++    wait_cycles(100);
++    l2.ar_ready_percent = 100;
++    raised_after_answer(1'b0, first_raised);
++    drain();
++    for (int i = 0; i < 2; i++) begin
++      expect_status(activates[i], STATUS_OK, "ACTIVATE under a lowered read limit");
++      if (activates[i].done && activates[i].status == STATUS_OK)
++        read_words(i, activates[i].rsp_handle);
++    end
++    set_limits(MAX_WRITES, MAX_READS);
 +  endtask
 +
 +  // quiesce_ack waits for bursts held back by a limit as well as for those out
@@ -823,7 +916,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
      int w_ready_percent;
      int ar_ready_percent;
      int beat_gap_percent;
-@@ -1130,6 +1176,20 @@
+@@ -1130,6 +1176,24 @@
      int max_reads;
      bit ids_write[64];
      bit ids_read[64];
@@ -841,10 +934,14 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
 +    int reads_seen;
 +    int write_raises;
 +    int read_raises;
++    longint write_raised_at;
++    longint write_answered_at;
++    longint read_raised_at;
++    longint read_answered_at;
      bit quiesced;
      int write_count;
      int read_count;
-@@ -1147,6 +1207,9 @@
+@@ -1147,6 +1211,9 @@
        write_latency_max = 40;
        aw_ready_percent = 100;
        write_answer_period = 0;
@@ -854,7 +951,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
        w_ready_percent = 100;
        ar_ready_percent = 100;
        beat_gap_percent = 0;
-@@ -1154,6 +1217,7 @@
+@@ -1154,6 +1221,7 @@
        read_error_percent = 0;
        max_writes = 0;
        max_reads = 0;
@@ -862,7 +959,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
        write_count = 0;
        read_count = 0;
        write_lines = 0;
-@@ -1177,6 +1241,14 @@
+@@ -1177,6 +1245,18 @@
        held_ar = 1'b0;
        writes_outstanding = 0;
        reads_outstanding = 0;
@@ -874,10 +971,14 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
 +      read_window = MAX_READS;
 +      writes_allowed = MAX_WRITES;
 +      reads_allowed = MAX_READS;
++      write_raised_at = 0;
++      write_answered_at = 0;
++      read_raised_at = 0;
++      read_answered_at = 0;
        quiesced = 1'b0;
        for (int i = 0; i < 64; i++) begin
          ids_write[i] = 1'b0;
-@@ -1195,6 +1267,14 @@
+@@ -1195,6 +1275,14 @@
        out.rlast = 1'b0;
      endfunction
  
@@ -892,7 +993,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
      function int idle();
        return write_address.size() == 0 && write_beats.size() == 0 && write_wait.size() == 0 &&
               read_wait.size() == 0 && read_current == null && write_current == null &&
-@@ -1285,6 +1365,37 @@
+@@ -1285,6 +1373,39 @@
        end
      endfunction
  
@@ -907,6 +1008,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
 +      if (m.awvalid === 1'b1 && !held_aw) begin
 +        writes_raised++;
 +        write_raises++;
++        write_raised_at = cycle;
 +        writes_allowed = write_window;
 +        write_window = bound;
 +        if (writes_raised > writes_raised_peak)
@@ -918,6 +1020,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
 +      if (m.arvalid === 1'b1 && !held_ar) begin
 +        reads_raised++;
 +        read_raises++;
++        read_raised_at = cycle;
 +        reads_allowed = read_window;
 +        read_window = bound;
 +        if (reads_raised > reads_raised_peak)
@@ -930,7 +1033,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
      // one rising edge
      function void step(axi_master_t m, ref string trace[$]);
        bit aw_fire;
-@@ -1296,6 +1407,7 @@
+@@ -1296,6 +1417,7 @@
            m.bready !== 1'b0 && m.bready !== 1'b1 || m.rready !== 1'b0 && m.rready !== 1'b1)
          fail("an AXI valid or ready of the master is unknown after reset");
        check_stable(m);
@@ -938,23 +1041,25 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
        aw_fire = m.awvalid === 1'b1 && out.awready;
        w_fire = m.wvalid === 1'b1 && out.wready;
        ar_fire = m.arvalid === 1'b1 && out.arready;
-@@ -1367,6 +1479,7 @@
+@@ -1367,6 +1489,8 @@
          trace.push_back($sformatf("AXI B id=%02h resp=%0d", out.bid, out.bresp));
          ids_write[out.bid] = 1'b0;
          writes_outstanding--;
 +        writes_raised--;
++        write_answered_at = cycle;
          model.spill_response(write_current.ray, out.bresp);
          write_lines++;
          write_current = null;
-@@ -1421,6 +1534,7 @@
+@@ -1421,6 +1545,8 @@
          if (read_current.beats == 2) begin
            ids_read[read_current.id] = 1'b0;
            reads_outstanding--;
 +          reads_raised--;
++          read_answered_at = cycle;
            model.refill_response(read_current.ray, read_current.first_resp != RESP_OKAY || read_current.resp != RESP_OKAY);
            read_lines++;
            read_current = null;
-@@ -1460,7 +1574,7 @@
+@@ -1460,7 +1586,7 @@
        if (write_current == null) begin
          int index;
          // a period, where set, gives at most one write response in that many cycles
@@ -963,7 +1068,7 @@ diff -ruN a/tb/tb_rpc_pkg.sv b/tb/tb_rpc_pkg.sv
            index = -1;
          else
            index = pick(write_wait);
-@@ -1480,7 +1594,10 @@
+@@ -1480,7 +1606,10 @@
        out.rlast = 1'b0;
        if (read_current == null) begin
          int index;
