@@ -51,3 +51,14 @@ SCANDEF = $(OUT)/$(LEVEL).scandef
 HANDOFF_NAME = $(LEVEL)
 $(SCANDEF): $(OUT)/scan_chains.json flow/scan_def.py
 	$(PYTHON) flow/scan_def.py --chains $< --out $@
+
+# the cells that the ECO added, removed, resized or moved, and the level with the added ones
+# highlighted
+.PHONY: eco_image
+$(OUT)/reports/eco_cells.txt: $(ECO_START)/final.def $(OUT)/final.def flow/eco_cells.py
+	$(PYTHON) flow/eco_cells.py --before $(ECO_START)/final.def --after $(OUT)/final.def --out $@
+eco_image: doc/images/$(LEVEL)_cells.png
+doc/images/$(LEVEL)_cells.png: $(OUT)/reports/eco_cells.txt $(OUT)/final.def flow/eco_image.tcl
+	mkdir -p doc/images
+	STAGE_IN=$(OUT)/final.def ECO_CELLS=$< IMAGE=$@ RESOLUTION=0.45 \
+	  $(IMAGE_RUN) $(OUT)/logs/eco_image.log -gui flow/eco_image.tcl
