@@ -56,10 +56,16 @@ signoff_step() {
     [ $status -eq 0 ] && tail -1 "$log" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# The top's mutant proofs set the length of the run, so both levels' sources are judged from the
-# start. The bank's proofs end before the top's grow past half of their 31 GB. The other sign-off
-# runs keep to four cores, which leaves the rest to the top and still ends them well before it.
-run_background top_sources signoff_step build/ci/top_sources.signoff signoff/genista_rpc.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc.sources
+# The ECO's patched sources are judged in place of the top's, whose RTL and testbench the lock
+# holds, and a second top-sized mutant check beside them would not fit in memory. The patched copy is
+# made first, so that no later step rewrites it while the sign-off reads it.
+step eco_patches make eco1-src
+step top_lock signoff_step build/ci/top_lock.signoff signoff/genista_rpc.toml --only lock -j 4 --out build/signoff/genista_rpc.lock
+
+# The ECO's mutant proofs set the length of the run, so both levels' sources are judged from the
+# start. The bank's proofs end before the ECO's grow past half of their 31 GB. The other sign-off
+# runs keep to four cores, which leaves the rest to the ECO and still ends them well before it.
+run_background eco_sources signoff_step build/ci/eco_sources.signoff signoff/genista_rpc_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/genista_rpc_eco1.sources
 run_background bank_sources signoff_step build/ci/bank_sources.signoff signoff/rpc_bank.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/rpc_bank.sources
 
 step reference_model python3 -m pytest -q tests
@@ -68,8 +74,8 @@ step bank_floorplan make -f flow/flow.mk LEVEL=rpc_bank THREADS=8 check check-fa
 step bank_equivalence make -f flow/equiv.mk LEVEL=rpc_bank equiv equiv-fault
 
 step bank_early signoff_step build/ci/bank_early.signoff signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def -j 4 --out build/signoff/rpc_bank.early
-step top_synthesis make -f flow/flow.mk LEVEL=genista_rpc BANK_SOURCE=7_place THREADS=8 synth
-step top_early signoff_step build/ci/top_early.signoff signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v -j 4 --out build/signoff/genista_rpc.early
+step eco_synthesis make -f flow/flow.mk LEVEL=genista_rpc_eco1 BANK_SOURCE=7_place THREADS=8 synth
+step eco_early signoff_step build/ci/eco_early.signoff signoff/genista_rpc_eco1.toml --early build/genista_rpc_eco1/1_synth.v -j 4 --out build/signoff/genista_rpc_eco1.early
 
 finish_background
 echo "ci: ${failures[*]:-no step} failed"
