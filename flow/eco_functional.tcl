@@ -166,6 +166,17 @@ set violations [route $reports]
 # timing on the extracted wires, repaired in three rounds; released cells keep their places but may
 # take another size, and hold keeps a smaller margin than the released layout's, so that released
 # paths whose routes changed draw no buffers
+# flat timing counts the port budgets from the mean clock arrival over the banks' registers too,
+# which comes 13 ps after the top's own at SS, so the repair sees the request and AXI inputs
+# ECO_PORT_LATE ps later than the constraints give them
+proc port_budgets {late} {
+    foreach {ports delay} [list $::traversal_inputs $::traversal_delay $::shader_inputs $::shader_delay \
+                               $::axi_inputs $::axi_delay] {
+        set_input_delay {*}$::outside -max [expr {$delay + $late}] $ports
+    }
+}
+port_budgets $env(ECO_PORT_LATE)
+
 set spef [file rootname $env(STAGE_OUT)]_routed.spef
 set before [llength [$block getInsts]]
 for {set round 1} {$round <= 3} {incr round} {
@@ -176,10 +187,11 @@ for {set round 1} {$round <= 3} {incr round} {
     report_worst_slack -min
     global_route -start_incremental
     # the new cells first, which may also move while every released cell is locked; then the
-    # released ones, which may only take another size in their places
+    # released ones, which may only take another size in their places. A few cells at a time,
+    # since a pass that buffers whole nets once drew 223 buffers for 8 ps at one port
     set held [hold_released $released]
     repair_design
-    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_buffer_removal
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_buffer_removal -few_cells
     free_released $held
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_buffer_removal
     keep_released_places $released
@@ -193,6 +205,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set violations [route $reports]
     puts "eco round $round: router violations $violations"
 }
+port_budgets 0
 set repairs [expr {[llength [$block getInsts]] - $before}]
 puts "eco: $repairs cells from the repair"
 

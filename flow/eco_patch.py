@@ -22,8 +22,11 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 512
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
+# each eighth of the patterns sets a bit with its own probability, so that nets which differ only
+# where a wide AND or OR turns are still told apart
+BIASES = [(1, 1), (1, 1), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1)]
 NO_CLOCK = None
 
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
@@ -33,9 +36,21 @@ TIE = {0: "TIELOx1_ASAP7_75t_R", MASK: "TIEHIx1_ASAP7_75t_R"}
 PREFIX = "eco1"
 
 
+SALT = ""
+
+
 def random_word(name):
-    data = hashlib.shake_256(name.encode()).digest(WIDTH // 8)
-    return int.from_bytes(data, "little")
+    segment = WIDTH // len(BIASES)
+    data = hashlib.shake_256((SALT + name).encode()).digest(segment // 8 * 6 * len(BIASES))
+    word = 0
+    for index, (draws, ones) in enumerate(BIASES):
+        parts = [int.from_bytes(data[(index * 6 + part) * segment // 8:(index * 6 + part + 1) * segment // 8], "little")
+                 for part in range(draws)]
+        bits = parts[0]
+        for part in parts[1:]:
+            bits = (bits | part) if ones else (bits & part)
+        word |= bits << (index * segment)
+    return word
 
 
 def cell_class(master):
@@ -93,7 +108,7 @@ def compile_function(text):
     code = expression
     for name in names:
         code = re.sub(rf"\b{name}\b", f"p['{name}']", code)
-    function = eval(f"lambda p: ({code}) & {MASK}")
+    function = eval(f"lambda p: ({code}) & MASK")
     return function
 
 
@@ -344,6 +359,7 @@ class Patch:
         self.by_value = defaultdict(list)
         self.blocked = set()
         self.target_cell = {}
+        self.built = {}           # word: net that a new cell drives with it
 
     def name(self, kind):
         self.count += 1
@@ -393,6 +409,10 @@ class Patch:
         if found is not None and target is None:
             self.realized[net] = found
             return found
+        # a function that a new cell already drives is shared, inverters on one net too
+        if target is None and word in self.built:
+            self.realized[net] = self.built[word]
+            return self.built[word]
         if word in TIE and target is None:
             out = self.new_net()
             self.add_cell(TIE[word], {("H" if word else "L"): out})
@@ -404,6 +424,7 @@ class Patch:
                 out = self.new_net()
                 self.add_cell(INVERTER, {"A": complement, "Y": out})
                 self.realized[net] = out
+                self.built[word] = out
                 return out
         instance, pin = self.new.driver[net]
         if instance == "<port>":
@@ -423,6 +444,8 @@ class Patch:
         cell_name = self.add_cell(master, pins)
         if target is not None:
             self.target_cell[target] = cell_name
+        elif word is not None:
+            self.built[word] = out
         self.realized[net] = out
         return out
 
@@ -511,6 +534,8 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=["scan_out"],
                         help="outputs that the layout added or rewired, which are not compared")
     parser.add_argument("--leaf-sinks", type=int, default=2, help="new flops a clock leaf may take")
+    parser.add_argument("--reuse-distance", type=float, default=20.0,
+                        help="um from a new cell's place within which a removed cell serves as it")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--chains-out", required=True)
@@ -873,23 +898,56 @@ def main():
         if cell not in removed:
             anchored[cell] = centre(sink)
     position.update(anchored)
-    for _ in range(30):
-        for instance in movable:
-            if instance in anchored:
-                continue
-            points = []
-            for net in pins_of[instance]:
-                weight = 4 if net in output_nets[instance] else 1
-                for other in net_cells[net]:
-                    if other == instance or other in removed:
-                        continue
-                    if other in old.places:
-                        points += [centre(other)] * weight
-                    elif other in position:
-                        points += [position[other]] * weight
-            if points:
-                position[instance] = (sum(p[0] for p in points) / len(points),
-                                      sum(p[1] for p in points) / len(points))
+
+    def place_new_cells():
+        for _ in range(30):
+            for instance in movable:
+                if instance in anchored:
+                    continue
+                points = []
+                for net in pins_of[instance]:
+                    weight = 4 if net in output_nets[instance] else 1
+                    for other in net_cells[net]:
+                        if other == instance or other in removed:
+                            continue
+                        if other in old.places:
+                            points += [centre(other)] * weight
+                        elif other in position:
+                            points += [position[other]] * weight
+                if points:
+                    position[instance] = (sum(p[0] for p in points) / len(points),
+                                          sum(p[1] for p in points) / len(points))
+    place_new_cells()
+
+    # a removed cell of the same function near a new cell's place serves as that cell, so the
+    # patch adds no cell where the new synthesis only rebuilt a released one; it keeps its place
+    # and size
+    reuse = {}
+    pairs = []
+    for instance in fresh:
+        if instance in anchored:
+            continue
+        kind = cell_class(patch.added[instance])
+        x, y = position[instance]
+        for old_instance in removed_old:
+            if cell_class(old.cells[old_instance]) == kind:
+                ox, oy = centre(old_instance)
+                distance = abs(ox - x) + abs(oy - y)
+                if distance <= args.reuse_distance * 1000:
+                    pairs.append((distance, instance, old_instance))
+    taken = set()
+    for distance, instance, old_instance in sorted(pairs):
+        if instance not in reuse and old_instance not in taken:
+            reuse[instance] = old_instance
+            taken.add(old_instance)
+            anchored[instance] = centre(old_instance)
+            position[instance] = centre(old_instance)
+    if reuse:
+        place_new_cells()
+    report.append(f"new cells served by removed cells of the same function within "
+                  f"{args.reuse_distance} um: {len(reuse)}")
+    report.append(f"cells added in the layout: "
+                  f"{len(fresh) - len(reuse) + len(new_flops)}, removed: {len(removed_old) - len(reuse)}")
     unplaced = [inst for inst in movable if inst not in position]
     if unplaced:
         raise SystemExit(f"no place for {unplaced[:5]}")
@@ -992,6 +1050,48 @@ def main():
     lengths = [chain["length"] for chain in chains["chains"]]
     report.append(f"chain lengths {min(lengths)} to {max(lengths)}")
 
+    # the edited design, simulated on patterns of its own, must equal the new synthesis at every
+    # sink: a net found by its signature alone may differ where the first patterns did not look
+    global SALT
+    SALT = "check:"
+    edited = Netlist()
+    edited.ports = dict(old.ports)
+    edited.port_nets = dict(old.port_nets)
+    for instance, master in old.cells.items():
+        if instance not in removed:
+            edited.cells[instance] = master
+            edited.pins[instance] = dict(old.pins[instance])
+    for instance, pin, _, net in patch.moves:
+        if instance in edited.pins:
+            edited.pins[instance][pin] = net
+    for instance in fresh:
+        if instance in reuse:
+            edited.cells[reuse[instance]] = old.cells[reuse[instance]]
+            edited.pins[reuse[instance]] = dict(patch.added_pins[instance])
+        else:
+            edited.cells[instance] = patch.added[instance]
+            edited.pins[instance] = dict(patch.added_pins[instance])
+    for flop in new_flops.values():
+        edited.cells[flop["name"]] = SCAN_FLOP
+        edited.pins[flop["name"]] = {"CLK": flop["clock"], "D": flop["d"], "QN": flop["qn"],
+                                     "SE": flop["se"], "SI": flop["si"]}
+        edited.pins[flop["after"]]["SI"] = flop["qn"]
+    edited.index(library, directions)
+    edited_value = simulate(edited, library, directions, set(args.clocks), constants)
+    check_value = simulate(new, library, directions, set(args.clocks), constants)
+    edited_sinks = sinks(edited, library, directions)
+    for key in [key for key in edited_sinks if key[0] == "port" and key[1].split("[")[0] in args.inserted]:
+        del edited_sinks[key]
+    wrong = sorted(key for key, net in new_sinks.items()
+                   if key not in edited_sinks or edited_value.get(edited_sinks[key]) != check_value.get(net))
+    report.append(f"sinks that differ from the new synthesis on a second set of patterns: {len(wrong)}")
+    for key in wrong:
+        report.append(f"  differs {key[0]} {key[1]}")
+    if wrong:
+        with open(args.report, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+        raise SystemExit(f"the patch differs from the new synthesis at {len(wrong)} sinks, first {wrong[:5]}")
+
     # database edits
     tcl = ["set block [ord::get_db_block]", "set eco_cells {}", "set eco_nets {}"]
 
@@ -1008,6 +1108,10 @@ def main():
         if instance not in removed:
             tcl.append(f"eco_connect {quote(instance)} {pin} {quote(net)}")
     for instance in sorted(fresh):
+        if instance in reuse:
+            for pin, net in sorted(patch.added_pins[instance].items()):
+                tcl.append(f"eco_connect {quote(reuse[instance])} {pin} {quote(net)}")
+            continue
         x, y = position[instance]
         tcl.append(f"eco_cell {quote(instance)} {patch.added[instance]} {int(x)} {int(y)}")
         for pin, net in sorted(patch.added_pins[instance].items()):
@@ -1020,7 +1124,8 @@ def main():
             tcl.append(f"eco_connect {quote(flop['name'])} {pin} {quote(net)}")
         tcl.append(f"eco_connect {quote(flop['after'])} SI {quote(flop['qn'])}")
     for instance in removed_old:
-        tcl.append(f"eco_remove {quote(instance)}")
+        if instance not in taken:
+            tcl.append(f"eco_remove {quote(instance)}")
     touched = sorted(net for net in patch.touched if not net.startswith("<"))
     tcl.append("set eco_touched {" + " ".join(quote(net) for net in touched) + "}")
     patterns = sorted({register_key(instance).split("[")[0] + "*" for instance in new_flops})

@@ -40,11 +40,12 @@ $(OUT)/eco_edits.tcl $(OUT)/scan_chains.json $(OUT)/reports/eco_patch.txt &: $(O
 # buffers to released paths that already met timing
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN = 2
+ECO_PORT_LATE = 15
 $(OUT)/final.inputs: $(ECO_START)/final.odb $(OUT)/eco_edits.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/eco_functional.tcl -- $(TREE_SETTINGS) $(PLACE_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILL_CELLS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TREE_INPUTS) flow/eco_functional.tcl -- $(TREE_SETTINGS) $(PLACE_DENSITY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_LATE) $(FILL_CELLS)
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/final.inputs
 	$(call layout,eco,STAGE_IN=$(ECO_START)/final.odb STAGE_OUT=$(OUT)/final.odb ECO_EDITS=$(OUT)/eco_edits.tcl \
-	  $(TREE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)",flow/eco_functional.tcl)
+	  $(TREE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_LATE=$(ECO_PORT_LATE) FILL_CELLS="$(FILL_CELLS)",flow/eco_functional.tcl)
 
 # the chains as the patch left them, and the hand-off's name
 SCANDEF = $(OUT)/$(LEVEL).scandef
