@@ -101,13 +101,14 @@ handoff:
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
-# a release passes SIGNOFF_FLAGS=--release, on a record that runs of their own have written
+# a release passes SIGNOFF_FLAGS=--release, on a record that runs of their own have written;
+# the ECO level keeps to eight cores, since on all of them its checks once ran out of memory
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run signoff/rpc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/genista_rpc.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/genista_rpc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/genista_rpc_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks STAGE=final || status=1; \
 	$(MAKE) checks STAGE=final TOP_LEVEL=genista_rpc_eco1 || status=1; \
 	exit $$status

@@ -310,3 +310,65 @@ Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and t
      - minor
      - The record gives insertion, skew and hold, and the hold of the shift mode at FF, for the chosen outline.
      - ``checks.outline-3`` (insertion 548.1 ps, skew 22.8 ps, flat hold +12.2 ps) and ``top.timing-6`` (hold in the shift mode at FF +12.4 ps).
+
+Outstanding AXI limits
+----------------------
+
+Release 1.2 adds the CONFIG fields ``max_writes`` and ``max_reads``, which limit the AXI bursts outstanding, and is made as an ECO on the routed top of release 1.1. R23 to R27 come from a review of the plan's change by a reviewer who had the requirements, the plan and the released project and worked by reading. The review confirmed that the limits never bind at their reset values and that the argument for a read data interleaving depth of 1 still holds, since spill lines still stop at 56. The testbench runs are those of the patched testbench, on the ECO's RTL and its final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R23
+     - The plan said that the released testbench passes unchanged. Its workload run checks the first CONFIG answer over all 128 bits against a word with bits 127:61 at zero, and the ECO answers with 56 in bits 77:72 and 32 in bits 85:80, so the run fails there. Random CONFIGs set bits 71:70 and 85:72 at random, so about 30% of them are refused where the testbench expects OK, and the rest set random limits.
+     - serious
+     - The testbench and the reference model are patched to read both fields back and to write zero in the bits that hold no field. The throughput figures come from the patched testbench at the reset values and must equal those of release 1.1. The Interface chapter states that those bits are written and read as zero.
+     - The patched ``workload``, ``random`` and ``config`` runs. On the ECO's RTL at the reset values, in the testbench's own Verilator build, 1.0000 accesses a cycle on each port, 0.2795 lines a cycle and a read latency of 6 cycles, as in release 1.1. The sign-off's bench on the patched RTL gave the same figures, and its gate-level simulation of every run, the workload among them, passed on the final netlist (run ``eco1.signoff-3``).
+   * - R24
+     - Every run of the protocol model held at most one write (one line with no reserve, or two with a reserve of one), so a write limit of 1 never bound and a limit lowered under the present count was never reached. Each AXI transfer was one message, so a count from the raised valid was not modelled.
+     - serious
+     - The model raises a burst, has L2 accept it and answers it in separate steps, with both limits as constants. Two runs hold two bursts out and lower the limit from 2 to 1, within 300 s. They showed that a count from the handshake breaks the limit, so the design counts from the address queue (Model checking chapter, section "Outstanding limits"). The cases that do not fit are testbench runs.
+     - ``protocol_write_limit`` and ``protocol_read_limit``, with the injected faults ``handshake_count`` and ``read_handshake_count``, which count from the handshake and are found. The testbench repeats the counterexample in the last phase of ``review``, and lowers ``max_writes`` from 56 to 1 with 56 lines held and ``max_reads`` to 1 with 32 reads out in the phase before it.
+   * - R25
+     - With ``max_writes`` 4 and ``max_reads`` 32 the plan's refill figure of 32 / 205 = 0.156 is wrong. Each refill needs a slot that a spill freed, and spill drains at about 4 / 245 = 0.016 lines a cycle.
+     - minor
+     - Each direction carries about min(``max_reads`` / 205, ``max_writes`` / 245) lines a cycle. The specification derives the formula and sets no target for it.
+     - The ``RATE`` lines of the patched ``workload`` run give each direction's line rate beside the formula: 0.0192 and 0.0192 lines a cycle against 0.0195 at 56 and 4, 0.0400 and 0.0384 against 0.0390 at 16 and 8, and 0.0160 and 0.0168 against 0.0163 at 4 and 32 (``tb/README.rst``).
+   * - R26
+     - Continuous integration takes 19.2 to 19.5 minutes, set by the top's mutant check (17.4 minutes, about 31 GB). A second such check for the ECO level beside it is killed for memory, and after it the run takes about 37 minutes.
+     - minor
+     - Continuous integration runs the ECO level's source checks (lock, design, bench with coverage and mutants) and ``--early`` on its synthesis in place of the top's source checks, because the lock holds the top's RTL and testbench unchanged, and keeps the top's lock check.
+     - Continuous integration on a clean clone of 0ed4570 with an empty HOME: 11 steps passed in 19.5 minutes, set by the ECO level's source checks (1,143 s). Two ECO layouts ran beside it, so the time on an idle machine was not measured.
+   * - R27
+     - The top's ``[[rebuilt]]`` entry compares ``handoff/genista_rpc.scandef`` with the top's chains, and the Test chapter named that file for the tester. An ECO chain file under that name fails the top's sign-off, and the old file is one position off and inverted once more behind each new flop.
+     - minor
+     - The ECO's chains are ``handoff/genista_rpc_eco1.scandef``, held to the stitched chains by the ECO level's own ``[[rebuilt]]`` entry and named in the Test chapter. The top's file stays that of release 1.1.
+     - The scan shift and capture check on the ECO's final netlist with the chains of ``handoff/genista_rpc_eco1.scandef``: 90 chains, 40,002 flops, 446 shifts, no mismatch (run ``checks.eco1-1``).
+
+The review also named cases that were suspected and not shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - case
+     - where it is settled
+     - test or run
+   * - Gating the AR valid at its load changes the next state of the 96 refill-state flops, which lie on the top's worst path.
+     - The gate acts where a burst leaves its address queue, and the late B and last R handshakes are registered before they reach the counts (Specification chapter, section "Outstanding AXI limits").
+     - The ECO level's setup slack: +24.0 ps in every mode at SS, TT and FF (run ``eco1.signoff-3``), and +5.1 ps in flat timing over both levels (run ``checks.eco1-1``).
+   * - The cut at x = 89.5 um has room for about 20 more nets if the configuration logic sits west of it.
+     - The new cells are placed beside the cells they connect, with every released cell locked.
+     - The ECO stage's incremental global route, which stops on overflow, and its router ended with no violation (run ``eco1-11``), and the sign-off's routing check passed (run ``eco1.signoff-3``).
+   * - A clock leaf given a dozen new sinks may break the slew limit.
+     - Each new flop hangs on the leaf of the flop that it follows in its chain, and no leaf takes more than two new flops.
+     - The sign-off's electrical and clock checks on the ECO level passed, with a clock slew of at most 37.6 ps against 60 ps at TT, at ``u_control.u_engine.writes_held[5]`` (run ``eco1.signoff-3``).
+   * - Fill that the ECO removes counts as moved in the frozen placement.
+     - The ECO level's ``[frozen]`` table.
+     - The sign-off's frozen check on the ECO level passed with 289 cells added, 10 removed, 38 resized and none moved (run ``eco1.signoff-3``).

@@ -338,6 +338,93 @@ gives +3.2 ps of setup and +12.4 ps of hold in the worst mode, and ``core_clk`` 
 register 549.0 ps after the corner pin at SS, with 30.4 ps of skew. The macros' Liberty
 is one typical view, so paths that touch them are estimates.
 
+Functional ECO
+--------------
+
+Release 1.2 is made as an ECO on the routed top of release 1.1 (Specification chapter, section
+"Changes after release"). Its level, ``genista_rpc_eco1``, has its settings in
+``flow/genista_rpc_eco1.mk``, which includes the top's, and is built with
+``make -f flow/flow.mk LEVEL=genista_rpc_eco1 final``. It starts from
+``build/genista_rpc/final.odb`` as make rebuilds it from the released sources, whose final DEF
+keeps the SHA-256 of release 1.1. The bank is not touched. This stage is apart from stage 11, the
+timing ECO in the flow of every level.
+
+=====================  ==============================  ===================================================
+step                   script                          writes
+=====================  ==============================  ===================================================
+patched sources        ``flow/eco_sources.py``         ``src/``: the released sources with the patches
+                                                       of ``eco/eco1``
+synthesis              ``tools/synth.tcl``             ``1_synth.v`` of the patched top
+released netlist       ``flow/eco_dump.tcl``           ``eco_dump.txt``: cells and connections of the
+                                                       released top
+patch                  ``flow/eco_patch.py``           ``eco_edits.tcl``, ``scan_chains.json``,
+                                                       ``reports/eco_patch.txt``
+layout                 ``flow/eco_functional.tcl``     ``final.odb``, ``.def``, ``.v``, ``.spef``
+GDS and chains         ``flow/gds.py``,                ``final.gds``, ``genista_rpc_eco1.scandef``
+                       ``flow/scan_def.py``
+=====================  ==============================  ===================================================
+
+``flow/eco_patch.py`` gives every net of both netlists a signature from one simulation of 16,384
+random patterns, with the same words on every register, input and block output of both, and
+compares the two at every sink (register inputs, block inputs and outputs). The patterns come in
+eight sets in which a bit is one with a probability of 1/2, 1/4, 3/4, 1/16, 15/16, 1/64 or 63/64,
+so that nets that differ only where a wide AND or OR turns are told apart. With 512 even patterns
+the patch read 13 nets whose signatures matched and whose functions did not, and the final
+netlist then failed gate-level simulation and equivalence (run ``eco1.signoff-1``).
+
+A changed sink is mended with as few new cells as it can be. Where one released net, given a new
+function, mends every changed sink behind it and breaks none, the new function drives that net (a
+rectification point). A sink that only gains a term of a new register, ``o | (x & r)``, takes one
+AO21 on its old net, which reads the copy of ``x`` driven nearest to the register. What is still
+wrong is mended with a copy of its fan-in cone from the new synthesis, which reads released nets
+wherever they already compute a needed function and shares the cells that compute one function.
+Cells that no longer drive anything are then removed, again and again until none is left. A
+removed cell of the same function within 20 um of a new cell's place serves as that cell, in its
+released place and size: the new synthesis rebuilt the write-data queue's decoder, and 46 of its
+cells are reused so (run ``eco1-9``). Each new cell then reads, of the copies that a released buffer tree makes of
+an input, the one driven nearest to it. Each new register becomes an ``SDFHx1`` and is stitched
+after the nearest flop of a chain that has no new flop yet, on that flop's clock leaf, with at
+most two new flops on a leaf.
+
+The edited netlist is then simulated on a second set of 16,384 patterns and compared with the new
+synthesis at every sink, and the script stops if any sink differs. On the patch worked out from
+512 patterns this check finds the 13 sinks that gate-level simulation had failed on.
+
+``flow/eco_functional.tcl`` takes the fill out of the released database, opens an incremental
+global route and applies the edits. The new cells are placed among the released ones by global
+placement from their first places, with every released cell locked, and legalized with a free
+site on either side so that their pins stay reachable among the old wires. Each AO21 of a
+resubstitution starts at the register that it feeds and reads the copy of the new term whose
+driver is nearest to that register, so the released data path keeps its wire. The incremental
+global route then takes up only the nets whose pins changed, and the router wires them and
+keeps every other wire. The clock nets keep their wires, except the leaves that took new flops,
+so the released latencies stand and no tree is built again.
+
+Timing is then repaired in three rounds on the extracted wires. In each round slew, setup and
+hold are first repaired with every released cell locked, so only new cells are sized, moved and
+added, a few cells at a time, since a pass that buffers whole nets once drew 223 buffers for 8 ps
+at one port (run ``eco1-7``). Setup is then repaired once more with released cells free to take another size but not to
+move. The placer pushed 22 wider released cells aside (run ``eco1-3``), so each resized cell is put back in its
+released place and orientation afterwards, and one that no longer fits among its released
+neighbours takes its released size again and is kept from further sizing. Setup is repaired to
+the flow's margin of 10 ps, with the request and AXI inputs taken 15 ps later than the
+constraints give them (``ECO_PORT_LATE``). Flat timing over both levels counts the port budgets
+from the mean clock arrival over the banks' registers too, which comes 13 ps after the top's own
+at SS, and without this the flat check missed by 1.7 ps on AXI inputs (run ``eco1-9``). A margin of
+25 ps drew 402 buffers to released paths that already met timing (run ``eco1-2``), and one of
+20 ps drew 271 (run ``eco1-10``). The runs are in the run record "ECO 1". Hold is repaired to ``ECO_HOLD_MARGIN``, 2 ps, because the new routes of released
+paths move their hold slack by a few ps, and the flow's margin of 10 ps would draw hold buffers
+to paths that the patch did not change. The constraints' 8 ps of hold uncertainty still apply.
+The new cells are legalized again, the changed nets are routed, and the nets at any marker that
+the router leaves are routed once more, up to twice. Fill, the database, DEF, netlist and
+extraction end the stage.
+
+The level signs off with ``signoff/genista_rpc_eco1.toml``, which includes the top's limits. Its
+``[frozen]`` table starts at the final DEF of release 1.1 and holds the ports, pins and their
+order, the outline, the placement and the clock tree, and its goals keep the die at 113,000 um2
+or less. The chains of the level are kept as ``handoff/genista_rpc_eco1.scandef`` (Test chapter,
+section "Chains of release 1.2").
+
 Pictures
 --------
 

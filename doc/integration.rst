@@ -117,8 +117,18 @@ AXI port
 --------
 
 The block is an AXI4 master with 6-bit IDs and two-beat INCR bursts of 256 bits, as the
-Interface chapter gives. L2's port must accept up to 56 outstanding writes with IDs 0 to 63 and
-32 outstanding reads with IDs 0 to 31, and may return responses of different IDs in any order.
+Interface chapter gives. Write IDs are 0 to 63 and read IDs 0 to 31, and L2 may return
+responses of different IDs in any order.
+
+The configuration fields ``max_writes`` and ``max_reads`` limit the bursts that L2 must hold.
+L2's port must accept ``max_writes`` outstanding writes and ``max_reads`` outstanding reads,
+counted from the AW or AR handshake to the B handshake or the last R beat. A core reset sets
+them to 56 and 32, the most that the block can issue, and CONFIG may change them at any time,
+with spilling enabled or not. A lower limit cancels nothing, so L2 may hold up to the old limit
+until the bursts issued before the change have completed. Spilling is disabled after a core
+reset and no burst is issued before it is enabled. Where L2 has fewer trackers for the block
+than 56 writes and 32 reads, both limits must therefore be written in the CONFIG that enables
+spilling or in one before it.
 
 L2 must not interleave read data. The two beats of a read burst must come with no beat of another
 ID between them, which is a read data interleaving depth of 1. The block holds ``axi_rready`` low
@@ -129,7 +139,9 @@ behind its reads would then stop.
 
 The line rate is specified for read data 203 cycles after the AR handshake and write responses
 242 cycles after the last W handshake, with no error responses. An L2 that is slower lowers the
-line rate but not the function.
+line rate but not the function. Limits below the reset values lower it to about
+min(``max_reads`` / 205, ``max_writes`` / 245) lines a cycle in each direction (Specification
+chapter, section "Line rate with outstanding limits").
 
 Port budgets
 ------------

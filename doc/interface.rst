@@ -108,7 +108,7 @@ The sweep of a bank chooses a victim among valid, idle slots with a count of zer
 Configuration
 ~~~~~~~~~~~~~
 
-A CONFIG request carries a configuration word in ``req_data``. Bits 69:64 are a write mask, one bit a field. The response carries the configuration as it stands after the request, in the same layout with the mask bits zero, so that a CONFIG with a zero mask reads it.
+A CONFIG request carries a configuration word in ``req_data``. Bits 71:64 are a write mask, one bit a field. The response carries the configuration as it stands after the request, in the same layout with the mask bits zero, so that a CONFIG with a zero mask reads it.
 
 ==========  =============  ===========  =========================================================
 bits        field          reset        meaning
@@ -119,20 +119,32 @@ bits        field          reset        meaning
 51:48       qos            ``0000``     ``axi_awqos`` and ``axi_arqos``
 59:52       low_water      4            sweep low-water mark in free slots per bank, 1 to 255
 60          enable         0            spilling enabled
-69:64       mask           n/a          write mask: base, cache, prot, qos, low_water, enable
+71:64       mask           n/a          write mask: base (64), cache, prot, qos, low_water,
+                                        enable, max_writes, max_reads (71)
+77:72       max_writes     56           outstanding AXI writes, 1 to 56
+85:80       max_reads      32           outstanding AXI reads, 1 to 32
 ==========  =============  ===========  =========================================================
 
-A field is written when its mask bit is set, even with its present value. A CONFIG is refused with ERROR, and changes no field, when it writes low_water with 0, or when it writes the base or writes enable with 0 while any ray is spilling, spilled or refilling. A CONFIG on the traversal port is answered ERROR.
+Bits 47, 63:61, 79:78 and 127:86 hold no field. They must be written as zero, and they read as zero.
+
+A field is written when its mask bit is set, even with its present value. A CONFIG is refused with ERROR, and changes no field, when it writes low_water with 0, max_writes with 0 or more than 56, or max_reads with 0 or more than 32, or when it writes the base or writes enable with 0 while any ray is spilling, spilled or refilling. max_writes and max_reads may be written at any time, also while spills and refills are in flight. A CONFIG on the traversal port is answered ERROR.
 
 AXI4 master
 ~~~~~~~~~~~
 
-The master has the full AXI4 signal set with lower-case names and the prefix ``axi_``: 40-bit addresses, 256-bit data, 6-bit IDs, and the write, write response, read address and read data channels. Every burst is INCR, two beats (``axlen`` = 1), 32 bytes a beat (``axsize`` = 5), with all write strobes set, ``axlock`` = 0 and ``axregion`` = 0. A write ID is the buffer line of the spill (0 to 63) and a read ID is the refill-merge entry (0 to 31). The two are separate spaces, so a read and a write may be outstanding with the same ID. A write ID is not reused until the final response of its write, retries included. Up to 56 writes and 32 reads may be outstanding, and responses of different IDs may come in any order. L2 must return the two beats of a read burst with no beat of another ID between them (a read data interleaving depth of 1). ``axi_rready`` then waits only for refill lines to leave for the banks, never for a write response, so L2 may hold write responses behind earlier reads. ``axi_bresp`` or ``axi_rresp`` of SLVERR or DECERR counts as a failure. The interface is reset with ``core_rst_n``.
+The master has the full AXI4 signal set with lower-case names and the prefix ``axi_``: 40-bit addresses, 256-bit data, 6-bit IDs, and the write, write response, read address and read data channels. Every burst is INCR, two beats (``axlen`` = 1), 32 bytes a beat (``axsize`` = 5), with all write strobes set, ``axlock`` = 0 and ``axregion`` = 0. A write ID is the buffer line of the spill (0 to 63) and a read ID is the refill-merge entry (0 to 31). The two are separate spaces, so a read and a write may be outstanding with the same ID. A write ID is not reused until the final response of its write, retries included. Up to max_writes writes and max_reads reads may be outstanding (below), and responses of different IDs may come in any order. L2 must return the two beats of a read burst with no beat of another ID between them (a read data interleaving depth of 1). ``axi_rready`` then waits only for refill lines to leave for the banks, never for a write response, so L2 may hold write responses behind earlier reads. ``axi_bresp`` or ``axi_rresp`` of SLVERR or DECERR counts as a failure. The interface is reset with ``core_rst_n``.
+
+Outstanding limits
+~~~~~~~~~~~~~~~~~~
+
+The block counts the writes and the reads that it has committed to L2. A write is counted from the cycle in which it leaves the write address queue for the AW register, which is before its ``axi_awvalid`` rises, to its B handshake. A read is counted from the cycle in which it leaves the read address queue for the AR register to the R handshake of its last beat. Both counts fall whatever the response, and a write retried after SLVERR or DECERR is a new burst and is counted again. No write leaves its queue while the write count equals or exceeds max_writes, and no read while the read count equals or exceeds max_reads. L2 holds a write from its AW handshake to its B handshake and a read from its AR handshake to its last beat, so it never holds more bursts than the limit in force when the last of them was committed.
+
+A new limit applies to every burst that leaves its queue after the CONFIG is answered. Lowering a limit below the present count cancels nothing: the bursts already counted go on, and no new burst leaves its queue until the count has fallen below the new limit. W beats, the line pool with its reserve of 8 lines, the refill-merge table and the order rules are the same at every limit. A spill whose write waits at the limit keeps its line, so the pool fills and the sweep's spills wait for lines as they do when L2 is slow. At the reset values the limits never bind, because the line pool holds the writes to 56 and the merge table the reads to 32. A core reset clears both counts and sets max_writes to 56 and max_reads to 32.
 
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, and no AXI transaction is outstanding. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. The two form a four-phase handshake: ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and low until ``quiesce_ack`` has fallen again. ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
+``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, no AXI transaction is outstanding, and both outstanding counts are zero. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. The two form a four-phase handshake: ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and low until ``quiesce_ack`` has fallen again. ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
 
 Resets
 ~~~~~~

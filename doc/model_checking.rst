@@ -21,6 +21,8 @@ command                             result
 
 Neither target runs in CI. ``check`` takes about 12 minutes and ``check-bad`` about 3 on this machine.
 
+The models of release 1.2 are the released ones with the patch ``eco/eco1/murphi.patch``, which ``make eco1-src`` applies to a copy in ``build/genista_rpc_eco1/src``. ``make model`` runs the released models and then the patched ones, whose results go to ``build/murphi_eco1``, and takes about 28 minutes. Their faults are checked with ``make -C build/genista_rpc_eco1/src/model/murphi check-bad OUT=$PWD/build/murphi_eco1``.
+
 Properties
 ----------
 
@@ -215,13 +217,100 @@ P3      T and S activate two free rays in the same cycle with one slot on offer 
 
 The faults of the second review are covered by the ``review`` cases of S1 to S6 in the review table.
 
+Outstanding limits
+------------------
+
+Release 1.2 limits the AXI writes and reads that the spill and refill engine keeps outstanding (Interface chapter, section "Outstanding limits"). The patched message model counts them as the engine does. A write is raised when it leaves its address queue, accepted by L2 in a step of its own (the AW handshake), and answered with B. A read is raised, accepted (the AR handshake) and answered with the R beat that carries its last data. The write count rises when a write is raised and falls with its B, whatever the response, so a write retried after an error is raised and counted again. The read count rises when a read is raised and falls with its answer. A write is raised only while the write count is below the write limit in force, and a read only while the read count is below the read limit. ``quiesce_ack`` waits for both counts to reach zero.
+
+==================  ==================================  =====================================================
+constant            default                             meaning
+==================  ==================================  =====================================================
+``MAX_WRITES``      ``LINES - RESERVE``                 write limit at reset
+``MAX_READS``       ``ENTRIES``                         read limit at reset
+``LOWERED_WRITES``  ``MAX_WRITES``                      write limit after the CONFIG that lowers it
+``LOWERED_READS``   ``MAX_READS``                       read limit after the CONFIG that lowers it
+==================  ==================================  =====================================================
+
+The defaults never bind, as 56 and 32 never bind in the design. A CONFIG step may lower a limit to its lowered value in any state, once in a run, and the lowered limit cancels nothing. The model never raises a limit again, because that only opens the gate. Each raised burst records the limit in force when it was raised.
+
+=============  ======================================================================================
+property       how it is checked
+=============  ======================================================================================
+limit          L2 holds no more writes than the limit in force when each of them was raised, and no
+               more reads likewise (invariants). L2 holds a write from its AW handshake to its B and
+               a read from its AR handshake to its answer.
+count          Both counts are zero whenever no burst is raised or held by L2 (invariant), and
+               ``quiesce_ack`` rises only with both counts at zero.
+reach          A run with a lowered limit must reach a state in which the count exceeds the lowered
+               limit (Rumur ``cover``), so a run that never lowers the limit below the present count
+               fails.
+=============  ======================================================================================
+
+Ownership, data, order and deadlock are checked as before in every run. Two new runs are sized so that the limits bind. ``protocol_write_limit`` holds two writes out at once and lowers the write limit from 2 to 1, and ``protocol_read_limit`` does the same with reads. The runs of release 1.1 keep their sizes and grow by the new steps, with limits that never bind.
+
+=========================  ================================================================  ==========  =======
+run                        size                                                              states      time
+=========================  ================================================================  ==========  =======
+``protocol_ports``         as in release 1.1, write limit 1, read limit 1                    193,147     2 s
+``protocol_lines``         as in release 1.1, write limit 1, read limit 1                    509,194     8 s
+``protocol_quiesce``       as in release 1.1, write limit 1, read limit 1                    431,612     9 s
+``protocol_shared``        as in release 1.1, write limit 1, read limit 1                    1,074,144   23 s
+``protocol_slots``         as in release 1.1, write limit 1, read limit 2                    6,955,984   161 s
+``protocol_write_limit``   3 rays, 2 slots, 2 requesters, 1 merge entry, 3 lines of which 1  6,269,910   172 s
+                           is kept for refill data, 1 version, no WRITE, no retry of a
+                           failed spill, write limit 2 lowered to 1
+``protocol_read_limit``    3 rays, 2 slots, 2 merge entries, 1 line, 1 version, no WRITE,    1,564,486   36 s
+                           no retry of a failed spill, read limit 2 lowered to 1
+=========================  ================================================================  ==========  =======
+
+Every run passes. ``protocol_write_limit`` first reaches a state with the count above the lowered limit after 413,676 states, and ``protocol_read_limit`` after 160. ``protocol_slots`` grew from 5,333,600 states. The cycle model is unchanged. Times are at 4 threads.
+
+The new runs were cut down to end within 300 s. At the size first tried, ``protocol_write_limit`` with one retry of a failed spill, the write run explored 16.4 million states in 154 s and had not finished its liveness proof after 300 s, so neither run retries a failed spill. The read run with WRITE did not finish either (14.3 million states in 134 s), so it sends no WRITE. Both keep the pin queue of 4 requests of ``protocol_slots``, because a depth of 3 overflows with two slots.
+
+=========================  ========================  ============================================================  ========  =====
+fault                      run                       found as                                                      states    time
+=========================  ========================  ============================================================  ========  =====
+``handshake_count``        ``protocol_write_limit``  L2 holds more writes than the limit in force when each was    137,273   3 s
+                                                     raised
+``read_handshake_count``   ``protocol_read_limit``   L2 holds more reads than the limit in force when each was     295,481   7 s
+                                                     raised
+=========================  ========================  ============================================================  ========  =====
+
+Each fault counts a burst from its handshake instead of from its raise. Both are found, and so are the 16 faults of release 1.1 in the patched model.
+
+What the model decided
+~~~~~~~~~~~~~~~~~~~~~~
+
+Counting from the raise keeps L2 within the limit at every limit that the runs reach, and also when the limit is lowered below the present count. A lowered limit holds back no burst that is already raised, leads to no deadlock and leaves every request answered. Counting from the handshake does not keep L2 within the limit, because two bursts can be raised while the count still reads zero. ``protocol_write_limit`` shows it in five steps:
+
+#. The write limit is 2. Two rays are spilled, and each spill holds a line.
+#. The first write is raised, and L2 does not accept it yet.
+#. A CONFIG lowers the write limit to 1.
+#. The second write is raised under the limit of 1, because the count still reads zero.
+#. L2 accepts both writes and holds 2 under a limit of 1.
+
+``protocol_read_limit`` finds the same with two refills and the read limit lowered from 2 to 1 between the first read's raise and its acceptance. The design counts from the raise, which the specification states (section "Outstanding AXI limits").
+
+The testbench repeats both traces. For writes it sets ``max_writes`` to 2, holds ``axi_awready`` low, and waits for the first spill's ``axi_awvalid``. It then writes ``max_writes`` with 1, which is answered OK, starts a second spill and releases ``axi_awready`` later. The second AW must not be raised before the first write's B handshake, and L2 must never hold two writes. For reads it does the same with ``max_reads``, ``axi_arready``, two refills and the first read's last R beat. Both traces are the last phase of the ``review`` run, which also fails if the second burst is raised more than 8 cycles after that answer, since the limit would then not have held it.
+
+These cases are too large for the model and are covered by testbench runs (Design review chapter, R24):
+
+* ``max_writes`` lowered from 56 to 1 with 56 lines held, and ``max_reads`` lowered with 32 reads out;
+* a retried write under a binding limit, since the runs with a retry have limits that never bind;
+* a limit raised again;
+* quiesce with lowered limits;
+* a core reset in mid-traffic with lowered limits.
+
+A run of ``protocol_quiesce`` with the write limit lowered from 2 to 1 explored 12.5 million states and broke no invariant, but its liveness proof did not end within 300 s, so it does not count as a pass.
+
 What the models leave out
 -------------------------
 
 * One bank, with one or two slots, and two or three rays. Allocation across banks, the preference for idle banks and the bank arbiter are not modelled.
 * Pin limits of 2 in place of 7, and one or two merge entries in place of 32. The limit of 6 waiters is reached only in the message model.
 * One word per slot. READ and WRITE are one access, and words 0 to 3, the macro arbitration and the 8-cycle rule are left out.
-* The AXI channels as one message each way, with no AW, W and ID order. A read is answered in one message, so read data is never interleaved, and the rule that L2 must not interleave it is not checked. One line in the pool, and two in ``protocol_lines``. A refill whose read fails takes no line, where the design takes one with the first beat and frees it with the second.
+* The AXI channels as one message each way, with no AW, W and ID order. A read is answered in one message, so read data is never interleaved, and the rule that L2 must not interleave it is not checked. One line in the pool, two in ``protocol_lines`` and three in ``protocol_write_limit``. A refill whose read fails takes no line, where the design takes one with the first beat and frees it with the second. The patched model splits the address handshake from the raise and the answer, but W beats are still not modelled.
+* Outstanding limits of 1 and 2 only, lowered once and never raised again, with no retry of a failed spill under a binding limit, and no quiesce with a lowered limit.
 * The cycle model is older than the line pool and the pin burst. It sends one PIN per waiter after the previous one's answer and frees the entry after the last of them, where the design loads the waiters into the burst register, frees the entry in the same cycle and sends one BURST command a cycle. It keeps separate spill and refill lines with no reserve. The pool is checked in the message model alone, and the pin burst in neither model.
 * The banks' registered ``cfg_quiesce`` and ``sweep_busy``, and the four cycles that ``quiesce_ack`` waits for them. The message model applies quiesce in one step, and the cycle model has none.
 * At most one retry of a failed spill, and none in the cycle model and in the runs with three rays.

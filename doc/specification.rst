@@ -184,12 +184,21 @@ An ACTIVATE that needs an entry when all 32 are in use, or that would be the sev
 Configuration
 ~~~~~~~~~~~~~
 
-CONFIG packets on the shader port write and read the spill base address, the AXI cache, prot and qos fields, the low-water mark and the spill enable. Their layout and reset values are in the Interface chapter. A change of base address or a spill disable is refused while any ray is spilling, spilled or refilling, because it would strand the lines in L2. A low-water mark of zero is refused, because the sweep would then never run. Spilling is disabled after reset, so the base must be written and spilling enabled before more rays can be in flight than there are slots.
+CONFIG packets on the shader port write and read the spill base address, the AXI cache, prot and qos fields, the low-water mark, the spill enable and the limits of outstanding AXI writes and reads. Their layout and reset values are in the Interface chapter. A change of base address or a spill disable is refused while any ray is spilling, spilled or refilling, because it would strand the lines in L2. A low-water mark of zero is refused, because the sweep would then never run. A limit of zero is refused because no burst could then leave, and a limit above 56 writes or 32 reads because the line pool and the merge table already hold the bursts there. Spilling is disabled after reset, so the base must be written and spilling enabled before more rays can be in flight than there are slots.
+
+Outstanding AXI limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+At its reset values the block keeps up to 56 writes and 32 reads outstanding, the most that the line pool and the merge table allow, so 96 blocks at full spill traffic could ask L2 to track over 8,000 transactions. A chip whose L2 shares its trackers among its clients gives each block a smaller share with ``max_writes`` and ``max_reads``.
+
+The spill engine counts a burst from the cycle in which it leaves its address queue for the AW or AR register, and holds the queue while the count equals or exceeds the limit. AXI requires a raised valid to stay high until its handshake, so the count must start before the valid rises and not at the handshake. Holding the queue rather than the valid also keeps the limit off the path from ``axi_arready`` into the 96 refill-state flops, which is the top's worst path. A write's count falls at its B handshake and a read's at the handshake of its last R beat. These handshakes arrive late in the cycle, so each is registered and taken off the count in the next cycle. The count that the gate reads subtracts the registered handshake at once, so a burst stops counting in the cycle after its handshake. ``quiesce_ack`` waits for both counts to reach zero, and a core reset clears them.
+
+The protocol model settled where the count starts (Model checking chapter, section "Outstanding limits"). Counted from the handshake, a limit that a CONFIG lowers from 2 to 1 between a write's AW valid and its handshake lets a second write be raised while the count still reads zero, and L2 then holds two writes under a limit of 1. Reads behave the same way. Counted from the queue, L2 stays within the limit in every run, also when the limit is lowered below the present count, and a lowered limit causes no deadlock and leaves every request answered.
 
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. While ``quiesce_req`` is high the sweep runs only for a waiting allocation, even when a bank is below its low-water mark. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, no line of the buffer is held and no write retry is pending, so no AW can follow it, including the retry of a write whose response failed just before. It also waits until the synchronized request has been high for four cycles. A bank registers the request before its sweep sees it, so the sweep can still choose a victim in the cycle in which the request arrives, and ``sweep_busy`` shows that victim one cycle later. Four cycles cover both registers and one more on each of the two paths, should layout need them. The requesters must take every response for ``quiesce_ack`` to rise.
+``quiesce_req`` closes both request ports. The design then finishes every accepted request, every spill that it has started and every outstanding AXI transaction, starts no new spill, and raises ``quiesce_ack``. ACTIVATEs that wait for a slot are answered RETRY, so that nothing waits on a spill that quiesce has stopped. While ``quiesce_req`` is high the sweep runs only for a waiting allocation, even when a bank is below its low-water mark. ``quiesce_ack`` rises only once every bank's sweep has stopped being busy, no line of the buffer is held, no write retry is pending and both outstanding counts are zero, so no AW can follow it, including the retry of a write whose response failed just before and a burst that has left its address queue but is not yet raised. It also waits until the synchronized request has been high for four cycles. A bank registers the request before its sweep sees it, so the sweep can still choose a victim in the cycle in which the request arrives, and ``sweep_busy`` shows that victim one cycle later. Four cycles cover both registers and one more on each of the two paths, should layout need them. The requesters must take every response for ``quiesce_ack`` to rise.
 
 Latency and throughput
 ----------------------
@@ -245,6 +254,15 @@ A refill holds its merge entry from the claim until the entry is freed, 203 cycl
 An owed ACTIVATE answer for a refill is held from the port's handshake to the answer's, which is the merge entry's hold and a few cycles before the claim and at the port output. The port serves an ACTIVATE answer ahead of in-order answers while its response buffer keeps two entries free, so the answer does not queue behind a port that takes a request every cycle. In the workload run (run record "Line rate with the pooled line buffer") the round trip is 237 cycles, of which 205 are L2's, and 16 ACTIVATEs outstanding a port carry 32 / 237 = 0.135 lines a cycle of refill, so 0.27 in both directions.
 
 The two ports share the 32 merge entries. A requester that keeps more refill ACTIVATEs outstanding than the table holds gains no line rate, since every ACTIVATE beyond the table is answered RETRY. If it also sends each RETRY again at once, those ACTIVATEs take the activation unit's commands, and READ and WRITE wait behind the ACTIVATE at the head of their port. With 32 a port on both ports the ports then fall to about 0.44 accesses a cycle. The workload run therefore keeps 16 a port, and 32 when one port issues every ACTIVATE.
+
+Line rate with outstanding limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Limits below the reset values lower the line rate. With the L2 model above, a read is counted for about 205 cycles (the address registers, 203 cycles from the AR handshake to the first beat, and the second beat) and a write for about 245 (the address registers, the two W beats and 242 cycles to the write response). By Little's law refill then carries at most ``max_reads`` / 205 lines a cycle and spill ``max_writes`` / 245. In steady state each refill needs a slot that a spill has freed, so each direction carries about
+
+    min(``max_reads`` / 205, ``max_writes`` / 245) lines a cycle
+
+wherever this is below the rate that the line pool and the merge table allow. At ``max_writes`` 4 and ``max_reads`` 32, for example, each direction carries about 0.016 lines a cycle, although the reads alone would allow 0.156. At the reset values the limits never bind, and the line rate is that of the sections above. The specification sets no target for the line rate at smaller limits.
 
 Figures
 ~~~~~~~
@@ -478,6 +496,11 @@ reset           effect
 ==============  ==============================================================================================
 
 ``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After its release the ray table is written free in 128 cycles, and both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low and every AXI valid low until then. The first request accepted afterwards is served as in any other cycle. No port accepts a transfer while the logic behind it is in reset, while ``scan_mode`` is high, or after an MBIST run until the next core reset.
+
+Changes after release
+---------------------
+
+A released design is changed by an ECO on its routed top. The released RTL, testbench, reference model, scripts and settings stay as they are, so that make still rebuilds the release, and every source change is a patch under ``eco/`` that make applies to a copy in the build folder. A script stage edits the released routed database, and the ECO signs off as a level of its own, against the targets of the released top, with a frozen table that holds it to the released layout and with goals of its own. Release 1.2, the outstanding AXI limits, is ECO 1 (``genista_rpc_eco1``) on the top of release 1.1. Its stage is described in the Flow chapter, section "Functional ECO".
 
 Integration notes
 -----------------
