@@ -28,3 +28,21 @@ outline-2,ef352d3,rpc_bank,sign-off (bank.signoff-6),0.3,0,13.3,0,0,6709.8,SIGNO
 outline-3,55fee86,genista_rpc,sign-off slack electrical placement (top.timing-6),21.3,0,12.4,0,,9801.9,south pins' buffers above their pins; worst slew 0.31 ns; area is standard cells only
 release-1.1,3499f4e,rpc_bank,sign-off --release (release-1.1),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS from a clean checkout in one make signoff run; bank unchanged; mutants 29/30 and 20/20; area is standard cells only
 release-1.1,3499f4e,genista_rpc,sign-off --release (release-1.1),21.3,0,12.4,0,0,9801.9,SIGNOFF PASS from a clean checkout in one make signoff run; die 112970 um2; ir VDD 1.718% VSS 1.511%; flat setup +3.2 hold +12.4; insertion 549.0 skew 30.4; area is standard cells only
+eco1-1,66a6cba,genista_rpc_eco1,ECO stage,-10.3,-31.4,7.6,,0,,stage report; AO21 of the read-back 54 um from its register; 274 cells added; 512-pattern patch
+eco1-2,3961a06,genista_rpc_eco1,ECO stage,25.2,0,11.7,,0,,setup margin 25 ps drew 402 buffers; 433 repair cells; not committed as such
+eco1-3,3961a06,genista_rpc_eco1,ECO stage,12.7,0,12.4,,0,,22 released cells moved by sizing (frozen placement failed)
+eco1-4,3961a06,genista_rpc_eco1,ECO stage,15.0,0,12.4,,0,,threshold swaps only on released cells; 493 buffers; not committed as such
+eco1-5,3b6ac2b,genista_rpc_eco1,ECO stage,9.8,0,12.4,,0,,resized released cells put back; 0 moved 279 added; flat -0.4 ps
+eco1-6,190235c,genista_rpc_eco1,ECO stage,11.0,0,12.4,,0,,nearer copies of inputs; flat +3.6 ps; 282 added
+eco1-signoff-1,190235c,genista_rpc_eco1,sign-off (eco1.signoff-1),,,,,,,gatesim and equiv failed (31 registers) on the 512-pattern patch; stopped after 20 min
+eco1-7,f39917e,genista_rpc_eco1,ECO stage,13.1,0,12.4,,0,,16384-pattern patch: 315 cells and 56 removed; 223 buffers in one pass; not committed as such
+eco1-8,f39917e,genista_rpc_eco1,ECO stage,10.1,0,12.4,,0,,repair a few cells at a time: 329 added; not committed as such
+eco1-9,f39917e,genista_rpc_eco1,ECO stage,10.7,0,12.4,,0,,46 freed cells reused: 284 added 10 removed; flat -1.7 ps; not committed as such
+eco1-10,f39917e,genista_rpc_eco1,ECO stage,17.9,0,12.4,,0,,setup margin 20 ps: 289 repair cells; not committed as such
+eco1-11,f39917e,genista_rpc_eco1,ECO stage,10.8,0,12.4,,0,86727,inputs seen 15 ps late in repair; 289 added 10 removed 38 resized 0 moved; flat +5.1 ps; area is the stage report's
+checks.eco1-1,f39917e,genista_rpc_eco1,own checks on final netlists,5.1,,12.4,,,,flat timing with the flow's extraction; scan 90 chains 40002 flops; MBIST 3828 cycles; insertion 527.3 skew 24.9; SLVT 8.9%
+checks.top-1,f39917e,genista_rpc,own checks clock-tree flat-timing,9.6,,12.4,,,,release 1.1's top rebuilt here and read with the flow's extraction; insertion 528.3 skew 26.4
+eco1-signoff-2,f39917e,genista_rpc_eco1,sign-off (eco1.signoff-2),,,,,,,on 15 cores; main process killed for memory after 10 minutes; every check it ended passed
+eco1-signoff-3,f39917e,genista_rpc_eco1,sign-off -j 8 --record (eco1.signoff-3),24.0,0,12.4,0,0,9836.6,31 passed; levels failed (no bank run in this build) so banks' power left out (82.0 mW); 289 added 10 removed 38 resized 0 moved; area is standard cells only
+bank.signoff-7,1a4c280,rpc_bank,sign-off (bank.signoff-7),0.3,0,13.3,0,0,6709.8,SIGNOFF PASS in the working build; record matched; area is standard cells only
+eco1.power-1,1a4c280,genista_rpc_eco1,sign-off power ir levels --record (eco1.power-1),,,,,,,after bank.signoff-7; power 292.2 mW with each bank's own 52.56 mW; ir VDD 1.720% VSS 1.511%; levels passed
