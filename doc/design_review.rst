@@ -344,7 +344,7 @@ Release 1.2 adds the CONFIG fields ``max_writes`` and ``max_reads``, which limit
      - Continuous integration takes 19.2 to 19.5 minutes, set by the top's mutant check (17.4 minutes, about 31 GB). A second such check for the ECO level beside it is killed for memory, and after it the run takes about 37 minutes.
      - minor
      - Continuous integration runs the ECO level's source checks (lock, design, bench with coverage and mutants) and ``--early`` on its synthesis in place of the top's source checks, because the lock holds the top's RTL and testbench unchanged, and keeps the top's lock check.
-     - Continuous integration on a clean clone of 0ed4570 with an empty HOME: 11 steps passed in 19.5 minutes, set by the ECO level's source checks (1,143 s). Two ECO layouts ran beside it, so the time on an idle machine was not measured.
+     - Continuous integration on a clean clone of 0ed4570 with an empty HOME: 11 steps passed in 19.5 minutes, set by the ECO level's source checks (1,143 s). Two ECO layouts ran beside it. On a clean clone of 639a1c3 with nothing beside it, 11 steps passed in about 17 minutes, the ECO level's source checks taking 955 s.
    * - R27
      - The top's ``[[rebuilt]]`` entry compares ``handoff/genista_rpc.scandef`` with the top's chains, and the Test chapter named that file for the tester. An ECO chain file under that name fails the top's sign-off, and the old file is one position off and inverted once more behind each new flop.
      - minor
