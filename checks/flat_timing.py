@@ -28,6 +28,8 @@ def main():
     parser.add_argument("--run", required=True, help="the timer's command line, before its log and script")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--script", help="a session script in place of the check's own, to report chosen paths; "
+                                         "it must print the same FIGURE lines")
     args = parser.parse_args()
 
     blocks = flat.parse_blocks(args.block)
@@ -35,7 +37,7 @@ def main():
     layouts = flat.parse_layouts(args.layout)
     name = f"flat-timing {top_level}"
     out = pathlib.Path(args.out)
-    script = str(pathlib.Path(__file__).resolve().parent / "flat_timing.tcl")
+    script = args.script or str(pathlib.Path(__file__).resolve().parent / "flat_timing.tcl")
 
     sessions = {}
     problems = []

@@ -150,7 +150,18 @@ flow's own extraction, as the own checks now do wherever the sign-off has not ex
 they judge. With the sign-off's extraction, ``release-1.1`` read +3.2 ps of flat setup and
 549.0 ps of insertion. The ECO column is runs ``eco1.signoff-3``, ``eco1.power-1`` and
 ``checks.eco1-1``. The ECO's flat setup is worse by 4.5 ps, on the path from the
-register ``u_control.u_engine.axi_awvalid`` to its port; its cause was not examined. Why the top's own worst setup rose by 2.7 ps was not examined.
+register ``u_control.u_engine.axi_awvalid`` to its port. A session of the flat check's timer with
+only the func mode at SS and the flow's extraction (run ``flat.awvalid-1``) reported that path
+on both layouts. In release 1.1 the register's QN drives 0.5 fF (one buffer beside it), its delay
+is 62 ps, and the path has 135.7 ps of slack. The patch added ``eco1_g186``, an AND5 of the
+write-count gate, which reads the register's QN directly and stands 95 um west of it beside the
+logic that it feeds: the QN net now carries 18.5 fF of wire, the SDFHx1's delay is 165 ps and the
+buffer after it slows from 65 to 108 ps, which leaves 5.2 ps. No nearer copy of the signal
+existed (the buffer ``rebuffer683`` stands beside the register), and the ECO's repair judged the
+port by the top's budget, where ``output_setup`` reads +47.6 ps, so it resized nothing there. With
+the sign-off's extraction of ``eco1.signoff-3`` the same session read +20.3 ps on that path, and
+its worst path was then ``scan_in[55]`` into a scan input in ``u_bank1`` at +4.0 ps, through
+released cells only.
 
 .. image:: ../doc/images/genista_rpc_eco1_cells.png
    :width: 320
@@ -167,7 +178,8 @@ What stays weak
   A match that all of them miss would be a wrong patch that passes.
 * Flat setup over both levels is +5.1 ps with the flow's extraction, the least margin of any
   timing figure. The repair sees the inputs 15 ps late to keep it there, a figure read from one
-  layout.
+  layout. The path is the ``axi_awvalid`` register's, slowed by the 95 um load of one new gate on
+  its weak flop; the repair does not see it, since it judges the port by the top's budget.
 * 289 cells added against the goal of 310 leaves 21 cells for a later change.
 * The mutant check's proof of its survivors was killed for memory in every whole run of the
   level, and its whole run needs eight cores or fewer: on 15 it ran out of memory.
