@@ -183,5 +183,5 @@ What stays weak
 * 289 cells added against the goal of 310 leaves 21 cells for a later change.
 * The mutant check's proof of its survivors was killed for memory in every whole run of the
   level, and its whole run needs eight cores or fewer: on 15 it ran out of memory.
-* The release run, one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, has not
-  been made.
+* The release run was made afterwards (run record "Release 1.2", run ``release-1.2``): the
+  three levels passed sign-off and every own check passed on the ECO level's final netlist.

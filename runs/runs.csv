@@ -48,3 +48,4 @@ bank.signoff-7,1a4c280,rpc_bank,sign-off (bank.signoff-7),0.3,0,13.3,0,0,6709.8,
 eco1.power-1,1a4c280,genista_rpc_eco1,sign-off power ir levels --record (eco1.power-1),,,,,,,after bank.signoff-7; power 292.2 mW with each bank's own 52.56 mW; ir VDD 1.720% VSS 1.511%; levels passed
 flat.awvalid-1,6e83a92,genista_rpc_eco1,flat timing func SS (runs/scripts/flat_awvalid.tcl),5.2,,,,,,axi_awvalid register to port: 135.7 ps in release 1.1 and 5.2 ps in the ECO (new AND5 95 um away on the weak flop's QN); with eco1.signoff-3's extraction 20.3 on that path and 4.0 worst (scan_in[55] into u_bank1)
 release-1.2-1,1b40080,all,make signoff --release (release-1.2-1),,,,,,,bank SIGNOFF PASS; top SIGNOFF FAIL on faults: the release-only faults clock_tree_bypass and flat_timing_short_period found no layout in their clean copies (needs lacked the DEFs); stopped during the ECO's sign-off; the final DEFs of all three levels matched the working build's
+release-1.2,d5f85c3,all,make signoff --release (release-1.2),24.0,0,12.4,0,0,9836.6,SIGNOFF PASS at rpc_bank genista_rpc genista_rpc_eco1 and every own check; 136 min exit 0; flat +4.0/+12.4 insertion 549.0 skew 30.1; handoff 59 s
