@@ -312,24 +312,27 @@ Both levels route with no router violation and no global routing overflow. Slack
 sign-off's, at SS, TT and FF in every mode with extracted parasitics, or the flow's own report
 where no sign-off has run on the layout yet.
 
-==================  =========================  ==========  =========  ==========  =====================
-level               run                        setup (ps)  hold (ps)  IR drop     placed cells
-==================  =========================  ==========  =========  ==========  =====================
-``rpc_bank``        ``bank.signoff-3``         +8.8        +12.0      0.20%       50,317
-``genista_rpc``     ``top.signoff-2``          +16.7       +12.4      2.35%       see the run records
-``genista_rpc``     ``top.signoff-3``          +27.4       +12.5      2.07%       see the run records
-``rpc_bank``        ``bank.signoff-4``         +0.3        +13.3      0.22%       see the run records
-``genista_rpc``     ``top.ir-2``               not run     not run    1.91%       see the run records
-``rpc_bank``        ``bank.signoff-5``         +0.3        +13.3      0.221%      see the run records
-``genista_rpc``     ``top.signoff-4``          +20.5       +12.1      1.915%      see the run records
-``rpc_bank``        ``release-1.0``            +0.3        +13.3      0.221%      see the run records
-``genista_rpc``     ``release-1.0``            +20.5       +12.1      1.915%      see the run records
-``rpc_bank``        ``bank.signoff-6``         +0.3        +13.3      0.221%      see the run records
-``genista_rpc``     ``top.signoff-5``          +28.8       +12.2      1.719%      electrical failed
-``genista_rpc``     ``top.timing-6``           +21.3       +12.4      not run     see the run records
-``rpc_bank``        ``release-1.1``            +0.3        +13.3      0.221%      see the run records
-``genista_rpc``     ``release-1.1``            +21.3       +12.4      1.718%      see the run records
-==================  =========================  ==========  =========  ==========  =====================
+====================  =========================  ==========  =========  ==========  =====================
+level                 run                        setup (ps)  hold (ps)  IR drop     placed cells
+====================  =========================  ==========  =========  ==========  =====================
+``rpc_bank``          ``bank.signoff-3``         +8.8        +12.0      0.20%       50,317
+``genista_rpc``       ``top.signoff-2``          +16.7       +12.4      2.35%       see the run records
+``genista_rpc``       ``top.signoff-3``          +27.4       +12.5      2.07%       see the run records
+``rpc_bank``          ``bank.signoff-4``         +0.3        +13.3      0.22%       see the run records
+``genista_rpc``       ``top.ir-2``               not run     not run    1.91%       see the run records
+``rpc_bank``          ``bank.signoff-5``         +0.3        +13.3      0.221%      see the run records
+``genista_rpc``       ``top.signoff-4``          +20.5       +12.1      1.915%      see the run records
+``rpc_bank``          ``release-1.0``            +0.3        +13.3      0.221%      see the run records
+``genista_rpc``       ``release-1.0``            +20.5       +12.1      1.915%      see the run records
+``rpc_bank``          ``bank.signoff-6``         +0.3        +13.3      0.221%      see the run records
+``genista_rpc``       ``top.signoff-5``          +28.8       +12.2      1.719%      electrical failed
+``genista_rpc``       ``top.timing-6``           +21.3       +12.4      not run     see the run records
+``rpc_bank``          ``release-1.1``            +0.3        +13.3      0.221%      see the run records
+``genista_rpc``       ``release-1.1``            +21.3       +12.4      1.718%      see the run records
+``rpc_bank``          ``release-1.2``            +0.3        +13.3      0.221%      see the run records
+``genista_rpc``       ``release-1.2``            +21.3       +12.4      1.718%      see the run records
+``genista_rpc_eco1``  ``release-1.2``            +24.0       +12.4      1.720%      see the run records
+====================  =========================  ==========  =========  ==========  =====================
 
 The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
 ``release-1.1`` rebuilt the smaller outline from a clean checkout of commit 3499f4e and passed it
@@ -337,6 +340,11 @@ with the same bars. There, flat timing over both levels' netlists and the sign-o
 gives +3.2 ps of setup and +12.4 ps of hold in the worst mode, and ``core_clk`` reaches every
 register 549.0 ps after the corner pin at SS, with 30.4 ps of skew. The macros' Liberty
 is one typical view, so paths that touch them are estimates.
+
+``release-1.2`` rebuilt the bank, release 1.1's top and the ECO level from a clean checkout of
+commit d5f85c3 and passed all three with the release bars. Over the ECO level, flat timing gives
++4.0 ps of setup and +12.4 ps of hold, and ``core_clk`` reaches every register 549.0 ps after the
+corner pin with 30.1 ps of skew.
 
 Functional ECO
 --------------

@@ -77,7 +77,7 @@ inputs 15 ps late (``eco1-11``).
 run             setup SS  hold FF   flat      added    removed  moved    repair cells
 ==============  ========  ========  ========  =======  =======  =======  =============
 ``eco1-1``      -10.3     +7.6                274      3                 21
-``eco1-2``      +25.2     +11.7              686      3                 433
+``eco1-2``      +25.2     +11.7               686      3                 433
 ``eco1-3``      +12.7     +12.4               278      3        22       25
 ``eco1-4``      +15.0     +12.4               769      3                 516
 ``eco1-5``      +9.8      +12.4     -0.4      279      3        0        26
