@@ -7,17 +7,9 @@ FLOW = $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
 
 all: test
 
-# protocol models, released and with ECO 1, outside CI
+# protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi check
-	$(MAKE) eco1-src
-	$(MAKE) -C $(ECO1_SRC)/model/murphi check OUT=$(CURDIR)/build/murphi_eco1
-
-# release 1.2: the released sources with the patches of ECO 1, copied into the build folder
-ECO1_SRC = build/genista_rpc_eco1/src
-.PHONY: eco1-src
-eco1-src:
-	python3 flow/eco_sources.py eco/eco1 $(ECO1_SRC)
 
 # reference model and unit tests
 test:
@@ -33,8 +25,6 @@ unit:
 bench:
 	signoff run signoff/rpc_bank.toml --only lock,design,bench --out build/signoff/rpc_bank.bench
 	signoff run signoff/genista_rpc.toml --only lock,design,bench --out build/signoff/genista_rpc.bench
-	$(MAKE) eco1-src
-	signoff run signoff/genista_rpc_eco1.toml --only lock,design,bench --out build/signoff/genista_rpc_eco1.bench
 
 # bench figures at other queue depths, from a copy of the package
 # the runs take seconds, so the build is left unoptimized
@@ -75,8 +65,6 @@ early:
 	signoff run signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
 	$(FLOW) LEVEL=genista_rpc BANK_SOURCE=7_place synth
 	signoff run signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
-	$(FLOW) LEVEL=genista_rpc_eco1 BANK_SOURCE=7_place synth
-	signoff run signoff/genista_rpc_eco1.toml --early build/genista_rpc_eco1/1_synth.v --out build/signoff/genista_rpc_eco1.early
 
 # the checks that every landing runs
 ci:
@@ -85,32 +73,29 @@ ci:
 clean:
 	rm -rf build/*
 
-# both levels to their final database, GDS and views, the bank first, then ECO 1 on the top
+# both levels to their final database, GDS and views, the bank first
 .PHONY: final
 final:
 	$(FLOW) LEVEL=rpc_bank final abstract
 	$(FLOW) LEVEL=genista_rpc final
-	$(FLOW) LEVEL=genista_rpc_eco1 final
 
-# the hand-off views of the bank and of the top as ECO 1 left it in build/handoff: databases,
-# GDS, netlists, parasitics, constraints of every mode, LEF, Liberty and the scan-chain definitions
+# the hand-off views of the bank and of the top in build/handoff: databases, GDS, netlists,
+# parasitics, constraints of every mode, LEF, Liberty and the scan-chain definitions
 .PHONY: handoff
 handoff:
 	$(FLOW) LEVEL=rpc_bank views
-	$(FLOW) LEVEL=genista_rpc_eco1 views
+	$(FLOW) LEVEL=genista_rpc views
 
 # sign-off of every level, the bank before the top that places it, then the project's own checks
 # on the final netlists; every step runs, and the target fails if any of them did
 # a release passes SIGNOFF_FLAGS=--release, on a record that runs of their own have written;
-# the ECO level keeps to eight cores, since on all of them its checks once ran out of memory
+# the top keeps to eight cores, since on all of them a top-sized run once ran out of memory
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run signoff/rpc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/genista_rpc.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/genista_rpc_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/genista_rpc.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks STAGE=final || status=1; \
-	$(MAKE) checks STAGE=final TOP_LEVEL=genista_rpc_eco1 || status=1; \
 	exit $$status
 
 # the project's own checks beside the sign-off command

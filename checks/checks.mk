@@ -7,16 +7,13 @@ CHECK_PYTHON ?= python3 -B
 BANK_LEVEL = rpc_bank
 BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
 
-# the top is the released one or an ECO's level on it, which keeps the top's module and reads
-# the patched copy of the sources in its build folder
+# the top level, which keeps the top's module and reads the sources of the repository
 TOP_LEVEL ?= genista_rpc
 TOP_MODULE = genista_rpc
 MODULE_$(BANK_LEVEL) = $(BANK_LEVEL)
 MODULE_$(TOP_LEVEL) = $(TOP_MODULE)
-ECO_PATCHES_genista_rpc_eco1 = eco/eco1
-ECO_PATCHES = $(ECO_PATCHES_$(TOP_LEVEL))
-TOP_SOURCE = $(if $(ECO_PATCHES),build/$(TOP_LEVEL)/src/)
-CHECKS = build/checks$(if $(ECO_PATCHES),/$(TOP_LEVEL))
+TOP_SOURCE =
+CHECKS = build/checks
 
 # each level's views at the stage, any of which can be given apart
 NETLIST_$(BANK_LEVEL) ?= build/$(BANK_LEVEL)/$(STAGE).v
@@ -43,15 +40,11 @@ expect_failure = if ( $(2) ) > $(4) 2>&1; then cat $(4); echo "FAIL  $(1): the b
 
 .PHONY: checks checks-faults scan-sim scan-sim-fault reset-sim reset-sim-fault mbist-sim mbist-sim-fault \
 	slvt-share slvt-share-fault clock-tree clock-tree-fault flat-timing flat-timing-fault utilization utilization-fault \
-	parasitics-fault top-sources
+	parasitics-fault
 
 checks: scan-sim reset-sim mbist-sim slvt-share clock-tree flat-timing utilization
 checks-faults: scan-sim-fault reset-sim-fault mbist-sim-fault slvt-share-fault clock-tree-fault flat-timing-fault \
 	parasitics-fault utilization-fault
-
-# the ECO's patched sources, redone only where a source or a patch changed
-top-sources:
-	$(if $(ECO_PATCHES),$(CHECK_PYTHON) flow/eco_sources.py $(ECO_PATCHES) $(TOP_SOURCE),@true)
 
 # cell models
 # the kit models each cell in RVT alone, and the LVT and SLVT cells behave the same, so a run-time
@@ -91,7 +84,7 @@ RESET_OUT = $(CHECKS)/reset
 reset_top_netlist = $(TOP_PACKAGE) $(SIM_CELLS) $(MACRO_MODELS) $(NETLIST_$(BANK_LEVEL)) $(NETLIST_$(TOP_LEVEL)) checks/sim/tb_reset_top.sv
 reset_bank_netlist = $(SIM_CELLS) models/fakeram_256x128.sv $(1) checks/sim/tb_reset_bank.sv
 
-reset-sim: $(SIM_CELLS) top-sources
+reset-sim: $(SIM_CELLS)
 	$(call sim_list,$(RESET_OUT)/top_netlist.f,$(reset_top_netlist))
 	$(call sim_check,reset-sim $(TOP_LEVEL) netlist,$(RESET_OUT)/top_netlist.f,tb_reset_top,$(RESET_OUT)/top_netlist.log,,RESET)
 	$(call sim_list,$(RESET_OUT)/bank_netlist.f,$(call reset_bank_netlist,$(NETLIST_$(BANK_LEVEL))))
@@ -116,14 +109,14 @@ STUCK_FLAGS = 000200
 mbist_netlist = $(TOP_PACKAGE) $(SIM_CELLS) $(1) models/fakeram7_64x256.sv models/fakeregfile_128x64.sv \
 	$(NETLIST_$(BANK_LEVEL)) $(NETLIST_$(TOP_LEVEL)) checks/sim/tb_mbist_chip.sv
 
-mbist-sim: $(SIM_CELLS) top-sources
+mbist-sim: $(SIM_CELLS)
 	$(call sim_list,$(MBIST_OUT)/clean.f,$(call mbist_netlist,models/fakeram_256x128.sv))
 	$(call sim_check,mbist-sim $(TOP_LEVEL) netlist,$(MBIST_OUT)/clean.f,tb_mbist_chip,$(MBIST_OUT)/clean.log,,MBIST)
 	$(call sim_list,$(MBIST_OUT)/stuck.f,$(call mbist_netlist,$(STUCK_MODEL)))
 	$(call sim_check,mbist-sim $(TOP_LEVEL) netlist with $(STUCK_MACRO) stuck,$(MBIST_OUT)/stuck.f,tb_mbist_chip,$(MBIST_OUT)/stuck.log,\
 	+stuck_macro=$(STUCK_MACRO) +expect_fail=$(STUCK_FLAGS),MBIST)
 
-mbist-sim-fault: $(SIM_CELLS) top-sources
+mbist-sim-fault: $(SIM_CELLS)
 	$(call sim_list,$(CHECKS)/faults/mbist.f,$(call mbist_netlist,$(STUCK_MODEL)))
 	@$(call expect_failure,mbist-sim-fault,\
 	$(call sim_check,mbist-sim $(TOP_LEVEL) netlist,$(CHECKS)/faults/mbist.f,tb_mbist_chip,$(CHECKS)/faults/mbist_sim.log,\

@@ -233,7 +233,7 @@ $(PLACED_IMAGE): $(OUT)/image.inputs
 	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) DENSITY_BIN=$(DENSITY_BIN) \
 	  $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
 # the top is drawn coarser, to keep its pictures small
-IMAGE_RESOLUTION = $(if $(filter genista_rpc genista_rpc_eco1,$(LEVEL)),0.45,0.25)
+IMAGE_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)
 $(OUT)/image_routed.inputs: $(OUT)/final.def FORCE
 	@$(STAMP) $@ $(OUT)/final.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION)
 doc/images/$(LEVEL)_routed.png: $(OUT)/image_routed.inputs

@@ -10,7 +10,7 @@ from rpc_model import (  # noqa: E402
     ACTIVATE, CONFIG, DEACTIVATE, ERROR, LOST, OK, OP_NAMES, PIN_MAX, RAY_FREE, RAY_LOST,
     RAY_MASK, RAY_RESIDENT, RAY_SPILLED, READ, RELEASE, RETRY, SPILL_ATTEMPTS, SPILL_ID_BASE,
     STATUS_NAMES, WORD_MASK, WRITE, MERGE_ENTRIES, MERGE_WAITERS, Ray, RpcModel, Slot,
-    apply_config, axi_failed, config_touches_spill, decode_config,
+    apply_config, axi_failed, config_touches_spill, config_value_refused,
 )
 
 PORTS = ("trv", "shd")
@@ -471,10 +471,8 @@ class Checker:
         if op.port != SHADER:
             return [(state, (ERROR, op.handle, 0))]
         results = []
-        fields = decode_config(op.data)
         touches = config_touches_spill(op.data)
-        zero_mark = bool(fields["mask"] & 0x10) and fields["low_water"] == 0
-        if zero_mark:
+        if config_value_refused(op.data):
             return [(state, (ERROR, op.handle, state.m.config.word()))]
 
         status, config = apply_config(state.m.config, op.data, False)

@@ -58,6 +58,12 @@ CFG_MASK_PROT = 1 << 2
 CFG_MASK_QOS = 1 << 3
 CFG_MASK_LOW_WATER = 1 << 4
 CFG_MASK_ENABLE = 1 << 5
+CFG_MASK_MAX_WRITES = 1 << 6
+CFG_MASK_MAX_READS = 1 << 7
+
+# outstanding AXI limits, largest values and reset values
+MAX_WRITES = 56
+MAX_READS = 32
 
 
 def bank_of(handle):
@@ -97,6 +103,8 @@ class Config(NamedTuple):
     qos: int = 0
     low_water: int = 4
     enable: bool = False
+    max_writes: int = MAX_WRITES
+    max_reads: int = MAX_READS
 
     def word(self):
         return (self.base
@@ -104,7 +112,9 @@ class Config(NamedTuple):
                 | self.prot << 44
                 | self.qos << 48
                 | self.low_water << 52
-                | int(self.enable) << 60)
+                | int(self.enable) << 60
+                | self.max_writes << 72
+                | self.max_reads << 80)
 
 
 def decode_config(data):
@@ -115,8 +125,22 @@ def decode_config(data):
         "qos": (data >> 48) & 0xF,
         "low_water": (data >> 52) & 0xFF,
         "enable": bool((data >> 60) & 1),
-        "mask": (data >> 64) & 0x3F,
+        "mask": (data >> 64) & 0xFF,
+        "max_writes": (data >> 72) & 0x3F,
+        "max_reads": (data >> 80) & 0x3F,
     }
+
+
+def config_value_refused(data):
+    """True when the packet writes a value that is never accepted: a low-water mark of 0, or a
+    limit of 0 or above its largest value."""
+    fields = decode_config(data)
+    mask = fields["mask"]
+    if mask & CFG_MASK_LOW_WATER and fields["low_water"] == 0:
+        return True
+    if mask & CFG_MASK_MAX_WRITES and not 1 <= fields["max_writes"] <= MAX_WRITES:
+        return True
+    return bool(mask & CFG_MASK_MAX_READS and not 1 <= fields["max_reads"] <= MAX_READS)
 
 
 def config_touches_spill(data):
@@ -133,7 +157,7 @@ def apply_config(config, data, away):
     """
     fields = decode_config(data)
     mask = fields["mask"]
-    if mask & CFG_MASK_LOW_WATER and fields["low_water"] == 0:
+    if config_value_refused(data):
         return ERROR, config
     if away and config_touches_spill(data):
         return ERROR, config
@@ -150,6 +174,10 @@ def apply_config(config, data, away):
         updates["low_water"] = fields["low_water"]
     if mask & CFG_MASK_ENABLE:
         updates["enable"] = fields["enable"]
+    if mask & CFG_MASK_MAX_WRITES:
+        updates["max_writes"] = fields["max_writes"]
+    if mask & CFG_MASK_MAX_READS:
+        updates["max_reads"] = fields["max_reads"]
     return OK, config._replace(**updates)
 
 

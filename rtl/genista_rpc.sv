@@ -198,6 +198,8 @@ module genista_rpc
   logic [3:0]                         cfg_qos;
   logic [7:0]                         cfg_low_water;
   logic                               cfg_spill_enable;
+  logic [5:0]                         cfg_max_writes;
+  logic [5:0]                         cfg_max_reads;
   logic                               spill_active;
 
   // status
@@ -325,7 +327,9 @@ module genista_rpc
     .cfg_prot         (cfg_prot),
     .cfg_qos          (cfg_qos),
     .cfg_low_water    (cfg_low_water),
-    .cfg_spill_enable (cfg_spill_enable)
+    .cfg_spill_enable (cfg_spill_enable),
+    .cfg_max_writes   (cfg_max_writes),
+    .cfg_max_reads    (cfg_max_reads)
   );
 
   // banks
@@ -688,6 +692,8 @@ module genista_rpc
     .cfg_prot              (cfg_prot),
     .cfg_qos               (cfg_qos),
     .cfg_spill_enable      (cfg_spill_enable),
+    .cfg_max_writes        (cfg_max_writes),
+    .cfg_max_reads         (cfg_max_reads),
     .spill_active          (spill_active),
     .quiesce               (quiesce),
     .idle                  (control_idle),

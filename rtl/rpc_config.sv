@@ -18,7 +18,9 @@ module rpc_config
   output logic [2:0]              cfg_prot,
   output logic [3:0]              cfg_qos,
   output logic [7:0]              cfg_low_water,
-  output logic                    cfg_spill_enable
+  output logic                    cfg_spill_enable,
+  output logic [5:0]              cfg_max_writes,
+  output logic [5:0]              cfg_max_reads
 );
 
   localparam int LINE_BITS = 6;
@@ -30,29 +32,37 @@ module rpc_config
   localparam int MASK_QOS = 3;
   localparam int MASK_LOW_WATER = 4;
   localparam int MASK_ENABLE = 5;
+  localparam int MASK_MAX_WRITES = 6;
+  localparam int MASK_MAX_READS = 7;
 
-  logic [5:0]             mask;
+  logic [7:0]             mask;
   logic [39:LINE_BITS]    new_base;
   logic [3:0]             new_cache;
   logic [2:0]             new_prot;
   logic [3:0]             new_qos;
   logic [7:0]             new_low_water;
   logic                   new_enable;
+  logic [5:0]             new_max_writes;
+  logic [5:0]             new_max_reads;
   logic                   refuse;
   logic                   write;
 
-  assign mask = cfg_data[CFG_MASK_LSB +: 6];
+  assign mask = cfg_data[CFG_MASK_LSB +: 8];
   assign new_base = cfg_data[CFG_BASE_LSB + LINE_BITS +: 40 - LINE_BITS];
   assign new_cache = cfg_data[CFG_CACHE_LSB +: 4];
   assign new_prot = cfg_data[CFG_PROT_LSB +: 3];
   assign new_qos = cfg_data[CFG_QOS_LSB +: 4];
   assign new_low_water = cfg_data[CFG_LOW_WATER_LSB +: 8];
   assign new_enable = cfg_data[CFG_ENABLE_BIT];
+  assign new_max_writes = cfg_data[CFG_MAX_WRITES_LSB +: 6];
+  assign new_max_reads = cfg_data[CFG_MAX_READS_LSB +: 6];
 
   // a spilled ray is found at base + 64 x ray, so the base and the enable hold while any ray is out
   assign refuse = (mask[MASK_LOW_WATER] && new_low_water == '0)
                || (spill_active && mask[MASK_BASE])
-               || (spill_active && mask[MASK_ENABLE] && !new_enable);
+               || (spill_active && mask[MASK_ENABLE] && !new_enable)
+               || (mask[MASK_MAX_WRITES] && (new_max_writes == '0 || new_max_writes > 6'(MAX_WRITES)))
+               || (mask[MASK_MAX_READS] && (new_max_reads == '0 || new_max_reads > 6'(MAX_READS)));
   assign write = cfg_valid && !refuse;
 
   logic [39:LINE_BITS] base_q;
@@ -65,6 +75,8 @@ module rpc_config
       cfg_qos <= 4'b0000;
       cfg_low_water <= 8'd4;
       cfg_spill_enable <= 1'b0;
+      cfg_max_writes <= 6'(MAX_WRITES);
+      cfg_max_reads <= 6'(MAX_READS);
       cfg_rsp_status <= STATUS_OK;
     end else begin
       if (write && mask[MASK_BASE]) begin
@@ -85,6 +97,12 @@ module rpc_config
       if (write && mask[MASK_ENABLE]) begin
         cfg_spill_enable <= new_enable;
       end
+      if (write && mask[MASK_MAX_WRITES]) begin
+        cfg_max_writes <= new_max_writes;
+      end
+      if (write && mask[MASK_MAX_READS]) begin
+        cfg_max_reads <= new_max_reads;
+      end
       cfg_rsp_status <= (cfg_valid && refuse) ? STATUS_ERROR : STATUS_OK;
     end
   end
@@ -100,6 +118,8 @@ module rpc_config
     cfg_rsp_data[CFG_QOS_LSB +: 4] = cfg_qos;
     cfg_rsp_data[CFG_LOW_WATER_LSB +: 8] = cfg_low_water;
     cfg_rsp_data[CFG_ENABLE_BIT] = cfg_spill_enable;
+    cfg_rsp_data[CFG_MAX_WRITES_LSB +: 6] = cfg_max_writes;
+    cfg_rsp_data[CFG_MAX_READS_LSB +: 6] = cfg_max_reads;
   end
 
 endmodule

@@ -112,6 +112,8 @@ module rpc_control
   input  logic [2:0]                          cfg_prot,
   input  logic [3:0]                          cfg_qos,
   input  logic                                cfg_spill_enable,
+  input  logic [5:0]                          cfg_max_writes,
+  input  logic [5:0]                          cfg_max_reads,
   output logic                                spill_active,
 
   input  logic                                quiesce,
@@ -291,6 +293,8 @@ module rpc_control
     .cfg_cache          (cfg_cache),
     .cfg_prot           (cfg_prot),
     .cfg_qos            (cfg_qos),
+    .cfg_max_writes     (cfg_max_writes),
+    .cfg_max_reads      (cfg_max_reads),
     .take_valid         (take_valid),
     .take_ray           (take_ray),
     .take_accept        (take_accept),

@@ -65,5 +65,9 @@ package rpc_pkg;
   localparam int CFG_LOW_WATER_LSB = 52;
   localparam int CFG_ENABLE_BIT = 60;
   localparam int CFG_MASK_LSB = 64;
+  localparam int CFG_MAX_WRITES_LSB = 72;
+  localparam int CFG_MAX_READS_LSB = 80;
+  localparam int MAX_WRITES = 56;
+  localparam int MAX_READS = 32;
 
 endpackage

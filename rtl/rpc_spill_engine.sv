@@ -75,6 +75,8 @@ module rpc_spill_engine
   input  logic [3:0]                                cfg_cache,
   input  logic [2:0]                                cfg_prot,
   input  logic [3:0]                                cfg_qos,
+  input  logic [5:0]                                cfg_max_writes,
+  input  logic [5:0]                                cfg_max_reads,
 
   // events to the activation unit
   output logic                                      take_valid,
@@ -459,7 +461,26 @@ module rpc_spill_engine
     .count     (aw_count)
   );
 
-  assign aw_pop = !aw_next_valid && !aw_empty;
+  // bursts that L2 may hold, counted from the pop so that axi_awready stays off the gate
+  // A B handshake comes from a pin late in the cycle, so the register counts it a cycle later
+  // and the count of bursts out takes the registered handshake off again.
+  logic [5:0]                writes_out;
+  logic [5:0]                writes_held;
+  logic                      b_done;
+
+  assign writes_out = writes_held - 6'(b_done);
+  assign aw_pop = !aw_next_valid && !aw_empty && writes_out < cfg_max_writes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_held <= '0;
+      b_done <= 1'b0;
+    end
+    else begin
+      writes_held <= writes_held + 6'(aw_pop) - 6'(b_done);
+      b_done <= b_push;
+    end
+  end
   assign aw_load = aw_next_valid && (!axi_awvalid || axi_awready);
 
   always_ff @(posedge clk) begin
@@ -631,7 +652,23 @@ module rpc_spill_engine
     .count     (ar_count)
   );
 
-  assign ar_pop = !ar_next_valid && !ar_empty;
+  logic [5:0]                reads_out;
+  logic [5:0]                reads_held;
+  logic                      r_done;
+
+  assign reads_out = reads_held - 6'(r_done);
+  assign ar_pop = !ar_next_valid && !ar_empty && reads_out < cfg_max_reads;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_held <= '0;
+      r_done <= 1'b0;
+    end
+    else begin
+      reads_held <= reads_held + 6'(ar_pop) - 6'(r_done);
+      r_done <= axi_rvalid && axi_rready && axi_rlast;
+    end
+  end
   assign ar_load = ar_next_valid && (!axi_arvalid || axi_arready);
 
   always_ff @(posedge clk) begin
@@ -1010,7 +1047,8 @@ module rpc_spill_engine
       idle <= 1'b0;
     else
       idle <= !(|line_busy) && refills_idle && !(|outstanding) && !(|done_flag) &&
-              b_empty && r_empty && !axi_awvalid && !axi_wvalid && !axi_arvalid;
+              b_empty && r_empty && !axi_awvalid && !axi_wvalid && !axi_arvalid &&
+              writes_out == '0 && reads_out == '0;
   end
 
 endmodule

@@ -364,6 +364,17 @@ module tb_genista_rpc;
     end
   endfunction
 
+  // No burst is raised while the bursts raised before it and not yet answered reach the limit in
+  // force when it left its queue, so at every raise the bursts raised and not answered are at most
+  // the largest limit in force since the raise before it. Bursts already out when a limit is lowered
+  // may stay above the new one, and L2 never holds more than these.
+  function automatic void limits_check();
+    assert (l2.writes_seen <= l2.writes_allowed)
+      else fail($sformatf("%0d writes raised and not answered, the limit allows %0d", l2.writes_seen, l2.writes_allowed));
+    assert (l2.reads_seen <= l2.reads_allowed)
+      else fail($sformatf("%0d reads raised and not answered, the limit allows %0d", l2.reads_seen, l2.reads_allowed));
+  endfunction
+
   function automatic void quiesce_check();
     if (quiesce_req)
       quiesce_edges++;
@@ -477,6 +488,7 @@ module tb_genista_rpc;
             fail($sformatf("%s_req_ready is %b while scan_mode is high", port_name(p), req_ready[p]));
       port_handshakes();
       axi_step();
+      limits_check();
       quiesce_check();
       if (window_on) begin
         window_cycles++;
@@ -594,7 +606,7 @@ module tb_genista_rpc;
       fail($sformatf("%0d requests still outstanding after %0d cycles", model.outstanding(), limit));
   endtask
 
-  task automatic configure(config_t value, logic [5:0] mask, logic [1:0] status);
+  task automatic configure(config_t value, logic [7:0] mask, logic [1:0] status);
     bench_request q;
     call(1, OP_CONFIG, '0, '0, config_request(value, mask), q);
     expect_status(q, status, "CONFIG");
@@ -607,6 +619,15 @@ module tb_genista_rpc;
     value.low_water = low_water;
     value.enable = 1'b1;
     configure(value, 6'b110001, STATUS_OK);
+  endtask
+
+  // the base is left alone, because it cannot change while rays are in L2
+  task automatic spill_at(logic [7:0] low_water);
+    config_t value;
+    value = model.cfg;
+    value.low_water = low_water;
+    value.enable = 1'b1;
+    configure(value, 6'b110000, STATUS_OK);
   endtask
 
   task automatic set_low_water(logic [7:0] low_water);
@@ -709,11 +730,12 @@ module tb_genista_rpc;
 
   logic [39:0] spill_base = 40'h12_3450_0000;
 
-  task automatic start_random_traffic(int ray_count, int hold_limit, int ray_first = 0);
+  task automatic start_random_traffic(int ray_count, int hold_limit, int ray_first = 0, int limit_percent = 0);
     random_traffic source;
     source = new(model, rng, ray_count);
     source.ray_first = ray_first;
     source.hold_limit = hold_limit;
+    source.limit_percent = limit_percent;
     traffic = source;
     auto_traffic = 1'b1;
   endtask
@@ -732,6 +754,9 @@ module tb_genista_rpc;
     l2.write_latency_max = 24;
     l2.aw_ready_percent = 100;
     l2.write_answer_period = 0;
+    l2.read_answer_period = 0;
+    l2.hold_writes = 1'b0;
+    l2.hold_reads = 1'b0;
     l2.w_ready_percent = 100;
     l2.ar_ready_percent = 100;
     l2.beat_gap_percent = 0;
@@ -986,13 +1011,15 @@ module tb_genista_rpc;
     value.low_water = 8'(rng.range(16, 160));
     value.enable = 1'b1;
     configure(value, 6'b111111, STATUS_OK);
-    start_random_traffic(seed == 1 ? 1536 : 2048, seed == 1 ? 140 : 220);
+    start_random_traffic(seed == 1 ? 1536 : 2048, seed == 1 ? 140 : 220, 0, seed == 1 ? 0 : 30);
     wait_cycles(cycles);
     stop_traffic();
     check_held_rays();
     note($sformatf("retries with no pinned ray: %0d", model.retry_unforced));
     if (model.spills == 0 || model.refills == 0)
       fail($sformatf("random traffic made %0d spills and %0d refills, both are needed", model.spills, model.refills));
+    if (seed == 1)
+      limits_at_one();
   endtask
 
   // spill and refill with L2 errors
@@ -1215,6 +1242,7 @@ module tb_genista_rpc;
     value.low_water = 8'd0;
     value.qos = 4'd3;
     configure(value, 6'b011000, STATUS_ERROR);
+    config_limits();
 
     // order among READs
     activate_ray(1, 10, handle);
@@ -1255,9 +1283,12 @@ module tb_genista_rpc;
       value.prot = 3'(rng.next());
       value.qos = 4'(rng.next());
       value.low_water = 8'(rng.range(1, 255));
-      configure(value, 6'b011110, STATUS_OK);
+      value.max_writes = 6'(rng.range(4, MAX_WRITES));
+      value.max_reads = 6'(rng.range(4, MAX_READS));
+      configure(value, 8'b11011110, STATUS_OK);
       wait_cycles(300);
     end
+    set_limits(MAX_WRITES, MAX_READS);
     stop_traffic();
 
     // nothing in L2
@@ -1342,6 +1373,81 @@ module tb_genista_rpc;
     value.low_water = 8'd4;
     configure(value, 6'b010000, STATUS_OK);
     round_trips(0, 16);
+  endtask
+
+  task automatic set_limits(int writes, int reads, logic [1:0] status = STATUS_OK);
+    config_t value;
+    value = model.cfg;
+    value.max_writes = 6'(writes);
+    value.max_reads = 6'(reads);
+    configure(value, 8'b11000000, status);
+  endtask
+
+  // Each limit alone and together, refusals beside other fields, values ignored under a clear mask
+  // bit, and a CONFIG on the traversal port. Every answer is compared over all 128 bits.
+  task automatic config_limits();
+    config_t value;
+    config_t kept;
+    bench_request q;
+    int bad_writes[3];
+    int bad_reads[3];
+    bad_writes = '{0, MAX_WRITES + 1, 63};
+    bad_reads = '{0, MAX_READS + 1, 63};
+    configure(model.cfg, 8'b0, STATUS_OK);
+    if (model.cfg.max_writes != 6'(MAX_WRITES) || model.cfg.max_reads != 6'(MAX_READS))
+      fail("the limits do not read back as their reset values");
+
+    // alone and together
+    value = model.cfg;
+    value.max_writes = 6'd1;
+    configure(value, 8'b01000000, STATUS_OK);
+    value.max_reads = 6'd1;
+    configure(value, 8'b10000000, STATUS_OK);
+    value.max_writes = 6'(MAX_WRITES);
+    value.max_reads = 6'(MAX_READS);
+    configure(value, 8'b11000000, STATUS_OK);
+    value.max_writes = 6'd17;
+    value.max_reads = 6'd9;
+    configure(value, 8'b11000000, STATUS_OK);
+
+    // refused, with another field in the same CONFIG
+    foreach (bad_writes[i]) begin
+      kept = model.cfg;
+      value = model.cfg;
+      value.max_writes = 6'(bad_writes[i]);
+      value.low_water = 8'd99;
+      value.qos = 4'd6;
+      configure(value, 8'b01011000, STATUS_ERROR);
+      if (model.cfg != kept)
+        fail($sformatf("a refused max_writes of %0d changed the configuration", bad_writes[i]));
+    end
+    foreach (bad_reads[i]) begin
+      kept = model.cfg;
+      value = model.cfg;
+      value.max_reads = 6'(bad_reads[i]);
+      value.cache = 4'b0111;
+      value.max_writes = 6'd3;
+      configure(value, 8'b11000010, STATUS_ERROR);
+      if (model.cfg != kept)
+        fail($sformatf("a refused max_reads of %0d changed the configuration", bad_reads[i]));
+    end
+
+    // out-of-range values with their mask bits clear are not fields written
+    value = model.cfg;
+    value.max_writes = 6'd0;
+    value.max_reads = 6'd63;
+    value.low_water = 8'd40;
+    configure(value, 8'b00010000, STATUS_OK);
+    value = model.cfg;
+    value.max_writes = 6'd63;
+    value.max_reads = 6'd0;
+    configure(value, 8'b00000000, STATUS_OK);
+    call(0, OP_CONFIG, '0, '0, config_request(config_reset(), 8'b11111111), q);
+    expect_status(q, STATUS_ERROR, "CONFIG with both limits on the traversal port");
+    configure(model.cfg, 8'b0, STATUS_OK);
+    if (model.cfg.max_writes != 6'd17 || model.cfg.max_reads != 6'd9)
+      fail($sformatf("limits read back as %0d and %0d, expected 17 and 9", model.cfg.max_writes, model.cfg.max_reads));
+    set_limits(MAX_WRITES, MAX_READS);
   endtask
 
   // review cases, through the ports only
@@ -1792,6 +1898,8 @@ module tb_genista_rpc;
     review_full_cache();
     review_quiesce_sweep();
     held_victims();
+    limits_lowered();
+    limits_lowered_before_ready();
   endtask
 
   // ACTIVATE of every victim held behind a full line buffer
@@ -1913,6 +2021,7 @@ module tb_genista_rpc;
     check_held_rays();
     if (model.refills == 0)
       fail("no refill after the resets");
+    limits_reset();
   endtask
 
   // quiesce
@@ -1946,6 +2055,7 @@ module tb_genista_rpc;
     wait_cycles(1500);
     stop_traffic();
     check_held_rays();
+    limits_quiesce();
   endtask
 
   // R19 write failed as quiesce_req rises
@@ -2298,12 +2408,53 @@ module tb_genista_rpc;
       fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
     if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)
       fail($sformatf("the %s port issued ACTIVATEs in the one-port window", port_name(1 - activate_port)));
+    if (activate_port < 0)
+      rate_at_limits(load);
 
     load.running = 1'b0;
     auto_traffic = 1'b0;
     drain();
     l2_fast();
     check_held_rays();
+  endtask
+
+  // Little's law gives min(max_reads / 205, max_writes / 245) lines a cycle in each direction, since
+  // every refill needs a slot that a spill freed. L2 holds a write 242 cycles and a read 203, so a
+  // window can count at most the limit times (cycles / latency + 1) lines while the limit holds.
+  // The free slots left from the full rate let refill run ahead of spill for about 2,000 cycles at
+  // a write limit of 4, so that setting comes last and settles longest.
+  task automatic rate_at_limits(workload_traffic load);
+    int settings[3][3];
+    settings = '{'{56, 4, 1000}, '{16, 8, 1000}, '{4, 32, 3000}};
+
+    // ACTIVATE answers wait on the slow direction, so fewer are kept open to stay within the request watchdog
+    load.activate_limit = 6;
+    foreach (settings[i]) begin
+      int writes;
+      int reads;
+      real spill_rate;
+      real refill_rate;
+      real formula;
+      writes = settings[i][0];
+      reads = settings[i][1];
+      set_limits(writes, reads);
+      wait_cycles(settings[i][2]);
+      measure(2500);
+      spill_rate = real'(window_spills) / real'(window_cycles);
+      refill_rate = real'(window_refills) / real'(window_cycles);
+      formula = real'(reads) / 205.0 < real'(writes) / 245.0 ? real'(reads) / 205.0 : real'(writes) / 245.0;
+      note($sformatf("limits %0d and %0d: %0.4f spill and %0.4f refill lines per cycle, %0.4f by the formula, %0.4f and %0.4f requests per cycle",
+                     writes, reads, spill_rate, refill_rate, formula,
+                     real'(window_accesses[0]) / real'(window_cycles), real'(window_accesses[1]) / real'(window_cycles)));
+      $display("RATE max_writes=%0d max_reads=%0d spill=%0.4f refill=%0.4f formula=%0.4f", writes, reads, spill_rate, refill_rate, formula);
+      if (window_spills > longint'(writes) * (window_cycles / 242 + 1))
+        fail($sformatf("%0d write responses in %0d cycles, more than %0d writes outstanding allow", window_spills, window_cycles, writes));
+      if (window_refills > longint'(reads) * (window_cycles / 203 + 1))
+        fail($sformatf("%0d refills in %0d cycles, more than %0d reads outstanding allow", window_refills, window_cycles, reads));
+      if (window_spills == 0 || window_refills == 0)
+        fail($sformatf("no spill or no refill at limits %0d and %0d", writes, reads));
+    end
+    set_limits(MAX_WRITES, MAX_READS);
   endtask
 
   // TAP
@@ -3159,20 +3310,376 @@ module tb_genista_rpc;
       fail($sformatf("%s read %08h, expected %08h", what, value, TAP_IDCODE_VALUE));
   endtask
 
+  // outstanding limits
+
+  task automatic park_rays(int first, int count);
+    int rays[$];
+    bench_request q;
+    for (int r = first; r < first + count; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    foreach (rays[i]) begin
+      int r;
+      int port;
+      r = rays[i];
+      if (model.pins[r] == 0)
+        continue;
+      port = model.port_pins[0][r] > 0 ? 0 : 1;
+      for (int w = 0; w < 4; w++)
+        q = send(port, OP_WRITE, model.handle_of[r], 2'(w), rng.word());
+      q = send(port, OP_DEACTIVATE, model.handle_of[r], '0, '0);
+    end
+    drain();
+  endtask
+
+  task automatic wait_raised(bit write, int count, int limit = 4000);
+    int waited;
+    waited = 0;
+    while ((write ? l2.writes_raised : l2.reads_raised) < count && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d %s outstanding after %0d cycles, %0d expected", write ? l2.writes_raised : l2.reads_raised,
+                     write ? "writes" : "reads", limit, count));
+  endtask
+
+  // a spilled ray's words come back through a refill and a READ of each
+  task automatic refill_and_read(int rays[$]);
+    bench_request q;
+    activate_batch(rays);
+    foreach (rays[i])
+      if (model.pins[rays[i]] > 0) begin
+        int port;
+        port = model.port_pins[0][rays[i]] > 0 ? 0 : 1;
+        for (int w = 0; w < 4; w++)
+          q = send(port, OP_READ, model.handle_of[rays[i]], 2'(w), '0);
+        q = send(port, OP_DEACTIVATE, model.handle_of[rays[i]], '0, '0);
+      end
+    drain();
+  endtask
+
+  // L2 with random readies and gaps and a short latency, so that ACTIVATEs waiting on one or two
+  // bursts at a time stay within the request watchdog
+  task automatic l2_short(int latency);
+    l2_random();
+    void'($value$plusargs("l2_latency=%d", latency));
+    l2.read_latency_max = latency;
+    l2.write_latency_max = latency;
+  endtask
+
+  task automatic limits_at_one();
+    int spills_before;
+    int refills_before;
+    rsp_mode = '{1, 1};
+    l2_short(48);
+    spill_at(8'd180);
+    start_random_traffic(1500, 150);
+    wait_cycles(1500);
+    set_limits(1, 1);
+    l2.clear_peaks();
+    spills_before = model.spills;
+    refills_before = model.refills;
+    wait_cycles(3000);
+    note($sformatf("limits 1 and 1: %0d spills and %0d refills, at most %0d writes and %0d reads out",
+                   model.spills - spills_before, model.refills - refills_before, l2.writes_raised_peak, l2.reads_raised_peak));
+    if (l2.writes_raised_peak != 1 || l2.reads_raised_peak != 1)
+      fail($sformatf("at limits of 1, %0d writes and %0d reads were out together", l2.writes_raised_peak, l2.reads_raised_peak));
+    if (model.spills - spills_before < 20 || model.refills - refills_before < 5)
+      fail($sformatf("limits of 1 gave only %0d spills and %0d refills", model.spills - spills_before, model.refills - refills_before));
+
+    // raised again in mid-traffic
+    set_limits(MAX_WRITES, MAX_READS);
+    l2.clear_peaks();
+    wait_cycles(1500);
+    if (l2.writes_raised_peak < 2 || l2.reads_raised_peak < 2)
+      fail($sformatf("back at %0d and %0d, at most %0d writes and %0d reads were out", MAX_WRITES, MAX_READS,
+                     l2.writes_raised_peak, l2.reads_raised_peak));
+    stop_traffic();
+    check_held_rays();
+  endtask
+
+  // A lowered limit cancels nothing and starts no burst until the count falls below it.
+  task automatic limits_lowered();
+    int spilled[$];
+    int later;
+    int sent;
+    int waited;
+    bench_request acts[$];
+    stop_traffic();
+    rsp_mode = '{1, 1};
+    pulse_core_reset(6, 1'b1);
+    cycle_limit = cycle + 12000;
+    wait_open();
+    l2_fast();
+    enable_spilling(spill_base, 8'd16);
+    park_rays(0, 120);
+
+    // 56 writes held in L2, then max_writes 1
+    l2.hold_writes = 1'b1;
+    set_low_water(8'd255);
+    wait_raised(1'b1, SPILL_LINES);
+    wait_cycles(50);
+    if (l2.writes_outstanding != SPILL_LINES)
+      fail($sformatf("%0d writes outstanding with every spill line held, expected %0d", l2.writes_outstanding, SPILL_LINES));
+    set_limits(1, MAX_READS);
+    l2.clear_peaks();
+    l2.write_answer_period = 8;
+    l2.hold_writes = 1'b0;
+    waited = 0;
+    while (l2.write_raises < 50 && waited < 6000) begin
+      @(cycle_done);
+      waited++;
+    end
+    note($sformatf("max_writes lowered to 1 with %0d writes out: %0d spills after it, at most %0d out at a raise",
+                   SPILL_LINES, l2.write_raises, l2.writes_raised_peak));
+    if (l2.write_raises < 50 || l2.writes_raised_peak != 1)
+      fail($sformatf("after max_writes fell to 1 under %0d writes, %0d were raised with up to %0d out",
+                     SPILL_LINES, l2.write_raises, l2.writes_raised_peak));
+    set_low_water(8'd16);
+    set_limits(MAX_WRITES, MAX_READS);
+    l2.write_answer_period = 0;
+    wait_cycles(300);
+    for (int r = 0; r < 120; r++)
+      if (model.line_state[r] == LINE_SPILLED)
+        spilled.push_back(r);
+    if (spilled.size() < 32 + 16)
+      fail($sformatf("only %0d rays spilled for the read limit", spilled.size()));
+
+    // 32 reads held in L2, then max_reads 1; new refills start as entries free
+    l2.hold_reads = 1'b1;
+    for (int i = 0; i < 32; i++)
+      acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(spilled[i])));
+    wait_raised(1'b0, 32);
+    set_limits(MAX_WRITES, 1);
+    l2.clear_peaks();
+    l2.read_answer_period = 16;
+    l2.hold_reads = 1'b0;
+    sent = 0;
+    waited = 0;
+    while (sent < 16 && waited < 3000) begin
+      if (model.outstanding() + send_queue[0].size() + send_queue[1].size() < 32) begin
+        acts.push_back(send(sent % 2, OP_ACTIVATE, '0, '0, 128'(spilled[32 + sent])));
+        sent++;
+      end
+      @(cycle_done);
+      waited++;
+    end
+    drain();
+    begin
+      int again[$];
+      foreach (acts[i])
+        if (acts[i].done && acts[i].status == STATUS_RETRY)
+          again.push_back(acts[i].ray);
+      activate_batch(again);
+    end
+    later = 0;
+    foreach (acts[i])
+      if (acts[i].done && acts[i].status == STATUS_OK)
+        later++;
+    note($sformatf("max_reads lowered to 1 with 32 reads out: %0d refills after it, at most %0d out at a raise, %0d of %0d ACTIVATEs OK",
+                   l2.read_raises, l2.reads_raised_peak, later, acts.size()));
+    if (l2.read_raises < 16 || l2.reads_raised_peak != 1)
+      fail($sformatf("after max_reads fell to 1 under 32 reads, %0d were raised with up to %0d out", l2.read_raises, l2.reads_raised_peak));
+    set_limits(MAX_WRITES, MAX_READS);
+    l2.read_answer_period = 0;
+    release_all_pins();
+    spilled.delete();
+    for (int r = 0; r < 120; r++)
+      if (model.live[r] && model.pins[r] == 0)
+        spilled.push_back(r);
+    refill_and_read(spilled);
+  endtask
+
+  // The second burst under a lowered limit of 1 is raised after the first one's B handshake or
+  // last R beat, and within a few cycles of it, because it waited only for the limit.
+  task automatic raised_after_answer(bit write, longint first_raised);
+    string channel;
+    string answer;
+    longint raised;
+    longint answered;
+    int waited;
+    channel = write ? "AW" : "AR";
+    answer = write ? "B handshake" : "last R beat";
+    waited = 0;
+    while ((write ? l2.write_raises : l2.read_raises) == 0 && waited < 2000) begin
+      @(cycle_done);
+      waited++;
+    end
+    raised = write ? l2.write_raised_at : l2.read_raised_at;
+    answered = write ? l2.write_answered_at : l2.read_answered_at;
+    if ((write ? l2.write_raises : l2.read_raises) == 0)
+      fail($sformatf("no second %s within %0d cycles of the ready", channel, waited));
+    else if (answered <= first_raised || answered >= raised)
+      fail($sformatf("second %s raised at cycle %0d under a limit of 1, before the first burst's %s", channel, raised, answer));
+    else if (raised - answered > 8)
+      fail($sformatf("second %s raised %0d cycles after the first burst's %s, so the limit did not hold it", channel,
+                     raised - answered, answer));
+    else
+      note($sformatf("limit lowered to 1 behind a waiting %s: the second raised %0d cycles after the first burst's %s",
+                     channel, raised - answered, answer));
+  endtask
+
+  // The protocol model's trace on each channel: the first burst is raised and waits for its ready,
+  // the limit falls from 2 to 1, and a second burst starts after that CONFIG's answer. The limit
+  // assertion still allows the old limit at that raise, so the task above judges it.
+  task automatic limits_lowered_before_ready();
+    int rays[2];
+    logic [9:0] handles[2];
+    bench_request activates[2];
+    bench_request q;
+    longint first_raised;
+    stop_traffic();
+    pulse_core_reset(6, 1'b1);
+    cycle_limit = cycle + 5000;
+    wait_open();
+    l2_fast();
+    add_ballast();
+    enable_spilling(spill_base, 8'd255);
+    rays = '{300, 301};
+    for (int i = 0; i < 2; i++) begin
+      activate_ray(i, rays[i], handles[i]);
+      for (int w = 0; w < 4; w++)
+        q = send(i, OP_WRITE, handles[i], 2'(w), rng.word());
+    end
+    drain();
+
+    // writes, with the ballast pinned so that each DEACTIVATE gives the sweeps one victim
+    set_limits(2, MAX_READS);
+    l2.aw_ready_percent = 0;
+    q = send(0, OP_DEACTIVATE, handles[0], '0, '0);
+    wait_raised(1'b1, 1);
+    first_raised = l2.write_raised_at;
+    set_limits(1, MAX_READS);
+    l2.clear_peaks();
+    q = send(1, OP_DEACTIVATE, handles[1], '0, '0);
+    drain();
+
+    // Two turns of the hand (512 cycles) and the spill take well under 800 cycles, so the second
+    // line waits for its AW before awready rises.
+    wait_cycles(800);
+    l2.aw_ready_percent = 100;
+    raised_after_answer(1'b1, first_raised);
+    wait_line(rays[1], LINE_SPILLED);
+
+    // reads
+    set_limits(MAX_WRITES, 2);
+    l2.ar_ready_percent = 0;
+    activates[0] = send(0, OP_ACTIVATE, '0, '0, 128'(rays[0]));
+    wait_raised(1'b0, 1);
+    first_raised = l2.read_raised_at;
+    set_limits(MAX_WRITES, 1);
+    l2.clear_peaks();
+    activates[1] = send(1, OP_ACTIVATE, '0, '0, 128'(rays[1]));
+    wait_cycles(100);
+    l2.ar_ready_percent = 100;
+    raised_after_answer(1'b0, first_raised);
+    drain();
+    for (int i = 0; i < 2; i++) begin
+      expect_status(activates[i], STATUS_OK, "ACTIVATE under a lowered read limit");
+      if (activates[i].done && activates[i].status == STATUS_OK)
+        read_words(i, activates[i].rsp_handle);
+    end
+    set_limits(MAX_WRITES, MAX_READS);
+  endtask
+
+  // quiesce_ack waits for bursts held back by a limit as well as for those out
+  task automatic limits_quiesce();
+    int transfers;
+    random_traffic source;
+    rsp_mode = '{1, 1};
+    l2_short(32);
+    spill_at(8'd180);
+    set_limits(2, 2);
+    start_random_traffic(1500, 150);
+    void'($cast(source, traffic));
+    source.config_requests = 1'b0;
+    wait_cycles(1200);
+    for (int round = 0; round < 4; round++) begin
+      int waited;
+      wait_cycles(rng.range(100, 400));
+
+      // at the limit, with more bursts waiting behind it
+      waited = 0;
+      while (!(l2.writes_raised >= 2 || l2.reads_raised >= 2) && waited < 2000) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (round == 2)
+        set_limits(1, 1);
+      @(negedge core_clk);
+      quiesce_req = 1'b1;
+      wait_quiesce_ack(8000);
+      transfers = l2.write_count + l2.read_count;
+      wait_cycles(rng.range(50, 300));
+      if (l2.write_count + l2.read_count != transfers)
+        fail("an AXI transaction started after quiesce_ack");
+      @(negedge core_clk);
+      quiesce_req = 1'b0;
+    end
+    wait_cycles(800);
+    stop_traffic();
+    check_held_rays();
+  endtask
+
+  // The core reset clears both counts and sets the limits back to 56 and 32. Random CONFIGs are left
+  // out, because a low-water mark that they lower would stop the spills.
+  task automatic limits_reset();
+    random_traffic source;
+    rsp_mode = '{1, 1};
+    l2_short(32);
+    l2.w_ready_percent = 40;
+    spill_at(8'd255);
+    set_limits(1, 1);
+    start_random_traffic(1500, 150);
+    void'($cast(source, traffic));
+    source.config_requests = 1'b0;
+    wait_cycles(1500);
+
+    // a read held in L2 and a write between its beats when the reset comes
+    wait_raised(1'b0, 1);
+    l2.hold_reads = 1'b1;
+    wait_mid_burst(4000);
+    auto_traffic = 1'b0;
+    pulse_core_reset(5, 1'b1);
+    l2.hold_reads = 1'b0;
+    first_access_after_reset();
+
+    // a count left over from before the reset would stop every burst at a limit of 1
+    enable_spilling(spill_base + 40'h20_0000, 8'd255);
+    set_limits(1, 1);
+    l2.clear_peaks();
+    start_random_traffic(1500, 150);
+    void'($cast(source, traffic));
+    source.config_requests = 1'b0;
+    wait_cycles(2500);
+    if (l2.write_raises < 10 || l2.read_raises < 2)
+      fail($sformatf("after the reset at limits of 1, only %0d writes and %0d reads", l2.write_raises, l2.read_raises));
+    @(negedge core_clk);
+    quiesce_req = 1'b1;
+    wait_quiesce_ack(6000);
+    @(negedge core_clk);
+    quiesce_req = 1'b0;
+    stop_traffic();
+    check_held_rays();
+  endtask
+
   // Every run is bounded at about twice its length in cycles, so that a hang ends on this watchdog
   // and never on a host's time limit, whatever the machine's load.
   function automatic longint cycle_budget(string name);
     case (name)
-      "workload", "one_port": return 30000;
+      "workload": return 45000;
+      "one_port": return 30000;
       "latency": return 12000;
-      "random": return 20000;
+      "random": return seed == 1 ? 30000 : 20000;
       "spill_errors": return 28000;
       "config": return 20000;
       "mbist": return 30000;
-      "core_reset": return 16000;
+      "core_reset": return 24000;
       "tap_reset": return 18000;
       "review": return 32000;
-      "quiesce", "quiesce_retry": return 14000;
+      "quiesce": return 24000;
+      "quiesce_retry": return 14000;
       "merge_entries": return 16000;
       "spill_decerr": return 40000;
       default: return 60000;

@@ -15,6 +15,10 @@ package tb_rpc_pkg;
   // a spill takes a line only while more than 8 are free
   localparam int SPILL_LINES = 56;
 
+  // outstanding AXI limits, largest values
+  localparam int MAX_WRITES = 56;
+  localparam int MAX_READS = 32;
+
   localparam logic [2:0] OP_READ = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
   localparam logic [2:0] OP_ACTIVATE = 3'd2;
@@ -44,6 +48,8 @@ package tb_rpc_pkg;
   localparam int MASK_QOS = 3;
   localparam int MASK_LOW_WATER = 4;
   localparam int MASK_ENABLE = 5;
+  localparam int MASK_MAX_WRITES = 6;
+  localparam int MASK_MAX_READS = 7;
 
   // line state in L2
   localparam int LINE_NONE = 0;
@@ -88,6 +94,8 @@ package tb_rpc_pkg;
     logic [3:0] qos;
     logic [7:0] low_water;
     logic enable;
+    logic [5:0] max_writes;
+    logic [5:0] max_reads;
   } config_t;
 
   function automatic config_t config_reset();
@@ -98,6 +106,8 @@ package tb_rpc_pkg;
     value.qos = '0;
     value.low_water = 8'd4;
     value.enable = 1'b0;
+    value.max_writes = 6'(MAX_WRITES);
+    value.max_reads = 6'(MAX_READS);
     return value;
   endfunction
 
@@ -110,21 +120,32 @@ package tb_rpc_pkg;
     word[51:48] = value.qos;
     word[59:52] = value.low_water;
     word[60] = value.enable;
+    word[77:72] = value.max_writes;
+    word[85:80] = value.max_reads;
     return word;
   endfunction
 
-  function automatic logic [127:0] config_request(config_t value, logic [5:0] mask);
+  function automatic logic [127:0] config_request(config_t value, logic [7:0] mask);
     logic [127:0] word;
     word = config_word(value);
-    word[69:64] = mask;
+    word[71:64] = mask;
     return word;
+  endfunction
+
+  // a limit of 0 or above its largest value is refused, like a low-water mark of 0
+  function automatic bit config_value_refused(logic [127:0] request);
+    logic [7:0] mask;
+    mask = request[71:64];
+    return (mask[MASK_LOW_WATER] && request[59:52] == 8'd0) ||
+           (mask[MASK_MAX_WRITES] && (request[77:72] == 6'd0 || request[77:72] > 6'(MAX_WRITES))) ||
+           (mask[MASK_MAX_READS] && (request[85:80] == 6'd0 || request[85:80] > 6'(MAX_READS)));
   endfunction
 
   function automatic config_t config_apply(config_t old, logic [127:0] request);
     config_t value;
-    logic [5:0] mask;
+    logic [7:0] mask;
     value = old;
-    mask = request[69:64];
+    mask = request[71:64];
     if (mask[MASK_BASE])
       value.base = {request[39:6], 6'b0};
     if (mask[MASK_CACHE])
@@ -137,6 +158,10 @@ package tb_rpc_pkg;
       value.low_water = request[59:52];
     if (mask[MASK_ENABLE])
       value.enable = request[60];
+    if (mask[MASK_MAX_WRITES])
+      value.max_writes = request[77:72];
+    if (mask[MASK_MAX_READS])
+      value.max_reads = request[85:80];
     return value;
   endfunction
 
@@ -554,11 +579,11 @@ package tb_rpc_pkg;
     endfunction
 
     function void accept_config(bench_request q);
-      logic [5:0] mask;
+      logic [7:0] mask;
       bit refused;
       bit doubtful;
       config_t start;
-      mask = q.data[69:64];
+      mask = q.data[71:64];
       q.check_handle = 1'b0;
       q.zero_data = 1'b0;
       if (q.port == 0) begin
@@ -568,10 +593,8 @@ package tb_rpc_pkg;
       start = cfg_pending ? cfg_pending_value : cfg;
       q.config_before = start;
       q.config_after = config_apply(start, q.data);
-      refused = 1'b0;
+      refused = config_value_refused(q.data);
       doubtful = 1'b0;
-      if (mask[MASK_LOW_WATER] && q.data[59:52] == 8'd0)
-        refused = 1'b1;
       if (mask[MASK_BASE] || (mask[MASK_ENABLE] && !q.data[60])) begin
         if (any_line_in_l2())
           refused = 1'b1;
@@ -721,6 +744,26 @@ package tb_rpc_pkg;
         if (inorder[1][i].op == OP_CONFIG)
           return 1'b1;
       return 1'b0;
+    endfunction
+
+    // A limit may act from the CONFIG's handshake to its response, so the largest value in force
+    // is that of the last answer or of any CONFIG still open.
+    function int write_limit_bound();
+      int bound;
+      bound = int'(cfg.max_writes);
+      for (int i = 0; i < inorder[1].size(); i++)
+        if (inorder[1][i].op == OP_CONFIG && int'(inorder[1][i].config_after.max_writes) > bound)
+          bound = int'(inorder[1][i].config_after.max_writes);
+      return bound;
+    endfunction
+
+    function int read_limit_bound();
+      int bound;
+      bound = int'(cfg.max_reads);
+      for (int i = 0; i < inorder[1].size(); i++)
+        if (inorder[1][i].op == OP_CONFIG && int'(inorder[1][i].config_after.max_reads) > bound)
+          bound = int'(inorder[1][i].config_after.max_reads);
+      return bound;
     endfunction
 
     function void answer_activate(bench_request q);
@@ -1112,6 +1155,9 @@ package tb_rpc_pkg;
     int write_latency_max;
     int aw_ready_percent;
     int write_answer_period;
+    int read_answer_period;
+    bit hold_writes;
+    bit hold_reads;
     int w_ready_percent;
     int ar_ready_percent;
     int beat_gap_percent;
@@ -1130,6 +1176,24 @@ package tb_rpc_pkg;
     int max_reads;
     bit ids_write[64];
     bit ids_read[64];
+
+    // bursts raised and not yet answered, against the limits
+    int writes_raised;
+    int reads_raised;
+    int write_window;
+    int read_window;
+    int writes_allowed;
+    int reads_allowed;
+    int writes_raised_peak;
+    int reads_raised_peak;
+    int writes_seen;
+    int reads_seen;
+    int write_raises;
+    int read_raises;
+    longint write_raised_at;
+    longint write_answered_at;
+    longint read_raised_at;
+    longint read_answered_at;
     bit quiesced;
     int write_count;
     int read_count;
@@ -1147,6 +1211,9 @@ package tb_rpc_pkg;
       write_latency_max = 40;
       aw_ready_percent = 100;
       write_answer_period = 0;
+      read_answer_period = 0;
+      hold_writes = 1'b0;
+      hold_reads = 1'b0;
       w_ready_percent = 100;
       ar_ready_percent = 100;
       beat_gap_percent = 0;
@@ -1154,6 +1221,7 @@ package tb_rpc_pkg;
       read_error_percent = 0;
       max_writes = 0;
       max_reads = 0;
+      clear_peaks();
       write_count = 0;
       read_count = 0;
       write_lines = 0;
@@ -1177,6 +1245,18 @@ package tb_rpc_pkg;
       held_ar = 1'b0;
       writes_outstanding = 0;
       reads_outstanding = 0;
+      writes_raised = 0;
+      reads_raised = 0;
+      writes_seen = 0;
+      reads_seen = 0;
+      write_window = MAX_WRITES;
+      read_window = MAX_READS;
+      writes_allowed = MAX_WRITES;
+      reads_allowed = MAX_READS;
+      write_raised_at = 0;
+      write_answered_at = 0;
+      read_raised_at = 0;
+      read_answered_at = 0;
       quiesced = 1'b0;
       for (int i = 0; i < 64; i++) begin
         ids_write[i] = 1'b0;
@@ -1193,6 +1273,14 @@ package tb_rpc_pkg;
       out.rdata = '0;
       out.rresp = '0;
       out.rlast = 1'b0;
+    endfunction
+
+    // most bursts raised and not answered, seen at a raise
+    function void clear_peaks();
+      writes_raised_peak = 0;
+      reads_raised_peak = 0;
+      write_raises = 0;
+      read_raises = 0;
     endfunction
 
     function int idle();
@@ -1285,6 +1373,39 @@ package tb_rpc_pkg;
       end
     endfunction
 
+    // The design counts a burst from the cycle in which it leaves its address queue, which comes
+    // after the raise of the burst before it, so each raise is judged against the largest limit
+    // in force since the previous raise.
+    function void count_raised(axi_master_t m);
+      int bound;
+      bound = model.write_limit_bound();
+      if (bound > write_window)
+        write_window = bound;
+      if (m.awvalid === 1'b1 && !held_aw) begin
+        writes_raised++;
+        write_raises++;
+        write_raised_at = cycle;
+        writes_allowed = write_window;
+        write_window = bound;
+        if (writes_raised > writes_raised_peak)
+          writes_raised_peak = writes_raised;
+      end
+      bound = model.read_limit_bound();
+      if (bound > read_window)
+        read_window = bound;
+      if (m.arvalid === 1'b1 && !held_ar) begin
+        reads_raised++;
+        read_raises++;
+        read_raised_at = cycle;
+        reads_allowed = read_window;
+        read_window = bound;
+        if (reads_raised > reads_raised_peak)
+          reads_raised_peak = reads_raised;
+      end
+      writes_seen = writes_raised;
+      reads_seen = reads_raised;
+    endfunction
+
     // one rising edge
     function void step(axi_master_t m, ref string trace[$]);
       bit aw_fire;
@@ -1296,6 +1417,7 @@ package tb_rpc_pkg;
           m.bready !== 1'b0 && m.bready !== 1'b1 || m.rready !== 1'b0 && m.rready !== 1'b1)
         fail("an AXI valid or ready of the master is unknown after reset");
       check_stable(m);
+      count_raised(m);
       aw_fire = m.awvalid === 1'b1 && out.awready;
       w_fire = m.wvalid === 1'b1 && out.wready;
       ar_fire = m.arvalid === 1'b1 && out.arready;
@@ -1367,6 +1489,8 @@ package tb_rpc_pkg;
         trace.push_back($sformatf("AXI B id=%02h resp=%0d", out.bid, out.bresp));
         ids_write[out.bid] = 1'b0;
         writes_outstanding--;
+        writes_raised--;
+        write_answered_at = cycle;
         model.spill_response(write_current.ray, out.bresp);
         write_lines++;
         write_current = null;
@@ -1421,6 +1545,8 @@ package tb_rpc_pkg;
         if (read_current.beats == 2) begin
           ids_read[read_current.id] = 1'b0;
           reads_outstanding--;
+          reads_raised--;
+          read_answered_at = cycle;
           model.refill_response(read_current.ray, read_current.first_resp != RESP_OKAY || read_current.resp != RESP_OKAY);
           read_lines++;
           read_current = null;
@@ -1460,7 +1586,7 @@ package tb_rpc_pkg;
       if (write_current == null) begin
         int index;
         // a period, where set, gives at most one write response in that many cycles
-        if (write_answer_period > 0 && cycle % write_answer_period != 0)
+        if (hold_writes || write_answer_period > 0 && cycle % write_answer_period != 0)
           index = -1;
         else
           index = pick(write_wait);
@@ -1480,7 +1606,10 @@ package tb_rpc_pkg;
       out.rlast = 1'b0;
       if (read_current == null) begin
         int index;
-        index = pick(read_wait);
+        if (hold_reads || read_answer_period > 0 && cycle % read_answer_period != 0)
+          index = -1;
+        else
+          index = pick(read_wait);
         if (index >= 0) begin
           read_current = read_wait[index];
           read_wait.delete(index);

@@ -34,6 +34,9 @@ package tb_rpc_traffic_pkg;
     int idle_percent;
     int merge_ray;
     bit enabled;
+    int limit_percent;
+    int limit_low;
+    bit config_requests;
 
     function new(rpc_model model, bench_random rng, int ray_count);
       this.model = model;
@@ -45,6 +48,9 @@ package tb_rpc_traffic_pkg;
       idle_percent = 5;
       merge_ray = -1;
       enabled = 1'b1;
+      limit_percent = 0;
+      limit_low = 8;
+      config_requests = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
         pending[p] = null;
         for (int r = 0; r < RAYS; r++)
@@ -221,13 +227,29 @@ package tb_rpc_traffic_pkg;
 
     function bench_request configure(int port);
       logic [127:0] data;
-      logic [5:0] mask;
+      logic [7:0] mask;
       data = rng.word();
-      mask = 6'(rng.below(32)) & 6'b011110;
+      mask = 8'(rng.below(32)) & 8'b00011110;
       if (rng.chance(30))
         mask = '0;
       data[59:52] = rng.chance(10) ? 8'd0 : 8'(rng.range(1, 255));
-      data[69:64] = mask;
+      if (limit_percent > 0 && rng.chance(limit_percent)) begin
+        mask[MASK_MAX_WRITES] = rng.chance(70);
+        mask[MASK_MAX_READS] = rng.chance(70);
+        data[77:72] = 6'(rng.range(limit_low, MAX_WRITES));
+        data[85:80] = 6'(rng.range(limit_low, MAX_READS));
+        if (rng.chance(10))
+          data[77:72] = rng.chance(50) ? 6'd0 : 6'(rng.range(MAX_WRITES + 1, 63));
+        if (rng.chance(10))
+          data[85:80] = rng.chance(50) ? 6'd0 : 6'(rng.range(MAX_READS + 1, 63));
+      end
+
+      // unused bits are written as zero
+      data[47] = 1'b0;
+      data[63:61] = '0;
+      data[79:78] = '0;
+      data[127:86] = '0;
+      data[71:64] = mask;
       return make(port, OP_CONFIG, 10'(rng.below(HANDLES)), '0, data);
     endfunction
 
@@ -258,7 +280,7 @@ package tb_rpc_traffic_pkg;
           q = stale(port);
         else if (choice < 94)
           q = make(port, 3'(rng.range(6, 7)), 10'(rng.below(HANDLES)), 2'(rng.below(4)), rng.word());
-        else if (choice < 97 && (port == 1 || rng.chance(20)))
+        else if (choice < 97 && config_requests && (port == 1 || rng.chance(20)))
           q = configure(port);
         else
           q = read_write(port, rng.chance(50));

@@ -10,8 +10,9 @@ sys.path.insert(0, HERE)
 
 import check_trace  # noqa: E402
 from rpc_model import (  # noqa: E402
-    ACTIVATE, AXI_DECERR, AXI_OKAY, AXI_SLVERR, CONFIG, DEACTIVATE, ERROR, LOST, MERGE_ENTRIES,
-    OK, RAY_LOST, RAY_SPILLED, READ, RELEASE, RETRY, WRITE, Config, RpcModel,
+    ACTIVATE, AXI_DECERR, AXI_OKAY, AXI_SLVERR, CONFIG, DEACTIVATE, ERROR, LOST, MAX_READS,
+    MAX_WRITES, MERGE_ENTRIES, OK, RAY_LOST, RAY_SPILLED, READ, RELEASE, RETRY, WRITE, Config,
+    RpcModel,
 )
 from trace_sim import TraceSimulator  # noqa: E402
 
@@ -19,8 +20,13 @@ CASES = os.path.join(HERE, "cases")
 BASE = 0x40_0000_0000
 
 
-def config_word(base=BASE, low_water=4, enable=True, mask=0x31):
-    return base | 3 << 40 | low_water << 52 | int(enable) << 60 | mask << 64
+def config_word(base=BASE, low_water=4, enable=True, mask=0x31, max_writes=0, max_reads=0):
+    return (base | 3 << 40 | low_water << 52 | int(enable) << 60 | mask << 64
+            | max_writes << 72 | max_reads << 80)
+
+
+def config_answer(**fields):
+    return config_word(mask=0, max_writes=MAX_WRITES, max_reads=MAX_READS, **fields)
 
 
 def spilling_model(low_water=4):
@@ -132,6 +138,35 @@ def test_base_change_and_disable_refused_while_a_ray_is_spilled():
     assert model.configure(config_word(base=BASE + 0x1000, mask=0x01)).status == ERROR
     assert model.configure(config_word(enable=False, mask=0x20)).status == ERROR
     assert model.configure(config_word(low_water=8, mask=0x10)).status == OK
+
+
+def test_limits_read_back_with_a_zero_mask():
+    model = RpcModel()
+    answer = model.configure(0)
+    assert answer.status == OK
+    assert (answer.data >> 72) & 0x3F == MAX_WRITES and (answer.data >> 80) & 0x3F == MAX_READS
+    assert model.configure(config_word(mask=0x40, max_writes=4)).status == OK
+    assert model.configure(config_word(mask=0x80, max_reads=1)).status == OK
+    assert (model.config.max_writes, model.config.max_reads) == (4, 1)
+    assert model.configure(0).data == model.config.word()
+
+
+@pytest.mark.parametrize("mask,writes,reads", [(0x40, 0, 0), (0x40, MAX_WRITES + 1, 0),
+                                               (0x40, 63, 0), (0x80, 0, 0),
+                                               (0x80, 0, MAX_READS + 1), (0xC0, 5, 0),
+                                               (0xD0, 0, 9)])
+def test_bad_limits_are_refused_and_change_no_field(mask, writes, reads):
+    model = RpcModel()
+    before = model.config
+    answer = model.configure(config_word(low_water=9, mask=mask, max_writes=writes, max_reads=reads))
+    assert answer.status == ERROR
+    assert model.config == before and answer.data == before.word()
+
+
+def test_limit_values_under_a_clear_mask_bit_are_ignored():
+    model = RpcModel()
+    assert model.configure(config_word(low_water=9, mask=0x10, max_writes=0, max_reads=63)).status == OK
+    assert model.config == Config(low_water=9)
 
 
 # model: spill, refill and merging
@@ -300,6 +335,13 @@ def test_unparsed_trace_line_fails(tmp_path, capsys):
     assert out[-1] == "0 passed, 1 failed"
 
 
+def test_refused_limit_must_be_answered_error():
+    request = config_word(mask=0x80, max_reads=MAX_READS + 1)
+    lines = [req(1, "shd", CONFIG, data=request)]
+    assert trace(lines + [rsp(6, "shd", CONFIG, ERROR, data=Config().word())]).failed == 0
+    assert trace(lines + [rsp(6, "shd", CONFIG, OK, data=Config().word())]).failed == 1
+
+
 def test_two_ports_on_one_word_may_see_old_or_new_data():
     setup = [req(10, "trv", ACTIVATE, data=4), rsp(16, "trv", ACTIVATE, OK, 0x010, 4),
              req(20, "trv", WRITE, 0x010, 1, 0xAA), rsp(26, "trv", WRITE, OK, 0x010),
@@ -316,7 +358,7 @@ def test_two_ports_on_one_word_may_see_old_or_new_data():
 
 def test_lost_needs_four_failed_writes_of_one_line():
     setup = [req(1, "shd", CONFIG, data=config_word()), rsp(6, "shd", CONFIG, OK,
-                                                            data=config_word() & ((1 << 64) - 1)),
+                                                            data=config_answer()),
              req(10, "trv", ACTIVATE, data=4), rsp(16, "trv", ACTIVATE, OK, 0x010, 4),
              req(20, "trv", DEACTIVATE, 0x010), rsp(26, "trv", DEACTIVATE, OK, 0x010)]
     fails = ["TRACE %d AXI B id=2a resp=2" % (40 + k) for k in range(4)]
@@ -329,7 +371,7 @@ def test_lost_needs_four_failed_writes_of_one_line():
 
 def test_release_after_refill_allows_the_units_own_pin_for_a_while():
     setup = [req(1, "shd", CONFIG, data=config_word()), rsp(6, "shd", CONFIG, OK,
-                                                            data=config_word() & ((1 << 64) - 1)),
+                                                            data=config_answer()),
              req(10, "trv", ACTIVATE, data=4), rsp(16, "trv", ACTIVATE, OK, 0x010, 4),
              req(20, "trv", DEACTIVATE, 0x010), rsp(26, "trv", DEACTIVATE, OK, 0x010),
              "TRACE 40 AXI B id=20 resp=0",

@@ -6,7 +6,8 @@ TIME_LIMIT ?= 300
 OUT ?= $(abspath ../../build/murphi)
 
 # checks: model and the constants that differ from the model's own
-checks := protocol_ports protocol_lines protocol_quiesce protocol_shared protocol_slots activation_trv activation_shd activation_entries
+checks := protocol_ports protocol_lines protocol_quiesce protocol_shared protocol_slots protocol_write_limit protocol_read_limit \
+          activation_trv activation_shd activation_entries
 protocol_ports_model := protocol.m
 protocol_ports_set :=
 protocol_lines_model := protocol.m
@@ -17,6 +18,10 @@ protocol_shared_model := protocol.m
 protocol_shared_set := AGENTS=3 RAYS=3 VERSIONS=1 WRITES=false SPILL_TRIES=1 PORT_DEPTH=4 NOTICE_DEPTH=2 PIN_DEPTH=4
 protocol_slots_model := protocol.m
 protocol_slots_set := SLOTS=2 RAYS=3 ENTRIES=2 VERSIONS=1 SPILL_TRIES=1 PIN_DEPTH=4
+protocol_write_limit_model := protocol.m
+protocol_write_limit_set := SLOTS=2 RAYS=3 LINES=3 RESERVE=1 VERSIONS=1 WRITES=false SPILL_TRIES=1 PIN_DEPTH=4 MAX_WRITES=2 LOWERED_WRITES=1
+protocol_read_limit_model := protocol.m
+protocol_read_limit_set := SLOTS=2 RAYS=3 ENTRIES=2 VERSIONS=1 WRITES=false SPILL_TRIES=1 PIN_DEPTH=4 MAX_READS=2 LOWERED_READS=1
 activation_trv_model := activation.m
 activation_trv_set :=
 activation_shd_model := activation.m
@@ -26,7 +31,8 @@ activation_entries_set := ENTRIES=2 PROVE_ANSWERS=false
 
 # faults: check that shows each, and the message that it must fail with
 faults := pin_ignored early_refill unpin_bypass port_blocks quiesce_sweep shared_pin gone_waits no_full \
-          own_pin_kept disable_race early_handover no_reserve table_bypass merge_bypass claim_block pipeline_own_pin
+          own_pin_kept disable_race early_handover no_reserve handshake_count read_handshake_count \
+          table_bypass merge_bypass claim_block pipeline_own_pin
 pin_ignored_check := protocol_ports
 pin_ignored_set := FAULT=1
 pin_ignored_message := a live handle names a valid, idle slot
@@ -63,6 +69,12 @@ early_handover_message := waiter pin refused after its entry handed over the own
 no_reserve_check := protocol_lines
 no_reserve_set := FAULT=12
 no_reserve_message := spill lines leave the reserve to refill data
+handshake_count_check := protocol_write_limit
+handshake_count_set := FAULT=13
+handshake_count_message := L2 holds no more writes than the limit in force when each was raised
+read_handshake_count_check := protocol_read_limit
+read_handshake_count_set := FAULT=14
+read_handshake_count_message := L2 holds no more reads than the limit in force when each was raised
 table_bypass_check := activation_trv
 table_bypass_set := FAULT=1
 table_bypass_message := deadlock

@@ -19,6 +19,12 @@ const
   QUIESCE: false;
   CONFIG: false;
 
+  -- outstanding bursts, at reset and after a CONFIG that lowers the limit
+  MAX_WRITES: LINES - RESERVE;
+  MAX_READS: ENTRIES;
+  LOWERED_WRITES: MAX_WRITES;
+  LOWERED_READS: MAX_READS;
+
   PORT_DEPTH: 2;
   PIN_DEPTH: 3;
   NOTICE_DEPTH: 1;
@@ -36,6 +42,8 @@ const
   FAULT_DISABLE_RACE: 10;
   FAULT_EARLY_HANDOVER: 11;
   FAULT_NO_RESERVE: 12;
+  FAULT_HANDSHAKE_COUNT: 13;
+  FAULT_READ_HANDSHAKE_COUNT: 14;
 
 type
   ray_t: scalarset(RAYS);
@@ -47,6 +55,8 @@ type
   count_t: 0..PIN_MAX;
   version_t: 0..VERSIONS-1;
   tries_t: 0..SPILL_TRIES;
+  writes_t: 0..LINES;
+  reads_t: 0..ENTRIES;
 
   op_t: enum { OP_ACTIVATE, OP_WRITE, OP_DEACTIVATE, OP_RELEASE };
   status_t: enum { STATUS_OK, STATUS_RETRY, STATUS_ERROR, STATUS_LOST };
@@ -58,9 +68,9 @@ type
   agent_phase_t: enum { AGENT_IDLE, AGENT_ACTIVATING, AGENT_HOLDING };
   ending_t: enum { ENDING_NONE, ENDING_DEACTIVATE, ENDING_RELEASE };
   context_phase_t: enum { CONTEXT_NONE, CONTEXT_REPLAY, CONTEXT_PIN_WAIT, CONTEXT_WAITER, CONTEXT_WAITER_PIN };
-  entry_phase_t: enum { ENTRY_IDLE, ENTRY_WAIT_SPILL, ENTRY_WAIT_SLOT, ENTRY_READ_PENDING, ENTRY_READ_OUT,
+  entry_phase_t: enum { ENTRY_IDLE, ENTRY_WAIT_SPILL, ENTRY_WAIT_SLOT, ENTRY_READ_PENDING, ENTRY_READ_RAISED, ENTRY_READ_OUT,
                         ENTRY_FILL_PENDING, ENTRY_FILL_OUT, ENTRY_PINNING };
-  line_phase_t: enum { LINE_IDLE, LINE_HELD, LINE_OUT, LINE_REFILL };
+  line_phase_t: enum { LINE_IDLE, LINE_HELD, LINE_RAISED, LINE_OUT, LINE_REFILL };
 
   -- data is a ray tag and a version, undefined where the contents are
   data_t: record
@@ -99,6 +109,7 @@ type
     slot: slot_t;
     refill: boolean;
     line: line_t;
+    limit: reads_t;
   end;
 
   slot_r: record
@@ -126,6 +137,7 @@ type
     ray: ray_t;
     data: data_t;
     tries: tries_t;
+    limit: writes_t;
   end;
 
 var
@@ -153,6 +165,12 @@ var
 
   line: array [line_t] of line_r;
   l2: array [ray_t] of data_t;
+
+  -- bursts counted from the raise to the response, and the limits in force
+  writes_out: writes_t;
+  reads_out: reads_t;
+  write_limit: writes_t;
+  read_limit: reads_t;
 
   spill_enable: boolean;
   quiesce_req: boolean;
@@ -342,7 +360,8 @@ end;
 
 function OwnsPin(e: entry_t): boolean;
 begin
-  return entry[e].phase = ENTRY_READ_PENDING | entry[e].phase = ENTRY_READ_OUT |
+  return entry[e].phase = ENTRY_READ_PENDING | entry[e].phase = ENTRY_READ_RAISED |
+         entry[e].phase = ENTRY_READ_OUT |
          entry[e].phase = ENTRY_FILL_PENDING | entry[e].phase = ENTRY_FILL_OUT |
          entry[e].phase = ENTRY_PINNING;
 end;
@@ -464,6 +483,32 @@ begin
   n := 0;
   for l: line_t do
     if line[l].phase = LINE_REFILL then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- bursts that L2 holds
+
+function WritesHeld(): writes_t;
+var n: writes_t;
+begin
+  n := 0;
+  for l: line_t do
+    if line[l].phase = LINE_OUT then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function ReadsHeld(): reads_t;
+var n: reads_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entry[e].phase = ENTRY_READ_OUT then
       n := n + 1;
     end;
   end;
@@ -680,7 +725,8 @@ begin
          (forall e: entry_t do entry[e].phase = ENTRY_IDLE end) &
          (forall l: line_t do line[l].phase = LINE_IDLE end) &
          pin_count = 0 & answer_count = 0 & isundefined(victim) &
-         !refill_buffer_valid & !refill_done_valid;
+         !refill_buffer_valid & !refill_done_valid &
+         writes_out = 0 & reads_out = 0;
 end;
 
 function SpillActive(): boolean;
@@ -735,6 +781,10 @@ begin
     undefine line[l];
     line[l].phase := LINE_IDLE;
   end;
+  writes_out := 0;
+  reads_out := 0;
+  write_limit := MAX_WRITES;
+  read_limit := MAX_READS;
   spill_enable := true;
   quiesce_req := false;
   quiesce_ack := false;
@@ -922,17 +972,30 @@ ruleset e: entry_t do
     entry[e].phase := ENTRY_WAIT_SLOT;
   end;
 
-  rule "merge entry sends its read"
-    entry[e].phase = ENTRY_READ_PENDING
+  rule "merge entry raises its read"
+    entry[e].phase = ENTRY_READ_PENDING & reads_out < read_limit
   ==>
     for l: line_t do
-      if line[l].phase = LINE_HELD | line[l].phase = LINE_OUT then
+      if line[l].phase = LINE_HELD | line[l].phase = LINE_RAISED | line[l].phase = LINE_OUT then
         if line[l].ray = entry[e].ray then
           error "refill read issued before the spill's write response";
         end;
       end;
     end;
+    entry[e].phase := ENTRY_READ_RAISED;
+    entry[e].limit := read_limit;
+    if FAULT != FAULT_READ_HANDSHAKE_COUNT then
+      reads_out := reads_out + 1;
+    end;
+  end;
+
+  rule "L2 accepts the read"
+    entry[e].phase = ENTRY_READ_RAISED
+  ==>
     entry[e].phase := ENTRY_READ_OUT;
+    if FAULT = FAULT_READ_HANDSHAKE_COUNT then
+      reads_out := reads_out + 1;
+    end;
   end;
 
   -- a refill takes a line only when its data arrives
@@ -947,11 +1010,14 @@ ruleset e: entry_t do
     line[l].data := l2[entry[e].ray];
     entry[e].line := l;
     entry[e].phase := ENTRY_FILL_PENDING;
+    undefine entry[e].limit;
+    reads_out := reads_out - 1;
   end;
 
   rule "L2 answers the read with an error"
     entry[e].phase = ENTRY_READ_OUT
   ==>
+    reads_out := reads_out - 1;
     AnswerWaiters(e, STATUS_ERROR);
     SendUnpin(PIN_DROP, entry[e].slot, entry[e].ray);
     undefine ray_table[entry[e].ray].slot;
@@ -1153,11 +1219,25 @@ ruleset l: line_t do
     undefine victim;
   end;
 
-  rule "spill engine sends the write burst"
-    line[l].phase = LINE_HELD
+  -- the write leaves its address queue, and counts from here
+  rule "spill engine raises the write"
+    line[l].phase = LINE_HELD & writes_out < write_limit
+  ==>
+    line[l].phase := LINE_RAISED;
+    line[l].tries := line[l].tries + 1;
+    line[l].limit := write_limit;
+    if FAULT != FAULT_HANDSHAKE_COUNT then
+      writes_out := writes_out + 1;
+    end;
+  end;
+
+  rule "L2 accepts the write"
+    line[l].phase = LINE_RAISED
   ==>
     line[l].phase := LINE_OUT;
-    line[l].tries := line[l].tries + 1;
+    if FAULT = FAULT_HANDSHAKE_COUNT then
+      writes_out := writes_out + 1;
+    end;
   end;
 
   rule "L2 answers the write with OKAY"
@@ -1166,6 +1246,7 @@ ruleset l: line_t do
   var r: ray_t;
       e: 0..ENTRIES;
   begin
+    writes_out := writes_out - 1;
     r := line[l].ray;
     if ray_table[r].state != RAY_SPILLING & FAULT != FAULT_EARLY_REFILL then
       error "write response for a ray that is not spilling";
@@ -1190,9 +1271,11 @@ ruleset l: line_t do
   var r: ray_t;
       e: 0..ENTRIES;
   begin
+    writes_out := writes_out - 1;
     r := line[l].ray;
     if line[l].tries < SPILL_TRIES then
       line[l].phase := LINE_HELD;
+      undefine line[l].limit;
     else
       e := FindEntry(r);
       if e < ENTRIES then
@@ -1248,6 +1331,19 @@ rule "CONFIG enables spilling"
   spill_enable := true;
 end;
 
+-- lowering a limit cancels nothing
+rule "CONFIG lowers the write limit"
+  write_limit != LOWERED_WRITES
+==>
+  write_limit := LOWERED_WRITES;
+end;
+
+rule "CONFIG lowers the read limit"
+  read_limit != LOWERED_READS
+==>
+  read_limit := LOWERED_READS;
+end;
+
 -- properties
 
 invariant "a live handle names a valid, idle slot that holds its ray"
@@ -1276,6 +1372,27 @@ invariant "nothing moves after quiesce_ack"
 
 invariant "no ray is spilled while spilling is disabled"
   !spill_enable -> !SpillActive();
+
+invariant "L2 holds no more writes than the limit in force when each was raised"
+  forall l: line_t do
+    line[l].phase = LINE_OUT -> WritesHeld() <= line[l].limit
+  end;
+
+invariant "L2 holds no more reads than the limit in force when each was raised"
+  forall e: entry_t do
+    entry[e].phase = ENTRY_READ_OUT -> ReadsHeld() <= entry[e].limit
+  end;
+
+invariant "both counts are zero when no burst is out"
+  ((forall l: line_t do line[l].phase != LINE_RAISED & line[l].phase != LINE_OUT end) -> writes_out = 0) &
+  ((forall e: entry_t do entry[e].phase != ENTRY_READ_RAISED & entry[e].phase != ENTRY_READ_OUT end) -> reads_out = 0);
+
+-- a lowered limit must be reached below the present count, or the run proves nothing about it
+cover "the write limit is lowered below the present count"
+  LOWERED_WRITES = MAX_WRITES | writes_out > write_limit;
+
+cover "the read limit is lowered below the present count"
+  LOWERED_READS = MAX_READS | reads_out > read_limit;
 
 ruleset a: agent_t do
   liveness "every request of a requester is answered"
