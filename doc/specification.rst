@@ -500,7 +500,61 @@ reset           effect
 Changes after release
 ---------------------
 
-A released design is changed by an ECO on its routed top. The released RTL, testbench, reference model, scripts and settings stay as they are, so that make still rebuilds the release, and every source change is a patch under ``eco/`` that make applies to a copy in the build folder. A script stage edits the released routed database, and the ECO signs off as a level of its own, against the targets of the released top, with a frozen table that holds it to the released layout and with goals of its own. Release 1.2, the outstanding AXI limits, is ECO 1 (``genista_rpc_eco1``) on the top of release 1.1. Its stage is described in the Flow chapter, section "Functional ECO".
+Release 1.2 added the outstanding AXI limits as ECO 1, a patch of the released sources applied
+to a copy and laid into release 1.1's routed top (commit d5f85c3, level ``genista_rpc_eco1``).
+Release 1.3 rolls that patch into the sources and lays the top out again from them. Its function,
+ports, pins, pin order, outline, bump plan and power grid are release 1.2's.
+
+Once a base is committed to masks, a change can be made only in metal, from cells that are
+already on the die. Release 1.3 is such a base, and both levels carry spare cells for that
+purpose. A later change uses only spare cells, rewires them in metal and keeps every base layer.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares come in groups. Each group has 16 cells of about 2.0 um2 in all, in RVT at the smallest
+sizes that synthesis may use, and is named ``spare_gNN`` with the cell's kind after it
+(``spare_g07_nand1``).
+
+====================  ===========  =====  ========================================================================================
+kind                  cell         count  connection
+====================  ===========  =====  ========================================================================================
+``dff0``, ``dff1``    ``SDFHx1``   2      D low, SE on a ``scan_en`` buffer, CLK on a ``core_clk`` leaf, SI and QN in a scan chain
+``inv0``, ``inv1``    ``INVx1``    2      inputs on the group's tie cells, outputs open
+``buf0``              ``BUFx2``    1      as the inverters
+``nand0``, ``nand1``  ``NAND2x1``  2      as the inverters
+``nor0``, ``nor1``    ``NOR2x1``   2      as the inverters
+``aoi21``             ``AOI21x1``  1      as the inverters
+``oai21``             ``OAI21x1``  1      as the inverters
+``aoi22``             ``AOI22x1``  1      as the inverters
+``ao22``              ``AO22x1``   1      as the inverters
+``xor2``              ``XOR2x1``   1      as the inverters
+``tiehi``             ``TIEHIx1``  1      drives ``spare_gNN_high``
+``tielo``             ``TIELOx1``  1      drives ``spare_gNN_low``, and the flops' D
+====================  ===========  =====  ========================================================================================
+
+Any two-input function, a 2:1 mux (AO22 with one inverter) or a register with a synchronous clear
+can be built from one group with at most three gates. The gates and tie cells are dont_touch and
+placed FIXED, so that no repair sizes, moves or removes them. The flops are ordinary clock sinks
+and scan flops, because a change that uses one must change no clock wire and no chain file.
+
+=================================================  ==============  ======================================================================
+item                                               bank            top
+=================================================  ==============  ======================================================================
+groups                                             exactly 20      about 50
+distance from any logic cell to its nearest group  30 um at most   25 um at most
+cells added by the spare stage, repair included    60 um2 at most  no limit of its own
+where the groups are denser                        nowhere         configuration decoder, shader response buffer, spill engine's AXI side
+=================================================  ==============  ======================================================================
+
+A logic cell is every standard cell but taps, fill, decap, tie and spare cells, and its distance
+is measured from its centre to the mean of its group's cell centres. The bank's limit on added
+area keeps its utilization within 54% +- 2, which it meets at 55.4% without spares.
+
+The footprint of both levels is release 1.2's. The bank's sign-off holds its ports, pins, pin
+order, outline, placement and clock tree to the released bank, the spare flops aside. The top's
+sign-off holds its ports, pins, pin order and outline to a DEF of release 1.2's die area, rows
+and pins. The die goals stay at 18,500 um2 for the bank and 113,000 um2 for the top.
 
 Integration notes
 -----------------
