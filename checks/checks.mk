@@ -40,11 +40,11 @@ expect_failure = if ( $(2) ) > $(4) 2>&1; then cat $(4); echo "FAIL  $(1): the b
 
 .PHONY: checks checks-faults scan-sim scan-sim-fault reset-sim reset-sim-fault mbist-sim mbist-sim-fault \
 	slvt-share slvt-share-fault clock-tree clock-tree-fault flat-timing flat-timing-fault utilization utilization-fault \
-	parasitics-fault
+	parasitics-fault spares spares-fault
 
-checks: scan-sim reset-sim mbist-sim slvt-share clock-tree flat-timing utilization
+checks: scan-sim reset-sim mbist-sim slvt-share clock-tree flat-timing utilization spares
 checks-faults: scan-sim-fault reset-sim-fault mbist-sim-fault slvt-share-fault clock-tree-fault flat-timing-fault \
-	parasitics-fault utilization-fault
+	parasitics-fault utilization-fault spares-fault
 
 # cell models
 # the kit models each cell in RVT alone, and the LVT and SLVT cells behave the same, so a run-time
@@ -211,3 +211,20 @@ utilization-fault:
 	@$(call expect_failure,utilization-fault,\
 	$(CHECK_PYTHON) checks/utilization.py --level $(BANK_LEVEL) -- $(call floorplan_check,$(BANK_LEVEL),$(CHECKS)/faults/$(BANK_LEVEL)_thin.def),\
 	utilization $(BANK_LEVEL): [0-9.]+% against,$(CHECKS)/faults/utilization.log)
+
+# spare groups against the plan's figures for each level
+# the bank's spares go into its released routed layout, which also bounds the area they add
+BANK_BASE ?= build/$(BANK_LEVEL)_base/final.def
+SPARES_$(BANK_LEVEL) = --groups 20 20 --reach 30 --base $(BANK_BASE) --added-area 60
+SPARES_$(TOP_LEVEL) = --groups 45 60 --reach 25 --lef build/$(BANK_LEVEL)/abstract/$(BANK_LEVEL).lef
+spares_check = $(CHECK_PYTHON) checks/spares.py --level $(MODULE_$(1)) --def $(2) --chains $(CHAINS_$(1)) $(SPARES_$(1))
+
+spares:
+	$(call spares_check,$(BANK_LEVEL),$(DEF_$(BANK_LEVEL)))
+	$(call spares_check,$(TOP_LEVEL),$(DEF_$(TOP_LEVEL)))
+
+spares-fault:
+	mkdir -p $(CHECKS)/faults
+	$(CHECK_PYTHON) tests/faults/spare_missing.py $(DEF_$(BANK_LEVEL)) $(CHECKS)/faults/$(BANK_LEVEL)_spare_missing.def --kind xor2
+	@$(call expect_failure,spares-fault,$(call spares_check,$(BANK_LEVEL),$(CHECKS)/faults/$(BANK_LEVEL)_spare_missing.def),\
+	spares $(BANK_LEVEL): 1 miss \(groups whole: spare_g[0-9]+ has no xor2\),$(CHECKS)/faults/spares.log)
