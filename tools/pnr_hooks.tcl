@@ -17,3 +17,19 @@ proc hook_estimates {rules} {
 proc hook_crosstalk_repair {on} {
     set_signoff_parts -noise_cures $on
 }
+
+# setup repair a few cells at a time, with any further options of repair_timing
+proc hook_setup_repair_few_cells {margin args} {
+    repair_timing -setup -setup_margin $margin -few_cells {*}$args
+}
+
+# setup repair that only sizes cells where they stand
+proc hook_setup_repair_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_placing_again -skip_last_gasp \
+        -skip_buffer_removal -skip_buffering -few_cells
+}
+
+# hold repair of the ends under the margin alone
+proc hook_hold_repair_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
