@@ -52,18 +52,20 @@ figures:
 	exit $$status
 
 # layout stages of one level: make place LEVEL=rpc_bank
+# the bank's stages up to its released routed layout run in the folder that its spare stage starts from
 LEVEL ?= rpc_bank
+BANK_START = build/rpc_bank_base
 synth place image check:
-	$(FLOW) LEVEL=$(LEVEL) $@
+	$(FLOW) LEVEL=$(LEVEL) $(if $(filter rpc_bank,$(LEVEL)),OUT=$(BANK_START)) $@
 
 equiv:
-	$(MAKE) -f flow/equiv.mk LEVEL=rpc_bank equiv
+	$(MAKE) -f flow/equiv.mk LEVEL=rpc_bank OUT=$(BANK_START) equiv
 
 # constraints and taps of every level before routing
 early:
-	$(FLOW) LEVEL=rpc_bank chains
-	signoff run signoff/rpc_bank.toml --early build/rpc_bank/6_chains.def --out build/signoff/rpc_bank.early
-	$(FLOW) LEVEL=genista_rpc BANK_SOURCE=7_place synth
+	$(FLOW) LEVEL=rpc_bank OUT=$(BANK_START) chains
+	signoff run signoff/rpc_bank.toml --early $(BANK_START)/6_chains.def --out build/signoff/rpc_bank.early
+	$(FLOW) LEVEL=genista_rpc BANK_SOURCE=7_place BANK_OUT=$(BANK_START) synth
 	signoff run signoff/genista_rpc.toml --early build/genista_rpc/1_synth.v --out build/signoff/genista_rpc.early
 
 # the checks that every landing runs

@@ -1,7 +1,7 @@
 # equivalence of a level's placed netlist with its RTL
-#   make -f flow/equiv.mk LEVEL=rpc_bank equiv
-#   make -f flow/equiv.mk LEVEL=rpc_bank EQUIV_STAGE=7_place equiv
-#   make -f flow/equiv.mk LEVEL=rpc_bank equiv-fault
+#   make -f flow/equiv.mk LEVEL=rpc_bank OUT=build/rpc_bank_base equiv
+#   make -f flow/equiv.mk LEVEL=rpc_bank OUT=build/rpc_bank_base EQUIV_STAGE=7_place equiv
+#   make -f flow/equiv.mk LEVEL=rpc_bank OUT=build/rpc_bank_base equiv-fault
 # The stage database is made by the flow's own rules where it is missing or out of date.
 
 ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)

@@ -24,6 +24,9 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 RTL_FILES ?= rtl/rpc_pkg.sv $(filter-out rtl/rpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include flow/$(LEVEL).mk
+# a level's own stage on its released layout, such as the bank's spare cells, keeps its settings in a
+# file of its own, so that the records of the released stages never change with them
+include $(wildcard flow/$(LEVEL)_spare.mk)
 
 LIB_FILES = $(call corner_libs,SS)
 MACRO_LEFS = $(foreach macro,$(KIT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
@@ -194,8 +197,10 @@ $(ABSTRACT)/$(DESIGN)_%.lib: $(ABSTRACT)/inputs
 # the scan-chain definition of the level, as built and as kept in the repository for hand-off;
 # sign-off compares the two, and scan_def renews the kept one
 .PHONY: scan_def views
+ifeq ($(ECO_START),)
 $(OUT)/$(DESIGN).scandef: $(OUT)/6_chains.odb flow/scan_def.py
 	$(PYTHON) flow/scan_def.py --chains $(OUT)/scan_chains.json --out $@
+endif
 scan_def: $(SCANDEF)
 	mkdir -p handoff
 	cp $< handoff/$(LEVEL).scandef

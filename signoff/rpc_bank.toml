@@ -1,10 +1,19 @@
 include = "signoff/rpc_bank.limits.toml"
 design = "designs/rpc_bank.json"
 
+# the final layout is the released bank with its spare cells, and its netlist comes from the
+# released bank's synthesis
 [files]
-synth = "build/rpc_bank/1_synth.v"
+synth = "build/rpc_bank_base/1_synth.v"
 def = "build/rpc_bank/final.def"
 gds = "build/rpc_bank/final.gds"
+
+# the spare stage on the released routed bank: its ports, pins, outline, placement and clock tree stay
+[frozen]
+start = "build/rpc_bank_base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_g*_dff*"]
+reason = "the two spare flops of each of the 20 spare groups join the clock tree's leaves as new sinks"
 
 # the first mode is the main one
 [[mode]]
