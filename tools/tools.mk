@@ -16,6 +16,8 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 
 # OpenROAD itself, for what the place and route tool cannot draw
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -threads $(THREADS) -log
+# the same in its viewer, which alone draws highlights; -exit also ends it on an error
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -gui -exit -threads $(THREADS) -log
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1)
 
