@@ -23,7 +23,10 @@ Stages
 ------
 
 Each stage reads the database of the one before it and writes its own into
-``build/<level>/``, with its log under ``logs/``.
+``build/<level>/``, with its log under ``logs/``. The bank is the exception: the released
+bank's stages 1 to 12 run in ``build/rpc_bank_base/``, and its spare stage writes the level's
+final database, views and chains into ``build/rpc_bank/``, which the top and the sign-off read
+(section "Spare cells").
 
 =====  ===================  ==============================================  ====================================================
 stage  name                 script                                          writes
@@ -33,6 +36,7 @@ stage  name                 script                                          writ
 3      power grid           ``flow/<level>_pdn.tcl``                        ``3_pdn.odb``
 4      scan flops           ``flow/scan_swap.tcl``                          ``4_scan.odb``
 5      global placement     ``flow/global_place.tcl``                       ``5_global_place.odb``, ``.def``, ``.v``
+5a     spare groups (top)   ``flow/top_spares.tcl``                         ``5_spares.odb``, ``reports/5_spares.txt``
 6      scan chains          ``flow/scan_chains.tcl`` and ``.py``            ``6_chains.odb``, ``.def``, ``scan_chains.json``
 7      placement repair     ``flow/repair.tcl``                             ``7_place.odb``, ``.def``, ``.v``, ``reports/``
 8      clock tree           ``flow/<level>_clock.tcl``                      ``8_cts.odb``, ``.def``, ``.v``
@@ -40,6 +44,7 @@ stage  name                 script                                          writ
 10     detailed routing     ``flow/detailed_route.tcl``                     ``10_route.odb``, ``.def``, ``.spef``
 11     ECO                  ``flow/eco.tcl``                                ``11_eco.odb``, ``.def``, ``.spef``
 12     final                ``flow/final.tcl``, ``flow/gds.py``             ``final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+12a    spare stage (bank)   ``flow/rpc_bank_spare.tcl``                     ``final.odb``, ``.def``, ``.v``, ``.spef`` and ``scan_chains.json`` of the bank
 13     views (bank)         ``flow/abstract.tcl``                           ``abstract/rpc_bank.lef``, ``rpc_bank_SS.lib`` and so on
 =====  ===================  ==============================================  ====================================================
 
@@ -346,92 +351,62 @@ commit d5f85c3 and passed all three with the release bars. Over the ECO level, f
 +4.0 ps of setup and +12.4 ps of hold, and ``core_clk`` reaches every register 549.0 ps after the
 corner pin with 30.1 ps of skew.
 
-Functional ECO
---------------
+Spare cells
+-----------
 
-Release 1.2 is made as an ECO on the routed top of release 1.1 (Specification chapter, section
-"Changes after release"). Its level, ``genista_rpc_eco1``, has its settings in
-``flow/genista_rpc_eco1.mk``, which includes the top's, and is built with
-``make -f flow/flow.mk LEVEL=genista_rpc_eco1 final``. It starts from
-``build/genista_rpc/final.odb`` as make rebuilds it from the released sources, whose final DEF
-keeps the SHA-256 of release 1.1. The bank is not touched. This stage is apart from stage 11, the
-timing ECO in the flow of every level.
+Both levels carry the spare groups of the Specification chapter, section "Spare cells", each
+made by ``create_spare_group`` in ``flow/spare_cells.tcl``. The top lays them in before its
+chains and tree exist. The bank keeps its released layout and takes them in a stage of its own
+on the routed database, in the manner of release 1.2's ECO.
 
-=====================  ==============================  ===================================================
-step                   script                          writes
-=====================  ==============================  ===================================================
-patched sources        ``flow/eco_sources.py``         ``src/``: the released sources with the patches
-                                                       of ``eco/eco1``
-synthesis              ``tools/synth.tcl``             ``1_synth.v`` of the patched top
-released netlist       ``flow/eco_dump.tcl``           ``eco_dump.txt``: cells and connections of the
-                                                       released top
-patch                  ``flow/eco_patch.py``           ``eco_edits.tcl``, ``scan_chains.json``,
-                                                       ``reports/eco_patch.txt``
-layout                 ``flow/eco_functional.tcl``     ``final.odb``, ``.def``, ``.v``, ``.spef``
-GDS and chains         ``flow/gds.py``,                ``final.gds``, ``genista_rpc_eco1.scandef``
-                       ``flow/scan_def.py``
-=====================  ==============================  ===================================================
+At the top, stage 5a reads the first global placement. Groups are set on a hexagonal lattice
+with a radius of 20 um (``SPARE_RADIUS``) over the logic cells, each moved to the logic cell
+nearest its lattice point. More groups then go to the logic cell farthest from any group until
+none is beyond the radius, and three more each (``SPARE_REGION_GROUPS``) into the configuration
+decoder (``u_config``), the shader port's response buffer (``u_shd_port.u_response``) and the
+spill engine's AXI side. A group stands on two rows, about 4 um wide, in the nearest free sites
+clear of taps, macros with their keep-out and blockages. Its gates and tie cells are placed FIRM
+and dont_touch, so that no later placement or repair moves or sizes them. Its flops stay free,
+with CLK on the clock net that the tree is built from, SE on the ``scan_en`` net whose buffer is
+nearest and D on the group's low tie. Stage 6 then stitches them by placement with the other flops,
+the tree clocks them as ordinary sinks, and every later repair sees them. From stage 7 on the spare
+flops are dont_touch too, so that repair keeps them at ``SDFHx1``, except while the clock stage
+moves the sinks to the register tree and builds it, since the tree builder stops on a dont_touch
+sink.
 
-``flow/eco_patch.py`` gives every net of both netlists a signature from one simulation of 16,384
-random patterns, with the same words on every register, input and block output of both, and
-compares the two at every sink (register inputs, block inputs and outputs). The patterns come in
-eight sets in which a bit is one with a probability of 1/2, 1/4, 3/4, 1/16, 15/16, 1/64 or 63/64,
-so that nets that differ only where a wide AND or OR turns are told apart. With 512 even patterns
-the patch read 13 nets whose signatures matched and whose functions did not, and the final
-netlist then failed gate-level simulation and equivalence (run ``eco1.signoff-1``).
+The bank's released layout is rebuilt unchanged in ``build/rpc_bank_base/`` by the released
+flow, and its final DEF keeps release 1.2's SHA-256. ``flow/rpc_bank_spare.mk`` holds the spare
+stage's settings apart from ``flow/rpc_bank.mk``, whose content every released stage records.
+``flow/rpc_bank_spare.tcl`` reads the released final database and its parasitics and removes the
+fill. ``flow/spare_plan.py`` chooses the 20 group centres so that the farthest logic cell is as
+near to a group as it can be, hangs each group's flops on the nearest clock leaf whose flops keep
+10 ps of setup on the paths they launch and of hold on the paths they capture, and whose slew
+stays 5 ps under the limit of 60 ps, one group a leaf, and takes the nearest net that already
+drives scan flops' SE. Each spare flop is stitched after the nearest flop of a chain that is not
+its tail and takes over that flop's place before the next one, so that every chain stays within
+5% of the others. The groups are legalized among the released cells, which are locked, with a
+free site on either side so that their pins stay reachable among the released wires. The
+incremental global route takes up only the nets whose pins changed, and the router wires them.
+Timing is repaired on the extracted wires in up to two rounds, to 4 ps of setup and 10 ps of hold
+(``SPARE_SETUP_MARGIN``, ``SPARE_HOLD_MARGIN``). The constraints are read again in each round,
+because the port budgets count from the register nearest the mean clock arrival, and the new
+sinks can move that choice. Each round repairs the new cells with every released cell locked,
+then lets released cells take another size in their places, and pads only the ends under the
+hold margin, because by default hold repair also pads released ends that meet it. Fill, the
+database, DEF, netlist and extraction end the stage.
 
-A changed sink is mended with as few new cells as it can be. Where one released net, given a new
-function, mends every changed sink behind it and breaks none, the new function drives that net (a
-rectification point). A sink that only gains a term of a new register, ``o | (x & r)``, takes one
-AO21 on its old net, which reads the copy of ``x`` driven nearest to the register. What is still
-wrong is mended with a copy of its fan-in cone from the new synthesis, which reads released nets
-wherever they already compute a needed function and shares the cells that compute one function.
-Cells that no longer drive anything are then removed, again and again until none is left. A
-removed cell of the same function within 20 um of a new cell's place serves as that cell, in its
-released place and size: the new synthesis rebuilt the write-data queue's decoder, and 46 of its
-cells are reused so (run ``eco1-9``). Each new cell then reads, of the copies that a released buffer tree makes of
-an input, the one driven nearest to it. Each new register becomes an ``SDFHx1`` and is stitched
-after the nearest flop of a chain that has no new flop yet, on that flop's clock leaf, with at
-most two new flops on a leaf.
+The bank's sign-off holds the level to the released layout with a ``[frozen]`` table that starts
+at ``build/rpc_bank_base/final.def`` and keeps its ports, pins and their order, the outline, the
+placement and the clock tree, with the spare flops excepted as new sinks. Fill is not listed,
+because the check does not count it. The top's ``[frozen]`` table keeps its ports, pins and their
+order and the outline against ``signoff/genista_rpc.footprint.def``, which
+``flow/footprint_def.py`` writes from release 1.2's final DEF: the die, the rows, the pins and the
+ten blocks and macros, since the check reads the start as a netlist and needs at least one cell in
+it. ``make -f checks/checks.mk spares STAGE=final`` reports the groups of both levels and fails on
+a miss of the plan (``checks/README.rst``).
 
-The edited netlist is then simulated on a second set of 16,384 patterns and compared with the new
-synthesis at every sink, and the script stops if any sink differs. On the patch worked out from
-512 patterns this check finds the 13 sinks that gate-level simulation had failed on.
-
-``flow/eco_functional.tcl`` takes the fill out of the released database, opens an incremental
-global route and applies the edits. The new cells are placed among the released ones by global
-placement from their first places, with every released cell locked, and legalized with a free
-site on either side so that their pins stay reachable among the old wires. Each AO21 of a
-resubstitution starts at the register that it feeds and reads the copy of the new term whose
-driver is nearest to that register, so the released data path keeps its wire. The incremental
-global route then takes up only the nets whose pins changed, and the router wires them and
-keeps every other wire. The clock nets keep their wires, except the leaves that took new flops,
-so the released latencies stand and no tree is built again.
-
-Timing is then repaired in three rounds on the extracted wires. In each round slew, setup and
-hold are first repaired with every released cell locked, so only new cells are sized, moved and
-added, a few cells at a time, since a pass that buffers whole nets once drew 223 buffers for 8 ps
-at one port (run ``eco1-7``). Setup is then repaired once more with released cells free to take another size but not to
-move. The placer pushed 22 wider released cells aside (run ``eco1-3``), so each resized cell is put back in its
-released place and orientation afterwards, and one that no longer fits among its released
-neighbours takes its released size again and is kept from further sizing. Setup is repaired to
-the flow's margin of 10 ps, with the request and AXI inputs taken 15 ps later than the
-constraints give them (``ECO_PORT_LATE``). Flat timing over both levels counts the port budgets
-from the mean clock arrival over the banks' registers too, which comes 13 ps after the top's own
-at SS, and without this the flat check missed by 1.7 ps on AXI inputs (run ``eco1-9``). A margin of
-25 ps drew 402 buffers to released paths that already met timing (run ``eco1-2``), and one of
-20 ps drew 271 (run ``eco1-10``). The runs are in the run record "ECO 1". Hold is repaired to ``ECO_HOLD_MARGIN``, 2 ps, because the new routes of released
-paths move their hold slack by a few ps, and the flow's margin of 10 ps would draw hold buffers
-to paths that the patch did not change. The constraints' 8 ps of hold uncertainty still apply.
-The new cells are legalized again, the changed nets are routed, and the nets at any marker that
-the router leaves are routed once more, up to twice. Fill, the database, DEF, netlist and
-extraction end the stage.
-
-The level signs off with ``signoff/genista_rpc_eco1.toml``, which includes the top's limits. Its
-``[frozen]`` table starts at the final DEF of release 1.1 and holds the ports, pins and their
-order, the outline, the placement and the clock tree, and its goals keep the die at 113,000 um2
-or less. The chains of the level are kept as ``handoff/genista_rpc_eco1.scandef`` (Test chapter,
-section "Chains of release 1.2").
+Release 1.2 was made as an ECO on release 1.1's routed top, in a level of its own
+(``genista_rpc_eco1``). Its stage and scripts are described at commit d5f85c3.
 
 Pictures
 --------

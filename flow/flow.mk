@@ -45,7 +45,7 @@ LAYOUT_INPUTS = flow/open.tcl $(SDC_LAYOUT) $(SDC_BODY) $(PNR_HOOKS) flow/$(LEVE
 space := $(subst x, ,x)
 TOOL_SETTINGS = $(subst $(space),_,$(TOOL_VERSIONS))
 
-.PHONY: synth floorplan pdn scan global_place chains place abstract image check check-fault modes FORCE
+.PHONY: synth floorplan pdn scan global_place spares chains place abstract image check check-fault modes FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/1_synth.v
@@ -96,11 +96,22 @@ $(OUT)/5_global_place.inputs: $(OUT)/4_scan.odb FORCE
 $(OUT)/5_global_place.odb: $(OUT)/5_global_place.inputs
 	$(call layout,5_global_place,STAGE_IN=$(OUT)/4_scan.odb STAGE_OUT=$@ $(PLACE_ENV),flow/global_place.tcl)
 
+# spare groups on the first placement, at a level that names a script for them, so that the
+# chains, the tree and the repairs take the spare flops in like every other flop
+CHAINS_START = $(if $(SPARE_SCRIPT),5_spares,5_global_place)
+ifneq ($(SPARE_SCRIPT),)
+spares: $(OUT)/5_spares.odb
+$(OUT)/5_spares.inputs: $(OUT)/5_global_place.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LAYOUT_INPUTS) $(SPARE_SCRIPT) flow/spare_cells.tcl -- $(TOOL_SETTINGS) $(SPARE_SETTINGS)
+$(OUT)/5_spares.odb: $(OUT)/5_spares.inputs
+	$(call layout,5_spares,STAGE_IN=$(OUT)/5_global_place.odb STAGE_OUT=$@ $(SPARE_ENV),$(SPARE_SCRIPT))
+endif
+
 # chains ordered by placement, with lockup latches between clock branches
-$(OUT)/6_chains.inputs: $(OUT)/5_global_place.odb FORCE
+$(OUT)/6_chains.inputs: $(OUT)/$(CHAINS_START).odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(LAYOUT_INPUTS) flow/scan_chains.tcl flow/scan_chains.py -- $(TOOL_SETTINGS) $(SCAN_SETTINGS)
 $(OUT)/6_chains.odb: $(OUT)/6_chains.inputs
-	$(call layout,6_chains,STAGE_IN=$(OUT)/5_global_place.odb STAGE_OUT=$@ PYTHON=$(PYTHON) $(SCAN_ENV),flow/scan_chains.tcl)
+	$(call layout,6_chains,STAGE_IN=$(OUT)/$(CHAINS_START).odb STAGE_OUT=$@ PYTHON=$(PYTHON) $(SCAN_ENV),flow/scan_chains.tcl)
 
 # placement again with the chains, then repair and legal places
 $(OUT)/7_place.inputs: $(OUT)/6_chains.odb FORCE
@@ -227,7 +238,7 @@ $(HANDOFF)/$(HANDOFF_NAME).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $
 	$(call layout,sdc_$*,STAGE_IN=$(OUT)/final.odb SDC_LAYOUT=constraints/$(DESIGN).$*.sdc SDC_OUT=$@ $(TREE_ENV),flow/mode_sdc.tcl)
 
 # pictures of the placed and the routed level; the placed one shades placement density in square
-# bins, and may be written under another name to keep a release's placement
+# bins, marks the spare cells, and may be written under another name to keep a release's placement
 PLACED_IMAGE ?= doc/images/$(LEVEL)_placed.png
 DENSITY_BIN = 5
 image: $(PLACED_IMAGE) doc/images/$(LEVEL)_routed.png
@@ -236,7 +247,7 @@ $(OUT)/image.inputs: $(OUT)/7_place.odb FORCE
 $(PLACED_IMAGE): $(OUT)/image.inputs
 	mkdir -p $(@D)
 	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) DENSITY_BIN=$(DENSITY_BIN) \
-	  $(IMAGE_RUN) $(OUT)/logs/image.log flow/image.tcl
+	  $(VIEWER_RUN) $(OUT)/logs/image.log flow/image.tcl
 # the top is drawn coarser, to keep its pictures small
 IMAGE_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)
 $(OUT)/image_routed.inputs: $(OUT)/final.def FORCE

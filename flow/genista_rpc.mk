@@ -61,6 +61,19 @@ EDGE_BUFFER_SIDES = south
 PLACE_SETTINGS = $(PLACE_DENSITY) sides=$(EDGE_BUFFER_SIDES)
 PLACE_ENV = PLACE_DENSITY=$(PLACE_DENSITY) EDGE_BUFFER_SIDES="$(EDGE_BUFFER_SIDES)"
 
+# spare groups on the first placement: the radius in um within which every logic cell has a group
+# there, more groups at the configuration decoder, at the shader port's response buffer and at the
+# spill engine's AXI side (each a list of register names), and the plan's reach, which the stage
+# holds every logic cell to
+SPARE_SCRIPT = flow/top_spares.tcl
+SPARE_RADIUS = 20
+SPARE_REGIONS = u_config.* u_shd_port.u_response.* {u_control.u_engine.axi_a* u_control.u_engine.*_held*}
+SPARE_REGION_GROUPS = 3
+SPARE_REACH = 25
+SPARE_SETTINGS = $(SPARE_RADIUS) $(SPARE_REGIONS) $(SPARE_REGION_GROUPS) $(SPARE_REACH)
+SPARE_ENV = SPARE_RADIUS=$(SPARE_RADIUS) SPARE_REGIONS="$(SPARE_REGIONS)" \
+  SPARE_REGION_GROUPS=$(SPARE_REGION_GROUPS) SPARE_REACH=$(SPARE_REACH)
+
 # clock: the trunk and branch buffers, their spacing in um, the skew bound of the register tree
 # and the tolerance to which its mean arrival meets the banks', both in ps
 CLOCK_SCRIPT = flow/genista_rpc_clock.tcl
@@ -68,20 +81,25 @@ CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 CLOCK_TRUNK_STEP = 50
 CLOCK_SKEW = 30
 CLOCK_BALANCE = 8
-CLOCK_SETTINGS = $(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_STEP) $(CLOCK_SKEW) $(CLOCK_BALANCE)
+CLOCK_SETTINGS = $(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_STEP) $(CLOCK_SKEW) $(CLOCK_BALANCE) $(PORT_LATE)
 CLOCK_ENV = CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TRUNK_STEP=$(CLOCK_TRUNK_STEP) \
-  CLOCK_SKEW=$(CLOCK_SKEW) CLOCK_BALANCE=$(CLOCK_BALANCE)
+  CLOCK_SKEW=$(CLOCK_SKEW) CLOCK_BALANCE=$(CLOCK_BALANCE) PORT_LATE=$(PORT_LATE)
 
 # timing repair behind the tree, margins in ps
+# the stages that repair behind the tree see the request and AXI inputs PORT_LATE ps late, as flat
+# timing does; the layout constraints add it there, and the routed and the final stage go without
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
+PORT_LATE = 15
+ECO_SETTINGS = $(PORT_LATE)
+ECO_ENV = PORT_LATE=$(PORT_LATE)
 
 # routing: share of each layer that global routing leaves to the detailed router, and the
 # repair on the routes and after them without its crosstalk buffering (0), which no limit asks for
 ROUTE_ADJUSTMENTS =
 CROSSTALK_REPAIR = 0
-ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS) $(CROSSTALK_REPAIR)
-ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" CROSSTALK_REPAIR=$(CROSSTALK_REPAIR)
+ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS) $(CROSSTALK_REPAIR) $(PORT_LATE)
+ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) PORT_LATE=$(PORT_LATE)
 
 # the ray table and line buffer macros have no layout of their own
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*

@@ -30,4 +30,16 @@ if {[info exists env(DENSITY_BIN)]} {
         [expr {$x1 + $margin + $legend}] [expr {$y1 + $margin}]]
 }
 
+# spare cells in a colour of their own, where the level has any and the viewer draws
+if {[gui::enabled]} {
+    set spares 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 3
+            incr spares
+        }
+    }
+    puts "image: $spares spare cells highlighted"
+}
+
 save_image {*}$arguments $env(IMAGE)

@@ -32,6 +32,14 @@ foreach term [$block getBTerms] {
     }
 }
 
+# spare flops keep their size from here on, as the spare gates do; the clock stage frees them
+# while it moves the sinks and builds the tree, which stops on a dont_touch sink
+foreach inst [$block getInsts] {
+    if {[string match spare_*_dff* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # the pins on these die edges lie over a block, where no buffer can stand, so each of their buffers
 # stands at the nearest row straight across from its pin; drawn toward its load, a buffer there
 # lengthened the wire over the block until its input slew broke the limit
