@@ -55,8 +55,10 @@ figures:
 # the bank's stages up to its released routed layout run in the folder that its spare stage starts from
 LEVEL ?= rpc_bank
 BANK_START = build/rpc_bank_base
-synth place image check:
+synth place check:
 	$(FLOW) LEVEL=$(LEVEL) $(if $(filter rpc_bank,$(LEVEL)),OUT=$(BANK_START)) $@
+image:
+	$(FLOW) LEVEL=$(LEVEL) $@
 
 equiv:
 	$(MAKE) -f flow/equiv.mk LEVEL=rpc_bank OUT=$(BANK_START) equiv

@@ -240,13 +240,14 @@ $(HANDOFF)/$(HANDOFF_NAME).%.sdc: $(OUT)/final.odb constraints/$(DESIGN).%.sdc $
 # pictures of the placed and the routed level; the placed one shades placement density in square
 # bins, marks the spare cells, and may be written under another name to keep a release's placement
 PLACED_IMAGE ?= doc/images/$(LEVEL)_placed.png
-DENSITY_BIN = 5
+PLACED_STAGE ?= 7_place
+DENSITY_BIN ?= 5
 image: $(PLACED_IMAGE) doc/images/$(LEVEL)_routed.png
-$(OUT)/image.inputs: $(OUT)/7_place.odb FORCE
-	@$(STAMP) $@ $(OUT)/7_place.def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION) $(DENSITY_BIN)
+$(OUT)/image.inputs: $(OUT)/$(PLACED_STAGE).odb FORCE
+	@$(STAMP) $@ $(OUT)/$(PLACED_STAGE).def flow/image.tcl $(MACRO_LEFS) -- $(IMAGE_RESOLUTION) $(DENSITY_BIN)
 $(PLACED_IMAGE): $(OUT)/image.inputs
 	mkdir -p $(@D)
-	STAGE_IN=$(OUT)/7_place.def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) DENSITY_BIN=$(DENSITY_BIN) \
+	STAGE_IN=$(OUT)/$(PLACED_STAGE).def IMAGE=$@ RESOLUTION=$(IMAGE_RESOLUTION) DENSITY_BIN=$(DENSITY_BIN) \
 	  $(VIEWER_RUN) $(OUT)/logs/image.log flow/image.tcl
 # the top is drawn coarser, to keep its pictures small
 IMAGE_RESOLUTION = $(if $(filter genista_rpc,$(LEVEL)),0.45,0.25)

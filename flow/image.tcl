@@ -9,8 +9,17 @@ set arguments [list -resolution $env(RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false}]
 
+# the whole level with a margin, which the viewer needs to be given
+set box [[ord::get_db_block] getBBox]
+set x0 [ord::dbu_to_microns [$box xMin]]
+set y0 [ord::dbu_to_microns [$box yMin]]
+set x1 [ord::dbu_to_microns [$box xMax]]
+set y1 [ord::dbu_to_microns [$box yMax]]
+set margin [expr {0.04 * max($x1 - $x0, $y1 - $y0)}]
+set legend 0
+
 # placement density of cells and macros together, for the placed level
-if {[info exists env(DENSITY_BIN)]} {
+if {[info exists env(DENSITY_BIN)] && $env(DENSITY_BIN) ne ""} {
     gui::set_heatmap Placement GridX $env(DENSITY_BIN)
     gui::set_heatmap Placement GridY $env(DENSITY_BIN)
     gui::set_heatmap Placement Alpha 190
@@ -19,13 +28,12 @@ if {[info exists env(DENSITY_BIN)]} {
 
     # the legend is drawn over the top right corner, about 110 pixels wide, so the picture is
     # widened to the east to keep it off the layout
-    set box [[ord::get_db_block] getBBox]
-    set x0 [ord::dbu_to_microns [$box xMin]]
-    set y0 [ord::dbu_to_microns [$box yMin]]
-    set x1 [ord::dbu_to_microns [$box xMax]]
-    set y1 [ord::dbu_to_microns [$box yMax]]
-    set margin [expr {0.04 * max($x1 - $x0, $y1 - $y0)}]
     set legend [expr {110 * $env(RESOLUTION)}]
+}
+if {[gui::enabled]} {
+    lappend arguments -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+if {$legend > 0 || [gui::enabled]} {
     lappend arguments -area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
         [expr {$x1 + $margin + $legend}] [expr {$y1 + $margin}]]
 }
@@ -42,4 +50,9 @@ if {[gui::enabled]} {
     puts "image: $spares spare cells highlighted"
 }
 
+# the viewer only warns when it cannot write the picture
+file delete -force $env(IMAGE)
 save_image {*}$arguments $env(IMAGE)
+if {![file exists $env(IMAGE)]} {
+    error "no picture written to $env(IMAGE)"
+}

@@ -12,7 +12,7 @@ ECO_START = $(SPARE_START)
 # the stages before routing run in the start folder alone, so that this folder never holds a chain
 # file without the spares
 .DEFAULT_GOAL := final
-PLACED_GOALS = synth units floorplan pdn scan global_place chains place cts global_route route eco modes check image \
+PLACED_GOALS = synth units floorplan pdn scan global_place chains place cts global_route route eco modes check \
   equiv equiv-fault equiv-netlist
 ifneq ($(filter $(PLACED_GOALS),$(MAKECMDGOALS)),)
 $(error $(filter $(PLACED_GOALS),$(MAKECMDGOALS)) of rpc_bank runs in $(SPARE_START): give OUT=$(SPARE_START))
@@ -54,6 +54,11 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef $(OUT)/scan_c
 	mkdir -p $(OUT)/logs
 	$(call layout,spare,STAGE_IN=$(ECO_START)/final.odb STAGE_OUT=$(OUT)/final.odb START_CHAINS=$(ECO_START)/scan_chains.json \
 	  PYTHON=$(PYTHON) $(TREE_ENV) $(SPARE_ENV) FILL_CELLS="$(FILL_CELLS)",flow/rpc_bank_spare.tcl)
+
+# the placed picture is of the final layout, the only one with the spares, and its fill leaves no
+# density to shade
+PLACED_STAGE = final
+DENSITY_BIN =
 
 # the chains as the stage left them
 SCANDEF = $(OUT)/$(DESIGN).scandef
