@@ -49,3 +49,6 @@ eco1.power-1,1a4c280,genista_rpc_eco1,sign-off power ir levels --record (eco1.po
 flat.awvalid-1,6e83a92,genista_rpc_eco1,flat timing func SS (runs/scripts/flat_awvalid.tcl),5.2,,,,,,axi_awvalid register to port: 135.7 ps in release 1.1 and 5.2 ps in the ECO (new AND5 95 um away on the weak flop's QN); with eco1.signoff-3's extraction 20.3 on that path and 4.0 worst (scan_in[55] into u_bank1)
 release-1.2-1,1b40080,all,make signoff --release (release-1.2-1),,,,,,,bank SIGNOFF PASS; top SIGNOFF FAIL on faults: the release-only faults clock_tree_bypass and flat_timing_short_period found no layout in their clean copies (needs lacked the DEFs); stopped during the ECO's sign-off; the final DEFs of all three levels matched the working build's
 release-1.2,d5f85c3,all,make signoff --release (release-1.2),24.0,0,12.4,0,0,9836.6,SIGNOFF PASS at rpc_bank genista_rpc genista_rpc_eco1 and every own check; 136 min exit 0; flat +4.0/+12.4 insertion 549.0 skew 30.1; handoff 59 s
+bank.spare-1,2c18222,rpc_bank,spare stage signoff --only timing frozen structure placement routing,4.0,0,10.0,0,0,6750.3,20 spare groups in the released routed bank; 323 cells added (40.5 um2) none moved; utilization 55.8%; all 12 checks passed; final DEF 2f940f68 rebuilt identically at 824bdfc
+top.timing-13,824bdfc,genista_rpc,signoff --only timing on an earlier top build with the released bank,27.8,0,12.3,0,0,10016,55 groups; worst setup axi_rdata[64] to u_read_data.storage[329]; flat +10.5/+12.3; axi_awvalid to port +142.2; spine cut at x=89.5 70.6%; not the layout of the release
+top.record-1,e32b5ea,genista_rpc,signoff --only placement routing power structure frozen --record,,,,0,0,9953.9,57 groups 912 cells reach 20.0 um; frozen footprint 4/4; power 82.5 mW without the banks' share (no bank sign-off in the folder) so power_mw not recorded; worst spine cut 69.8% at x=89.5 (1786 nets)

@@ -9,7 +9,7 @@ genista_rpc,bench_spill_lines_per_cycle,0.1465
 genista_rpc,bench_trv_accesses_per_cycle,1
 genista_rpc,bench_workload_window_end_ns,16255.2
 genista_rpc,bench_workload_window_start_ns,12619.2
-genista_rpc,cell_area_um2,9801.94
+genista_rpc,cell_area_um2,9953.94
 genista_rpc,core_area_um2,30823.8
 genista_rpc,die_area_um2,112970
 genista_rpc,excepted_endpoints,316
@@ -21,30 +21,7 @@ genista_rpc,power_mw,291.214
 genista_rpc,setup_slack_ns,0.021304
 genista_rpc,synth_cells,55265
 genista_rpc,timed_endpoints,137597
-genista_rpc,wire_length_um,1.07607e+06
-genista_rpc_eco1,bench_lines_per_cycle,0.2795
-genista_rpc_eco1,bench_owed_answers_peak,16
-genista_rpc_eco1,bench_read_latency_cycles,6
-genista_rpc_eco1,bench_refill_hold_cycles,236.5
-genista_rpc_eco1,bench_refill_lines_per_cycle,0.133
-genista_rpc_eco1,bench_shd_accesses_per_cycle,1
-genista_rpc_eco1,bench_spill_lines_per_cycle,0.1465
-genista_rpc_eco1,bench_trv_accesses_per_cycle,1
-genista_rpc_eco1,bench_workload_window_end_ns,16255.2
-genista_rpc_eco1,bench_workload_window_start_ns,12619.2
-genista_rpc_eco1,cell_area_um2,9836.64
-genista_rpc_eco1,core_area_um2,30823.8
-genista_rpc_eco1,die_area_um2,112970
-genista_rpc_eco1,excepted_endpoints,316
-genista_rpc_eco1,exceptions,28
-genista_rpc_eco1,hold_slack_ns,0.012392
-genista_rpc_eco1,max_delays_ns,30.909
-genista_rpc_eco1,period_ns,0.909
-genista_rpc_eco1,power_mw,292.233
-genista_rpc_eco1,setup_slack_ns,0.024027
-genista_rpc_eco1,synth_cells,55725
-genista_rpc_eco1,timed_endpoints,137857
-genista_rpc_eco1,wire_length_um,1.08213e+06
+genista_rpc,wire_length_um,1.08268e+06
 rpc_bank,bench_lines_per_cycle,0.2795
 rpc_bank,bench_owed_answers_peak,16
 rpc_bank,bench_read_latency_cycles,6
