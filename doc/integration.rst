@@ -26,6 +26,14 @@ file                                   contents
 ``LEVEL`` is ``genista_rpc`` or ``rpc_bank``. The core needs only the top's views. The bank's
 are for the top's own timing and for flat analysis.
 
+Release 1.3 keeps release 1.2's function and footprint: the ports, pin shapes and their order,
+the outline, the bump plan and the power grid are release 1.2's, and the top's sign-off holds the
+first four to a DEF of release 1.2's top. A core that places release 1.2 takes release 1.3 in the
+same place with the same connections. Its netlist, timing views, parasitics and scan-chain
+definitions are new, because the top is laid out again and both levels carry spare cells for
+later metal-only changes (Specification chapter, section "Spare cells"). The spare flops stand on
+the scan chains, so scan patterns must be generated from release 1.3's chain definitions.
+
 The ASAP7 kit gives one set of wire resistance and capacitance values and no RC corners. Its
 extraction rules for OpenRCX hold a single model, and its per-layer RC table for wire estimates
 is likewise a single set. The kit's SS, TT and FF corners differ only in their cell libraries.

@@ -212,34 +212,30 @@ port               dir   bits    function
 ``scan_out``       out   90      one chain output each
 =================  ====  ======  ==========================================================
 
-The width is ``SCAN_CHAINS`` of the package, ``TOP_SCAN_CHAINS`` (26) plus ``BANK_SCAN_CHAINS`` (16) for each bank. The chain definitions are ``handoff/rpc_bank.scandef`` for the bank, ``handoff/genista_rpc.scandef`` for the top of release 1.1 and ``handoff/genista_rpc_eco1.scandef`` for the top of release 1.2, in the SCANCHAINS form of DEF. They list every chain's cells in shift order, from ``SI`` to ``QN``, and each is written from the layout that the hand-off views come from. A tester of release 1.2 uses the bank's file and ``handoff/genista_rpc_eco1.scandef``.
+The width is ``SCAN_CHAINS`` of the package, ``TOP_SCAN_CHAINS`` (26) plus ``BANK_SCAN_CHAINS`` (16) for each bank. The chain definitions are ``handoff/rpc_bank.scandef`` for the bank and ``handoff/genista_rpc.scandef`` for the top, in the SCANCHAINS form of DEF. They list every chain's cells in shift order, from ``SI`` to ``QN``, and each is written from the layout that the hand-off views come from. Release 1.3's files hold the spare flops, so a tester of an earlier release uses that release's files (release 1.2's top file is ``handoff/genista_rpc_eco1.scandef`` at commit d5f85c3).
 
 =============  ======  ======================  ======================  ===========  ==================
 level          chains  pins at the top         pins at the level       flops        lengths
 =============  ======  ======================  ======================  ===========  ==================
-top, release   26      ``scan_in[k]``,         the same                11,548       444 to 445
-1.1                    ``scan_out[k]``, k = 0
+top            26      ``scan_in[k]``,         the same                11,688       449 to 450
+                       ``scan_out[k]``, k = 0
                        to 25
-top, release   26      as in release 1.1       the same                11,574       445 to 446
-1.2
-bank b         16      ``scan_in[26+16b+k]``,  ``scan_in[k]``,         7,107 each   444 to 445
+bank b         16      ``scan_in[26+16b+k]``,  ``scan_in[k]``,         7,147 each   445 to 449
 (0 to 3)               ``scan_out[26+16b+k]``  ``scan_out[k]``,
                                                k = 0 to 15
 =============  ======  ======================  ======================  ===========  ==================
 
-All 90 chains hold 39,976 flops in release 1.1 and 40,002 in release 1.2, and the longest takes 445 and 446 shift cycles. ``SDFHx1`` has only the inverting output ``QN``, so a value is inverted at every flop it passes. A bit shifted into a chain of n flops leaves ``scan_out`` inverted if n is odd, and a flop at position p (0 next to ``scan_in``) holds the shifted bit inverted p + 1 times.
+All 90 chains hold 40,276 flops, and the longest takes 450 shift cycles (release 1.2: 40,002 and 446). ``SDFHx1`` has only the inverting output ``QN``, so a value is inverted at every flop it passes. A bit shifted into a chain of n flops leaves ``scan_out`` inverted if n is odd, and a flop at position p (0 next to ``scan_in``) holds the shifted bit inverted p + 1 times.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 A ``DLLx1`` lockup latch is placed wherever a chain passes from one clock branch to another. Every flop of a chain hangs on one branch: in a bank all flops are under the bank's ``core_clk`` pin, and at the top all chained flops are under the register tree of ``core_clk`` (``clock_registers_root_1``), since the ``tck`` flops of the TAP are off the chains. No chain crosses a branch, so the present chains hold no lockup latch. The layout checks this after the clock tree is built (``branch crossings 0`` in the clock-tree log of each level) and stops if a crossing lacks its latch.
 
-Chains of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
+Spare flops
+~~~~~~~~~~~
 
-Release 1.2 is an ECO on the routed top of release 1.1 and keeps its 26 top chains in their order. It adds 26 flops: ``max_writes`` and ``max_reads`` in ``u_config``, the two outstanding counts in ``u_control.u_engine``, 6 bits each, and the two registered handshakes ``b_done`` and ``r_done`` beside them. Each new flop is stitched after the nearest flop of a chain that has no new flop yet and hangs on that flop's clock leaf, so each of the 26 chains gains one flop. The chains are 445 to 446 flops long, within 5% of each other. Every new flop is on the register tree of ``core_clk`` with the flop before it, so no lockup latch is needed. A flop after a new one is one position further from ``scan_in`` and inverted once more than in release 1.1, which is why the top's file of release 1.1 does not fit release 1.2.
-
-``handoff/genista_rpc.scandef`` stays the definition of release 1.1, and the top level's ``[[rebuilt]]`` entry still holds it to the chains of the released layout. The ECO's final stage writes ``build/genista_rpc_eco1/genista_rpc_eco1.scandef`` from the stitched chains, the ECO level's own ``[[rebuilt]]`` entry holds ``handoff/genista_rpc_eco1.scandef`` to it, and ``make -f flow/flow.mk LEVEL=genista_rpc_eco1 scan_def`` renews the kept copy.
+Each spare group holds two ``SDFHx1`` with D tied low (Specification chapter, section "Spare cells"). They are scan flops like any other, so a change that later takes one into use keeps every chain and its file. At the top the 114 spare flops exist before the chains are stitched, and stitching orders them by placement with the rest. In the bank the 40 spare flops are added to the released routed layout, each after the nearest flop of a chain and on that flop's clock branch, so no lockup latch is needed. Each bank chain gains 1 to 5 flops, and the chains stay within 1% of one another. A spare flop captures 0 in every capture cycle, since its D is tied low.
 
 Sequence
 ~~~~~~~~
@@ -248,7 +244,7 @@ The constraints give the tester 40% of the 10 ns period on each side. ``scan_in`
 
 #. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and hold ``trst_n`` at 0 for the whole test, which keeps the TAP in reset.
 #. Pulse ``core_rst_n`` low for at least two ``core_clk`` cycles and then hold it high. With ``scan_mode`` high the pin drives the synchronous reset of every register directly, without the synchronizer, so a pattern may also drive it low in capture.
-#. Shift: one cycle for each flop of the longest chain (445 in release 1.1, 446 in release 1.2) with ``scan_en`` at 1, one bit into each ``scan_in`` a cycle. On a shorter chain the first bits pass through and out during the load.
+#. Shift: one cycle for each flop of the longest chain (450 in release 1.3) with ``scan_en`` at 1, one bit into each ``scan_in`` a cycle. On a shorter chain the first bits pass through and out during the load.
 #. Capture: set ``scan_en`` to 0, give one rising edge of ``core_clk``, and set ``scan_en`` back to 1 for the next cycle.
 #. Unload and load: as many shift cycles as the load, reading each ``scan_out`` while the next pattern goes in.
 

@@ -52,3 +52,5 @@ release-1.2,d5f85c3,all,make signoff --release (release-1.2),24.0,0,12.4,0,0,983
 bank.spare-1,2c18222,rpc_bank,spare stage signoff --only timing frozen structure placement routing,4.0,0,10.0,0,0,6750.3,20 spare groups in the released routed bank; 323 cells added (40.5 um2) none moved; utilization 55.8%; all 12 checks passed; final DEF 2f940f68 rebuilt identically at 824bdfc
 top.timing-13,824bdfc,genista_rpc,signoff --only timing on an earlier top build with the released bank,27.8,0,12.3,0,0,10016,55 groups; worst setup axi_rdata[64] to u_read_data.storage[329]; flat +10.5/+12.3; axi_awvalid to port +142.2; spine cut at x=89.5 70.6%; not the layout of the release
 top.record-1,e32b5ea,genista_rpc,signoff --only placement routing power structure frozen --record,,,,0,0,9953.9,57 groups 912 cells reach 20.0 um; frozen footprint 4/4; power 82.5 mW without the banks' share (no bank sign-off in the folder) so power_mw not recorded; worst spine cut 69.8% at x=89.5 (1786 nets)
+bank.equiv-1,a624cfe,rpc_bank,signoff --only equiv rtl,,,,,,,equiv 6/6 and rtl 6/6 with the 40 spare flops and 280 spare gates and ties in the netlist and no entry for them
+top.equiv-1,a624cfe,genista_rpc,signoff --only equiv rtl,,,,,,,equiv 6/6 and rtl 7/7 with the 114 spare flops and 798 spare gates and ties in the netlist and no entry for them
