@@ -90,10 +90,10 @@ built = "build/rpc_bank/rpc_bank.scandef"
 # the project's own checks of the bank, each on a bad input
 [[fault]]
 name = "floorplan_bad_bank"
-build = "cp tests/cases/check_floorplan/bad_bank.def build/rpc_bank/7_place.def && cp tests/cases/check_floorplan/bad_bank_chains.json build/rpc_bank/scan_chains.json"
-command = "python3 flow/check_floorplan.py --level rpc_bank --def build/rpc_bank/7_place.def --chains build/rpc_bank/scan_chains.json --settings flow/rpc_bank.mk"
+build = "cp tests/cases/check_floorplan/bad_bank.def build/rpc_bank_base/7_place.def && cp tests/cases/check_floorplan/bad_bank_chains.json build/rpc_bank_base/scan_chains.json"
+command = "python3 flow/check_floorplan.py --level rpc_bank --def build/rpc_bank_base/7_place.def --chains build/rpc_bank_base/scan_chains.json --settings flow/rpc_bank.mk"
 says = "FAIL  macro orientation: MY MY MY R0"
-needs = ["build/rpc_bank/7_place.def", "build/rpc_bank/scan_chains.json"]
+needs = ["build/rpc_bank_base/7_place.def", "build/rpc_bank_base/scan_chains.json"]
 
 [[fault]]
 name = "utilization_thin_bank"
