@@ -1,0 +1,178 @@
+Release 1.3
+===========
+
+Release 1.3 is the next base: ECO 1 is rolled into the sources, the top is laid out again from
+them by the released flow, and both levels carry spare cells for later metal-only changes. The
+function, ports, pins, pin order, outline, bump plan and power grid are release 1.2's. It is
+**not signed off yet**. The release run ``release-1.3-2`` (commit e032c76, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout with an empty build folder, 97 minutes)
+rebuilt the released bank, ran the bank's spare stage on it, built the top and ran both sign-offs
+with the release bars::
+
+    SIGNOFF PASS rpc_bank: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL genista_rpc (not signed off): 31 passed; failed: faults, record; not applicable: antenna
+    FAIL  flat-timing genista_rpc: worst setup -16.3 ps (func, SS), worst hold 10.0 ps (func, FF); 3 failures
+
+The top's worst path in its own sign-off was ``scan_in[56]`` into ``u_bank1/scan_in[14]`` at
++2.5 ps. Flat timing, which counts the port budgets from the banks' clock arrival about 13 ps
+after the top's own, read the same path into the chain's first flop (``u_slots.ray[163][5]``) at
+-16.3 ps. The top's repair saw the request and AXI inputs 15 ps late for this reason, but not the
+scan inputs, which carry a budget of 40% of the period in the functional modes too. The record
+check then found the top's setup 18.8 ps from the recorded 21.3 ps (the bound is 18.2), and the
+fault of the flat check with a 700 ps period failed already on the clean design. Commit ab8517c
+gives the scan inputs the same allowance. Laid out again with it, the top reads +25.2 ps of setup
+and +12.3 ps of hold in the flow's final report and +10.7 ps and +10.6 ps in flat timing with the
+flow's extraction (run ``top.fix-1``). The sign-off has not run on that layout, and a release run
+of it is the next step.
+
+Roll-in
+-------
+
+Everything that ECO 1's patches changed replaced the released copy: ``rtl/``, ``tb/``, the
+reference and Murphi models in ``model/`` and ``tests/`` (commit 286730a). The lock holds the new
+``rtl/`` and ``tb/`` byte for byte, and ``signoff lock`` passed. The model tests, with the new
+CONFIG answer in ``tests/cases/trace_good.log``, pass (37 tests). The ECO level
+``genista_rpc_eco1``, its patches, chain file, scripts and CI steps left main and stay buildable at
+d5f85c3. CI on a clean clone of b18ccab, the roll-in with the top's source checks in place of the
+ECO level's, passed 9 of 9 steps in about 19 minutes.
+
+The bank's synthesis reads every RTL file, and with the merged package it gave the released
+netlist byte for byte. The released bank then rebuilt unchanged in ``build/rpc_bank_base``: its
+final DEF keeps release 1.2's SHA-256 ``e6e62907...`` in this run and in the working build.
+
+Top
+---
+
+The top was synthesized from the merged RTL (55,478 cells, 55,725 in the ECO's own synthesis)
+and laid out by the released flow with two changes: the spare stage after global placement, and
+the repair behind the tree seeing the request and AXI inputs 15 ps late, as ECO 1's did, since
+flat timing counts their budgets from the banks' clock arrival. The layout took about 5 minutes.
+Global routing had no overflow and the router ended without a violation.
+
+ECO 1 left the ``axi_awvalid`` register's path to its port at +20.3 ps, because a new gate 95 um
+away loaded its flop. Placed again, the register drives its port buffer through one inverter, and
+the path has +142.2 ps in flat timing (run ``top.timing-13``, an earlier layout of the same
+scripts with the released bank, which had 55 groups). 
+
+The spine cuts were counted again on the new placement with ``flow/spine_cuts.py`` every 0.25 um.
+The worst is still the cut at x = 89.5 um, east of the ray table, with 1,786 nets on 69.8% of its
+tracks against the target of 70% (release 1.1: 1,771 nets and 69.2%). The earlier layout of
+``top.timing-13`` had 1,806 nets there (70.6%), so the figure moves by a point with small
+changes of the placement, and the cut has room for about 5 nets more.
+
+Spare cells
+-----------
+
+=============================================  ================  ================
+figure                                         bank              top
+=============================================  ================  ================
+groups                                         20                57
+cells (16 a group)                             320               912
+spare area and share of standard-cell area     40.2 um2, 0.59%   114.8 um2, 1.14%
+worst distance, logic cell to nearest group    20.0 um           20.0 um
+limit                                          30 um             25 um
+spare flops on the clock tree and on chains    40 and 40         114 and 114
+cells the stage added in all                   323, 40.5 um2     (laid out with the top)
+=============================================  ================  ================
+
+The figures come from ``make -f checks/checks.mk spares STAGE=final`` on the working build,
+whose final DEFs equal those of ``release-1.3-2`` (runs ``top.record-1`` and ``top.fix-1``, where it
+passed at both levels). In ``release-1.3-2`` the own checks stopped at the flat check, before the
+utilization and spare checks. At the top, 39 groups stand on a lattice of 20 um over the logic cells, 9 more
+where a logic cell was farther than 20 um from a group, mostly where macros pushed lattice groups
+off their points, and three more each at the configuration decoder, the shader response buffer
+and the spill engine's AXI side. That is 57 groups against the plan's "about 50"; with two more in
+each region instead of three it would be 54.
+
+In the bank the spare stage added the 320 spare cells and 3 hold buffers, and changed one released
+cell's threshold voltage. No released cell moved or was removed. Each group's two flops hang on one
+of 20 leaves whose flops keep 10 ps of setup and hold on their paths, and their clock-pin slew
+rose from 33.3 to 37.4 ps to 34.4 to 38.2 ps in the flow, against the limit of 60 ps. The
+stage takes about a minute at 8 threads and repeats its final DEF byte for byte (SHA-256
+``2f940f68...`` in the working build, in ``bank.spare-1`` and in ``release-1.3-2``). Two of four trials
+failed before the stage took its present form: with the default hold repair, 35 of 43 hold
+buffers went to released paths that already met the margin, and the next trial missed setup by
+0.54 ps on ``shd_req_slot[4]``, because the new sinks moved the register that the port budgets
+count from, 0.8 ps later, while the repair still read the constraints from before the spares.
+The stage now reads the constraints again after each extraction.
+
+At the top the placement repair sized 5 spare flops up to ``SDFHx2`` in the first integrated
+layout, so the spare flops are dont_touch from placement on, except while the clock stage builds
+the tree.
+
+The sign-off needs no entry for the spares: equivalence and RTL equivalence passed at both
+levels with them in the netlists (runs ``bank.equiv-1`` and ``top.equiv-1``).
+
+.. image:: ../doc/images/genista_rpc_placed.png
+   :width: 320
+
+The top as placed, with placement density in 5 um bins and the spare cells marked in magenta.
+
+.. image:: ../doc/images/rpc_bank_placed.png
+   :width: 320
+
+The bank's final layout without its wires, with the 20 spare groups marked in magenta.
+
+Figures
+-------
+
+==========================================  ======================  ======================
+figure                                      release 1.2 (ECO 1)     ``release-1.3-2``
+==========================================  ======================  ======================
+setup, bank, every mode, SS/TT/FF           +0.3 ps                 +4.0 ps
+hold, bank, every mode, SS/TT/FF            +13.3 ps                +10.0 ps
+setup, top, every mode, SS/TT/FF            +24.0 ps                +2.5 ps
+hold, top, every mode, SS/TT/FF             +12.4 ps                +12.4 ps
+flat setup and hold over both levels        +4.0 and +12.4 ps       -16.3 and +10.0 ps
+``core_clk`` insertion and skew, SS         549.0 and 30.1 ps       555.0 and 28.6 ps
+static IR drop, bank                        0.221%                  0.221%
+static IR drop, top, VDD / VSS              1.720% / 1.511%         1.740% / 1.531%
+power on the workload, TT                   292.2 mW                295.3 mW
+routed wire length, top                     1.082 m                 1.083 m
+top standard-cell area                      9,836.6 um2             9,953.9 um2
+bank standard-cell area                     6,709.8 um2             6,750.3 um2
+top cells, synthesized                      55,725                  55,478
+bank utilization                            55.4%                   55.8% (working build)
+SLVT share                                  8.9%                    9.2%
+worst spine cut, x = 89.5 um                69.2% (release 1.1)     69.8%
+coverage, lines and branches (top)          98.96% and 98.85%       98.96% and 98.85%
+mutants, all and control (top)              26/30 and 18/20         26/30 and 18/20
+scan chains, flops, shifts                  90, 40,002, 446         90, 40,276, 450
+top chain lengths                           445 to 446              449 to 450
+bank chain lengths                          444 to 445              445 to 449
+die                                         112,970 um2             112,970 um2
+==========================================  ======================  ======================
+
+The own checks in ``release-1.3-2`` passed scan shift and capture through all 90 chains with the
+spare flops (40,276 flops, 450 shifts, no mismatch), the four-state reset at both levels on the
+netlists and the RTL (ports ready 131 cycles after release), MBIST through the TAP in 3,828 cycles
+with fail flags ``000000``, and ``000200`` with one stuck bit in ``u_bank2``, the SLVT share and
+the clock tree. The bank's frozen check found no change of ports, pins, pin order, outline,
+placement or clock tree beyond the 40 spare flops, and the top's found its ports, pins, pin order
+and outline equal to release 1.2's footprint. The DRC deck ran 258 rules with no violation at
+either level, LVS passed, and the die goals held.
+
+Runs
+----
+
+The first release run (``release-1.3-1``, commit a624cfe) failed the bank's ``faults``: its
+floorplan fault still named the placed bank in ``build/rpc_bank``, which now holds only the spare
+stage's outputs, so its clean copy found no ``7_place.def``. Commit e032c76 points it to
+``build/rpc_bank_base``. That run was stopped during the top's sign-off (excerpt
+``runs/excerpts/release-1.3-1.txt``). The second is ``runs/excerpts/release-1.3-2.txt``, and the
+top laid out again with the fix is ``runs/excerpts/top.fix-1.txt``.
+
+What stays weak
+---------------
+
+* Release 1.3 is not signed off. The top of ``release-1.3-2`` failed flat setup by 16.3 ps on
+  a scan input, and the layout with the fix (``top.fix-1``) has had no sign-off and no release run.
+* The worst spine cut uses 69.8% of its tracks against 70%, and an earlier layout of the same
+  scripts reached 70.6%, so the target holds by chance of placement.
+* The top has 57 groups against the plan's "about 50".
+* The bank's setup is +4.0 ps and its hold at FF +10.0 ps, the latter 3.3 ps below release 1.2's.
+* The top's RTL equivalence is not a full proof: 3 of 39,456 compare points
+  (``u_control.u_activation.slot_pending[0..2]``) rest on 20,000 random cycles.
+* The mutant figure of 26 of 30 is exactly the bar at the top.
+* The macros' Liberty views are typical only, so paths, power and IR drop through them are
+  estimates.
