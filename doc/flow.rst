@@ -344,6 +344,8 @@ level                 run                        setup (ps)  hold (ps)  IR drop 
 ``rpc_bank``          ``release-1.2``            +0.3        +13.3      0.221%      see the run records
 ``genista_rpc``       ``release-1.2``            +21.3       +12.4      1.718%      see the run records
 ``genista_rpc_eco1``  ``release-1.2``            +24.0       +12.4      1.720%      see the run records
+``rpc_bank``          ``release-1.3-2``          +4.0        +10.0      0.221%      50,643 with 320 spares
+``genista_rpc``       ``release-1.3-2``          +2.5        +12.4      1.740%      flat setup failed
 ====================  =========================  ==========  =========  ==========  =====================
 
 The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
