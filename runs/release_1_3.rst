@@ -22,8 +22,13 @@ check then found the top's setup 18.8 ps from the recorded 21.3 ps (the bound is
 fault of the flat check with a 700 ps period failed already on the clean design. Commit ab8517c
 gives the scan inputs the same allowance. Laid out again with it, the top reads +25.2 ps of setup
 and +12.3 ps of hold in the flow's final report and +10.7 ps and +10.6 ps in flat timing with the
-flow's extraction (run ``top.fix-1``). The sign-off has not run on that layout, and a release run
-of it is the next step.
+flow's extraction (run ``top.fix-1``). Its sign-off timing then passed with +18.0 ps of setup and
++31.6 ps of hold at SS (run ``top.timing-14``), but flat timing with the sign-off's extraction of
+the top (and the flow's of the bank) reads only +0.06 ps, on ``scan_in`` into ``u_bank1``'s first
+chain flop ``u_slots.ray[166][7]``. The flow's extraction reads this long path about 10 ps more
+kindly than the sign-off's, so the scan inputs need more room than the allowance gives, for
+example a wider allowance or a stage of buffers nearer the bank's pins. Neither the rest of the
+sign-off nor a release run has been made on this layout.
 
 Roll-in
 -------
@@ -166,7 +171,8 @@ What stays weak
 ---------------
 
 * Release 1.3 is not signed off. The top of ``release-1.3-2`` failed flat setup by 16.3 ps on
-  a scan input, and the layout with the fix (``top.fix-1``) has had no sign-off and no release run.
+  a scan input; the layout with the fix (``top.fix-1``) has +0.06 ps there with the sign-off's
+  extraction of the top, and no full sign-off or release run.
 * The worst spine cut uses 69.8% of its tracks against 70%, and an earlier layout of the same
   scripts reached 70.6%, so the target holds by chance of placement.
 * The top has 57 groups against the plan's "about 50".

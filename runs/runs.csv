@@ -57,3 +57,4 @@ top.equiv-1,a624cfe,genista_rpc,signoff --only equiv rtl,,,,,,,equiv 6/6 and rtl
 release-1.3-1,a624cfe,all,make signoff --release (release-1.3-1),,,,,,,bank failed faults: floorplan_bad_bank named build/rpc_bank/7_place.def which the spare level no longer holds; stopped during the top's sign-off
 release-1.3-2,e032c76,all,make signoff --release (release-1.3-2),2.5,0,12.4,0,0,9953.9,97 min exit 2; bank SIGNOFF PASS (32); top SIGNOFF FAIL on faults (flat_timing_short_period failed without its fault) and record (setup 2.5 ps against 21.3); own flat-timing -16.3 ps scan_in[56] into u_bank1 first chain flop; scan-sim reset mbist slvt clock-tree passed; utilization and spares not reached
 top.fix-1,ab8517c,genista_rpc,layout final and own flat timing with the flow's extraction,25.2,0,12.3,0,0,,scan inputs added to the top's 15 ps port allowance; flat +10.7/+10.6 with the flow's extraction; sign-off not run on this layout
+top.timing-14,ab8517c,genista_rpc,signoff --only timing on top.fix-1's layout (read before its end),18.0,0,,0,0,,slack electrical corners parasitics passed; own flat timing with the sign-off's top extraction and the flow's bank extraction +0.06 ps on scan_in into u_bank1's first chain flop (u_slots.ray[166][7]); too thin to call closed
