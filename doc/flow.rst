@@ -60,13 +60,17 @@ aside, which the chains join in stage 6). Stage 7 holds every end, the scan inpu
 
 ``flow/clock_repair.tcl`` ends the clock tree stage of both levels. From the clock tree on, every stage loads the slow and the fast corner together, repairs
 setup and hold with margins of 10 ps, and counts the port budgets from the tree's mean arrival.
-At the top, stages 8, 9 and 11 also see the request, AXI and scan inputs 15 ps later than the
+At the top, stages 8, 9 and 11 also see the request and AXI inputs 15 ps later than the
 constraints give them (``PORT_LATE``), because flat timing counts their budgets from the banks'
-clock arrival, about 13 ps after the top's own. The layout constraints add the allowance once the
-tree is built, so those stages' reports include it, and the routed and final stages' reports, the
-hand-off constraints and the sign-off do not. The scan inputs carry a budget of 40% of the period
-in the functional modes too, and without the allowance a scan input into a bank's first chain flop
-missed flat setup by 16.3 ps (run ``release-1.3-2``).
+clock arrival, about 13 ps after the top's own, and the scan inputs 30 ps later
+(``SCAN_PORT_LATE``). The layout constraints add the allowance once the tree is built, so those
+stages' reports include it, and the routed and final stages' reports, the hand-off constraints
+and the sign-off do not. The scan inputs carry a budget of 40% of the period in the functional
+modes too. Without an allowance a scan input into a bank's first chain flop missed flat setup by
+16.3 ps (run ``release-1.3-2``); with 15 ps it had +0.06 ps in flat timing on the sign-off's
+extraction, where the sign-off's view of the top, which times the bank by its Liberty view, read
+17.9 ps more and the flow's extraction about 10 ps more again (run ``top.timing-14``). With 30 ps
+the scan inputs are no longer among the worst flat paths (run ``top.timing-15``).
 Global routing stops on overflow. The ECO stage reads the routed parasitics, repairs what is
 left, legalizes only the new and resized cells and routes again; where the router leaves a
 marker, the wires of the nets at the markers are taken up and routed once more. The final stage

@@ -81,25 +81,28 @@ CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
 CLOCK_TRUNK_STEP = 50
 CLOCK_SKEW = 30
 CLOCK_BALANCE = 8
-CLOCK_SETTINGS = $(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_STEP) $(CLOCK_SKEW) $(CLOCK_BALANCE) $(PORT_LATE)
+CLOCK_SETTINGS = $(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_STEP) $(CLOCK_SKEW) $(CLOCK_BALANCE) $(PORT_LATE) $(SCAN_PORT_LATE)
 CLOCK_ENV = CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TRUNK_STEP=$(CLOCK_TRUNK_STEP) \
-  CLOCK_SKEW=$(CLOCK_SKEW) CLOCK_BALANCE=$(CLOCK_BALANCE) PORT_LATE=$(PORT_LATE)
+  CLOCK_SKEW=$(CLOCK_SKEW) CLOCK_BALANCE=$(CLOCK_BALANCE) PORT_LATE=$(PORT_LATE) SCAN_PORT_LATE=$(SCAN_PORT_LATE)
 
 # timing repair behind the tree, margins in ps
 # the stages that repair behind the tree see the request and AXI inputs PORT_LATE ps late, as flat
-# timing does; the layout constraints add it there, and the routed and the final stage go without
+# timing does, and the scan inputs SCAN_PORT_LATE ps late; the layout constraints add it there, and
+# the routed and the final stage go without
 SETUP_MARGIN = 10
 HOLD_MARGIN = 10
 PORT_LATE = 15
-ECO_SETTINGS = $(PORT_LATE)
-ECO_ENV = PORT_LATE=$(PORT_LATE)
+SCAN_PORT_LATE = 30
+ECO_SETTINGS = $(PORT_LATE) $(SCAN_PORT_LATE)
+ECO_ENV = PORT_LATE=$(PORT_LATE) SCAN_PORT_LATE=$(SCAN_PORT_LATE)
 
 # routing: share of each layer that global routing leaves to the detailed router, and the
 # repair on the routes and after them without its crosstalk buffering (0), which no limit asks for
 ROUTE_ADJUSTMENTS =
 CROSSTALK_REPAIR = 0
-ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS) $(CROSSTALK_REPAIR) $(PORT_LATE)
-ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) PORT_LATE=$(PORT_LATE)
+ROUTE_SETTINGS = $(ROUTE_ADJUSTMENTS) $(CROSSTALK_REPAIR) $(PORT_LATE) $(SCAN_PORT_LATE)
+ROUTE_ENV = ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" CROSSTALK_REPAIR=$(CROSSTALK_REPAIR) PORT_LATE=$(PORT_LATE) \
+  SCAN_PORT_LATE=$(SCAN_PORT_LATE)
 
 # the ray table and line buffer macros have no layout of their own
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
