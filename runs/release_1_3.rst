@@ -28,7 +28,18 @@ the top (and the flow's of the bank) reads only +0.06 ps, on ``scan_in`` into ``
 chain flop ``u_slots.ray[166][7]``. The flow's extraction reads this long path about 10 ps more
 kindly than the sign-off's, so the scan inputs need more room than the allowance gives, for
 example a wider allowance or a stage of buffers nearer the bank's pins. Neither the rest of the
-sign-off nor a release run has been made on this layout.
+sign-off nor a release run was made on that layout.
+
+The sign-off's view of the top, which times each bank by its Liberty view, read that path 17.9 ps
+more kindly than flat timing on the same extraction, more than the 15 ps allowance. Commit 7faa4a0
+gives the scan inputs an allowance of their own, 30 ps (``SCAN_PORT_LATE``), and keeps 15 ps for
+the request and AXI inputs. Laid out again from synthesis (run ``top.fix-2``, 4 minutes), the top
+reads +27.7 ps of setup and +12.5 ps of hold in the flow's final report; spares (57 groups, reach
+20.0 um), utilization, SLVT share and the clock tree pass, and the worst spine cut is still 69.8%.
+Its sign-off timing (run ``top.timing-15``, ``--only timing``) passed with +27.4 ps of setup and
++12.4 ps of hold at FF; ``scan_in[46]`` into ``u_bank1`` has +35.8 ps there (+18.0 ps before).
+Flat timing with the sign-off's extraction of the top reads +10.7 ps of setup and +10.6 ps of
+hold, both on paths inside the banks, and the scan inputs are no longer among its worst paths.
 
 Roll-in
 -------

@@ -58,3 +58,5 @@ release-1.3-1,a624cfe,all,make signoff --release (release-1.3-1),,,,,,,bank fail
 release-1.3-2,e032c76,all,make signoff --release (release-1.3-2),2.5,0,12.4,0,0,9953.9,97 min exit 2; bank SIGNOFF PASS (32); top SIGNOFF FAIL on faults (flat_timing_short_period failed without its fault) and record (setup 2.5 ps against 21.3); own flat-timing -16.3 ps scan_in[56] into u_bank1 first chain flop; scan-sim reset mbist slvt clock-tree passed; utilization and spares not reached
 top.fix-1,ab8517c,genista_rpc,layout final and own flat timing with the flow's extraction,25.2,0,12.3,0,0,,scan inputs added to the top's 15 ps port allowance; flat +10.7/+10.6 with the flow's extraction; sign-off not run on this layout
 top.timing-14,ab8517c,genista_rpc,signoff --only timing on top.fix-1's layout (read before its end),18.0,0,,0,0,,slack electrical corners parasitics passed; own flat timing with the sign-off's top extraction and the flow's bank extraction +0.06 ps on scan_in into u_bank1's first chain flop (u_slots.ray[166][7]); too thin to call closed
+top.fix-2,7faa4a0,genista_rpc,layout final and own checks with the flow's extraction,27.7,0,12.5,0,0,86845,scan inputs given a 30 ps allowance of their own (SCAN_PORT_LATE); spares utilization slvt clock-tree pass; worst spine cut 69.8%
+top.timing-15,7faa4a0,genista_rpc,signoff --only timing on top.fix-2's layout (read before its end),27.4,0,12.4,0,0,,slack electrical corners parasitics passed; scan_in[46] into u_bank1 +35.8 ps (+18.0 in top.timing-14); own flat timing with the sign-off's top extraction +10.7/+10.6 ps on bank-internal paths
