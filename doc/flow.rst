@@ -350,6 +350,8 @@ level                 run                        setup (ps)  hold (ps)  IR drop 
 ``genista_rpc_eco1``  ``release-1.2``            +24.0       +12.4      1.720%      see the run records
 ``rpc_bank``          ``release-1.3-2``          +4.0        +10.0      0.221%      50,643 with 320 spares
 ``genista_rpc``       ``release-1.3-2``          +2.5        +12.4      1.740%      flat setup failed
+``rpc_bank``          ``release-1.3-3``          +4.0        +10.0      0.221%      50,643 with 320 spares
+``genista_rpc``       ``release-1.3-3``          +27.4       +12.4      1.740%      flat +15.2 and +10.0
 ====================  =========================  ==========  =========  ==========  =====================
 
 The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
@@ -363,6 +365,11 @@ is one typical view, so paths that touch them are estimates.
 commit d5f85c3 and passed all three with the release bars. Over the ECO level, flat timing gives
 +4.0 ps of setup and +12.4 ps of hold, and ``core_clk`` reaches every register 549.0 ps after the
 corner pin with 30.1 ps of skew.
+
+``release-1.3-3`` rebuilt the released bank, the bank's spare stage and the top of release 1.3
+from a clean checkout of commit e0964f6 and passed both levels with the release bars. Flat timing
+gives +15.2 ps of setup and +10.0 ps of hold, both inside the banks, and ``core_clk`` reaches
+every register 532.7 ps after the corner pin with 25.7 ps of skew.
 
 Spare cells
 -----------

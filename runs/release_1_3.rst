@@ -3,11 +3,30 @@ Release 1.3
 
 Release 1.3 is the next base: ECO 1 is rolled into the sources, the top is laid out again from
 them by the released flow, and both levels carry spare cells for later metal-only changes. The
-function, ports, pins, pin order, outline, bump plan and power grid are release 1.2's. It is
-**not signed off yet**. The release run ``release-1.3-2`` (commit e032c76, ``make signoff
-SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout with an empty build folder, 97 minutes)
-rebuilt the released bank, ran the bank's spare stage on it, built the top and ran both sign-offs
-with the release bars::
+function, ports, pins, pin order, outline, bump plan and power grid are release 1.2's. Release
+1.3 is commit e0964f6, and it is **signed off**: the release run ``release-1.3-3`` (``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of e0964f6 with an empty build folder,
+104.5 minutes, exit 0) rebuilt the released bank, ran the bank's spare stage on it, built the top
+and ran both sign-offs with the release bars, then the project's own checks on the final
+netlists::
+
+    SIGNOFF PASS rpc_bank: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS genista_rpc: 32 passed; not applicable: lock, antenna
+    PASS  flat-timing genista_rpc: worst setup 15.2 ps (func, SS), worst hold 10.0 ps (func, FF), in 10 mode and corner sessions (slack in ps)
+
+The clone of that run stood outside the project's folder, where the sign-off finds no lock folder
+beside it, so it marked the lock check not applicable at both levels. The lock check was then run
+on its own on a clone of the same commit beside the lock folder (run ``lock-1.3``,
+``signoff run signoff/{level}.toml --only lock``) and passed at both levels, 3 of 3 items each,
+as it did in ``release-1.3-2``. A second release run of e0964f6 from a clone beside the lock
+folder (``release-1.3-4``) was started after it; see "Runs" below. Every own check passed in
+``release-1.3-3``: scan shift and capture, the four-state reset, MBIST through the TAP, SLVT
+share, the clock tree, flat timing, utilization and the spare plan at both levels. ``make
+handoff`` then wrote the views of both levels in 62 seconds (excerpt
+``runs/excerpts/release-1.3-3.txt``).
+
+Two release runs failed before it. In ``release-1.3-2`` (commit e032c76, 97 minutes) the bank
+passed and the top failed::
 
     SIGNOFF PASS rpc_bank: 32 passed; not applicable: antenna, levels
     SIGNOFF FAIL genista_rpc (not signed off): 31 passed; failed: faults, record; not applicable: antenna
@@ -84,17 +103,15 @@ figure                                         bank              top
 =============================================  ================  ================
 groups                                         20                57
 cells (16 a group)                             320               912
-spare area and share of standard-cell area     40.2 um2, 0.59%   114.8 um2, 1.14%
+spare area and share of standard-cell area     40.2 um2, 0.59%   114.7 um2, 1.14%
 worst distance, logic cell to nearest group    20.0 um           20.0 um
 limit                                          30 um             25 um
 spare flops on the clock tree and on chains    40 and 40         114 and 114
 cells the stage added in all                   323, 40.5 um2     (laid out with the top)
 =============================================  ================  ================
 
-The figures come from ``make -f checks/checks.mk spares STAGE=final`` on the working build,
-whose final DEFs equal those of ``release-1.3-2`` (runs ``top.record-1`` and ``top.fix-1``, where it
-passed at both levels). In ``release-1.3-2`` the own checks stopped at the flat check, before the
-utilization and spare checks. At the top, 39 groups stand on a lattice of 20 um over the logic cells, 9 more
+The figures come from ``make -f checks/checks.mk spares STAGE=final`` in ``release-1.3-3``, where
+it passed at both levels. At the top, 39 groups stand on a lattice of 20 um over the logic cells, 9 more
 where a logic cell was farther than 20 um from a group, mostly where macros pushed lattice groups
 off their points, and three more each at the configuration decoder, the shader response buffer
 and the spill engine's AXI side. That is 57 groups against the plan's "about 50"; with two more in
@@ -105,7 +122,7 @@ cell's threshold voltage. No released cell moved or was removed. Each group's tw
 of 20 leaves whose flops keep 10 ps of setup and hold on their paths, and their clock-pin slew
 rose from 33.3 to 37.4 ps to 34.4 to 38.2 ps in the flow, against the limit of 60 ps. The
 stage takes about a minute at 8 threads and repeats its final DEF byte for byte (SHA-256
-``2f940f68...`` in the working build, in ``bank.spare-1`` and in ``release-1.3-2``). Two of four trials
+``2f940f68...`` in the working build, in ``bank.spare-1`` and in ``release-1.3-2`` and ``release-1.3-3``). Two of four trials
 failed before the stage took its present form: with the default hold repair, 35 of 43 hold
 buffers went to released paths that already met the margin, and the next trial missed setup by
 0.54 ps on ``shd_req_slot[4]``, because the new sinks moved the register that the port budgets
@@ -133,23 +150,23 @@ Figures
 -------
 
 ==========================================  ======================  ======================
-figure                                      release 1.2 (ECO 1)     ``release-1.3-2``
+figure                                      release 1.2 (ECO 1)     ``release-1.3-3``
 ==========================================  ======================  ======================
 setup, bank, every mode, SS/TT/FF           +0.3 ps                 +4.0 ps
 hold, bank, every mode, SS/TT/FF            +13.3 ps                +10.0 ps
-setup, top, every mode, SS/TT/FF            +24.0 ps                +2.5 ps
+setup, top, every mode, SS/TT/FF            +24.0 ps                +27.4 ps
 hold, top, every mode, SS/TT/FF             +12.4 ps                +12.4 ps
-flat setup and hold over both levels        +4.0 and +12.4 ps       -16.3 and +10.0 ps
-``core_clk`` insertion and skew, SS         549.0 and 30.1 ps       555.0 and 28.6 ps
+flat setup and hold over both levels        +4.0 and +12.4 ps       +15.2 and +10.0 ps
+``core_clk`` insertion and skew, SS         549.0 and 30.1 ps       532.7 and 25.7 ps
 static IR drop, bank                        0.221%                  0.221%
 static IR drop, top, VDD / VSS              1.720% / 1.511%         1.740% / 1.531%
 power on the workload, TT                   292.2 mW                295.3 mW
 routed wire length, top                     1.082 m                 1.083 m
-top standard-cell area                      9,836.6 um2             9,953.9 um2
+top standard-cell area                      9,836.6 um2             9,955.0 um2
 bank standard-cell area                     6,709.8 um2             6,750.3 um2
 top cells, synthesized                      55,725                  55,478
-bank utilization                            55.4%                   55.8% (working build)
-SLVT share                                  8.9%                    9.2%
+bank utilization                            55.4%                   55.8%
+SLVT share                                  8.9%                    9.3%
 worst spine cut, x = 89.5 um                69.2% (release 1.1)     69.8%
 coverage, lines and branches (top)          98.96% and 98.85%       98.96% and 98.85%
 mutants, all and control (top)              26/30 and 18/20         26/30 and 18/20
@@ -159,14 +176,19 @@ bank chain lengths                          444 to 445              445 to 449
 die                                         112,970 um2             112,970 um2
 ==========================================  ======================  ======================
 
-The own checks in ``release-1.3-2`` passed scan shift and capture through all 90 chains with the
+The own checks in ``release-1.3-3`` passed scan shift and capture through all 90 chains with the
 spare flops (40,276 flops, 450 shifts, no mismatch), the four-state reset at both levels on the
 netlists and the RTL (ports ready 131 cycles after release), MBIST through the TAP in 3,828 cycles
-with fail flags ``000000``, and ``000200`` with one stuck bit in ``u_bank2``, the SLVT share and
-the clock tree. The bank's frozen check found no change of ports, pins, pin order, outline,
-placement or clock tree beyond the 40 spare flops, and the top's found its ports, pins, pin order
-and outline equal to release 1.2's footprint. The DRC deck ran 258 rules with no violation at
-either level, LVS passed, and the die goals held.
+with fail flags ``000000``, and ``000200`` with one stuck bit in ``u_bank2``, the SLVT share, the
+clock tree, flat timing, utilization and the spare plan. The bank's frozen check found no change
+of ports, pins, pin order, outline, placement or clock tree beyond the 40 spare flops, and the
+top's found its ports, pins, pin order and outline equal to release 1.2's footprint. The DRC deck
+ran on 238 of the top's 1,188 windows and 39 of the bank's 192 with no violation outside the
+classes that stock blocks also break, LVS passed, and the die goals held. The final DEFs'
+SHA-256 are ``e6e62907...`` for the released bank (release 1.2's), ``2f940f68...`` for the
+spared bank and ``099dbbd2...`` for the top, the same as in the working build of ``top.fix-2``.
+The top's power is 295.3 mW on the workload at TT (292.2 mW in release 1.2), within the record's
+2% of release 1.1's 291.2 mW.
 
 Runs
 ----
@@ -175,15 +197,24 @@ The first release run (``release-1.3-1``, commit a624cfe) failed the bank's ``fa
 floorplan fault still named the placed bank in ``build/rpc_bank``, which now holds only the spare
 stage's outputs, so its clean copy found no ``7_place.def``. Commit e032c76 points it to
 ``build/rpc_bank_base``. That run was stopped during the top's sign-off (excerpt
-``runs/excerpts/release-1.3-1.txt``). The second is ``runs/excerpts/release-1.3-2.txt``, and the
-top laid out again with the fix is ``runs/excerpts/top.fix-1.txt``.
+``runs/excerpts/release-1.3-1.txt``). The second is ``runs/excerpts/release-1.3-2.txt``, the
+top laid out again with the first fix is ``runs/excerpts/top.fix-1.txt`` (sign-off timing
+``top.timing-14.txt``), and with the scan inputs' own allowance ``top.fix-2.txt`` (sign-off timing
+``top.timing-15.txt``). The third release run, ``release-1.3-3``, is
+``runs/excerpts/release-1.3-3.txt``, with the lock run ``lock-1.3`` and the hand-off at its end.
+Before it, CI (``.ci/run``) passed 9 of 9 steps on a clean clone of e0964f6 with an empty home
+folder in 21 minutes. A fourth run, ``release-1.3-4``, of the same commit from a clean clone beside the lock folder,
+so that one run holds the lock check too, was started when ``release-1.3-3`` had ended.
 
 What stays weak
 ---------------
 
-* Release 1.3 is not signed off. The top of ``release-1.3-2`` failed flat setup by 16.3 ps on
-  a scan input; the layout with the fix (``top.fix-1``) has +0.06 ps there with the sign-off's
-  extraction of the top, and no full sign-off or release run.
+* The release run's clone stood outside the project's folder, so its sign-off marked the lock
+  check not applicable; the lock passed in a run of its own on the same commit (``lock-1.3``).
+* The scan inputs' allowance of 30 ps is read from one path (``scan_in[46]`` into ``u_bank1``,
+  17.9 ps between the sign-off's top view and flat timing) and is not derived; flat timing, not
+  the sign-off, is what shows a scan input into a bank falling short.
+* Flat setup is +15.2 ps and flat hold +10.0 ps, both on paths inside the banks.
 * The worst spine cut uses 69.8% of its tracks against 70%, and an earlier layout of the same
   scripts reached 70.6%, so the target holds by chance of placement.
 * The top has 57 groups against the plan's "about 50".

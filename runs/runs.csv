@@ -60,3 +60,5 @@ top.fix-1,ab8517c,genista_rpc,layout final and own flat timing with the flow's e
 top.timing-14,ab8517c,genista_rpc,signoff --only timing on top.fix-1's layout (read before its end),18.0,0,,0,0,,slack electrical corners parasitics passed; own flat timing with the sign-off's top extraction and the flow's bank extraction +0.06 ps on scan_in into u_bank1's first chain flop (u_slots.ray[166][7]); too thin to call closed
 top.fix-2,7faa4a0,genista_rpc,layout final and own checks with the flow's extraction,27.7,0,12.5,0,0,86845,scan inputs given a 30 ps allowance of their own (SCAN_PORT_LATE); spares utilization slvt clock-tree pass; worst spine cut 69.8%
 top.timing-15,7faa4a0,genista_rpc,signoff --only timing on top.fix-2's layout (read before its end),27.4,0,12.4,0,0,,slack electrical corners parasitics passed; scan_in[46] into u_bank1 +35.8 ps (+18.0 in top.timing-14); own flat timing with the sign-off's top extraction +10.7/+10.6 ps on bank-internal paths
+release-1.3-3,e0964f6,all,make signoff --release (release-1.3-3),27.4,0,12.4,0,0,9955.0,104.5 min exit 0 from a clean clone with an empty build folder; SIGNOFF PASS rpc_bank (31; lock N/A: no lock folder beside the clone) and genista_rpc (32; lock N/A); every own check passed: flat +15.2/+10.0 ps; insertion 532.7 skew 25.7 ps; IR top 1.740%/1.531% bank 0.221%; power 295.3 mW; bank setup +4.0 hold +10.0 ps
+lock-1.3,e0964f6,all,signoff --only lock at both levels on a clone beside the lock folder,,,,,,,PASS 3 of 3 at rpc_bank and at genista_rpc
