@@ -391,7 +391,7 @@ Release 1.3 rolls ECO 1 into the sources, lays the top out again from them and a
      - The bank's ``[frozen]`` table listed removed fill under ``except``. The check compares placement only for cells with signal pins, so fill never shows as a change, and an ``except`` name that matches no change fails the table.
      - serious
      - Only the new clock sinks, the 40 spare flops (``spare_g*_dff*``), are listed. Fill is not, and the spare stage removes no logic cell.
-     - The bank's frozen check: ports, pins, pin order, outline, placement and clock tree unchanged with the spare flops excepted, 323 cells added, none removed or moved (run ``bank.spare-1``, and the release run ``release-1.3``).
+     - The bank's frozen check: ports, pins, pin order, outline, placement and clock tree unchanged with the spare flops excepted, 323 cells added, none removed or moved (run ``bank.spare-1``, and the release run ``release-1.3-3``).
    * - R29
      - The roll-in named ``rtl/``, ``tb/``, ``models/`` and ``model/`` but not ``tests/``. Two released model tests expect a CONFIG answer with bits 127:64 at zero and fail on the merged model, and ``tests/cases/trace_good.log`` holds the old answer.
      - serious
@@ -401,12 +401,12 @@ Release 1.3 rolls ECO 1 into the sources, lays the top out again from them and a
      - About 1% of spares in the bank is 39 groups, 67 um2, which brings utilization to 55.9 to 56.0% of a 56% ceiling before any repair buffer.
      - serious
      - Exactly 20 groups in the bank, and its spare stage adds at most 60 um2, spares and repair together.
-     - The own checks on the final bank: 20 groups, 40.5 um2 added (40.2 of spares, 3 hold buffers), utilization 55.8%, worst reach 20.0 um (``make -f checks/checks.mk spares utilization STAGE=final``, run ``release-1.3``).
+     - The own checks on the final bank: 20 groups, 40.5 um2 added (40.2 of spares, 3 hold buffers), utilization 55.8%, worst reach 20.0 um (``make -f checks/checks.mk spares utilization STAGE=final``, run ``release-1.3-3``).
    * - R31
      - No step connected a spare flop's SE. Scan flops get SE at the scan swap, before the top's spares exist, and stitching wires only SI and QN, so a floating SE would fail the structure check and put X into every shift load past the spare.
      - serious
      - ``create_spare_group`` connects SE when it creates a flop: at the top to the ``scan_en`` net whose driver is nearest at the first placement, which repair then buffers, and in the bank to the nearest net that already drives scan flops' SE.
-     - The own spare check (SE reaches ``scan_en`` through buffers on 114 of 114 top and 40 of 40 bank spare flops), the sign-off's structure check, and the scan shift and capture simulation through all 90 chains with the spare flops in them (run ``release-1.3``).
+     - The own spare check (SE reaches ``scan_en`` through buffers on 114 of 114 top and 40 of 40 bank spare flops), the sign-off's structure check, and the scan shift and capture simulation through all 90 chains with the spare flops in them (run ``release-1.3-3``).
 
 The review also named cases that were suspected and not shown.
 
