@@ -369,7 +369,9 @@ corner pin with 30.1 ps of skew.
 ``release-1.3-3`` rebuilt the released bank, the bank's spare stage and the top of release 1.3
 from a clean checkout of commit e0964f6 and passed both levels with the release bars. Flat timing
 gives +15.2 ps of setup and +10.0 ps of hold, both inside the banks, and ``core_clk`` reaches
-every register 532.7 ps after the corner pin with 25.7 ps of skew.
+every register 532.7 ps after the corner pin with 25.7 ps of skew. ``release-1.3-4`` repeated
+that run from a clone beside the lock folder, so that the lock check ran in it too, and gave the
+same final DEFs and the same figures.
 
 Spare cells
 -----------

@@ -18,8 +18,16 @@ The clone of that run stood outside the project's folder, where the sign-off fin
 beside it, so it marked the lock check not applicable at both levels. The lock check was then run
 on its own on a clone of the same commit beside the lock folder (run ``lock-1.3``,
 ``signoff run signoff/{level}.toml --only lock``) and passed at both levels, 3 of 3 items each,
-as it did in ``release-1.3-2``. A second release run of e0964f6 from a clone beside the lock
-folder (``release-1.3-4``) was started after it; see "Runs" below. Every own check passed in
+as it did in ``release-1.3-2``. A second release run of e0964f6, from a clean clone beside the
+lock folder with an empty build folder (``release-1.3-4``, 109.6 minutes, exit 0), then gave::
+
+    SIGNOFF PASS rpc_bank: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS genista_rpc: 33 passed; not applicable: antenna
+
+with the lock check passing at both levels in the same run, the same three final DEFs by
+SHA-256 (e6e62907 for the released bank, 2f940f68 for the bank with spares, 099dbbd2 for the
+top), and the same verdict and figure in every line of the sign-off and the own checks as
+``release-1.3-3`` (excerpt ``runs/excerpts/release-1.3-4.txt``). Every own check passed in
 ``release-1.3-3``: scan shift and capture, the four-state reset, MBIST through the TAP, SLVT
 share, the clock tree, flat timing, utilization and the spare plan at both levels. ``make
 handoff`` then wrote the views of both levels in 62 seconds (excerpt
@@ -204,13 +212,17 @@ top laid out again with the first fix is ``runs/excerpts/top.fix-1.txt`` (sign-o
 ``runs/excerpts/release-1.3-3.txt``, with the lock run ``lock-1.3`` and the hand-off at its end.
 Before it, CI (``.ci/run``) passed 9 of 9 steps on a clean clone of e0964f6 with an empty home
 folder in 21 minutes. A fourth run, ``release-1.3-4``, of the same commit from a clean clone beside the lock folder,
-so that one run holds the lock check too, was started when ``release-1.3-3`` had ended.
+so that one run holds the lock check too, was first started when ``release-1.3-3`` had ended and
+was cut off by a restart of the machine during the top's sign-off, after the bank's ``SIGNOFF
+PASS`` with the lock (32 passed). Started again on the restarted machine from the same clean
+clone with an empty build folder, it ran to its end: ``runs/excerpts/release-1.3-4.txt``, with
+``make handoff`` (71 seconds) at its end.
 
 What stays weak
 ---------------
 
-* The release run's clone stood outside the project's folder, so its sign-off marked the lock
-  check not applicable; the lock passed in a run of its own on the same commit (``lock-1.3``).
+* ``release-1.3-3``'s clone stood outside the project's folder, so its sign-off marked the lock
+  check not applicable; ``release-1.3-4`` ran the lock check in the release run itself.
 * The scan inputs' allowance of 30 ps is read from one path (``scan_in[46]`` into ``u_bank1``,
   17.9 ps between the sign-off's top view and flat timing) and is not derived; flat timing, not
   the sign-off, is what shows a scan input into a bank falling short.
