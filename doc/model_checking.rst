@@ -19,9 +19,9 @@ command                             result
                                     expected violation
 ==================================  ======================================================================
 
-Neither target runs in CI. ``check`` takes about 12 minutes and ``check-bad`` about 3 on this machine.
+Neither target runs in CI. In run ``model-1.3`` (commit c21adde, 4 threads), ``check`` took 16 minutes and passed every run, and ``check-bad`` took 3.5 minutes and found all 18 faults.
 
-The models of release 1.2 are the released ones with the patch ``eco/eco1/murphi.patch``, which ``make eco1-src`` applies to a copy in ``build/genista_rpc_eco1/src``. ``make model`` runs the released models and then the patched ones, whose results go to ``build/murphi_eco1``, and takes about 28 minutes. Their faults are checked with ``make -C build/genista_rpc_eco1/src/model/murphi check-bad OUT=$PWD/build/murphi_eco1``.
+The models hold the outstanding AXI limits (section "Outstanding limits" below). Release 1.2 added them as an ECO, whose models were a patch to a copy (commit d5f85c3); release 1.3 rolls that patch into ``model/murphi``.
 
 Properties
 ----------
@@ -79,6 +79,8 @@ run                           size                                              
 ``protocol_slots``            3 rays, 2 slots, 2 merge entries, 1 version, no retry             5,333,600   132 s
 ============================  ================================================================  ==========  =======
 
+The states and times in this table are those of release 1.1's models, before the outstanding limits. The present counts of the same runs are in the section "Outstanding limits".
+
 Cycle model
 -----------
 
@@ -99,15 +101,15 @@ spill grant to the free slot                   4
 ========================  ==========================================================  ==========  =======
 run                       size                                                        states      time
 ========================  ==========================================================  ==========  =======
-``activation_trv``        2 rays, 1 slot, 1 merge entry, pin limit 2, 2 pin credits,  1,834,936   192 s
+``activation_trv``        2 rays, 1 slot, 1 merge entry, pin limit 2, 2 pin credits,  1,834,936   203 s
                           ACTIVATE queues of 2, no retry of a failed spill; answers
                           to the traversal requester proved
-``activation_shd``        as ``activation_trv``; answers to the shader requester      1,834,936   199 s
+``activation_shd``        as ``activation_trv``; answers to the shader requester      1,834,936   217 s
                           proved
-``activation_entries``    2 merge entries; invariants only                            3,091,853   53 s
+``activation_entries``    2 merge entries; invariants only                            3,091,853   54 s
 ========================  ==========================================================  ==========  =======
 
-The liveness proof of the cycle model takes about four times as long as its search. Each run therefore proves the answers of one requester, and the run with two merge entries checks the invariants alone.
+States and times are from run ``model-1.3``. The liveness proof of the cycle model takes about four times as long as its search. Each run therefore proves the answers of one requester, and the run with two merge entries checks the invariants alone.
 
 Findings
 --------
@@ -220,7 +222,7 @@ The faults of the second review are covered by the ``review`` cases of S1 to S6 
 Outstanding limits
 ------------------
 
-Release 1.2 limits the AXI writes and reads that the spill and refill engine keeps outstanding (Interface chapter, section "Outstanding limits"). The patched message model counts them as the engine does. A write is raised when it leaves its address queue, accepted by L2 in a step of its own (the AW handshake), and answered with B. A read is raised, accepted (the AR handshake) and answered with the R beat that carries its last data. The write count rises when a write is raised and falls with its B, whatever the response, so a write retried after an error is raised and counted again. The read count rises when a read is raised and falls with its answer. A write is raised only while the write count is below the write limit in force, and a read only while the read count is below the read limit. ``quiesce_ack`` waits for both counts to reach zero.
+The spill and refill engine limits the AXI writes and reads that it keeps outstanding (Interface chapter, section "Outstanding limits"), since release 1.2. The message model counts them as the engine does. A write is raised when it leaves its address queue, accepted by L2 in a step of its own (the AW handshake), and answered with B. A read is raised, accepted (the AR handshake) and answered with the R beat that carries its last data. The write count rises when a write is raised and falls with its B, whatever the response, so a write retried after an error is raised and counted again. The read count rises when a read is raised and falls with its answer. A write is raised only while the write count is below the write limit in force, and a read only while the read count is below the read limit. ``quiesce_ack`` waits for both counts to reach zero.
 
 ==================  ==================================  =====================================================
 constant            default                             meaning
@@ -252,31 +254,31 @@ Ownership, data, order and deadlock are checked as before in every run. Two new 
 run                        size                                                              states      time
 =========================  ================================================================  ==========  =======
 ``protocol_ports``         as in release 1.1, write limit 1, read limit 1                    193,147     2 s
-``protocol_lines``         as in release 1.1, write limit 1, read limit 1                    509,194     8 s
+``protocol_lines``         as in release 1.1, write limit 1, read limit 1                    509,194     7 s
 ``protocol_quiesce``       as in release 1.1, write limit 1, read limit 1                    431,612     9 s
 ``protocol_shared``        as in release 1.1, write limit 1, read limit 1                    1,074,144   23 s
-``protocol_slots``         as in release 1.1, write limit 1, read limit 2                    6,955,984   161 s
-``protocol_write_limit``   3 rays, 2 slots, 2 requesters, 1 merge entry, 3 lines of which 1  6,269,910   172 s
+``protocol_slots``         as in release 1.1, write limit 1, read limit 2                    6,955,984   155 s
+``protocol_write_limit``   3 rays, 2 slots, 2 requesters, 1 merge entry, 3 lines of which 1  6,269,910   162 s
                            is kept for refill data, 1 version, no WRITE, no retry of a
                            failed spill, write limit 2 lowered to 1
-``protocol_read_limit``    3 rays, 2 slots, 2 merge entries, 1 line, 1 version, no WRITE,    1,564,486   36 s
+``protocol_read_limit``    3 rays, 2 slots, 2 merge entries, 1 line, 1 version, no WRITE,    1,564,486   35 s
                            no retry of a failed spill, read limit 2 lowered to 1
 =========================  ================================================================  ==========  =======
 
-Every run passes. ``protocol_write_limit`` first reaches a state with the count above the lowered limit after 413,676 states, and ``protocol_read_limit`` after 160. ``protocol_slots`` grew from 5,333,600 states. The cycle model is unchanged. Times are at 4 threads.
+Every run passes (run ``model-1.3``; times at 4 threads). ``protocol_write_limit`` first reaches a state with the count above the lowered limit after 413,676 states, and ``protocol_read_limit`` after 160. ``protocol_slots`` grew from 5,333,600 states. The cycle model is unchanged.
 
 The new runs were cut down to end within 300 s. At the size first tried, ``protocol_write_limit`` with one retry of a failed spill, the write run explored 16.4 million states in 154 s and had not finished its liveness proof after 300 s, so neither run retries a failed spill. The read run with WRITE did not finish either (14.3 million states in 134 s), so it sends no WRITE. Both keep the pin queue of 4 requests of ``protocol_slots``, because a depth of 3 overflows with two slots.
 
 =========================  ========================  ============================================================  ========  =====
 fault                      run                       found as                                                      states    time
 =========================  ========================  ============================================================  ========  =====
-``handshake_count``        ``protocol_write_limit``  L2 holds more writes than the limit in force when each was    137,273   3 s
+``handshake_count``        ``protocol_write_limit``  L2 holds more writes than the limit in force when each was    137,273   4 s
                                                      raised
-``read_handshake_count``   ``protocol_read_limit``   L2 holds more reads than the limit in force when each was     295,481   7 s
+``read_handshake_count``   ``protocol_read_limit``   L2 holds more reads than the limit in force when each was     295,481   8 s
                                                      raised
 =========================  ========================  ============================================================  ========  =====
 
-Each fault counts a burst from its handshake instead of from its raise. Both are found, and so are the 16 faults of release 1.1 in the patched model.
+Each fault counts a burst from its handshake instead of from its raise. Both are found, and so are the 16 faults of release 1.1 in the model with the limits (run ``model-1.3``, one thread a fault).
 
 What the model decided
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -309,7 +311,7 @@ What the models leave out
 * One bank, with one or two slots, and two or three rays. Allocation across banks, the preference for idle banks and the bank arbiter are not modelled.
 * Pin limits of 2 in place of 7, and one or two merge entries in place of 32. The limit of 6 waiters is reached only in the message model.
 * One word per slot. READ and WRITE are one access, and words 0 to 3, the macro arbitration and the 8-cycle rule are left out.
-* The AXI channels as one message each way, with no AW, W and ID order. A read is answered in one message, so read data is never interleaved, and the rule that L2 must not interleave it is not checked. One line in the pool, two in ``protocol_lines`` and three in ``protocol_write_limit``. A refill whose read fails takes no line, where the design takes one with the first beat and frees it with the second. The patched model splits the address handshake from the raise and the answer, but W beats are still not modelled.
+* The AXI channels as one message each way, with no AW, W and ID order. A read is answered in one message, so read data is never interleaved, and the rule that L2 must not interleave it is not checked. One line in the pool, two in ``protocol_lines`` and three in ``protocol_write_limit``. A refill whose read fails takes no line, where the design takes one with the first beat and frees it with the second. The message model splits the address handshake from the raise and the answer, but W beats are still not modelled.
 * Outstanding limits of 1 and 2 only, lowered once and never raised again, with no retry of a failed spill under a binding limit, and no quiesce with a lowered limit.
 * The cycle model is older than the line pool and the pin burst. It sends one PIN per waiter after the previous one's answer and frees the entry after the last of them, where the design loads the waiters into the burst register, frees the entry in the same cycle and sends one BURST command a cycle. It keeps separate spill and refill lines with no reserve. The pool is checked in the message model alone, and the pin burst in neither model.
 * The banks' registered ``cfg_quiesce`` and ``sweep_busy``, and the four cycles that ``quiesce_ack`` waits for them. The message model applies quiesce in one step, and the cycle model has none.

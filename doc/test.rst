@@ -271,7 +271,7 @@ four-state reset               no unknown control output at either level, from t
 
 The MBIST run reads the status once, 174 ``tck`` cycles after step 3, and the procedure above takes the same count. The scan runs check every flop after each load, every clocked flop after the capture, and every ``scan_out`` bit in the unload.
 
-The same checks run on the final netlist of release 1.2 (``make checks STAGE=final TOP_LEVEL=genista_rpc_eco1``) with the released banks' netlists: scan shift and capture through all 90 chains with the chains that the ECO stitched, the four-state reset on the netlist and on the patched RTL, MBIST through the TAP with and without the stuck bit, the SLVT share, insertion and skew of ``core_clk``, and flat timing over the banks and the ECO's top in every mode at SS and FF. The timing checks read the extraction of the ECO's own layout and fail with ``stale parasitics`` when only an older layout's is there.
+At release 1.2 the same checks ran on the final netlist of the ECO level (``make checks STAGE=final TOP_LEVEL=genista_rpc_eco1`` at commit d5f85c3) with the released banks' netlists: scan shift and capture through all 90 chains with the chains that the ECO stitched, the four-state reset on the netlist and on the patched RTL, MBIST through the TAP with and without the stuck bit, the SLVT share, insertion and skew of ``core_clk``, and flat timing over the banks and the ECO's top in every mode at SS and FF. The timing checks read the extraction of the layout that they judge, and fail with ``stale parasitics`` when only an older layout's is there.
 
 =============================  =====================================================================
 check, release 1.2             result

@@ -63,3 +63,4 @@ top.timing-15,7faa4a0,genista_rpc,signoff --only timing on top.fix-2's layout (r
 release-1.3-3,e0964f6,all,make signoff --release (release-1.3-3),27.4,0,12.4,0,0,9955.0,104.5 min exit 0 from a clean clone with an empty build folder; SIGNOFF PASS rpc_bank (31; lock N/A: no lock folder beside the clone) and genista_rpc (32; lock N/A); every own check passed: flat +15.2/+10.0 ps; insertion 532.7 skew 25.7 ps; IR top 1.740%/1.531% bank 0.221%; power 295.3 mW; bank setup +4.0 hold +10.0 ps
 lock-1.3,e0964f6,all,signoff --only lock at both levels on a clone beside the lock folder,,,,,,,PASS 3 of 3 at rpc_bank and at genista_rpc
 release-1.3-4,e0964f6,all,make signoff --release (release-1.3-4),27.4,0,12.4,0,0,9955.0,109.6 min exit 0 from a clean clone beside the lock folder with an empty build folder (second start; the first was cut off by a machine restart after the bank's SIGNOFF PASS); SIGNOFF PASS rpc_bank (32 with lock) and genista_rpc (33 with lock); same final DEFs (e6e62907 2f940f68 099dbbd2) and every figure of release-1.3-3; every own check passed
+model-1.3,c21adde,model,make model and make -C model/murphi check-bad (4 threads; one a fault),,,,,,,check 16.2 min: all 10 runs pass (protocol_write_limit 6269910 states 162 s; protocol_slots 6955984 155 s); check-bad 3.5 min: 18 of 18 faults caught
