@@ -130,16 +130,16 @@ The reviewers also named cases that they suspected but could not show. Each is n
      - ``tap_reset`` and ``mbist``.
    * - Paths between ``tck`` and ``core_clk``
      - Asynchronous in every mode and bounded with ``set_max_delay``.
-     - The sign-off's clock-domain crossing check. Not yet run.
+     - The sign-off's clock-domain crossing check, passed at both levels in ``release-1.3-4``.
    * - The clock trunk's unbuffered 100 um over ``u_bank2``
      - Clocking section, insertion budget.
-     - Clock tree run at the top. Not yet run.
+     - The routed top's clock tree: the sign-off's electrical check, which holds the clock slew, passed in ``release-1.3-4``, and the own clock-tree check read 532.7 ps of insertion and 25.7 ps of skew.
    * - The ray-table read into the merge compare, timed on a typical-only SRAM view
      - Timed with the sign-off's derate for typical-only views.
-     - Placed timing at the top met at SS with that derate (+19 ps worst, ideal clocks). Routed timing not yet run.
+     - Placed timing at the top met at SS with that derate (+19 ps worst, ideal clocks, run ``place-1``). Routed, the top met every mode at SS, TT and FF with +27.4 ps of setup in ``release-1.3-4``.
    * - The bank macros' address pins about 90 um from the bank's pin edge
      - Every bank input is registered inside the bank before it reaches a macro.
-     - Placed timing of the bank met at SS (+21 ps worst, ideal clocks). Routed timing not yet run.
+     - Placed timing of the bank met at SS (+21 ps worst, ideal clocks, run ``place-1``). Routed, the bank met every mode at SS, TT and FF with +4.0 ps of setup and +10.0 ps of hold in ``release-1.3-4``.
 
 Findings of later work
 ----------------------
@@ -158,8 +158,8 @@ Work after the review changed the architecture in two places and found two furth
    * - L1
      - With the spine 85 um high, the nets that cross the vertical cut through the line buffer, counted from the synthesized top, need 138% of the tracks there. The top would not route.
      - serious
-     - The spine is 129.6 um high, where the worst cut uses 65% of its tracks (at most 70% is allowed). The die grows to 322.6 x 377.5 um.
-     - The flow's cut count at floorplan, and the top's global route (no overflow in the spine). The global route has not been run yet.
+     - The spine is 129.6 um high, where the worst cut uses 65% of its tracks (at most 70% is allowed). The die grows to 322.6 x 377.5 um. Release 1.1 made the spine 102.33 um high with the line-buffer halves moved east (run record "Smaller top outline").
+     - The flow's cut count on the placed top, and the top's global route. In release 1.3 (run ``top.fix-2``) the global route had no overflow and the worst cut uses 69.8% of its tracks.
    * - L2
      - The bank synthesized to 45,500 cells and 8,235 flops at a queue depth of 8, not 24,000 and 7,700. The plan's outline of 130 x 102 um would have been about 90% full before repair. The extra cells are the four 256-to-1 read ports into the slot state, the enable logic of every slot register, and the spill and refill registers that the plan's count left out.
      - serious
@@ -254,7 +254,7 @@ The top's sign-off on the frozen RTL missed the line rate (0.2375 lines a cycle 
 Smaller top outline
 -------------------
 
-Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and the limits unchanged. R20 to R22 come from the review of the plan's change. F1 to F6 come from a review of the floorplan change itself, made before its first detailed route by a reviewer who had only the requirements, the specification and the change. The runs are recorded in ``runs/outline.rst``.
+Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and the limits unchanged. R20 to R22 come from the review of the plan's change. F1 to F6 come from a review of the floorplan change itself, made before its first detailed route by a reviewer who had only the requirements, the specification and the change. The runs are recorded in the run record "Smaller top outline".
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ Release 1.1 makes the top's die 113,000 um2 or less with the RTL, the bank and t
 Outstanding AXI limits
 ----------------------
 
-Release 1.2 adds the CONFIG fields ``max_writes`` and ``max_reads``, which limit the AXI bursts outstanding, and is made as an ECO on the routed top of release 1.1. R23 to R27 come from a review of the plan's change by a reviewer who had the requirements, the plan and the released project and worked by reading. The review confirmed that the limits never bind at their reset values and that the argument for a read data interleaving depth of 1 still holds, since spill lines still stop at 56. The testbench runs are those of the patched testbench, on the ECO's RTL and its final netlist.
+Release 1.2 added the CONFIG fields ``max_writes`` and ``max_reads``, which limit the AXI bursts outstanding, and was made as an ECO on the routed top of release 1.1. R23 to R27 come from a review of the plan's change by a reviewer who had the requirements, the plan and the released project and worked by reading. The review confirmed that the limits never bind at their reset values and that the argument for a read data interleaving depth of 1 still holds, since spill lines still stop at 56. The testbench runs are those of the patched testbench, on the ECO's RTL and its final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Release 1.2 adds the CONFIG fields ``max_writes`` and ``max_reads``, which limit
      - With ``max_writes`` 4 and ``max_reads`` 32 the plan's refill figure of 32 / 205 = 0.156 is wrong. Each refill needs a slot that a spill freed, and spill drains at about 4 / 245 = 0.016 lines a cycle.
      - minor
      - Each direction carries about min(``max_reads`` / 205, ``max_writes`` / 245) lines a cycle. The specification derives the formula and sets no target for it.
-     - The ``RATE`` lines of the patched ``workload`` run give each direction's line rate beside the formula: 0.0192 and 0.0192 lines a cycle against 0.0195 at 56 and 4, 0.0400 and 0.0384 against 0.0390 at 16 and 8, and 0.0160 and 0.0168 against 0.0163 at 4 and 32 (``tb/README.rst``).
+     - The ``RATE`` lines of the patched ``workload`` run give each direction's line rate beside the formula: 0.0192 and 0.0192 lines a cycle against 0.0195 at 56 and 4, 0.0400 and 0.0384 against 0.0390 at 16 and 8, and 0.0160 and 0.0168 against 0.0163 at 4 and 32 (testbench notes, section "Outstanding limits").
    * - R26
      - Continuous integration takes 19.2 to 19.5 minutes, set by the top's mutant check (17.4 minutes, about 31 GB). A second such check for the ECO level beside it is killed for memory, and after it the run takes about 37 minutes.
      - minor

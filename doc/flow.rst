@@ -92,12 +92,15 @@ which is kept in the repository for hand-off, and ``make -f flow/flow.mk LEVEL=<
 renews the kept copy. ``make handoff`` collects the views of both levels in ``build/handoff``,
 with the constraints of every mode as the layout tool resolves them on the final database.
 
-``make modes`` reads every mode's constraints on the placed level and fails on an unconstrained
-or unclocked end. ``make check`` holds the placed level to the floorplan and scan targets
-below (``flow/check_floorplan.py``). ``tests/cases/check_floorplan`` holds a bank that breaks
+``make -f flow/flow.mk LEVEL=<level> modes`` reads every mode's constraints on the placed level
+and fails on an unconstrained or unclocked end. ``make check LEVEL=<level>`` holds the placed level
+to the floorplan and scan targets below (``flow/check_floorplan.py``). The placed bank is kept in
+``build/rpc_bank_base``, so the flow's own targets at the bank take ``OUT=build/rpc_bank_base``,
+which ``make check`` gives. ``tests/cases/check_floorplan`` holds a bank that breaks
 them, with a macro turned the wrong way and another off the edge, a pin on the north edge, chains
 of unequal length and a clock change without a lockup latch. The check reports twelve faults on
-it, and ``make check-fault`` fails unless it finds them.
+it, and ``make -f flow/flow.mk LEVEL=rpc_bank OUT=build/rpc_bank_base check-fault`` fails unless
+it finds them.
 
 Bank floorplan
 --------------
@@ -163,7 +166,8 @@ engine at the east end, where the AXI nets and the east banks' shader pins end, 
 cross them, and the centre's cuts run through open rows. The worst cut is now the ray table's
 east column, whose pair of macros leaves 32 um of the spine open for M2 and M4. Turning the
 halves in place was not taken, because the cut at x = 170 um keeps its nets whichever way a
-half stands.
+half stands. On release 1.3's placement (run ``top.fix-2``) that cut carries 1,786 nets, 69.8% of
+its tracks, with the limits' configuration bits and the spare cells in place.
 
 =========================  ============================
 item                       size (um)
@@ -302,8 +306,9 @@ rounded.
 Results at placement
 --------------------
 
-Both levels were placed at SS with scan flops, 5% derates on cells and nets, 10% on the macros,
-27 ps of setup uncertainty and ideal clocks, on placement parasitics. The top reads the bank
+In the first placement of the design (run ``place-1``, commit 273bec0, before the line-rate
+RTL and the spares), both levels were placed at SS with scan flops, 5% derates on cells and nets,
+10% on the macros, 27 ps of setup uncertainty and ideal clocks, on placement parasitics. The top reads the bank
 through its timing view, so its slack leaves out paths inside the banks. These figures are
 estimates.
 
@@ -425,7 +430,7 @@ order and the outline against ``signoff/genista_rpc.footprint.def``, which
 ``flow/footprint_def.py`` writes from release 1.2's final DEF: the die, the rows, the pins and the
 ten blocks and macros, since the check reads the start as a netlist and needs at least one cell in
 it. ``make -f checks/checks.mk spares STAGE=final`` reports the groups of both levels and fails on
-a miss of the plan (``checks/README.rst``).
+a miss of the plan (checks notes, section "Spare cells").
 
 Release 1.2 was made as an ECO on release 1.1's routed top, in a level of its own
 (``genista_rpc_eco1``). Its stage and scripts are described at commit d5f85c3.
@@ -434,10 +439,12 @@ Pictures
 --------
 
 ``make image LEVEL=<level>`` draws the placed and the routed level into ``doc/images/`` with
-OpenROAD, from ``7_place.def`` and ``final.def``. The top is drawn at 0.45 um a pixel and the
-bank at 0.25 um. The placed picture shades the placement density of cells and macros together in
-5 um bins, with its scale beside the top right corner. A macro therefore reads as full, and a bin
-with nothing placed in it is left black.
+OpenROAD. The top is drawn at 0.45 um a pixel and the bank at 0.25 um. The top's placed picture
+comes from ``7_place.def`` and shades the placement density of cells and macros together in 5 um
+bins, with its scale beside the top right corner. A macro therefore reads as full, and a bin with
+nothing placed in it is left black. The bank's placed picture is its final layout without wires
+and without shading, since only the spare stage's output holds the spares. Both placed pictures
+mark the spare cells in a colour of their own, and the routed pictures come from ``final.def``.
 
 ``genista_rpc_placed_1.0.png`` holds the top's placement of release 1.0 and stays beside
 ``genista_rpc_placed.png`` when a later release draws that one again, for comparison. It is made

@@ -81,12 +81,12 @@ which the Liberty views assume.
 ===================================  ==============  ==========
 figure, flat over both levels, SS    measured        limit
 ===================================  ==============  ==========
-insertion delay from ``core_clk``    549.0 ps        595 ps
-skew over 40,004 flops               30.4 ps         100 ps
+insertion delay from ``core_clk``    532.7 ps        595 ps
+skew over 40,304 flops               25.7 ps         100 ps
 ===================================  ==============  ==========
 
 The figures come from the project's clock-tree check on the final netlists and the sign-off's
-extracted parasitics (run ``release-1.1``, commit 3499f4e). The timing
+extracted parasitics (run ``release-1.3-3``, commit e0964f6). The timing
 views include the insertion delay in their clock-to-output and setup arcs, so the core balances
 its tree to the ``core_clk`` pin and not to a latency of its own choosing.
 
@@ -188,13 +188,13 @@ full-load power. The two levels share it because their drops add.
 =========  ======  ==========================  ==========================  ==================
 level      share   measured ``VDD``            measured ``VSS``            run
 =========  ======  ==========================  ==========================  ==================
-bank       0.25%   0.221% (1.55 mV)            0.214% (1.50 mV)            ``release-1.1``
-top        2.15%   1.718% (12.0 mV)            1.511% (10.6 mV)            ``release-1.1``
+bank       0.25%   0.221% (1.55 mV)            0.220% (1.54 mV)            ``release-1.3-4``
+top        2.15%   1.740% (12.2 mV)            1.531% (10.7 mV)            ``release-1.3-4``
 =========  ======  ==========================  ==========================  ==================
 
-The worst points are in ``u_bank1``. The figures assume ideal supplies at the bump sites and the
-power of the testbench's workload as the sign-off computes it, which is 291.0 mW at the top in
-run ``release-1.1`` and 52.56 mW for each bank in the same run. The drop in the core's
+The worst point is in ``u_bank1`` on ``VDD`` and in ``u_bank3`` on ``VSS``. The figures assume
+ideal supplies at the bump sites and the power of the testbench's workload as the sign-off
+computes it, which is 295.3 mW at the top and 53.2 mW for each bank in the same run. The drop in the core's
 own grid and in the package comes on top of these shares.
 
 Timing views

@@ -73,7 +73,7 @@ The units synthesis counts 55,678 cells at the top, as does the flat synthesis. 
 
 The port front ends take 42% of the top. Each holds an 8-entry response buffer of 128-bit words with its order queue (6,795 and 6,949 cells, 1,426 flops each) and the queue of 32 owed ACTIVATE answers (2,380 and 2,377 cells, 755 flops each), all in registers, and the merge of the two answer streams at the output. The spill and refill engine holds the state of the 64 pooled buffer lines, the retry count of each spill, and the AXI request and data registers beside its 256-bit data paths. Against the RTL of d00ce94 the synthesized count grew from 45,986 to 55,678 cells and the flops from 9,744 to 11,652. Most of the growth is in the engine (5,469 cells and 1,187 flops) and in the ports (3,373 cells and 744 flops), whose queues of owed ACTIVATE answers went from 16 to 32 entries.
 
-The top's cell setting in the specification's limits is 48,000, set from the first synthesis of 45,986. The line-rate RTL synthesizes to 55,678 cells, which is 1.16 times the setting and below the size check's ceiling of 1.5 times the setting (72,000).
+The top's cell setting in the specification's limits is 48,000, set from the first synthesis of 45,986. The line-rate RTL synthesizes to 55,678 cells, which is 1.16 times the setting and below the size check's ceiling of 1.5 times the setting (72,000). The RTL of release 1.3, with the outstanding limits, synthesizes to 55,478 cells (run ``release-1.3-4``).
 
 Function
 --------

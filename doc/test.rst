@@ -248,25 +248,26 @@ The constraints give the tester 40% of the 10 ns period on each side. ``scan_in`
 #. Capture: set ``scan_en`` to 0, give one rising edge of ``core_clk``, and set ``scan_en`` back to 1 for the next cycle.
 #. Unload and load: as many shift cycles as the load, reading each ``scan_out`` while the next pattern goes in.
 
-The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 2,191 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
+The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 1,297 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
 
 Simulation on the final netlists
 --------------------------------
 
-The project's own checks ran on the final netlists of both levels (run ``release-1.1``, commit 3499f4e built from a clean checkout), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains.
+The project's own checks ran on the final netlists of both levels of release 1.3 (run ``release-1.3-3``, commit e0964f6 built from a clean checkout, and again in ``release-1.3-4`` with the same results), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains, spare flops included.
 
 =============================  =====================================================================
 check                          result
 =============================  =====================================================================
-scan, bank                     16 chains, 7,107 flops, 445 shifts, no mismatch in load, capture or
+scan, bank                     16 chains, 7,147 flops, 449 shifts, no mismatch in load, capture or
                                unload (384 unknown captures)
-scan, top with the banks       90 chains, 39,976 flops, 445 shifts, no mismatch (2,191 unknown
+scan, top with the banks       90 chains, 40,276 flops, 450 shifts, no mismatch (1,297 unknown
                                captures)
 MBIST through the TAP          3,828 core cycles from the start to done, fail flags ``000000``
 MBIST with one stuck bit       3,828 core cycles, fail flags ``000200`` (flag 9,
 in ``u_bank2`` word 1          ``u_bank2`` / ``u_word1.u_macro``), as expected
 four-state reset               no unknown control output at either level, from the third cycle of
-                               reset to 318 cycles after its start
+                               reset to 318 cycles after its start, on the netlists and on the RTL;
+                               the top's ports ready 131 cycles after the release
 =============================  =====================================================================
 
 The MBIST run reads the status once, 174 ``tck`` cycles after step 3, and the procedure above takes the same count. The scan runs check every flop after each load, every clocked flop after the capture, and every ``scan_out`` bit in the unload.

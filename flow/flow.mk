@@ -165,7 +165,8 @@ $(OUT)/11_eco.odb: $(OUT)/11_eco.inputs
 	$(call layout,11_eco,STAGE_IN=$(OUT)/10_route.odb STAGE_OUT=$@ $(TREE_ENV) $(ECO_ENV),flow/eco.tcl)
 
 # filler, supplies, the final database, DEF, netlist and parasitics, then the GDS with the cells'
-# and the blocks' layouts; a level made as an ECO on another level's final database has its own
+# and the blocks' layouts; a stage that starts from a released final database, such as the bank's
+# spare stage, has its own
 FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ifeq ($(ECO_START),)
 $(OUT)/final.inputs: $(OUT)/11_eco.odb FORCE
@@ -218,7 +219,7 @@ scan_def: $(SCANDEF)
 
 # hand-off views of the level: database, GDS, netlist, parasitics, the constraints of every mode
 # as the layout tool resolves them, LEF, Liberty at the slow and the fast corner, scan chains
-# the views take the level's name, which is the design's but for an ECO level
+# the views take the design's name unless HANDOFF_NAME gives another
 HANDOFF = build/handoff
 HANDOFF_NAME ?= $(DESIGN)
 MODE_SDCS = $(foreach mode,$(MODES),$(HANDOFF)/$(HANDOFF_NAME).$(mode).sdc)

@@ -87,15 +87,16 @@ Top
 ---
 
 The top was synthesized from the merged RTL (55,478 cells, 55,725 in the ECO's own synthesis)
-and laid out by the released flow with two changes: the spare stage after global placement, and
-the repair behind the tree seeing the request and AXI inputs 15 ps late, as ECO 1's did, since
-flat timing counts their budgets from the banks' clock arrival. The layout took about 5 minutes.
-Global routing had no overflow and the router ended without a violation.
+and laid out by the released flow with three changes: the spare stage after global placement, the
+repair behind the tree seeing the request and AXI inputs 15 ps late, as ECO 1's did, since flat
+timing counts their budgets from the banks' clock arrival, and from commit 7faa4a0 the same repair
+seeing the scan inputs 30 ps late, for the reason given at the start of this record. The layout
+took about 5 minutes. Global routing had no overflow and the router ended without a violation.
 
 ECO 1 left the ``axi_awvalid`` register's path to its port at +20.3 ps, because a new gate 95 um
 away loaded its flop. Placed again, the register drives its port buffer through one inverter, and
 the path has +142.2 ps in flat timing (run ``top.timing-13``, an earlier layout of the same
-scripts with the released bank, which had 55 groups). 
+scripts with the released bank, which had 55 groups).
 
 The spine cuts were counted again on the new placement with ``flow/spine_cuts.py`` every 0.25 um.
 The worst is still the cut at x = 89.5 um, east of the ray table, with 1,786 nets on 69.8% of its
@@ -195,8 +196,8 @@ ran on 238 of the top's 1,188 windows and 39 of the bank's 192 with no violation
 classes that stock blocks also break, LVS passed, and the die goals held. The final DEFs'
 SHA-256 are ``e6e62907...`` for the released bank (release 1.2's), ``2f940f68...`` for the
 spared bank and ``099dbbd2...`` for the top, the same as in the working build of ``top.fix-2``.
-The top's power is 295.3 mW on the workload at TT (292.2 mW in release 1.2), within the record's
-2% of release 1.1's 291.2 mW.
+The top's power is 295.3 mW on the workload at TT (292.2 mW in release 1.2), within 2% of the
+record's 291.2 mW, which release 1.0's run wrote.
 
 Runs
 ----
