@@ -173,8 +173,8 @@ Work after the review changed the architecture in two places and found two furth
    * - L4
      - The ports close one cycle after ``mbist_active`` rises, so a request presented in that cycle is accepted and meets a macro that the March engine owns.
      - minor
-     - No logic change: an MBIST run must be started while the design is idle, for example after ``quiesce_ack``, as the interface states. A run overwrites every macro, and the ports stay closed until the next core reset.
-     - ``mbist`` starts the run on an idle design and checks that the ports stay closed afterwards.
+     - No logic change: an MBIST run must be started while the design is idle, for example after ``quiesce_ack``, as the interface states. A run overwrites every macro, and the request ports stay closed until the next core reset.
+     - ``mbist`` starts the run on an idle design and checks that the request ports stay closed afterwards.
 
 Line-rate change
 ----------------

@@ -97,11 +97,13 @@ timing relation between them.
 Reset and quiesce
 -----------------
 
-``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After
-its release the block writes its ray table free in 128 cycles, and both ports hold
-``*_req_ready`` low and every AXI valid low until then. ``trst_n`` resets the TAP alone and can
-be asserted at any time. At power-up ``trst_n`` must be asserted with ``core_rst_n``, or the TAP
-must be taken to Test-Logic-Reset with ``tms`` before its first use.
+``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After its
+release the block writes its ray table free in 128 cycles, and both ports hold ``*_req_ready`` low
+and every AXI valid low until then. ``trst_n`` resets the TAP alone and can be asserted at any
+time. It must be released while ``tms`` is 1, as IEEE 1149.1 recommends, or while ``tck`` is
+stopped, because it is released straight into the TAP's state, instruction and ``tdo`` flops. At
+power-up ``trst_n`` must be asserted with ``core_rst_n``, or the TAP must be taken to
+Test-Logic-Reset with ``tms`` before its first use.
 
 The AXI interface is reset with ``core_rst_n``. The integrator must either share that reset
 with L2's port, as AXI requires, or reset the block alone only in this order:
@@ -116,10 +118,11 @@ A core reset in the middle of a write burst otherwise leaves L2 out of step with
 burst. ``quiesce_req`` is asynchronous and enters through a synchronizer. ``quiesce_ack`` leaves
 a register and must be sampled through a synchronizer on the reset controller's clock.
 
-An MBIST run writes every macro, so the ray payloads and the ray table are lost, and the ports
-stay closed from the run to the next core reset. The core must quiesce the block before a run
-and reset it afterwards. L2 must reserve 128 KiB at the spill base (2,048 rays of 64 bytes),
-aligned to 64 bytes. Spilling stays disabled until CONFIG writes the base and enables it.
+An MBIST run writes every macro, so the ray payloads and the ray table are lost, and the request
+ports stay closed from the start of the run to the next core reset. The core must quiesce the
+block before a run and reset it afterwards. L2 must reserve 128 KiB at the spill base (2,048 rays
+of 64 bytes), aligned to 64 bytes. Spilling stays disabled until CONFIG writes the base and
+enables it.
 
 AXI port
 --------
@@ -217,7 +220,7 @@ Scan and MBIST
 The 90 scan chains come out on ``scan_in[89:0]`` and ``scan_out[89:0]``. Bits 0 to 25 are the
 top's own chains, and bit 26 + 16b + k is chain k of bank b. ``scan_en`` selects shift and
 ``scan_mode`` selects test mode, which routes ``core_rst_n`` from the pin to every register and
-keeps every port closed. Shift and capture run on ``core_clk`` at up to 100 MHz. The chain
+keeps both request ports closed. Shift and capture run on ``core_clk`` at up to 100 MHz. The chain
 order and the inversion at every flop are in the ``.scandef`` files, and the Test chapter gives
 the lengths and the sequence. In functional use ``scan_en`` and ``scan_mode`` must be tied low.
 

@@ -90,7 +90,7 @@ refilling       joins the refill in progress and is answered with it
 lost            LOST, and the ray becomes free
 ==============  ================================================================================================
 
-ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. The pin that the activation unit took with the claim passes to one waiter, every other waiter gets a pin of its own, and each waiter is answered only once its pin is in the count, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when no bank has a free slot waits in a refill-merge entry, and later ACTIVATEs of the ray join it. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
+ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. The pin that the activation unit took with the claim passes to one waiter, every other waiter gets a pin of its own, and each waiter is answered only once its pin is in the count, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when none is on offer waits in a refill-merge entry, and later ACTIVATEs of the ray join it. Banks offer one slot at a time, so this also happens while banks have free slots, and such an ACTIVATE is answered RETRY when all 32 entries are in use. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
 
 An ACTIVATE is answered RETRY, with no change, when:
 
@@ -103,7 +103,7 @@ When L2 answers the refill's read with an error, every waiting ACTIVATE of that 
 Spill and refill
 ~~~~~~~~~~~~~~~~
 
-The sweep of a bank chooses a victim among valid, idle slots with a count of zero and a clear reference bit, while the bank's free count is below the low-water mark or an allocation is waiting. A spill writes the slot's 64 bytes to L2 at address base + 64 x ray as one burst of two 256-bit beats (words 0 and 1, then words 2 and 3, each word in ascending bit order). A refill reads the same address as one burst of two beats. A ray's refill is issued only after the write response of its own spill.
+The sweep of a bank chooses a victim among valid, idle slots with a count of zero and a clear reference bit, while the bank's free count is below the low-water mark or an allocation is waiting. The comparison is registered, so a bank can end one slot above the mark. A spill writes the slot's 64 bytes to L2 at address base + 64 x ray as one burst of two 256-bit beats. Beat 0 carries word 0 in bits 127:0 and word 1 in bits 255:128, and beat 1 carries words 2 and 3 in the same way. A refill reads the same address as one burst of two beats, and its data has the same layout. A ray's refill is issued only after the write response of its own spill.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ A new limit applies to every burst that leaves its queue after the CONFIG is ans
 Quiesce
 ~~~~~~~
 
-``quiesce_req`` is asynchronous and passes a two-flop synchronizer. While it is high, both ports hold ``*_req_ready`` low. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, no AXI transaction is outstanding, and both outstanding counts are zero. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. The two form a four-phase handshake: ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and low until ``quiesce_ack`` has fallen again. ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
+``quiesce_req`` is asynchronous and passes a two-flop synchronizer. Both ports hold ``*_req_ready`` low from at most four ``core_clk`` cycles after ``quiesce_req`` rises until it falls, and requests taken before then are served. ``quiesce_ack`` is a register that rises once no request is in the ports, the banks or the activation unit, no response waits to be taken, no bank has a chosen victim or a spill in progress, no AXI transaction is outstanding, and both outstanding counts are zero. After ``quiesce_ack`` no AXI transaction starts until ``quiesce_req`` falls. The two form a four-phase handshake: ``quiesce_req`` must stay high until ``quiesce_ack`` is seen, and low until ``quiesce_ack`` has fallen again. ``quiesce_ack`` falls within 4 cycles after the synchronized ``quiesce_req`` falls, when the ports open again. A requester must take all responses for ``quiesce_ack`` to rise.
 
 Resets
 ~~~~~~
@@ -154,7 +154,7 @@ Resets
 TAP and scan
 ~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Instruction codes, data registers and the MBIST procedure are in the test chapter of the specification. ``scan_en`` selects shift and opens every clock gate, ``scan_mode`` selects test mode (the reset synchronizer is bypassed, so ``core_rst_n`` acts directly), and ``scan_in`` and ``scan_out`` carry one bit a chain. No port accepts a transfer while ``scan_mode`` is high, and the ports stay closed from the start of an MBIST run until the next core reset, because a run overwrites every macro. A run must be started only while the design is idle, for example after ``quiesce_ack``.
+The TAP follows the controller, instruction register, BYPASS and IDCODE rules and the ``tdo`` timing of IEEE 1149.1, with a 4-bit instruction register. It has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not provided, and their codes select BYPASS. Instruction codes, data registers and the MBIST procedure are in the test chapter of the specification. ``scan_en`` selects shift and opens every clock gate, ``scan_mode`` selects test mode (the reset synchronizer is bypassed, so ``core_rst_n`` acts directly), and ``scan_in`` and ``scan_out`` carry one bit a chain. Neither request port accepts a request while ``scan_mode`` is high, nor from the start of an MBIST run until the next core reset, because a run overwrites every macro. A run must be started only while the design is idle, for example after ``quiesce_ack``.
 
 Bank partition ports
 --------------------

@@ -267,7 +267,7 @@ wherever this is below the rate that the line pool and the merge table allow. At
 Figures
 ~~~~~~~
 
-The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window both ports send READ and WRITE to different banks (the traversal port 70% READ, the shader port half and half), and each keeps up to 16 ACTIVATEs of spilled rays outstanding (the ``one_port`` run keeps 32 on the traversal port alone). Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
+The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window each port sends its READ and WRITE to pinned rays in a bank that the other port is not using, spread over the four words (the traversal port 70% READ, the shader port half and half), and each keeps up to 16 ACTIVATEs of spilled rays outstanding (the ``one_port`` run keeps 32 on the traversal port alone). Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
 
 ==============================  =========  ====================================================
 figure                          limit      run
@@ -495,7 +495,7 @@ reset           effect
                 the TAP has left reset. A TAP reset never starts a run.
 ==============  ==============================================================================================
 
-``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After its release the ray table is written free in 128 cycles, and both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low and every AXI valid low until then. The first request accepted afterwards is served as in any other cycle. No port accepts a transfer while the logic behind it is in reset, while ``scan_mode`` is high, or after an MBIST run until the next core reset.
+``core_rst_n`` is asserted asynchronously and released through a two-flop synchronizer. After its release the ray table is written free in 128 cycles, and both ports hold ``*_req_ready`` low, ``*_rsp_valid`` low and every AXI valid low until then. The first request accepted afterwards is served as in any other cycle. No port accepts a transfer while the logic behind it is in reset. Neither request port accepts a request while ``scan_mode`` is high, nor from the start of an MBIST run until the next core reset.
 
 Changes after release
 ---------------------

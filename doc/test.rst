@@ -50,7 +50,7 @@ With all engines in parallel, the run is set by the 256-word bank macros. In sim
 TAP
 ---
 
-The TAP has the 16-state controller of IEEE 1149.1 and a 4-bit instruction register. Test-Logic-Reset is entered when ``trst_n`` is low or after five ``tck`` cycles with ``tms`` high, and selects IDCODE. Registers shift least significant bit first, from ``tdi`` towards ``tdo``. ``tdo`` changes on the falling edge of ``tck``, and ``tdo_en`` is high from the falling edge after entering Shift-IR or Shift-DR until the falling edge after leaving it. The instruction register captures ``0001``. A new instruction takes effect on the rising edge of ``tck`` that leaves Update-IR, half a cycle after the falling edge that the standard names, which no instruction of this TAP can observe.
+The TAP has the 16-state controller of IEEE 1149.1 and a 4-bit instruction register, and follows the standard's rules for the instruction register, BYPASS, IDCODE and the ``tdo`` timing. It has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not provided, and their codes select BYPASS. Test-Logic-Reset is entered when ``trst_n`` is low or after five ``tck`` cycles with ``tms`` high, and selects IDCODE. Registers shift least significant bit first, from ``tdi`` towards ``tdo``. ``tdo`` changes on the falling edge of ``tck``, and ``tdo_en`` is high from the falling edge after entering Shift-IR or Shift-DR until the falling edge after leaving it. The instruction register captures ``0001``. A new instruction takes effect on the rising edge of ``tck`` that leaves Update-IR, half a cycle after the falling edge that the standard names, which no instruction of this TAP can observe.
 
 Instructions
 ~~~~~~~~~~~~
@@ -96,7 +96,7 @@ bits     status
 0        done
 =======  ===================
 
-Busy is high while a start request is being passed to the controller and while a run is in progress. Done is high once a run has ended and its results are stored, and reads 0 while a start request is still in flight, so that a read just after MBIST_START never returns the previous run's result. The fail flags are valid when done is 1. A flag of 1 marks a failing macro.
+Busy is high while a start request is being passed to the controller and while a run is in progress. Done is high once a run has ended and its results are stored, and reads 0 while a start request is still in flight, so that a read just after MBIST_START never returns the previous run's result. Busy and done reach the TAP through two and three ``tck`` stages, so a read at the end of a run, and the first read after ``tck`` has been stopped in Run-Test/Idle until after the end of a run, can show busy 0 and done 0. Such a read is repeated until done reads 1. The fail flags are valid when done is 1. A flag of 1 marks a failing macro.
 
 ==========  =========  ========================================================================================
 status bit  fail flag  macro instance in the final netlists
@@ -173,13 +173,14 @@ reset alone            effect on MBIST
 =====================  ================================================================================
 ``trst_n``             The TAP enters Test-Logic-Reset and selects IDCODE. A run in progress continues
                        to its end. A start request still in flight either starts a run or is dropped,
-                       and busy shows which. After ``trst_n`` rises, MBIST_STATUS reads the result.
+                       and busy shows which. After ``trst_n`` rises, MBIST_STATUS reads the result. A
+                       read that shows busy 0 and done 0 is repeated until done reads 1.
 ``core_rst_n``         The run ends at once, the engines and the controller are reset, and ``done``,
                        busy and every fail flag read 0. The macros return to functional use. A start
                        request made during the core reset is dropped and must be made again after it.
 =====================  ================================================================================
 
-At power-up ``trst_n`` must be asserted together with ``core_rst_n``, or the TAP must be taken to Test-Logic-Reset with ``tms`` before its first use.
+``trst_n`` must be released while ``tms`` is 1, as IEEE 1149.1 recommends, or while ``tck`` is stopped, because it is released straight into the TAP's state, instruction and ``tdo`` flops. At power-up ``trst_n`` must be asserted together with ``core_rst_n``, or the TAP must be taken to Test-Logic-Reset with ``tms`` before its first use.
 
 Clock-domain crossings
 ----------------------
@@ -240,7 +241,7 @@ Each spare group holds two ``SDFHx1`` with D tied low (Specification chapter, se
 Sequence
 ~~~~~~~~
 
-The constraints give the tester 40% of the 10 ns period on each side. ``scan_in``, ``scan_en``, ``scan_mode`` and ``core_rst_n`` may change from the rising edge of ``core_clk`` on and must be stable 4 ns after it. ``scan_out`` changes no earlier than the rising edge and is valid from 6 ns after it, so it is read in the last 4 ns before the next rising edge. Every other input may hold any value, because no port accepts a transfer while ``scan_mode`` is high.
+The constraints give the tester 40% of the 10 ns period on each side. ``scan_in``, ``scan_en``, ``scan_mode`` and ``core_rst_n`` may change from the rising edge of ``core_clk`` on and must be stable 4 ns after it. ``scan_out`` changes no earlier than the rising edge and is valid from 6 ns after it, so it is read in the last 4 ns before the next rising edge. Every other input may hold any value, because the request ports are closed, and the core reset that follows scan testing clears whatever the AXI response channels take.
 
 #. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and hold ``trst_n`` at 0 for the whole test, which keeps the TAP in reset.
 #. Pulse ``core_rst_n`` low for at least two ``core_clk`` cycles and then hold it high. With ``scan_mode`` high the pin drives the synchronous reset of every register directly, without the synchronizer, so a pattern may also drive it low in capture.
