@@ -221,7 +221,7 @@ The RETRY conditions of a slot allocation are ``cfg_spill_enable`` low, every ba
 Allocation
 ~~~~~~~~~~
 
-The bank inputs ``alloc_valid`` and ``alloc_slot`` are registered on entry. A bank's offer is taken at most once, and the bank is then blocked until its registered ``alloc_valid`` has been seen low. When several banks offer, the unit prefers a bank other than those of the last OK answer on each port, since the requesters address those banks next, and takes the preferred banks round robin.
+The bank inputs ``alloc_valid`` and ``alloc_slot`` are registered on entry. A bank's offer is taken at most once, and the bank is then blocked until its registered ``alloc_valid`` has been seen low. When several banks offer, the unit prefers a bank that is neither port's bank in use, and takes the preferred banks round robin. A port's bank in use is the bank of its last READ, WRITE, DEACTIVATE or RELEASE sent to a bank, which the port registers (``last_bank`` and ``last_bank_valid`` of ``rpc_port``). ACTIVATE, CONFIG and a request with an undefined op leave it unchanged, and after a core reset a port has none until its first request to a bank. When every offering bank is in use by a port, any offering bank is taken.
 
 After each claim a bank withdraws its offer for about four cycles, so a burst of ACTIVATEs can find every bank between two offers while slots are free. A bank therefore counts as offering while it is blocked after a claim or has offered in the last three cycles. Only when no bank counts as offering does an allocation meet a RETRY condition, and only then does ``bank_alloc_wait`` rise. It is a register, high while an entry is in WAIT_SLOT and no bank counts as offering. An ACTIVATE that finds no slot on offer while a bank still counts as offering waits in a WAIT_SLOT entry for a few cycles.
 
@@ -290,7 +290,7 @@ Choices left open by the interface
 * A bank is granted a spill at most once in 8 cycles.
 * W beats of a line may precede the acceptance of its AW.
 * ``spill_active`` is also high from a spill grant to its write response, before the table shows the ray spilling.
-* The preferred bank for a claim is judged from the last OK answer on each port, because the unit does not see the ports' bank requests.
+* A port's bank in use is the bank of its last request sent to a bank, however long ago. A port that has gone quiet keeps that bank, and a claim still avoids it.
 * ``bank_sweep_busy`` and ``bank_refill_done_slot`` are not used. The engine knows the slot of the one line that each bank may hold.
 
 Bank partition

@@ -272,9 +272,9 @@ The testbench measures the performance that the limits hold. An access is any re
 ==============================  =========  ====================================================
 figure                          limit      run
 ==============================  =========  ====================================================
-``trv_accesses_per_cycle``      >= 1.0     workload, requests of any operation per cycle on the traversal port
-``shd_accesses_per_cycle``      >= 1.0     workload, on the shader port
-``lines_per_cycle``             >= 0.25    workload, spill plus refill lines
+``trv_accesses_per_cycle``      >= 1.0     workload and ``one_port``, requests of any operation per cycle on the traversal port
+``shd_accesses_per_cycle``      >= 1.0     workload and ``one_port``, on the shader port
+``lines_per_cycle``             >= 0.25    workload and ``one_port``, spill plus refill lines
 ``read_latency_cycles``         <= 8       latency, largest uncontended READ
 ==============================  =========  ====================================================
 
@@ -508,6 +508,11 @@ ports, pins, pin order, outline, bump plan and power grid are release 1.2's.
 Once a base is committed to masks, a change can be made only in metal, from cells that are
 already on the die. Release 1.3 is such a base, and both levels carry spare cells for that
 purpose. A later change uses only spare cells, rewires them in metal and keeps every base layer.
+
+The allocation preference of the present sources (Microarchitecture chapter, section Allocation)
+differs from release 1.3 and is not a change in metal. The top is laid out again from these sources
+by release 1.3's flow, with release 1.2's footprint and new spare cells, so every layer of the top
+differs from release 1.3. The bank is release 1.3's.
 
 Spare cells
 ~~~~~~~~~~~

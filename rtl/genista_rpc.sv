@@ -157,6 +157,10 @@ module genista_rpc
   logic                               shd_free_valid;
   logic [RAY_BITS-1:0]                shd_free_ray;
   logic                               shd_free_ready;
+  logic                               trv_last_bank_valid;
+  logic [1:0]                         trv_last_bank;
+  logic                               shd_last_bank_valid;
+  logic [1:0]                         shd_last_bank;
 
   // control unit to the banks
   logic [BANKS-1:0]                   bank_alloc_valid;
@@ -262,6 +266,8 @@ module genista_rpc
     .free_valid      (trv_free_valid),
     .free_ray        (trv_free_ray),
     .free_ready      (trv_free_ready),
+    .last_bank_valid (trv_last_bank_valid),
+    .last_bank       (trv_last_bank),
     .cfg_valid       (),
     .cfg_data        (),
     .cfg_rsp_status  (STATUS_OK),
@@ -307,6 +313,8 @@ module genista_rpc
     .free_valid      (shd_free_valid),
     .free_ray        (shd_free_ray),
     .free_ready      (shd_free_ready),
+    .last_bank_valid (shd_last_bank_valid),
+    .last_bank       (shd_last_bank),
     .cfg_valid       (cfg_valid),
     .cfg_data        (cfg_data),
     .cfg_rsp_status  (cfg_rsp_status),
@@ -621,6 +629,10 @@ module genista_rpc
     .shd_free_valid        (shd_free_valid),
     .shd_free_ray          (shd_free_ray),
     .shd_free_ready        (shd_free_ready),
+    .trv_last_bank_valid   (trv_last_bank_valid),
+    .trv_last_bank         (trv_last_bank),
+    .shd_last_bank_valid   (shd_last_bank_valid),
+    .shd_last_bank         (shd_last_bank),
     .bank_alloc_valid      (bank_alloc_valid),
     .bank_alloc_slot       (bank_alloc_slot),
     .bank_alloc_claim      (bank_alloc_claim),

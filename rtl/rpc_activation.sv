@@ -30,6 +30,12 @@ module rpc_activation
   input  logic [RAY_BITS-1:0]                       shd_free_ray,
   output logic                                      shd_free_ready,
 
+  // banks that the ports send their requests to
+  input  logic                                      trv_last_bank_valid,
+  input  logic [1:0]                                trv_last_bank,
+  input  logic                                      shd_last_bank_valid,
+  input  logic [1:0]                                shd_last_bank,
+
   // allocation
   input  logic [BANKS-1:0]                          bank_alloc_valid,
   input  logic [BANKS-1:0][SLOT_BITS-1:0]           bank_alloc_slot,
@@ -633,25 +639,21 @@ module rpc_activation
   logic [ENTRIES-1:0]        free_onehot;
   logic [ENTRY_BITS-1:0]     free_index;
   logic                      merge_full;
-  logic [BANKS-1:0]          recent;
+  logic [BANKS-1:0]          in_use;
   logic [BANKS-1:0]          preferred;
   logic [BANKS-1:0]          claim_grant;
   logic [1:0]                claim_bank;
   logic [SLOT_BITS-1:0]      claim_slot;
-  logic                      trv_recent_valid;
-  logic [1:0]                trv_recent_bank;
-  logic                      shd_recent_valid;
-  logic [1:0]                shd_recent_bank;
 
   assign free_vector = ~entry_valid;
   assign free_onehot = free_vector & (~free_vector + 1'b1);
   assign free_index = entry_index(free_onehot);
   assign merge_full = &entry_valid;
 
-  // a bank that neither port was handed last is preferred
-  assign recent = ({BANKS{trv_recent_valid}} & (BANKS'(1) << trv_recent_bank)) |
-                  ({BANKS{shd_recent_valid}} & (BANKS'(1) << shd_recent_bank));
-  assign preferred = |(offer & ~recent) ? offer & ~recent : offer;
+  // a bank that neither port sent its last request to is preferred
+  assign in_use = ({BANKS{trv_last_bank_valid}} & (BANKS'(1) << trv_last_bank)) |
+                  ({BANKS{shd_last_bank_valid}} & (BANKS'(1) << shd_last_bank));
+  assign preferred = |(offer & ~in_use) ? offer & ~in_use : offer;
 
   rpc_control_arbiter #(
     .WIDTH (BANKS)
@@ -1202,17 +1204,11 @@ module rpc_activation
       answer_valid <= 1'b0;
       trv_act_rsp_valid <= 1'b0;
       shd_act_rsp_valid <= 1'b0;
-      trv_recent_valid <= 1'b0;
-      shd_recent_valid <= 1'b0;
     end
     else begin
       answer_valid <= answer_next;
       trv_act_rsp_valid <= answer_valid && !answer_to_shd;
       shd_act_rsp_valid <= answer_valid && answer_to_shd;
-      if (answer_next && answer_status == STATUS_OK && !answer_port)
-        trv_recent_valid <= 1'b1;
-      if (answer_next && answer_status == STATUS_OK && answer_port)
-        shd_recent_valid <= 1'b1;
     end
   end
 
@@ -1223,10 +1219,6 @@ module rpc_activation
       answer_handle_q <= answer_handle;
       answer_ray_q <= p2.ray;
     end
-    if (answer_next && answer_status == STATUS_OK && !answer_port)
-      trv_recent_bank <= answer_handle[9:8];
-    if (answer_next && answer_status == STATUS_OK && answer_port)
-      shd_recent_bank <= answer_handle[9:8];
     if (answer_valid && !answer_to_shd) begin
       trv_act_rsp_status <= answer_status_q;
       trv_act_rsp_handle <= answer_handle_q;

@@ -28,6 +28,12 @@ module rpc_control
   input  logic [RAY_BITS-1:0]                 shd_free_ray,
   output logic                                shd_free_ready,
 
+  // banks that the ports send their requests to
+  input  logic                                trv_last_bank_valid,
+  input  logic [1:0]                          trv_last_bank,
+  input  logic                                shd_last_bank_valid,
+  input  logic [1:0]                          shd_last_bank,
+
   // allocation
   input  logic [BANKS-1:0]                    bank_alloc_valid,
   input  logic [BANKS-1:0][SLOT_BITS-1:0]     bank_alloc_slot,
@@ -191,6 +197,10 @@ module rpc_control
     .shd_free_valid       (shd_free_valid),
     .shd_free_ray         (shd_free_ray),
     .shd_free_ready       (shd_free_ready),
+    .trv_last_bank_valid  (trv_last_bank_valid),
+    .trv_last_bank        (trv_last_bank),
+    .shd_last_bank_valid  (shd_last_bank_valid),
+    .shd_last_bank        (shd_last_bank),
     .bank_alloc_valid     (bank_alloc_valid),
     .bank_alloc_slot      (bank_alloc_slot),
     .bank_alloc_claim     (bank_alloc_claim),

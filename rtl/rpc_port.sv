@@ -47,6 +47,8 @@ module rpc_port
   output logic                                free_valid,
   output logic [RAY_BITS-1:0]                 free_ray,
   input  logic                                free_ready,
+  output logic                                last_bank_valid,
+  output logic [1:0]                          last_bank,
 
   // configuration decoder
   output logic                                cfg_valid,
@@ -156,6 +158,19 @@ module rpc_port
   assign act_ray = main_data[RAY_BITS-1:0];
   assign cfg_valid = send_config;
   assign cfg_data = main_data;
+
+  // bank of the last request sent to a bank
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_bank_valid <= 1'b0;
+    else if (send_bank)
+      last_bank_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_bank)
+      last_bank <= main_bank;
+  end
 
   // credits, with a flag per bank kept beside each counter
   logic [BANKS-1:0][CREDIT_BITS-1:0] credit_next;

@@ -2146,6 +2146,118 @@ module tb_genista_rpc;
     l2_fast();
   endtask
 
+  // allocation away from the banks in use
+
+  // rays in every bank, each pinned by both ports and with its four words written
+  task automatic pin_rays_per_bank(allocation_traffic load, int per_bank);
+    logic [9:0] handle;
+    logic [9:0] second;
+    bench_request q;
+    int ray;
+    ray = 0;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      int port;
+      int b;
+      int missing;
+      missing = 0;
+      for (int k = 0; k < 4; k++)
+        if (load.bank_rays[k].size() < per_bank)
+          missing++;
+      if (missing == 0)
+        break;
+      port = attempt % 2;
+
+      activate_ray(port, ray, handle);
+      ray++;
+      if ($isunknown(handle))
+        continue;
+      b = int'(handle[9:8]);
+      if (load.bank_rays[b].size() < per_bank) begin
+        activate_ray(1 - port, ray - 1, second);
+        if (second !== handle)
+          fail($sformatf("second ACTIVATE of resident ray %0d answered handle %03h, expected %03h", ray - 1, second, handle));
+        load.bank_rays[b].push_back(ray - 1);
+        for (int w = 0; w < 4; w++)
+          q = send(port, OP_WRITE, handle, 2'(w), rng.word());
+      end else begin
+        q = send(port, OP_RELEASE, handle, '0, '0);
+      end
+
+      // Both ports end on the bank just used, so that the next ray can land in any other bank.
+      for (int p = 0; p < PORTS; p++)
+        q = send(p, OP_READ, model.handle_of[load.bank_rays[b][0]], 2'(p), '0);
+      drain();
+    end
+    for (int k = 0; k < 4; k++)
+      if (load.bank_rays[k].size() < per_bank)
+        fail($sformatf("%0d pinned rays in bank %0d after %0d ACTIVATEs, expected %0d",
+                       load.bank_rays[k].size(), k, ray, per_bank));
+  endtask
+
+  // Every bank offers a slot throughout, so each fresh ray must land in a bank that neither
+  // port is reading.
+  task automatic allocation_pass(int trv_bank, int shd_bank);
+    allocation_traffic load;
+    int placed[4];
+    int misplaced;
+    int waited;
+    stop_traffic();
+    rsp_mode = '{0, 0};
+    pulse_core_reset(6, 1'b1);
+    wait_open();
+    l2_fast();
+    enable_spilling(spill_base, 8'd4);
+
+    load = new(model, rng);
+    pin_rays_per_bank(load, 2);
+    load.read_bank = '{trv_bank, shd_bank};
+    load.fresh_next = 1000;
+    load.fresh_end = 1100;
+    load.requests = 4200;
+    load.running = 1'b1;
+    traffic = load;
+    auto_traffic = 1'b1;
+    waited = 0;
+    while (load.running && waited < 6000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (load.running)
+      fail($sformatf("the traversal port sent %0d of its %0d requests in %0d cycles", load.sent, load.requests, waited));
+    stop_traffic();
+
+    placed = '{default: 0};
+    misplaced = 0;
+    foreach (load.activations[i]) begin
+      bench_request q;
+      int b;
+      q = load.activations[i];
+      if (!q.done)
+        continue;
+      if (q.status != STATUS_OK) begin
+        fail($sformatf("ACTIVATE of fresh ray %0d answered %0d with every bank offering a slot", q.ray, q.status));
+        continue;
+      end
+      b = int'(q.rsp_handle[9:8]);
+      placed[b]++;
+      if (b == trv_bank || b == shd_bank)
+        misplaced++;
+    end
+    note($sformatf("ports reading banks %0d and %0d over %0d cycles: fresh rays placed in banks 0 to 3 %0d %0d %0d %0d",
+                   trv_bank, shd_bank, waited, placed[0], placed[1], placed[2], placed[3]));
+    if (load.activations.size() != 100)
+      fail($sformatf("%0d fresh ACTIVATEs sent, expected 100", load.activations.size()));
+    if (misplaced > 0)
+      fail($sformatf("%0d of %0d fresh rays placed in bank %0d or %0d, which the ports were reading",
+                     misplaced, load.activations.size(), trv_bank, shd_bank));
+  endtask
+
+  task automatic test_allocation();
+    allocation_pass(0, 1);
+    allocation_pass(2, 3);
+    allocation_pass(3, 0);
+  endtask
+
   // R16 DECERR on every write
   localparam int DECERR_RAYS = 1000;
 
@@ -2406,6 +2518,8 @@ module tb_genista_rpc;
                      spills, allocations, releases, free_pool));
     if (stated_latency && line_rate < 0.25)
       fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
+    if (activate_port >= 0 && (trv_rate < 1.0 || shd_rate < 1.0))
+      fail($sformatf("%0.4f and %0.4f requests per cycle on the traversal and shader ports, below 1.0", trv_rate, shd_rate));
     if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)
       fail($sformatf("the %s port issued ACTIVATEs in the one-port window", port_name(1 - activate_port)));
     if (activate_port < 0)
@@ -3681,6 +3795,7 @@ module tb_genista_rpc;
       "quiesce": return 24000;
       "quiesce_retry": return 14000;
       "merge_entries": return 16000;
+      "allocation": return 28000;
       "spill_decerr": return 40000;
       default: return 60000;
     endcase
@@ -3706,6 +3821,7 @@ module tb_genista_rpc;
       "quiesce_retry": test_quiesce_retry();
       "spill_decerr": test_spill_decerr();
       "merge_entries": test_merge_entries();
+      "allocation": test_allocation();
       "slots": test_slots();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

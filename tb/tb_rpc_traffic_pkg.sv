@@ -435,4 +435,63 @@ package tb_rpc_traffic_pkg;
     endfunction
   endclass
 
+  // READs of pinned rays in one bank a port, and fresh ACTIVATEs on the traversal port
+  class allocation_traffic extends traffic_source;
+    rpc_model model;
+    bench_random rng;
+    int bank_rays[4][$];
+    int read_bank[PORTS];
+    int activate_period;
+    int fresh_next;
+    int fresh_end;
+    int requests;
+    int sent;
+    bench_request activations[$];
+    bit running;
+
+    function new(rpc_model model, bench_random rng);
+      this.model = model;
+      this.rng = rng;
+      read_bank = '{0, 1};
+      activate_period = 40;
+      fresh_next = 0;
+      fresh_end = 0;
+      requests = 0;
+      sent = 0;
+      running = 1'b0;
+      pending[0] = null;
+      pending[1] = null;
+    endfunction
+
+    virtual function void clear();
+      pending[0] = null;
+      pending[1] = null;
+      running = 1'b0;
+    endfunction
+
+    // The traversal port's request count sets the pace, and both ports stop with its last request.
+    virtual function bench_request next(int port);
+      bench_request q;
+      int b;
+      int r;
+      if (!running)
+        return null;
+      if (port == 0) begin
+        sent++;
+        if (sent >= requests)
+          running = 1'b0;
+        if (sent % activate_period == 0 && fresh_next < fresh_end) begin
+          q = new(port, OP_ACTIVATE, '0, '0, 128'(fresh_next));
+          fresh_next++;
+          activations.push_back(q);
+          return q;
+        end
+      end
+      b = read_bank[port];
+      r = bank_rays[b][rng.below(bank_rays[b].size())];
+      q = new(port, OP_READ, model.handle_of[r], 2'(rng.below(4)), '0);
+      return q;
+    endfunction
+  endclass
+
 endpackage

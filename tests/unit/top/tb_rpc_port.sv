@@ -69,6 +69,8 @@ module tb_rpc_port;
   logic [1:0][RAY_BITS-1:0]               free_ray;
   int                                     control_pending [2];
   logic [1:0]                             idle;
+  logic [1:0]                             last_bank_valid;
+  logic [1:0][1:0]                        last_bank;
 
   // configuration
   logic                                   trv_cfg_valid, shd_cfg_valid;
@@ -121,6 +123,8 @@ module tb_rpc_port;
     .free_valid      (free_valid[0]),
     .free_ray        (free_ray[0]),
     .free_ready      (free_ready[0]),
+    .last_bank_valid (last_bank_valid[0]),
+    .last_bank       (last_bank[0]),
     .cfg_valid       (trv_cfg_valid),
     .cfg_data        (trv_cfg_data),
     .cfg_rsp_status  (2'b00),
@@ -166,6 +170,8 @@ module tb_rpc_port;
     .free_valid      (free_valid[1]),
     .free_ray        (free_ray[1]),
     .free_ready      (free_ready[1]),
+    .last_bank_valid (last_bank_valid[1]),
+    .last_bank       (last_bank[1]),
     .cfg_valid       (shd_cfg_valid),
     .cfg_data        (shd_cfg_data),
     .cfg_rsp_status  (cfg_rsp_status),
@@ -433,6 +439,27 @@ module tb_rpc_port;
         else
           activate_waited[p]++;
       end
+    end
+  end
+
+  // bank of each port's last request
+  logic [1:0]                             sent_valid;
+  logic [1:0][1:0]                        sent_bank;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst_n && sent_valid[p])
+        assert (last_bank_valid[p] && last_bank[p] == sent_bank[p])
+          else fail($sformatf("port %0d shows bank %0d valid %b, last request went to bank %0d", p, last_bank[p], last_bank_valid[p], sent_bank[p]));
+      if (rst_n && !sent_valid[p])
+        assert (!last_bank_valid[p]) else fail($sformatf("port %0d shows a bank before any request", p));
+      if (!rst_n)
+        sent_valid[p] = 1'b0;
+      for (int k = 0; k < BANKS; k++)
+        if (rst_n && bank_req_valid[p][k]) begin
+          sent_valid[p] = 1'b1;
+          sent_bank[p] = 2'(k);
+        end
     end
   end
 
