@@ -357,6 +357,8 @@ level                 run                        setup (ps)  hold (ps)  IR drop 
 ``genista_rpc``       ``release-1.3-2``          +2.5        +12.4      1.740%      flat setup failed
 ``rpc_bank``          ``release-1.3-3``          +4.0        +10.0      0.221%      50,643 with 320 spares
 ``genista_rpc``       ``release-1.3-3``          +27.4       +12.4      1.740%      flat +15.2 and +10.0
+``rpc_bank``          ``alloc-signoff-1``        +4.0        +10.0      0.221%      50,643 with 320 spares
+``genista_rpc``       ``alloc-signoff-1``        +25.4       +12.6      1.740%      flat +15.2 and +10.0
 ====================  =========================  ==========  =========  ==========  =====================
 
 The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
@@ -377,6 +379,13 @@ gives +15.2 ps of setup and +10.0 ps of hold, both inside the banks, and ``core_
 every register 532.7 ps after the corner pin with 25.7 ps of skew. ``release-1.3-4`` repeated
 that run from a clone beside the lock folder, so that the lock check ran in it too, and gave the
 same final DEFs and the same figures.
+
+``alloc-signoff-1`` rebuilt both levels from a clean checkout of commit 0af990b, whose top has
+the repaired allocation preference, with ``make signoff`` and no release bars. The bank's final
+DEF is release 1.3's and the bank passed. The top passed every check but coverage and mutants,
+which stand on the pending list because the ``one_port`` run misses the traversal port's access
+rate (run record "Allocation preference"). Flat timing gives +15.2 ps of setup and +10.0 ps of hold, and ``core_clk`` reaches
+every register 534.7 ps after the corner pin with 26.1 ps of skew.
 
 Spare cells
 -----------

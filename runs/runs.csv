@@ -64,3 +64,13 @@ release-1.3-3,e0964f6,all,make signoff --release (release-1.3-3),27.4,0,12.4,0,0
 lock-1.3,e0964f6,all,signoff --only lock at both levels on a clone beside the lock folder,,,,,,,PASS 3 of 3 at rpc_bank and at genista_rpc
 release-1.3-4,e0964f6,all,make signoff --release (release-1.3-4),27.4,0,12.4,0,0,9955.0,109.6 min exit 0 from a clean clone beside the lock folder with an empty build folder (second start; the first was cut off by a machine restart after the bank's SIGNOFF PASS); SIGNOFF PASS rpc_bank (32 with lock) and genista_rpc (33 with lock); same final DEFs (e6e62907 2f940f68 099dbbd2) and every figure of release-1.3-3; every own check passed
 model-1.3,c21adde,model,make model and make -C model/murphi check-bad (4 threads; one a fault),,,,,,,check 16.2 min: all 10 runs pass (protocol_write_limit 6269910 states 162 s; protocol_slots 6955984 155 s); check-bad 3.5 min: 18 of 18 faults caught
+alloc.bench-0,5716079,genista_rpc,bench runs in Verilator on release 1.3's RTL and the repaired RTL (4 threads),,,,,,,allocation: fails on release 1.3's RTL (34 33 33 0) and passes on the repaired (0 0 50 50; 50 50 0 0; 0 50 50 0); one_port traversal 0.9972-0.9992 before and 0.9982-0.9995 after at depth 4 and 0.9980-0.9992 at depth 12 against 1.0
+alloc.probe-1,5716079,genista_rpc,one_port seed 1 with a probe in a copy of rpc_port,,,,,,,every lost traversal cycle of the window follows an ACTIVATE held with act_ready low and answer-queue room
+alloc.probe-2,5716079,genista_rpc,one_port seeds 1-4 with four-entry ACTIVATE queues in a copy of rpc_activation,,,,,,,traversal 1.0 in all four; shader 0.9998 in three; change not made
+alloc.layout-1,5716079,all,make final and image (THREADS=8; repaired RTL in the working tree),27.3,0,12.7,0,0,,bank final DEF 2f940f68 as release 1.3; top 6.3 min; flat +10.7/+10.6 ps (flow's extraction); insertion 525.2 skew 30.4 ps; spine cut 69.9%
+alloc.phys-1,5716079,genista_rpc,signoff --only physical and timing checks --record (working tree),25.4,0,12.6,0,0,10065.1,SIGNOFF PARTIAL: 20 passed; 70.7 min
+alloc.bank-1,5716079,rpc_bank,signoff --record (working tree),4.0,0,10.0,0,0,6750.3,SIGNOFF PASS 31 passed; IR 0.221%; power 53.18 mW; 75.0 min
+alloc.cm-1,5716079,genista_rpc,signoff --only coverage and mutants before tb/pending,,,,,,,both ERROR: the one_port run fails with no mutant on (traversal 0.9985)
+alloc.rest-1,5716079,genista_rpc,signoff --only source and power checks --record (working tree),,,,,,,bench gatesim power ir levels faults pass; coverage and mutants open on one_port; goals failed only on die area not measured by --only; IR 1.740%/1.530%; 295.4 mW
+ci-alloc-1,0af990b,all,.ci/run with an empty HOME on a clean clone,,,,,,,9 of 9 steps passed in 19.5 min; top sources SIGNOFF PARTIAL with coverage and mutants open
+alloc-signoff-1,0af990b,all,make signoff (no release bars) from a clean clone beside the lock folder,25.4,0,12.6,0,0,10065.1,144.0 min exit 0; SIGNOFF PASS rpc_bank (32) and SIGNOFF OPEN genista_rpc (31 passed; coverage and mutants open on one_port 0.9985); every own check passed: flat +15.2/+10.0 ps; insertion 534.7 skew 26.1 ps; SLVT 10.0%; IR top 1.740%/1.530% bank 0.221%; power 295.4 mW; same final DEFs as alloc.layout-1 (top fb81e3e3; bank 2f940f68)
