@@ -168,7 +168,7 @@ module genista_rpc
   logic [BANKS-1:0]                   bank_alloc_claim;
   logic [RAY_BITS-1:0]                bank_alloc_ray;
   logic                               bank_alloc_refill;
-  logic                               bank_alloc_wait;
+  logic [BANKS-1:0]                   bank_alloc_wait;
   logic [BANKS-1:0]                   bank_pin_req_valid;
   logic [1:0]                         bank_pin_req_op;
   logic [SLOT_BITS-1:0]               bank_pin_req_slot;
@@ -373,7 +373,7 @@ module genista_rpc
     .alloc_claim      (bank_alloc_claim[0]),
     .alloc_ray        (bank_alloc_ray),
     .alloc_refill     (bank_alloc_refill),
-    .alloc_wait       (bank_alloc_wait),
+    .alloc_wait       (bank_alloc_wait[0]),
     .pin_req_valid    (bank_pin_req_valid[0]),
     .pin_req_op       (bank_pin_req_op),
     .pin_req_slot     (bank_pin_req_slot),
@@ -439,7 +439,7 @@ module genista_rpc
     .alloc_claim      (bank_alloc_claim[1]),
     .alloc_ray        (bank_alloc_ray),
     .alloc_refill     (bank_alloc_refill),
-    .alloc_wait       (bank_alloc_wait),
+    .alloc_wait       (bank_alloc_wait[1]),
     .pin_req_valid    (bank_pin_req_valid[1]),
     .pin_req_op       (bank_pin_req_op),
     .pin_req_slot     (bank_pin_req_slot),
@@ -505,7 +505,7 @@ module genista_rpc
     .alloc_claim      (bank_alloc_claim[2]),
     .alloc_ray        (bank_alloc_ray),
     .alloc_refill     (bank_alloc_refill),
-    .alloc_wait       (bank_alloc_wait),
+    .alloc_wait       (bank_alloc_wait[2]),
     .pin_req_valid    (bank_pin_req_valid[2]),
     .pin_req_op       (bank_pin_req_op),
     .pin_req_slot     (bank_pin_req_slot),
@@ -571,7 +571,7 @@ module genista_rpc
     .alloc_claim      (bank_alloc_claim[3]),
     .alloc_ray        (bank_alloc_ray),
     .alloc_refill     (bank_alloc_refill),
-    .alloc_wait       (bank_alloc_wait),
+    .alloc_wait       (bank_alloc_wait[3]),
     .pin_req_valid    (bank_pin_req_valid[3]),
     .pin_req_op       (bank_pin_req_op),
     .pin_req_slot     (bank_pin_req_slot),

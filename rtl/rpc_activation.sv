@@ -42,7 +42,7 @@ module rpc_activation
   output logic [BANKS-1:0]                          bank_alloc_claim,
   output logic [RAY_BITS-1:0]                       bank_alloc_ray,
   output logic                                      bank_alloc_refill,
-  output logic                                      bank_alloc_wait,
+  output logic [BANKS-1:0]                          bank_alloc_wait,
   input  logic [BANKS-1:0]                          bank_sweep_exhausted,
 
   // pins
@@ -91,6 +91,10 @@ module rpc_activation
 );
 
   localparam int ENTRIES = MERGE_ENTRIES;
+  // an ACTIVATE queue holds a burst of ACTIVATEs sent at one a cycle while the unit's
+  // command slot serves the spill engine's events and the merge entries in turn
+  localparam int ACT_QUEUE_DEPTH = 8;
+  localparam int FREE_QUEUE_DEPTH = 2;
   localparam int PIN_RESULTS = 8;
   localparam int CREDIT_BITS = $clog2(PIN_RESULTS + 1);
 
@@ -187,7 +191,6 @@ module rpc_activation
   logic [3:0]                          queue_empty;
   logic [3:0][RAY_BITS-1:0]            queue_head;
   logic [3:0][RAY_BITS-1:0]            queue_in;
-  logic [3:0][1:0]                     queue_count;
   logic [3:0]                          queue_ready;
 
   assign queue_in = {shd_free_ray, trv_free_ray, shd_act_ray, trv_act_ray};
@@ -198,11 +201,14 @@ module rpc_activation
   assign shd_free_ready = queue_ready[3];
 
   for (genvar q = 0; q < 4; q++) begin : gen_queue
-    logic [1:0] count_next;
+    localparam int DEPTH = q < 2 ? ACT_QUEUE_DEPTH : FREE_QUEUE_DEPTH;
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    logic [COUNT_BITS-1:0] count;
+    logic [COUNT_BITS-1:0] count_next;
 
     rpc_control_fifo #(
       .WIDTH (RAY_BITS),
-      .DEPTH (2)
+      .DEPTH (DEPTH)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -211,16 +217,16 @@ module rpc_activation
       .pop       (queue_pop[q]),
       .head      (queue_head[q]),
       .empty     (queue_empty[q]),
-      .count     (queue_count[q])
+      .count     (count)
     );
 
-    assign count_next = queue_count[q] + 2'(queue_push[q]) - 2'(queue_pop[q]);
+    assign count_next = count + COUNT_BITS'(queue_push[q]) - COUNT_BITS'(queue_pop[q]);
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         queue_ready[q] <= 1'b0;
       else
-        queue_ready[q] <= table_ready && count_next != 2'd2;
+        queue_ready[q] <= table_ready && count_next != COUNT_BITS'(DEPTH);
     end
   end
 
@@ -262,13 +268,24 @@ module rpc_activation
   // claims is neither answered RETRY nor raises bank_alloc_wait while slots are free.
   logic [BANKS-1:0]          claim_block;
   logic                      claim_next;
+  logic [BANKS-1:0]          in_use;
+  logic                      hold_away;
+  logic [BANKS-1:0]          eligible;
   logic [BANKS-1:0]          offer;
   logic                      any_offer;
   logic [BANKS-1:0][1:0]     offer_age;
   logic                      offer_expected;
   logic                      give_up;
 
-  assign offer = alloc_valid_q & ~claim_block;
+  // A bank that neither port sent its last request to takes every claim while one of them can
+  // still free a slot, so a claim waits for such a bank rather than take a slot in a bank that
+  // a port streams to. A claim may take any bank once each of the others has swept its slots
+  // twice without a victim, and while spilling is off or quiesce is high.
+  assign in_use = ({BANKS{trv_last_bank_valid}} & (BANKS'(1) << trv_last_bank)) |
+                  ({BANKS{shd_last_bank_valid}} & (BANKS'(1) << shd_last_bank));
+  assign hold_away = cfg_spill_enable && !quiesce && |(~in_use & ~exhausted_q);
+  assign eligible = hold_away ? ~in_use : '1;
+  assign offer = alloc_valid_q & ~claim_block & eligible;
   assign any_offer = |offer;
   assign give_up = !cfg_spill_enable || &exhausted_q || quiesce;
 
@@ -284,7 +301,7 @@ module rpc_activation
           offer_age[b] <= 2'd3;
         else if (offer_age[b] != '0)
           offer_age[b] <= offer_age[b] - 1'b1;
-        if (alloc_valid_q[b] || offer_age[b] > 2'd1 || claim_block[b] || claim_next)
+        if (eligible[b] && (alloc_valid_q[b] || offer_age[b] > 2'd1 || claim_block[b]) || claim_next)
           offer_expected <= 1'b1;
       end
     end
@@ -639,7 +656,7 @@ module rpc_activation
   logic [ENTRIES-1:0]        free_onehot;
   logic [ENTRY_BITS-1:0]     free_index;
   logic                      merge_full;
-  logic [BANKS-1:0]          in_use;
+  logic                      slot_waiters;
   logic [BANKS-1:0]          preferred;
   logic [BANKS-1:0]          claim_grant;
   logic [1:0]                claim_bank;
@@ -649,10 +666,11 @@ module rpc_activation
   assign free_onehot = free_vector & (~free_vector + 1'b1);
   assign free_index = entry_index(free_onehot);
   assign merge_full = &entry_valid;
+  // while an entry waits for a slot, only the scheduler's entry commands claim, so that the
+  // round robin hands each offer to the next waiting entry and a newer ACTIVATE does not pass it
+  assign slot_waiters = |(entry_valid & waiting_slot(entry_phase));
 
-  // a bank that neither port sent its last request to is preferred
-  assign in_use = ({BANKS{trv_last_bank_valid}} & (BANKS'(1) << trv_last_bank)) |
-                  ({BANKS{shd_last_bank_valid}} & (BANKS'(1) << shd_last_bank));
+  // among the offers, a bank that neither port sent its last request to is preferred
   assign preferred = |(offer & ~in_use) ? offer & ~in_use : offer;
 
   rpc_control_arbiter #(
@@ -754,7 +772,7 @@ module rpc_activation
             if (hit) begin
               answer_next = 1'b1;
             end
-            else if (any_offer) begin
+            else if (any_offer && !slot_waiters) begin
               claim_next = 1'b1;
               write_next = 1'b1;
               write_state = RAY_RESIDENT;
@@ -786,7 +804,7 @@ module rpc_activation
             if (hit || merge_full) begin
               answer_next = 1'b1;
             end
-            else if (any_offer) begin
+            else if (any_offer && !slot_waiters) begin
               allocate = 1'b1;
               allocate_phase = PHASE_REFILL;
               claim_next = 1'b1;
@@ -839,7 +857,7 @@ module rpc_activation
           write_state = RAY_SPILLED;
           if (hit && selected_phase == PHASE_WAIT_SPILL) begin
             set_phase = 1'b1;
-            if (any_offer) begin
+            if (any_offer && !slot_waiters) begin
               new_phase = PHASE_REFILL;
               claim_next = 1'b1;
               claim_refill = 1'b1;
@@ -1137,14 +1155,14 @@ module rpc_activation
     if (!rst_n) begin
       bank_alloc_claim <= '0;
       bank_alloc_refill <= 1'b0;
-      bank_alloc_wait <= 1'b0;
+      bank_alloc_wait <= '0;
       claim_block <= '0;
     end
     else begin
       bank_alloc_claim <= claim_next ? claim_grant : '0;
       if (claim_next)
         bank_alloc_refill <= claim_refill;
-      bank_alloc_wait <= !offer_expected && |(entry_valid & waiting_slot(entry_phase));
+      bank_alloc_wait <= {BANKS{!offer_expected && |(entry_valid & waiting_slot(entry_phase))}} & eligible;
       claim_block <= (claim_block & alloc_valid_q) | (claim_next ? claim_grant : '0);
     end
   end
@@ -1242,8 +1260,8 @@ module rpc_activation
       idle <= 1'b0;
     end
     else begin
-      wait_history <= {wait_history[2:0], bank_alloc_wait};
-      idle <= !(|wait_history) && !bank_alloc_wait && !(|entry_valid) && &queue_empty &&
+      wait_history <= {wait_history[2:0], |bank_alloc_wait};
+      idle <= !(|wait_history) && !(|bank_alloc_wait) && !(|entry_valid) && &queue_empty &&
               result_empty && !schedule_valid && !burst_valid && !p0_valid && !p1_valid && !p2_valid && !(|track_valid) && !answer_valid &&
               !trv_act_rsp_valid && !shd_act_rsp_valid;
     end

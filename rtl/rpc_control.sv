@@ -40,7 +40,7 @@ module rpc_control
   output logic [BANKS-1:0]                    bank_alloc_claim,
   output logic [RAY_BITS-1:0]                 bank_alloc_ray,
   output logic                                bank_alloc_refill,
-  output logic                                bank_alloc_wait,
+  output logic [BANKS-1:0]                    bank_alloc_wait,
 
   // pins
   output logic [BANKS-1:0]                    bank_pin_req_valid,

@@ -159,16 +159,37 @@ module rpc_port
   assign cfg_valid = send_config;
   assign cfg_data = main_data;
 
-  // bank of the last request sent to a bank
+  // bank in use: the last bank that received RUN_LENGTH requests in a row, so that the READ and
+  // DEACTIVATE of a ray in another bank leave it unchanged
+  localparam int RUN_LENGTH = 16;
+  localparam int RUN_BITS = $clog2(RUN_LENGTH + 1);
+  logic [BANK_BITS-1:0] run_bank;
+  logic [RUN_BITS-1:0]  run_count;
+  logic [RUN_BITS-1:0]  run_count_next;
+
+  always_comb begin
+    if (run_count != '0 && main_bank == run_bank)
+      run_count_next = run_count == RUN_BITS'(RUN_LENGTH) ? run_count : run_count + 1'b1;
+    else
+      run_count_next = RUN_BITS'(1);
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      run_count <= '0;
       last_bank_valid <= 1'b0;
-    else if (send_bank)
-      last_bank_valid <= 1'b1;
+    end
+    else if (send_bank) begin
+      run_count <= run_count_next;
+      if (run_count_next == RUN_BITS'(RUN_LENGTH))
+        last_bank_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (send_bank)
+      run_bank <= main_bank;
+    if (send_bank && run_count_next == RUN_BITS'(RUN_LENGTH))
       last_bank <= main_bank;
   end
 

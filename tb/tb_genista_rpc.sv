@@ -2472,15 +2472,17 @@ module tb_genista_rpc;
     void'($value$plusargs("act_limit=%d", load.activate_limit));
     void'($value$plusargs("window_act_limit=%d", load.activate_limit));
     load.spread_banks = 1'b1;
+    load.choose_banks();
+    void'($value$plusargs("activate_order=%d", load.activate_order));
+    void'($value$plusargs("order_period=%d", load.order_period));
     load.activate_port = activate_port;
     load.running = 1'b1;
     auto_traffic = 1'b1;
     wait_cycles(1500);
     window_start = $realtime;
     fresh = load.fresh_next;
-    for (int p = 0; p < PORTS; p++)
-      for (int b = 0; b < 4; b++)
-        load.bank_runs[p][b] = 0;
+    load.placed = 0;
+    load.placed_in_port_banks = 0;
     spills_before = model.spills;
     refills_before = model.refills;
     allocations_before = model.allocations;
@@ -2492,10 +2494,9 @@ module tb_genista_rpc;
     $display("FIGURE workload_window_start_ns %0.1f", window_start);
     $display("FIGURE workload_window_end_ns %0.1f", $realtime);
     report_window("steady window", trv_rate, shd_rate, line_rate);
-    note($sformatf("steady window: runs in banks 0 to 3 of %0d %0d %0d %0d on the traversal port and %0d %0d %0d %0d on the shader port, %0d fresh rays",
-                   load.bank_runs[0][0], load.bank_runs[0][1], load.bank_runs[0][2], load.bank_runs[0][3],
-                   load.bank_runs[1][0], load.bank_runs[1][1], load.bank_runs[1][2], load.bank_runs[1][3],
-                   load.fresh_next - fresh));
+    note($sformatf("steady window: the traversal port in bank %0d and the shader port in bank %0d, ACTIVATE order %0d, %0d fresh rays",
+                   load.port_bank[0], load.port_bank[1], load.activate_order, load.fresh_next - fresh));
+    note($sformatf("steady window: %0d rays placed, %0d of them in the ports' banks", load.placed, load.placed_in_port_banks));
     owed_peak = window_owed_peak[0] > window_owed_peak[1] ? window_owed_peak[0] : window_owed_peak[1];
     note($sformatf("steady window: spills %0d, refills %0d, slots taken %0d (%0d by fresh rays), releases %0d",
                    spills, model.refills - refills_before, allocations, allocations - (model.refills - refills_before), releases));
@@ -2518,6 +2519,12 @@ module tb_genista_rpc;
                      spills, allocations, releases, free_pool));
     if (stated_latency && line_rate < 0.25)
       fail($sformatf("%0.4f lines per cycle at read %0d and write %0d cycles, below 0.25", line_rate, read_bound, write_bound));
+    // Specification, Allocation: a claim waits for a bank that no port uses while one can free a slot
+    if (load.placed == 0)
+      fail("no ray was placed in the steady window");
+    if (load.placed_in_port_banks > 0)
+      fail($sformatf("%0d of %0d rays placed in the steady window went to a bank that a port uses",
+                     load.placed_in_port_banks, load.placed));
     if (activate_port >= 0 && (trv_rate < 1.0 || shd_rate < 1.0))
       fail($sformatf("%0.4f and %0.4f requests per cycle on the traversal and shader ports, below 1.0", trv_rate, shd_rate));
     if (activate_port >= 0 && model.activates[1 - activate_port].size() + window_owed_peak[1 - activate_port] > 0)

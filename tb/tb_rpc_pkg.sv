@@ -1574,6 +1574,11 @@ package tb_rpc_pkg;
         end
       if (choices.size() == 0)
         return -1;
+      // random order, but a burst due for 1,000 cycles goes first, so that none starves
+      // behind later ones while responses are paced
+      foreach (choices[k])
+        if (cycle - list[choices[k]].due > 1000)
+          return choices[k];
       return choices[rng.below(choices.size())];
     endfunction
 

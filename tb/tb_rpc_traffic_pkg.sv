@@ -309,12 +309,16 @@ package tb_rpc_traffic_pkg;
     int read_index;
     bit running;
 
-    // steady window
+    // steady window: each port on one bank, and the next ACTIVATE sent after the answered ray's
+    // requests (order 0), ahead of them (order 1), or each way in turn for order_period requests (2)
     bit spread_banks;
     int bank_rays[PORTS][4][$];
     int port_bank[PORTS];
-    int run_left[PORTS];
-    int bank_runs[PORTS][4];
+    int activate_order;
+    int order_period;
+    int requests[PORTS];
+    int placed;
+    int placed_in_port_banks;
 
     function new(rpc_model model, bench_random rng);
       this.model = model;
@@ -328,11 +332,12 @@ package tb_rpc_traffic_pkg;
       read_index = 0;
       running = 1'b0;
       spread_banks = 1'b0;
-      port_bank = '{0, 2};
-      run_left = '{0, 0};
-      for (int p = 0; p < PORTS; p++)
-        for (int b = 0; b < 4; b++)
-          bank_runs[p][b] = 0;
+      port_bank = '{0, 1};
+      activate_order = 2;
+      order_period = 1000;
+      requests = '{0, 0};
+      placed = 0;
+      placed_in_port_banks = 0;
       for (int r = 0; r < RAYS; r++)
         is_churn[r] = 1'b0;
       pending[0] = null;
@@ -364,21 +369,14 @@ package tb_rpc_traffic_pkg;
       return -1;
     endfunction
 
-    // runs of 16 to 64 requests, each in a bank that the other port is not using
-    function int steady_bank(int port);
-      int other;
-      int choices[$];
-      other = 1 - port;
-      if (run_left[port] == 0) begin
-        for (int b = 0; b < 4; b++)
-          if (b != port_bank[port] && b != port_bank[other])
-            choices.push_back(b);
-        port_bank[port] = choices[rng.below(choices.size())];
-        run_left[port] = rng.range(16, 64);
-        bank_runs[port][port_bank[port]]++;
-      end
-      run_left[port]--;
-      return port_bank[port];
+    // two different banks, one a port, for the whole window
+    function void choose_banks();
+      port_bank[0] = rng.below(4);
+      port_bank[1] = (port_bank[0] + 1 + rng.below(3)) % 4;
+    endfunction
+
+    function bit activate_first(int port);
+      return activate_order == 1 || (activate_order == 2 && (requests[port] / order_period) % 2 == 1);
     endfunction
 
     virtual function bench_request next(int port);
@@ -387,7 +385,10 @@ package tb_rpc_traffic_pkg;
       int b;
       if (!running)
         return null;
-      if (follow[port].size() > 0)
+      requests[port]++;
+      if (follow[port].size() > 0 && !(spread_banks && activate_first(port) &&
+                                       model.activates[port].size() < activate_limit &&
+                                       (activate_port < 0 || activate_port == port)))
         return follow[port].pop_front();
       if (model.activates[port].size() < activate_limit && (activate_port < 0 || activate_port == port) &&
           rng.chance(activate_percent)) begin
@@ -403,8 +404,10 @@ package tb_rpc_traffic_pkg;
           return q;
         end
       end
+      if (follow[port].size() > 0)
+        return follow[port].pop_front();
       if (spread_banks) begin
-        b = steady_bank(port);
+        b = port_bank[port];
         r = bank_rays[port][b][rng.below(bank_rays[port][b].size())];
         q = new(port, rng.chance(port == 0 ? 70 : 50) ? OP_READ : OP_WRITE, model.handle_of[r], 2'(rng.below(4)), rng.word());
       end else if (port == 0) begin
@@ -421,8 +424,15 @@ package tb_rpc_traffic_pkg;
     // reactivated rays, read or hit record written, then parked again
     virtual function void granted(int port, int ray);
       bench_request q;
+      int b;
       if (!is_churn[ray] || !running)
         return;
+      if (spread_banks) begin
+        b = int'(model.handle_of[ray][9:8]);
+        placed++;
+        if (b == port_bank[0] || b == port_bank[1])
+          placed_in_port_banks++;
+      end
       if (port == 0) begin
         q = new(port, OP_READ, model.handle_of[ray], 2'd0, '0);
         follow[port].push_back(q);

@@ -442,23 +442,34 @@ module tb_rpc_port;
     end
   end
 
-  // bank of each port's last request
+  // bank in use of each port: the last bank that took 16 of its requests in a row
   logic [1:0]                             sent_valid;
   logic [1:0][1:0]                        sent_bank;
+  logic [1:0][1:0]                        run_bank;
+  int                                     run_count [2];
+  int                                     bank_moves [2];
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (rst_n && sent_valid[p])
         assert (last_bank_valid[p] && last_bank[p] == sent_bank[p])
-          else fail($sformatf("port %0d shows bank %0d valid %b, last request went to bank %0d", p, last_bank[p], last_bank_valid[p], sent_bank[p]));
+          else fail($sformatf("port %0d shows bank %0d valid %b, its last run of 16 requests went to bank %0d", p, last_bank[p], last_bank_valid[p], sent_bank[p]));
       if (rst_n && !sent_valid[p])
-        assert (!last_bank_valid[p]) else fail($sformatf("port %0d shows a bank before any request", p));
-      if (!rst_n)
+        assert (!last_bank_valid[p]) else fail($sformatf("port %0d shows a bank before 16 requests in a row to one bank", p));
+      if (!rst_n) begin
         sent_valid[p] = 1'b0;
+        run_count[p] = 0;
+      end
       for (int k = 0; k < BANKS; k++)
         if (rst_n && bank_req_valid[p][k]) begin
-          sent_valid[p] = 1'b1;
-          sent_bank[p] = 2'(k);
+          run_count[p] = run_count[p] > 0 && run_bank[p] == 2'(k) ? run_count[p] + 1 : 1;
+          run_bank[p] = 2'(k);
+          if (run_count[p] >= 16) begin
+            if (!sent_valid[p] || sent_bank[p] != 2'(k))
+              bank_moves[p]++;
+            sent_valid[p] = 1'b1;
+            sent_bank[p] = 2'(k);
+          end
         end
     end
   end
@@ -631,6 +642,8 @@ module tb_rpc_port;
               skid_used[p] > 0 && free_waits[p] > 0 && activate_full[p] > 0 && free_notices[p] > 0)
         else fail($sformatf("port %0d: a case was never reached", p));
     end
+    $display("coverage: bank in use moved %0d/%0d times", bank_moves[0], bank_moves[1]);
+    assert (bank_moves[0] > 1 && bank_moves[1] > 1) else fail($sformatf("a port's bank in use never moved"));
     assert (refusals[1] > 0) else fail($sformatf("no configuration was refused"));
     assert (answered[0] == accepted[0] && answered[1] == accepted[1]) else fail($sformatf("responses and requests differ in number"));
 
