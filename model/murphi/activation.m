@@ -488,6 +488,7 @@ var
   pick_port: boolean;
   command: command_r;
   offer: boolean;
+  slot_waiters: boolean;
   give_up: boolean;
   candidate: array [entry_t] of boolean;
   schedule_grant: 0..ENTRIES;
@@ -681,6 +682,8 @@ begin
   -- offers, spilling is always enabled and quiesce is low
   offer := o_alloc_valid_q & !o_claim_block;
   give_up := o_exhausted_q;
+  -- while an entry waits for a slot, only its entry command claims
+  slot_waiters := exists i: entry_t do o_entry[i].valid & o_entry[i].phase = PHASE_WAIT_SLOT end;
 
   -- entry scheduler
   for i: entry_t do
@@ -967,7 +970,7 @@ begin
       case RAY_FREE:
         if hit then
           answer_next := true;
-        elsif offer then
+        elsif offer & !slot_waiters then
           claim_next := true;
           write_next := true;
           write_state := RAY_RESIDENT;
@@ -993,7 +996,7 @@ begin
       case RAY_SPILLED:
         if hit | merge_full then
           answer_next := true;
-        elsif offer then
+        elsif offer & !slot_waiters then
           allocate := true;
           allocate_phase := PHASE_REFILL;
           claim_next := true;
@@ -1037,7 +1040,7 @@ begin
       write_state := RAY_SPILLED;
       if hit & s_phase = PHASE_WAIT_SPILL then
         set_phase := true;
-        if offer then
+        if offer & !slot_waiters then
           new_phase := PHASE_REFILL;
           claim_next := true;
           claim_for_refill := true;
