@@ -30,8 +30,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R4
      - Refill had no ready or done, and port accesses won every macro cycle. With a port reading word 0 of one bank every cycle, a refilled slot's word 0 was never written, the ACTIVATE was answered, and the READ returned the previous ray's word.
      - serious
-     - The bank has ``refill_ready`` and ``refill_done``, an ACTIVATE is answered on ``refill_done``, and a spill or refill word that has waited 8 cycles takes its macro for one cycle. Allocation prefers a bank that neither port sent its last READ, WRITE, DEACTIVATE or RELEASE to.
-     - ``workload``, with the traversal port held on word 0 of the bank that refills target, checking refilled data and the three throughput figures. ``allocation`` checks that a slot goes to a bank that neither port is reading, for three pairs of banks.
+     - The bank has ``refill_ready`` and ``refill_done``, an ACTIVATE is answered on ``refill_done``, and a spill or refill word that has waited 8 cycles takes its macro for one cycle. A claim waits for a bank other than the ports' banks in use (the last bank that took 16 of a port's requests in a row) while one of them can still free a slot.
+     - ``workload``, with the traversal port held on word 0 of the bank that refills target, checking refilled data and the three throughput figures, and failing when a ray placed in the steady window lands in a port's bank. ``allocation`` checks that a slot goes to a bank that neither port is reading, for three pairs of banks.
    * - R5
      - Two ACTIVATEs of one ray, one on each port, merged, and one DEACTIVATE cleared the slot's single pinned bit while the other port still used the handle. Its READ then returned another ray's data.
      - serious

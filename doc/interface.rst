@@ -90,9 +90,9 @@ refilling       joins the refill in progress and is answered with it
 lost            LOST, and the ray becomes free
 ==============  ================================================================================================
 
-When several banks offer a slot, an allocation prefers a bank that neither port is using. A port uses the bank of its last READ, WRITE, DEACTIVATE or RELEASE, and none after a core reset until its first such request. When every offering bank is in use, any of them is taken.
+An allocation takes a slot in a bank that neither port is using, and waits for such a bank to offer one while any of them can still free a slot. A port uses the bank that took its last 16 READ, WRITE, DEACTIVATE or RELEASE requests in a row, and none after a core reset until then; a few requests to another bank in between leave it unchanged. A slot in a port's bank is taken only once every other bank reports that its sweep has passed every slot twice without a victim, or while spilling is disabled or ``quiesce_req`` is high.
 
-ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. The pin that the activation unit took with the claim passes to one waiter, every other waiter gets a pin of its own, and each waiter is answered only once its pin is in the count, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when none is on offer waits in a refill-merge entry, and later ACTIVATEs of the ray join it. Banks offer one slot at a time, so this also happens while banks have free slots, and such an ACTIVATE is answered RETRY when all 32 entries are in use. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
+ACTIVATEs of one ray that wait at the same time share one refill, however many there are and on whichever port. The pin that the activation unit took with the claim passes to one waiter, every other waiter gets a pin of its own, and each waiter is answered only once its pin is in the count, so that a DEACTIVATE from one holder can never let the slot be spilled while another holds the handle, and a RELEASE sent right after the answer finds a count of exactly the number of holders. An ACTIVATE that needs a slot when none that it may take is on offer, or while another ACTIVATE waits for a slot, waits in a refill-merge entry, and later ACTIVATEs of the ray join it. Waiting ACTIVATEs take the offered slots in turn. Banks offer one slot at a time, so this also happens while banks have free slots, and such an ACTIVATE is answered RETRY when all 32 entries are in use. An ACTIVATE that would be the eighth holder of a slot is answered RETRY and changes nothing.
 
 An ACTIVATE is answered RETRY, with no change, when:
 

@@ -132,11 +132,13 @@ SPILL_TAKEN        spill grant, in the cycle of the grant            ray spillin
 REFILL_DONE        ``refill_done`` of a bank                         ray resident, entry to PIN, burst or answer
 SPILL_DONE         OKAY write response                               ray spilled, waiting entry starts refill
 SPILL_LOST         fourth failed write response                      ray lost, or free and entry to DRAIN
-ACTIVATE, FREE     port queues (two entries each, ready registered)  by ray state, below
+ACTIVATE, FREE     port queues (ready registered)                    by ray state, below
 BURST              pin burst of a freed entry                        one waiter's PIN, or the last waiter's OK
 ENTRY              merge-entry scheduler                             claim, next pin, or one answer of a drain
 PIN_RESULT         pin answer of a bank                              answer, or replay of the ACTIVATE
 =================  ================================================  =========================================
+
+Each port has an ACTIVATE queue of eight entries and a free-notice queue of two, each with a registered ready. A requester that sends its next ACTIVATE as each answer arrives sends them in bursts of up to one a cycle, while the arbiter gives the ports at most every other cycle whenever the unit has work of its own; two entries then filled and held the port's ACTIVATE for a cycle in its input register, which cost the port that cycle of accesses. Eight entries hold those bursts.
 
 =====  =================================================================================================
 stage  work
@@ -221,9 +223,13 @@ The RETRY conditions of a slot allocation are ``cfg_spill_enable`` low, every ba
 Allocation
 ~~~~~~~~~~
 
-The bank inputs ``alloc_valid`` and ``alloc_slot`` are registered on entry. A bank's offer is taken at most once, and the bank is then blocked until its registered ``alloc_valid`` has been seen low. When several banks offer, the unit prefers a bank that is neither port's bank in use, and takes the preferred banks round robin. A port's bank in use is the bank of its last READ, WRITE, DEACTIVATE or RELEASE sent to a bank, which the port registers (``last_bank`` and ``last_bank_valid`` of ``rpc_port``). ACTIVATE, CONFIG and a request with an undefined op leave it unchanged, and after a core reset a port has none until its first request to a bank. When every offering bank is in use by a port, any offering bank is taken.
+The bank inputs ``alloc_valid`` and ``alloc_slot`` are registered on entry. A bank's offer is taken at most once, and the bank is then blocked until its registered ``alloc_valid`` has been seen low. A port's bank in use is the last bank that took 16 of its READ, WRITE, DEACTIVATE or RELEASE requests in a row, which the port registers (``last_bank`` and ``last_bank_valid`` of ``rpc_port``, from a run bank and a run count). ACTIVATE, CONFIG and a request with an undefined op neither count nor break a run, and after a core reset a port has none until its first such run. The READ and DEACTIVATE of an answered ray in another bank therefore leave it unchanged.
 
-After each claim a bank withdraws its offer for about four cycles, so a burst of ACTIVATEs can find every bank between two offers while slots are free. A bank therefore counts as offering while it is blocked after a claim or has offered in the last three cycles. Only when no bank counts as offering does an allocation meet a RETRY condition, and only then does ``bank_alloc_wait`` rise. It is a register, high while an entry is in WAIT_SLOT and no bank counts as offering. An ACTIVATE that finds no slot on offer while a bank still counts as offering waits in a WAIT_SLOT entry for a few cycles.
+A bank is eligible for claims when it is neither port's bank in use, as long as one such bank has a clear registered ``sweep_exhausted``, spilling is enabled and ``quiesce`` is low; otherwise every bank is eligible. Only eligible banks count as offering, so an allocation waits in a WAIT_SLOT entry for an eligible bank rather than take a slot in a bank that a port streams to, and a bank whose sweep has passed every slot twice without a victim cannot hold it forever. Among the offering banks the unit prefers one that is neither port's bank in use, and takes them round robin.
+
+While any entry is in WAIT_SLOT, an ACTIVATE or SPILL_DONE in P2 does not claim an offer itself but leaves its entry in WAIT_SLOT, so only the scheduler's ENTRY commands claim. The scheduler sends one per offering bank, round robin over the waiting entries, so each offer goes to the next waiting entry and no entry is passed by newer ACTIVATEs.
+
+After each claim a bank withdraws its offer for about four cycles, so a burst of ACTIVATEs can find every bank between two offers while slots are free. A bank therefore counts as offering while it is blocked after a claim or has offered in the last three cycles. Only when no bank counts as offering does an allocation meet a RETRY condition, and only then does ``bank_alloc_wait`` rise. It is a register with one bit a bank, high for each eligible bank while an entry is in WAIT_SLOT and no bank counts as offering, so a port's bank does not sweep for a claim that it cannot take. An ACTIVATE that finds no slot on offer while a bank still counts as offering waits in a WAIT_SLOT entry for a few cycles.
 
 Spill path
 ~~~~~~~~~~
@@ -290,7 +296,8 @@ Choices left open by the interface
 * A bank is granted a spill at most once in 8 cycles.
 * W beats of a line may precede the acceptance of its AW.
 * ``spill_active`` is also high from a spill grant to its write response, before the table shows the ray spilling.
-* A port's bank in use is the bank of its last request sent to a bank, however long ago. A port that has gone quiet keeps that bank, and a claim still avoids it.
+* A port's bank in use is the last bank that took 16 of its requests in a row, however long ago. A port that has gone quiet keeps that bank, and a claim still waits for another bank. A port that moves to a new bank leaves its old bank in use, and the new bank eligible, for its first 15 requests there.
+* A claim waits for a bank outside the ports' banks for as long as one of them has not reported its sweep exhausted; when those banks hold only pinned slots, that takes two turns of the hand, about 512 cycles, after the last slot there became a candidate.
 * ``bank_sweep_busy`` and ``bank_refill_done_slot`` are not used. The engine knows the slot of the one line that each bank may hold.
 
 Bank partition

@@ -146,9 +146,9 @@ A pin and the sweep never both win a slot. When a pin, a DEACTIVATE and a RELEAS
 Allocation
 ~~~~~~~~~~
 
-Each bank keeps a 256-bit free map and offers one free slot at a time to the activation unit. An ACTIVATE that needs a slot claims an offered slot, preferring a bank that neither port is using at the moment so that a refill does not compete with port traffic for the same macros. The claimed slot becomes valid with a count of one and its reference bit set. For a free ray the count is the requester's pin. For a refill it is the activation unit's own pin, and the slot stays busy until the refill is complete.
+Each bank keeps a 256-bit free map and offers one free slot at a time to the activation unit. An ACTIVATE that needs a slot claims an offered slot in a bank that neither port is using, so that a refill does not compete with port traffic for the same macros, and waits for such a bank to offer while one of them can still free a slot. A port uses the bank that took its last 16 requests in a row. A slot in a port's bank is taken only once every other bank reports its sweep exhausted, or while spilling is disabled or ``quiesce_req`` is high. While ACTIVATEs wait for a slot, they take the offered slots in turn, and a later ACTIVATE waits behind them. The claimed slot becomes valid with a count of one and its reference bit set. For a free ray the count is the requester's pin. For a refill it is the activation unit's own pin, and the slot stays busy until the refill is complete.
 
-While an allocation waits and no bank offers a slot, the activation unit tells every bank, and each sweep then runs whatever its free count. The waiting ACTIVATE is answered RETRY when spilling is disabled, when ``quiesce_req`` is high, or when every bank reports that its sweep has passed every slot twice without finding a victim, because in each of these cases a slot may never come. This keeps the waiting ACTIVATEs from blocking the DEACTIVATE that would free a slot.
+While an allocation waits and no bank that it may use offers a slot, the activation unit tells those banks, and each sweep then runs whatever its free count. The waiting ACTIVATE is answered RETRY when spilling is disabled, when ``quiesce_req`` is high, or when every bank reports that its sweep has passed every slot twice without finding a victim, because in each of these cases a slot may never come. This keeps the waiting ACTIVATEs from blocking the DEACTIVATE that would free a slot.
 
 Sweep
 ~~~~~
@@ -267,7 +267,7 @@ wherever this is below the rate that the line pool and the merge table allow. At
 Figures
 ~~~~~~~
 
-The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window each port sends its READ and WRITE to pinned rays in a bank that the other port is not using, spread over the four words (the traversal port 70% READ, the shader port half and half), and each keeps up to 16 ACTIVATEs of spilled rays outstanding (the ``one_port`` run keeps 32 on the traversal port alone). Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
+The testbench measures the performance that the limits hold. An access is any request that a port takes, ACTIVATE and DEACTIVATE included. In the workload's steady window each port sends its READ and WRITE to pinned rays of one bank for the whole window, a bank that the other port does not use, spread over the four words (the traversal port 70% READ, the shader port half and half), and each keeps up to 16 ACTIVATEs of spilled rays outstanding (the ``one_port`` run keeps 32 on the traversal port alone). Each ray that is answered is read on the traversal port or written on the shader port once, then parked again with a DEACTIVATE. The figures hold whether a requester sends its next ACTIVATE before or after these two requests. At 0.25 lines a cycle the refills therefore bring 0.125 ACTIVATEs and 0.125 DEACTIVATEs a cycle across the two ports, and READ and WRITE make up the rest of the two accesses a cycle.
 
 ==============================  =========  ====================================================
 figure                          limit      run
@@ -509,8 +509,8 @@ Once a base is committed to masks, a change can be made only in metal, from cell
 already on the die. Release 1.3 is such a base, and both levels carry spare cells for that
 purpose. A later change uses only spare cells, rewires them in metal and keeps every base layer.
 
-The allocation preference of the present sources (Microarchitecture chapter, section Allocation)
-differs from release 1.3 and is not a change in metal. The top is laid out again from these sources
+The allocation rules and the eight-entry ACTIVATE queues of the present sources (Microarchitecture
+chapter, sections Allocation and Command pipeline) differ from release 1.3 and are not a change in metal. The top is laid out again from these sources
 by release 1.3's flow, with release 1.2's footprint and new spare cells, so every layer of the top
 differs from release 1.3. The bank is release 1.3's.
 
