@@ -1106,6 +1106,82 @@ module tb_genista_rpc;
     drain();
   endtask
 
+  // a failing refill on every slot gives the slot back
+  // With all 1,024 slots pinned, so that no sweep finds a victim, each pass releases slot i of every bank, so that
+  // it is its bank's only free slot, fails the refill of a spilled ray into each bank, and claims
+  // the four slots again with the released rays. A slot that the failed refill kept would leave
+  // its ACTIVATE without a slot, answered RETRY.
+  task automatic refill_error_every_slot();
+    int spilled[$];
+    int holder[HANDLES];
+    int rays[$];
+    logic [9:0] handle;
+    stop_traffic();
+    rsp_mode = '{0, 0};
+    pulse_core_reset(6, 1'b1);
+    cycle_limit = cycle + 60000;
+    wait_open();
+    l2_fast();
+
+    // 32 parked rays, spilled down to the low-water mark of 255 free slots a bank, of which four
+    // serve as the spilled rays; then every slot pinned, by the parked rays left and fresh ones
+    enable_spilling(spill_base, 8'd255);
+    for (int r = 2000; r < 2032; r++)
+      park_ray(r % 2, r, 128'(r), handle);
+    wait_cycles(2000);
+    set_low_water(8'd1);
+    wait_cycles(500);
+    for (int r = 2000; r < 2032; r++)
+      if (model.line_state[r] == LINE_SPILLED && spilled.size() < 4)
+        spilled.push_back(r);
+      else if (model.line_state[r] != LINE_SPILLED)
+        rays.push_back(r);
+    if (spilled.size() < 4)
+      fail($sformatf("only %0d of 32 parked rays spilled", spilled.size()));
+    for (int r = 0; rays.size() < HANDLES; r++)
+      rays.push_back(r);
+    activate_batch(rays);
+    foreach (rays[i])
+      holder[model.handle_of[rays[i]]] = rays[i];
+
+    for (int slot = 0; slot < 256; slot++) begin
+      bench_request acts[$];
+      bench_request q;
+      int freed[4];
+      for (int b = 0; b < 4; b++) begin
+        int r;
+        r = holder[b * 256 + slot];
+        freed[b] = r;
+        q = send(model.port_pins[0][r] > 0 ? 0 : 1, OP_RELEASE, 10'(b * 256 + slot), '0, '0);
+      end
+      drain();
+      foreach (spilled[i]) begin
+        l2.inject(1'b0, spilled[i], 1, i % 2 ? RESP_DECERR : RESP_SLVERR, 1'b0, 1'b1);
+        acts.push_back(send(i % 2, OP_ACTIVATE, '0, '0, 128'(spilled[i])));
+      end
+      drain();
+      foreach (acts[i])
+        expect_status(acts[i], STATUS_ERROR, $sformatf("ACTIVATE whose refill into slot %0d failed", slot));
+      acts.delete();
+      for (int b = 0; b < 4; b++)
+        acts.push_back(send(b % 2, OP_ACTIVATE, '0, '0, 128'(freed[b])));
+      drain();
+      foreach (acts[i]) begin
+        expect_status(acts[i], STATUS_OK, $sformatf("ACTIVATE after a failed refill into slot %0d", slot));
+        if (acts[i].done && acts[i].status == STATUS_OK) begin
+          if (acts[i].rsp_handle[7:0] != 8'(slot))
+            fail($sformatf("ACTIVATE after failed refills into slot %0d got handle %03h", slot, acts[i].rsp_handle));
+          holder[acts[i].rsp_handle] = freed[i];
+        end
+      end
+      if (errors > 0)
+        break;
+    end
+    note($sformatf("failed refills into every slot: %0d refill errors in all", model.refill_errors));
+    drain();
+    l2_fast();
+  endtask
+
   task automatic test_spill_errors();
     logic [9:0] handle;
     bench_request q;
@@ -1201,6 +1277,8 @@ module tb_genista_rpc;
     if (model.lost_rays < 2 || model.refill_errors < 2 || model.spill_retries < 4)
       fail($sformatf("too few error cases: %0d lost rays, %0d refill errors, %0d spill retries",
                      model.lost_rays, model.refill_errors, model.spill_retries));
+
+    refill_error_every_slot();
   endtask
 
   // configuration
