@@ -277,7 +277,7 @@ module rpc_activation
   logic                      offer_expected;
   logic                      give_up;
 
-  // A bank that neither port sent its last request to takes every claim while one of them can
+  // A bank that is neither port's bank in use takes every claim while one of them can
   // still free a slot, so a claim waits for such a bank rather than take a slot in a bank that
   // a port streams to. A claim may take any bank once each of the others has swept its slots
   // twice without a victim, and while spilling is off or quiesce is high.
@@ -670,7 +670,7 @@ module rpc_activation
   // round robin hands each offer to the next waiting entry and a newer ACTIVATE does not pass it
   assign slot_waiters = |(entry_valid & waiting_slot(entry_phase));
 
-  // among the offers, a bank that neither port sent its last request to is preferred
+  // among the offers, a bank that is neither port's bank in use is preferred
   assign preferred = |(offer & ~in_use) ? offer & ~in_use : offer;
 
   rpc_control_arbiter #(
