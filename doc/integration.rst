@@ -34,6 +34,12 @@ definitions are new, because the top is laid out again and both levels carry spa
 later metal-only changes (Specification chapter, section "Spare cells"). The spare flops stand on
 the scan chains, so scan patterns must be generated from release 1.3's chain definitions.
 
+Main keeps that footprint too. Its top is laid out again from sources with the allocation rules
+of the Specification chapter (section "Allocation") and eight-entry ACTIVATE queues, so its top's
+netlist, timing views, parasitics and scan-chain definitions differ from release 1.3's, and scan
+patterns must be generated from main's chain definitions (``handoff/genista_rpc.scandef``). The
+bank is release 1.3's. The figures below are those of main's layout unless a row names a release.
+
 The ASAP7 kit gives one set of wire resistance and capacitance values and no RC corners. Its
 extraction rules for OpenRCX hold a single model, and its per-layer RC table for wire estimates
 is likewise a single set. The kit's SS, TT and FF corners differ only in their cell libraries.
@@ -81,12 +87,13 @@ which the Liberty views assume.
 ===================================  ==============  ==========
 figure, flat over both levels, SS    measured        limit
 ===================================  ==============  ==========
-insertion delay from ``core_clk``    532.7 ps        595 ps
-skew over 40,304 flops               25.7 ps         100 ps
+insertion delay from ``core_clk``    541.0 ps        595 ps
+skew over 40,469 flops               26.4 ps         100 ps
 ===================================  ==============  ==========
 
 The figures come from the project's clock-tree check on the final netlists and the sign-off's
-extracted parasitics (run ``release-1.3-3``, commit e0964f6). The timing
+extracted parasitics (run ``claim.checks-2``, commit 256804d; release 1.3 gave 532.7 ps and
+25.7 ps in ``release-1.3-3``). The timing
 views include the insertion delay in their clock-to-output and setup arcs, so the core balances
 its tree to the ``core_clk`` pin and not to a latency of its own choosing.
 
@@ -191,13 +198,13 @@ full-load power. The two levels share it because their drops add.
 =========  ======  ==========================  ==========================  ==================
 level      share   measured ``VDD``            measured ``VSS``            run
 =========  ======  ==========================  ==========================  ==================
-bank       0.25%   0.221% (1.55 mV)            0.220% (1.54 mV)            ``release-1.3-4``
-top        2.15%   1.740% (12.2 mV)            1.531% (10.7 mV)            ``release-1.3-4``
+bank       0.25%   0.221% (1.54 mV)            0.218% (1.53 mV)            ``claim.bank-3``
+top        2.15%   1.718% (12.0 mV)            1.519% (10.6 mV)            ``claim.top-4``
 =========  ======  ==========================  ==========================  ==================
 
-The worst point is in ``u_bank1`` on ``VDD`` and in ``u_bank3`` on ``VSS``. The figures assume
+The worst point is in ``u_bank1`` on ``VDD`` and, on ``VSS``, at the write-clock buffer of a ray-table macro in the spine. The figures assume
 ideal supplies at the bump sites and the power of the testbench's workload as the sign-off
-computes it, which is 295.3 mW at the top and 53.2 mW for each bank in the same run. The drop in the core's
+computes it, which is 291.9 mW at the top, with each bank at 52.5 mW of its own run. The drop in the core's
 own grid and in the package comes on top of these shares.
 
 Timing views

@@ -245,23 +245,23 @@ The constraints give the tester 40% of the 10 ns period on each side. ``scan_in`
 
 #. Set ``scan_mode`` to 1 and ``scan_en`` to 1, and hold ``trst_n`` at 0 for the whole test, which keeps the TAP in reset.
 #. Pulse ``core_rst_n`` low for at least two ``core_clk`` cycles and then hold it high. With ``scan_mode`` high the pin drives the synchronous reset of every register directly, without the synchronizer, so a pattern may also drive it low in capture.
-#. Shift: one cycle for each flop of the longest chain (450 in release 1.3) with ``scan_en`` at 1, one bit into each ``scan_in`` a cycle. On a shorter chain the first bits pass through and out during the load.
+#. Shift: one cycle for each flop of the longest chain (456 in main's layout, 450 in release 1.3) with ``scan_en`` at 1, one bit into each ``scan_in`` a cycle. On a shorter chain the first bits pass through and out during the load.
 #. Capture: set ``scan_en`` to 0, give one rising edge of ``core_clk``, and set ``scan_en`` back to 1 for the next cycle.
 #. Unload and load: as many shift cycles as the load, reading each ``scan_out`` while the next pattern goes in.
 
-The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 1,297 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
+The read data of the macros is not defined in capture, since no scan pattern writes the macros. Flops whose ``D`` depends on it capture an unknown value and must be masked (384 in the bank and 1,334 at the top in the simulation below). Neither level has a clock gate, so every flop sees each ``core_clk`` edge. A core reset with ``scan_mode`` low must follow scan testing before MBIST or functional use.
 
 Simulation on the final netlists
 --------------------------------
 
-The project's own checks ran on the final netlists of both levels of release 1.3 (run ``release-1.3-3``, commit e0964f6 built from a clean checkout, and again in ``release-1.3-4`` with the same results), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains, spare flops included.
+The project's own checks ran on the final netlists of both levels of main's layout (run ``claim.checks-1``, commit 256804d, in the working build folder of the layout run ``claim.layout-1``), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains, spare flops included.
 
 =============================  =====================================================================
 check                          result
 =============================  =====================================================================
 scan, bank                     16 chains, 7,147 flops, 449 shifts, no mismatch in load, capture or
                                unload (384 unknown captures)
-scan, top with the banks       90 chains, 40,276 flops, 450 shifts, no mismatch (1,297 unknown
+scan, top with the banks       90 chains, 40,441 flops, 456 shifts, no mismatch (1,334 unknown
                                captures)
 MBIST through the TAP          3,828 core cycles from the start to done, fail flags ``000000``
 MBIST with one stuck bit       3,828 core cycles, fail flags ``000200`` (flag 9,

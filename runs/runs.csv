@@ -74,3 +74,21 @@ alloc.cm-1,5716079,genista_rpc,signoff --only coverage and mutants before tb/pen
 alloc.rest-1,5716079,genista_rpc,signoff --only source and power checks --record (working tree),,,,,,,bench gatesim power ir levels faults pass; coverage and mutants open on one_port; goals failed only on die area not measured by --only; IR 1.740%/1.530%; 295.4 mW
 ci-alloc-1,0af990b,all,.ci/run with an empty HOME on a clean clone,,,,,,,9 of 9 steps passed in 19.5 min; top sources SIGNOFF PARTIAL with coverage and mutants open
 alloc-signoff-1,0af990b,all,make signoff (no release bars) from a clean clone beside the lock folder,25.4,0,12.6,0,0,10065.1,144.0 min exit 0; SIGNOFF PASS rpc_bank (32) and SIGNOFF OPEN genista_rpc (31 passed; coverage and mutants open on one_port 0.9985); every own check passed: flat +15.2/+10.0 ps; insertion 534.7 skew 26.1 ps; SLVT 10.0%; IR top 1.740%/1.530% bank 0.221%; power 295.4 mW; same final DEFs as alloc.layout-1 (top fb81e3e3; bank 2f940f68)
+claim.bench-0,9b859c4,genista_rpc,bench runs in Verilator: sources of 9b859c4 with the one-bank-a-port bench,,,,,,,one_port d4 seeds 1-7: trv 0.9975-0.9995 and 83-104 of ~590 rays placed in a port's bank; d12 seeds 1-3: 0.9988-0.9995 and 83-89; workload d4 seeds 1-3: shd 0.9992-1.0 and 87-105 placed in a port's bank; all fail
+claim.probe-1,cb9cbc7,genista_rpc,probes in copies of rpc_activation (Verilator),,,,,,,with the bank rule alone: a WAIT_SLOT entry tried five times from cycle 11225 to 13990 (seed 1 set-up) while new ACTIVATEs took each offer; review seed 1: a spill write waited over 3000 cycles behind the L2 model's random pick
+claim.bench-1,cb9cbc7,genista_rpc,bench runs in Verilator with the mend (d4 and d12),,,,,,,one_port seeds 1-10 and workload seeds 1-6 alternating plus each ACTIVATE order alone seeds 1-6: every port 1.0; lines 0.2585-0.2790; 0 rays in a port's bank; every other run at seed 1 and review seeds 1-3 pass
+claim.layout-1,cb9cbc7,all,make final (THREADS=8; sources of cb9cbc7 in the working tree),25.1,0,13.1,0,0,,bank final DEF as release 1.3; top 6 min; flow timing setup SS +25.1 ps hold FF +13.1 ps; spine cut 64.2%
+claim.fn-1,cb9cbc7,genista_rpc,signoff --only lock design bench coverage mutants (-j 6 beside claim.top-1),,,,,,,SIGNOFF PARTIAL 5 passed: coverage 99.0/98.7%; mutants 26/30 and 17/20 (survivor 104 in bank 3's spill wait count that claim.top-1 caught); survivor proofs killed for memory
+claim.top-1,256804d,genista_rpc,signoff --record (working tree),27.7,0,12.6,0,0,10096.1,SIGNOFF FAIL 31 passed: levels failed as the bank's report predates the top's sources; coverage 99.0/98.7%; mutants 26/30 and 18/20; IR 1.739%/1.527%; 294.7 mW; 79 min
+claim.checks-1,256804d,all,make scan-sim reset-sim mbist-sim slvt-share utilization spares STAGE=final,,,,,,,all pass: scan 90 chains 40441 flops 456 shifts (1334 unknown captures); MBIST 3828 cycles 000000 and 000200 stuck; SLVT 9.3%; bank util 55.8%; spares 20/59 groups reach 20.0/19.9 um
+claim.flat-0,256804d,all,make clock-tree flat-timing STAGE=final during claim.bank-1,,,,,,,flat +10.7/+10.6 ps with the flow's extraction of the bank; insertion 541.0 skew 26.4 ps
+claim.bank-1,c958b88,rpc_bank,signoff --record -j 10 (working tree),4.0,0,10.0,0,0,6750.3,SIGNOFF PASS 31 passed; mutants 28/30 and 20/20 (new survivor: slot 220 busy not set by a refill claim); IR 0.221%; 52.5 mW; 21 min
+claim.checks-2,c958b88,all,make clock-tree flat-timing STAGE=final after claim.bank-1,,,,,,,insertion 541.0 ps skew 26.4 ps over 40469 flops; flat setup +15.2 ps (func SS) hold +10.0 ps (func FF)
+claim.model-1,06dd1f4,model,make -C model/murphi activation checks and their four faults (4 threads),,,,,,,activation_trv 1834936 states 206 s; activation_shd pass; activation_entries 3087151 states 93 s; table_bypass merge_bypass claim_block pipeline_own_pin caught
+claim.figures-1,c958b88,genista_rpc,make figures THREADS=4,,,,,,,depth 8 and 12: workload and one_port 1.0/1.0 with 0.2707 and 0.2692 lines a cycle; random seeds 1 and 2 pass; exit 0
+claim.mut22-1,c958b88,genista_rpc,spill_errors with slot 220's busy-on-claim mutant planted by hand (Verilator),,,,,,,fails: ACTIVATE after a failed refill into slot 220 status 1 expected 0; the unmutated copy passes at d4 seeds 1-2 and d12 seed 1
+claim.top-2,c958b88,genista_rpc,signoff --record --out build/signoff/genista_rpc.2 (working tree),,,,,,,stopped twice within ten minutes: first while the bank's new survivor was weighed and then for the bench change of 1fe4b25
+claim.bank-2,1fe4b25,rpc_bank,signoff --record -j 14 (working tree),4.0,0,10.0,0,0,6750.3,SIGNOFF PASS 31 passed; mutants 29/30 and 20/20 (survivor: spill_last as in release 1.3); coverage 100/99.5%; IR 0.221%; 52.5 mW; 21 min
+claim.top-3,1fe4b25,genista_rpc,signoff --record (working tree),,,,,,,stopped after a few minutes: two comments in rpc_activation.sv still named the bank of the last request; fixed in c736c90 and both levels run again
+claim.bank-3,c736c90,rpc_bank,signoff --record -j 14 (working tree),4.0,0,10.0,0,0,6750.3,SIGNOFF PASS 31 passed; mutants 29/30 and 20/20; coverage 100/99.5%; IR 0.221%/0.218%; 52.5 mW; 21 min
+claim.top-4,c736c90,genista_rpc,signoff --record -j 8 (working tree) after claim.bank-3,27.7,0,12.6,0,0,10096.1,SIGNOFF PASS 32 passed (levels included); coverage 99.0/98.7%; mutants 26/30 and 18/20 (release 1.3's survivors); IR 1.718%/1.519%; 291.9 mW; DRC 0 in 238 windows; 84 min
