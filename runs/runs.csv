@@ -92,3 +92,4 @@ claim.bank-2,1fe4b25,rpc_bank,signoff --record -j 14 (working tree),4.0,0,10.0,0
 claim.top-3,1fe4b25,genista_rpc,signoff --record (working tree),,,,,,,stopped after a few minutes: two comments in rpc_activation.sv still named the bank of the last request; fixed in c736c90 and both levels run again
 claim.bank-3,c736c90,rpc_bank,signoff --record -j 14 (working tree),4.0,0,10.0,0,0,6750.3,SIGNOFF PASS 31 passed; mutants 29/30 and 20/20; coverage 100/99.5%; IR 0.221%/0.218%; 52.5 mW; 21 min
 claim.top-4,c736c90,genista_rpc,signoff --record -j 8 (working tree) after claim.bank-3,27.7,0,12.6,0,0,10096.1,SIGNOFF PASS 32 passed (levels included); coverage 99.0/98.7%; mutants 26/30 and 18/20 (release 1.3's survivors); IR 1.718%/1.519%; 291.9 mW; DRC 0 in 238 windows; 84 min
+ci-claim-1,d91d66f,all,.ci/run with an empty HOME on a clean clone,,,,,,,9 of 9 steps passed in 22 min; top sources SIGNOFF PARTIAL with coverage and mutants passed
