@@ -359,8 +359,8 @@ level                 run                        setup (ps)  hold (ps)  IR drop 
 ``genista_rpc``       ``release-1.3-3``          +27.4       +12.4      1.740%      flat +15.2 and +10.0
 ``rpc_bank``          ``alloc-signoff-1``        +4.0        +10.0      0.221%      50,643 with 320 spares
 ``genista_rpc``       ``alloc-signoff-1``        +25.4       +12.6      1.740%      flat +15.2 and +10.0
-``rpc_bank``          ``claim.bank-3``           +4.0        +10.0      0.221%      50,643 with 320 spares
-``genista_rpc``       ``claim.top-4``            +27.7       +12.6      1.718%      flat +15.2 and +10.0
+``rpc_bank``          ``claim-signoff-1``        +4.0        +10.0      0.221%      50,643 with 320 spares
+``genista_rpc``       ``claim-signoff-1``        +27.7       +12.6      1.718%      flat +15.2 and +10.0
 ====================  =========================  ==========  =========  ==========  =====================
 
 The release run ``release-1.0`` passed the layouts of release 1.0 with the release bars, and
@@ -389,13 +389,12 @@ which stand on the pending list because the ``one_port`` run misses the traversa
 rate (run record "Allocation preference"). Flat timing gives +15.2 ps of setup and +10.0 ps of hold, and ``core_clk`` reaches
 every register 534.7 ps after the corner pin with 26.1 ps of skew.
 
-``claim.bank-3`` and ``claim.top-4`` signed off the bank and the top of commit c736c90, whose top
+``claim-signoff-1`` rebuilt both levels from a clean checkout of commit 329c863, whose top
 waits for a bank outside the ports' banks and has eight-entry ACTIVATE queues (run record
-"Claims away from the ports' banks"), in the working build folder of the layout run
-``claim.layout-1``, without release bars. The bank's final DEF is release 1.3's; its sign-off
-runs again because its bench is the top's. Both passed, the top with coverage and mutants
-measured. Flat timing gives +15.2 ps of setup and +10.0 ps of hold (``claim.checks-2``), and ``core_clk`` reaches every register
-541.0 ps after the corner pin with 26.4 ps of skew.
+"Claims away from the ports' banks"), with ``make signoff`` and no release bars. The bank's final
+DEF is release 1.3's; its sign-off runs again because its bench is the top's. Both levels passed,
+the top with coverage and mutants measured. Flat timing gives +15.2 ps of setup and +10.0 ps of
+hold, and ``core_clk`` reaches every register 541.0 ps after the corner pin with 26.4 ps of skew.
 
 Spare cells
 -----------

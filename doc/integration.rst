@@ -92,7 +92,7 @@ skew over 40,469 flops               26.4 ps         100 ps
 ===================================  ==============  ==========
 
 The figures come from the project's clock-tree check on the final netlists and the sign-off's
-extracted parasitics (run ``claim.checks-2``, commit 256804d; release 1.3 gave 532.7 ps and
+extracted parasitics (run ``claim-signoff-1``, commit 329c863; release 1.3 gave 532.7 ps and
 25.7 ps in ``release-1.3-3``). The timing
 views include the insertion delay in their clock-to-output and setup arcs, so the core balances
 its tree to the ``core_clk`` pin and not to a latency of its own choosing.
@@ -198,8 +198,8 @@ full-load power. The two levels share it because their drops add.
 =========  ======  ==========================  ==========================  ==================
 level      share   measured ``VDD``            measured ``VSS``            run
 =========  ======  ==========================  ==========================  ==================
-bank       0.25%   0.221% (1.54 mV)            0.218% (1.53 mV)            ``claim.bank-3``
-top        2.15%   1.718% (12.0 mV)            1.519% (10.6 mV)            ``claim.top-4``
+bank       0.25%   0.221% (1.54 mV)            0.218% (1.53 mV)            ``claim-signoff-1``
+top        2.15%   1.718% (12.0 mV)            1.519% (10.6 mV)            ``claim-signoff-1``
 =========  ======  ==========================  ==========================  ==================
 
 The worst point is in ``u_bank1`` on ``VDD`` and, on ``VSS``, at the write-clock buffer of a ray-table macro in the spine. The figures assume

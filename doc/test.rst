@@ -254,7 +254,7 @@ The read data of the macros is not defined in capture, since no scan pattern wri
 Simulation on the final netlists
 --------------------------------
 
-The project's own checks ran on the final netlists of both levels of main's layout (run ``claim.checks-1``, commit 256804d, in the working build folder of the layout run ``claim.layout-1``), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains, spare flops included.
+The project's own checks ran on the final netlists of both levels of main's layout (run ``claim-signoff-1``, ``make signoff`` from a clean clone of commit 329c863), with the kit's cell models and without delays, so the inputs moved at the falling edge of ``core_clk``. The top ran with the four banks as their netlists, so one run shifted all 90 chains, spare flops included.
 
 =============================  =====================================================================
 check                          result

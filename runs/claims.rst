@@ -113,3 +113,44 @@ utilization 55.8%, spares (20 and 59 groups, reach 20.0 and 19.9 um), ``core_clk
 flat-timing run (``claim.flat-0``) read the flow's extraction of the bank while the bank's
 sign-off folder was being rebuilt and gave +10.7 and +10.6 ps, since the check takes a level's
 sign-off extraction where it finds one and the flow's otherwise; ``claim.checks-2`` found both.
+
+Those runs reused the stages of ``claim.layout-1`` in the working build folder, so they did not
+show that the committed files rebuild the layouts that they judged.
+
+Sign-off from a clean checkout
+------------------------------
+
+Commit 329c863 then went through ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+clone beside the lock folder, with an empty build folder (run ``claim-signoff-1``, 132.0 minutes,
+exit 0)::
+
+    SIGNOFF PASS rpc_bank: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS genista_rpc: 32 passed; not applicable: antenna, record
+
+and every own check passed::
+
+    PASS  scan-sim rpc_bank: 16 chains, 7147 flops, 449 shifts, load 0, capture 0 (384 unknown, 0 held), unload 0 mismatches
+    PASS  scan-sim genista_rpc: 90 chains, 40441 flops, 456 shifts, load 0, capture 0 (1334 unknown, 0 held), unload 0 mismatches
+    PASS  mbist-sim genista_rpc netlist with u_bank2.u_word1.u_macro stuck: 3828 core cycles from start to done (limit 50000), 1 status reads, fail flags 000200 (expected 000200)
+    PASS  slvt-share genista_rpc: 25582 SLVT of 273702 cells in the whole design, 9.3% (limit 32%)
+    PASS  clock-tree genista_rpc: insertion 541.0 ps (limit 595), skew 26.4 ps (limit 100) over 40469 flops at SS
+    PASS  flat-timing genista_rpc: worst setup 15.2 ps (func, SS), worst hold 10.0 ps (func, FF), in 10 mode and corner sessions (slack in ps)
+    PASS  utilization rpc_bank: 55.8% against 54% +- 2
+    PASS  spares genista_rpc: 59 groups, every figure within the plan
+
+The run rebuilt the same final DEFs as the working build: the bank's with and without spares are
+release 1.3's (SHA-256 2f940f68 and e6e62907), and the top's is byte for byte that of
+``claim.layout-1`` (SHA-256 8426584d), so the pictures in ``doc/images`` that ``make image``
+drew again from this build folder are unchanged. Its figures equal those of ``claim.bank-3``,
+``claim.top-4``, ``claim.checks-1`` and ``claim.checks-2`` in every digit given: setup +4.0 and
++27.7 ps, hold +10.0 and +12.6 ps, static IR drop 0.221% in the bank and 1.718% / 1.519% at the
+top, 291.9 mW on the workload at TT, 56,415 cells in the top's synthesis, coverage 99.0% and
+98.7% and mutants 26 of 30 and 18 of 20 at the top, 100% and 99.5% and 29 of 30 and 20 of 20 in
+the bank. The ``--record`` run wrote the same figures to ``runs/signoff.csv``, which therefore
+did not change. ``flow/spine_cuts.py`` every 0.25 um on the run's placed top gives a worst cut of
+64.2% of its tracks (limit 70%). ``make figures THREADS=4`` on another clean clone of 329c863
+(run ``claim.figures-2``) passed at depths 8 and 12 with the figures of ``claim.figures-1``.
+
+As before, the sign-off's equivalence try on the top's six mutant survivors was killed for memory,
+and the top's RTL equivalence rests for 3 of 39,946 compare points (the activation unit's
+``slot_pending``) on 20,000 random cycles. The excerpt is ``runs/excerpts/claim-signoff-1.txt``.
