@@ -95,3 +95,4 @@ claim.top-4,c736c90,genista_rpc,signoff --record -j 8 (working tree) after claim
 ci-claim-1,d91d66f,all,.ci/run with an empty HOME on a clean clone,,,,,,,9 of 9 steps passed in 22 min; top sources SIGNOFF PARTIAL with coverage and mutants passed
 claim-signoff-1,329c863,all,make signoff THREADS=8 SIGNOFF_FLAGS=--record from a clean clone beside the lock folder with an empty build folder,27.7,0,12.6,0,0,10096.1,132.0 min exit 0; SIGNOFF PASS rpc_bank (31) and genista_rpc (32 with levels; coverage 99.0/98.7%; mutants 26/30 and 18/20); every own check passed: scan 90 chains 40441 flops; MBIST 3828 cycles; SLVT 9.3%; flat +15.2/+10.0 ps; insertion 541.0 skew 26.4 ps; IR top 1.718%/1.519% bank 0.221%/0.218%; 291.9 mW; final DEFs bank 2f940f68 (base e6e62907) as release 1.3 and top 8426584d as claim.layout-1; spine cut 64.2% (flow/spine_cuts.py after the run); make image redrew doc/images unchanged
 claim.figures-2,329c863,genista_rpc,make figures THREADS=4 on a clean clone,,,,,,,depth 8 and 12: workload and one_port 1.0/1.0 with 0.2707 and 0.2692 lines a cycle; random seeds 1 and 2 pass; exit 0
+ci-claim-2,776a876,all,.ci/run with an empty HOME on a clean clone,,,,,,,9 of 9 steps passed in 23.3 min; top and bank sources SIGNOFF PARTIAL with coverage and mutants passed
